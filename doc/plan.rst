@@ -184,3 +184,163 @@ at the pins in cycle t.
 
 The register file counts ``CHECKED`` and ``FAILED`` from ``cls_valid`` and
 ``cls``, and passes ``inv_check_en`` to the lane checkers.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge ending cycle
+     - work
+     - place
+   * - N - 1
+     - first half registered, its partial check bits computed in cycle N
+     - west edge
+   * - N
+     - second half and the first half's partial check bits registered
+     - west edge
+   * - N + 1
+     - syndrome, inversion-flag compare, unused parity beats
+     - lane checker
+   * - N + 2
+     - class vector, context and sync state from the tracker
+     - lane checker
+   * - N + 3
+     - every entry matched against every lane, OR per lane
+     - qualifier
+   * - N + 4
+     - OR of eight lanes
+     - qualifier, north-west
+   * - N + 5
+     - ``xtrig_out`` register beside its pin
+     - north edge
+
+So ``xtrig_out`` is high in cycle N + 6, one cycle inside the bound of
+seven. The log decision reaches the trace writer in cycle N + 5 and the
+macro pair is written at the edge that ends cycle N + 6 or N + 7. Each lane
+sees a burst at most every second cycle, so its macro pair is written at
+most every second cycle and a readback waits at most one cycle for a free
+one.
+
+Floorplan
+---------
+
+The core holds 16 trace macros of 16.72 x 84.0 um and 4 ring macros of
+16.72 x 42.0 um, 25,281 um2 together. With about 7,000 um2 of synthesized
+cells and a starting utilization of 52%, the core needs 62,080 um2, which at
+2:1 is about 352 x 176 um. The height fits two trace macros (168 um) with 8
+um to spare. Rows of that spare strip are under 14 um tall, so they get no
+taps and are blocked.
+
+From west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+     - content
+   * - front end
+     - 85
+     - input registers along the west edge, lane checkers in pin order, trackers beside their CA pins, qualifier, timebase and trigger register in the north part
+   * - ring column
+     - 16.7
+     - four ring macros stacked (168 um), pins facing west
+   * - lane group c (four)
+     - 58.4 each
+     - data macros of lanes 2c (top) and 2c + 1 (bottom) facing east, a 25 um channel with both trace writers and the group's entry register, sideband macros facing west
+   * - east strip
+     - 16
+     - APB slave, crossing, register file and readback engine
+
+Groups abut back to back. Top-row macros are flipped about x, so every macro
+clock pin lies near the middle row line, where the clock tree's taps are.
+The raw burst of a lane (about 160 bits a cycle) crosses the macro field on
+M6, which is free over the macros because their obstructions end at M4,
+with repeaters in the channels.
+
+The west edge carries 708 pins (177 a channel) on 176 um, one every 0.25
+um against a horizontal track pitch of 0.048 um on M4. The pins follow the
+capture neighbor's order, channel 0 at the north end, each channel's CA pins
+beside its capture pins. The timestamp, cross-trigger, clock and reset sit
+on the north edge, and APB and scan (125 pins) on the east edge.
+
+Timing budgets
+--------------
+
+Port delays are counted from the mean clock arrival at the registers, so
+the clock insertion cancels. At the slow corner, with 28 ps of setup
+uncertainty on the 937.5 ps core period, this leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget (ps)
+     - content
+   * - capture and CA input to the first register
+     - 579
+     - input buffer, up to 85 um of wire, setup
+   * - ``ts_value`` to its register
+     - 489
+     - input buffer and a short wire under the north pins
+   * - ``xtrig_out`` register to its pin
+     - 439
+     - clock to output and a short wire
+   * - qualifier stage
+     - 909
+     - broadcast of class and context to every entry, match, OR of up to 48 entries
+   * - lane checker to trace writer of channel 3
+     - 909
+     - about 270 um of M6 with repeaters
+
+Clock
+-----
+
+``core_clk`` enters at the middle of the north edge, which gives the
+shortest path to the farthest sink (about 348 um). At SS an LVT tree to a
+south-west input register comes to about 352 ps before a clock-gate level,
+against the cap of 350 ps that balances the block with the capture and
+timebase neighbors. The trunk, the H-tree buffers and the clock gates are
+therefore SLVT (about 1,000 cells, about 297 ps for the same tree), and the
+gates sit at the tree's taps in place of a buffer level. The macro clock
+pins hang one level above the leaves, about 40 ps before the registers that
+drive them, which covers the macros' 50 ps hold time without a few thousand
+hold buffers.
+
+Power
+-----
+
+The block draws about 115 mW, of which 72 mW is the macros at full write
+rate (4 mW for each trace macro and 2 mW for each ring macro), or 1.85
+W/mm2. M1 and M2 rails, M5 and M6 straps, a macro grid from M4 to M5 and a
+mesh on M7 to M9 carry it. The M9 straps are the block's supply pins. The
+chip grid's via arrays land on them on a lattice of about 40 um for each
+rail, each covering about 16 um of strap, and the drop is analyzed with
+those feed points and never with whole straps. At 0.7 V the 3% limit is 21
+mV on each rail.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells (32 entries)
+   * - lane checkers
+     - 14,000
+   * - trace writers
+     - 11,000
+   * - qualifier
+     - 12,000
+   * - command trackers and rings
+     - 4,500
+   * - APB, register file, readback, timebase
+     - 6,500
+   * - total
+     - about 48,500 before scan, about 15,000 flops
+
+``QUAL_ENTRIES`` moves the size most, by about 375 cells an entry, and is set
+after the first synthesis to bring the count nearest 50,000.
