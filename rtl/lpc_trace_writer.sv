@@ -68,6 +68,7 @@ module lpc_trace_writer (
   logic [127:0]           data_word;
   logic [127:0]           side_word;
 
+  logic       logged_write;
   logic       write_en;
   logic       trigger_hit;
   logic       post_last;
@@ -200,17 +201,18 @@ module lpc_trace_writer (
                       first_half_word[71:64]};
 
   // write enable
-  assign write_en = log_q & ~stopped;
+  assign logged_write = log_q & ~stopped;
+  assign write_en = logged_write;
 
   // trigger and post-trigger count
   assign trigger_hit = trig_q & ~stopped & ~triggered;
-  assign post_last = write_en & triggered & (post_left == 8'd1);
+  assign post_last = logged_write & triggered & (post_left == 8'd1);
   assign stop_hit = (trigger_hit & (post_count == 8'd0)) | post_last;
 
   always_ff @(posedge clk) begin
     if (trigger_hit) begin
       post_left <= post_count;
-    end else if (write_en && triggered) begin
+    end else if (logged_write && triggered) begin
       post_left <= post_left - 8'd1;
     end
   end
