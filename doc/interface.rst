@@ -521,7 +521,8 @@ APB
 
 The slave follows APB with wait states. A transfer of ``apb_paddr`` crosses
 into ``core_clk`` through a four-phase handshake, so every transfer has wait
-states (typically 5 to 8 ``apb_clk`` cycles). Addresses are word aligned and
+states, three for a single transfer and four or five for back-to-back
+transfers. A write to ``RB_CTRL`` takes one or two more. Addresses are word aligned and
 ``apb_paddr[1:0]`` is ignored. Writes honor ``apb_pstrb`` byte by byte on
 every writable field. Writes to read-only registers are ignored without an
 error. ``apb_pslverr`` is 1, with read data 0 and no effect, for:
@@ -646,7 +647,8 @@ Registers
 Unlisted bits read 0. ``RB_CTRL`` with a ``SOURCE`` above 11 completes with
 ``apb_pslverr``. A write-only register reads 0. ``CHECKED`` counts every
 burst that completes while the core is out of reset. A burst is counted,
-classed and qualified in cycle N + 3, which is when the counters move.
+classed and qualified in cycle N + 3, and the counters move at the edge
+that ends cycle N + 4.
 
 Requests that meet
 ------------------
@@ -690,8 +692,10 @@ during a reset.
      - resets the APB slave only; the core keeps checking, logging and triggering, and its registers keep their values; a write that the reset interrupts either takes effect entirely or not at all
 
 While its logic is in reset no port accepts a transfer. The APB slave holds
-``apb_pready`` at 0 while ``apb_rst_n`` is low and for up to three
-``apb_clk`` cycles after it rises. After that, a transfer completes with
+``apb_pready`` at 0 from the second rising edge of ``apb_clk`` after
+``apb_rst_n`` falls until up to three ``apb_clk`` cycles after it rises.
+A transfer that is in progress when the APB reset ends is taken up again
+and completed once, never twice. After that, a transfer completes with
 ``apb_pslverr`` until the end of the core reset has been seen, which takes up
 to three ``core_clk`` cycles and then up to three ``apb_clk`` cycles.
 
