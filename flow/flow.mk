@@ -1,0 +1,73 @@
+FLOW_HOME   ?= /opt/orfs/flow
+LPC_VARIANT ?= base
+LPC_WORK    ?= $(CURDIR)/build/lpc
+LPC_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_VARIANT)
+LPC_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_VARIANT)
+LPC_PLACED   = $(LPC_RESULTS)/3_place.odb
+
+# The platform sets DONT_USE_CELLS with a plain assignment, so the list is
+# given on make's command line. DFFHQx4 has no scan twin.
+LPC_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(LPC_WORK) \
+	FLOW_VARIANT=$(LPC_VARIANT) \
+	NUM_CORES=8 \
+	DONT_USE_CELLS='$(LPC_DONT_USE)'
+
+.PHONY: synth floorplan place early check-floorplan check-floorplan-cases flow-ci clean-flow
+
+synth:
+	$(LPC_ORFS) synth
+
+floorplan:
+	$(LPC_ORFS) floorplan
+
+place:
+	$(LPC_ORFS) place
+
+early: $(LPC_PLACED)
+	signoff run signoff/lpc.toml --early $(LPC_PLACED)
+
+check-floorplan: $(LPC_PLACED)
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py LPC_CHECK_ODB=$(LPC_PLACED)
+
+# Each case spoils the placed database in one way, and the check must fail
+# with the message that the case expects.
+check-floorplan-cases: $(LPC_PLACED)
+	@passed=0; failed=0; \
+	for case in tests/cases/floorplan/*.tcl; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		log=$(LPC_LOGS)/case_$$(basename $$case .tcl).log; \
+		if $(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py LPC_CHECK_ODB=$(LPC_PLACED) \
+			LPC_CHECK_APPLY=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case >$$log 2>&1; then \
+			echo "$$case: the check passed a bad layout"; failed=$$((failed + 1)); \
+		elif grep -qF -- "$$expect" $$log; then \
+			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
+		else \
+			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+$(LPC_PLACED):
+	$(LPC_ORFS) place
+
+# flow, constraints and floorplan in one sequence, each step timed
+flow-ci:
+	@mkdir -p $(LPC_LOGS)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) place || exit 1; \
+	placed=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) early || exit 1; \
+	early=$$(date +%s); \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan || exit 1; \
+	done=$$(date +%s); \
+	printf 'flow-ci: place %d s, early %d s, check %d s, total %d s\n' \
+		$$((placed - start)) $$((early - placed)) $$((done - early)) $$((done - start)) \
+		| tee $(LPC_LOGS)/flow_ci_times.txt
+
+clean-flow:
+	rm -rf $(LPC_WORK)

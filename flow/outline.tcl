@@ -1,0 +1,44 @@
+# Core from the synthesized area: cells and macros fill 52% of it, with a
+# width of twice the height. The sides are rounded up to whole rows and sites.
+set utilization [expr {[info exists ::env(LPC_CORE_UTILIZATION)] ? $::env(LPC_CORE_UTILIZATION) / 100.0 : 0.52}]
+set margin 2.16
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+set site NULL
+foreach lib [[ord::get_db] getLibs] {
+  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
+    set site $found
+  }
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
+set width [expr {ceil(2.0 * $height / $site_width) * $site_width}]
+
+set core_x2 [expr {$margin + $width}]
+set core_y2 [expr {$margin + $height}]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin $core_x2 $core_y2]
+set ::env(DIE_AREA) [format "%.3f %.3f %.3f %.3f" 0 0 [expr {$core_x2 + $margin}] [expr {$core_y2 + $margin}]]
+
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um at %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# kept in the database for the floorplan check
+odb::dbDoubleProperty_create $block lpc_synth_cell_area $cell_area
+odb::dbDoubleProperty_create $block lpc_synth_macro_area $macro_area
+odb::dbDoubleProperty_create $block lpc_core_utilization $utilization
