@@ -193,6 +193,7 @@ module lpc #(
     lpc_cmd_tracker u_tracker (
       .clk               (core_clk),
       .rst_n             (core_rst_sync_n),
+      .test_mode         (test_mode),
       .cap_valid         (cap_valid[c]),
       .cap_first         (cap_first[c]),
       .ca_valid          (ca_valid[c]),
