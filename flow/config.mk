@@ -6,7 +6,7 @@ LPC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 LPC_FLOW := $(LPC_ROOT)/flow
 
 # sources
-export VERILOG_FILES ?= $(addprefix $(LPC_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LPC_ROOT)/design.json"))["files"]))' 2>/dev/null))
+export VERILOG_FILES ?= $(addprefix $(LPC_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LPC_ROOT)/design.json"))["files"]))'))
 export SDC_FILE      = $(LPC_ROOT)/constraints/lpc.sdc
 export LPC_SDC       = $(SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
@@ -24,14 +24,14 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # synthesis
-# The adder map and yosys's own abc pass are left out because the stock full
-# and half adders were far too slow at this period. LVT comes first, so it
-# gives the flops and the clock buffers.
+# The stock adder map and the generic abc pass are left out, because adders
+# built from the kit's full and half adders are too slow for this period. LVT
+# comes first, so it gives the flops, the clock buffers and most logic, and
+# SLVT serves the critical paths.
 export SYNTH_HDL_FRONTEND = slang
 export ADDER_MAP_FILE     :=
 export SYNTH_ARGS         = -noabc
-export ASAP7_USE_VT       = LVT RVT SLVT
-export SYNTH_MEMORY_MAX_BITS = 16384
+export ASAP7_USE_VT       = LVT SLVT
 
 # floorplan
 export PRE_FLOORPLAN_TCL   = $(LPC_FLOW)/outline.tcl
@@ -41,11 +41,8 @@ export MACRO_PLACEMENT_TCL = $(LPC_FLOW)/macros.tcl
 export PRE_TAPCELL_TCL     = $(LPC_FLOW)/keepouts.tcl
 export PDN_TCL             = $(LPC_FLOW)/pdn.tcl
 export POST_PDN_TCL        = $(LPC_FLOW)/grid_check.tcl
-export MACRO_PLACE_HALO    = 2 2
 export MACRO_ROWS_HALO_X   = 1
 export MACRO_ROWS_HALO_Y   = 1
-export IO_PLACER_H         = M4
-export IO_PLACER_V         = M5
 
 # routing layers
 export MIN_ROUTING_LAYER = M2
@@ -55,6 +52,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY      = 0.45
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# The pins are placed with the floorplan. Keeping the floorplan's settings
+# in later stages makes the IO placement step copy them instead of moving them.
 export KEEP_VARS          = 1
 export PRE_DETAIL_PLACE_TCL = $(LPC_FLOW)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(LPC_FLOW)/connect_supplies.tcl

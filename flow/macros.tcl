@@ -73,3 +73,11 @@ for {set channel 0} {$channel < 4} {incr channel} {
   put [dict get $side $upper] $x [expr {$core_y2 - $ram_height}] MX
   put [dict get $side $lower] $x $core_y1 R0
 }
+
+# The tie repair of the floorplan step put tie cells beside the macro pins
+# before the macros had moved, off the rows. Global placement puts them again.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
