@@ -296,8 +296,11 @@ The command context of a burst is 11 bits: direction (0 read, 1 write), bank
 WCK sync state
 --------------
 
-Each channel has a sync state. It is ``UNKNOWN`` after a core reset and
-stays so until the first sync or stop command.
+Each channel has a sync state. It is ``UNKNOWN`` after a core reset,
+because the link may still run WCK then, and a sync command seen in
+``UNKNOWN`` proves nothing about the state that the command found. The
+tracker leaves ``UNKNOWN`` only for ``OFF``, once a whole sync and idle
+period has passed without activity, or on a stop command.
 
 .. list-table::
    :header-rows: 1
@@ -317,11 +320,18 @@ The state is defined by the following update, made once for each cycle t
 from the events at the pins in that cycle. A burst uses the state as it
 stands at the start of the cycle of its first half, before that cycle's
 update. An activity event is a ``RD`` or ``WR`` command or a first half of
-the channel.
+the channel. A core reset sets the state to ``UNKNOWN`` and idle to
+``WCK_IDLE + WCK_PRE + 1``. The configuration values are those in force in
+cycle t.
 
 .. code-block:: text
 
    if stop command:        state = OFF
+   elif state == UNKNOWN:
+       if sync command:    idle = WCK_IDLE + WCK_PRE + 1
+       elif activity event: idle = max(idle, WCK_IDLE)
+       elif idle == 0:     state = OFF
+       else:               idle = idle - 1
    elif sync command:
        if state == SYNCED: idle = WCK_IDLE
        else:               state = STARTING; timer = WCK_PRE
@@ -333,10 +343,14 @@ the channel.
        elif idle == 0:     state = OFF
        else:               idle = idle - 1
 
-So a first half that arrives k cycles after a sync command sees
+So a first half that arrives k cycles after a sync command in ``OFF`` sees
 ``STARTING`` for 1 <= k <= WCK_PRE + 1 and ``SYNCED`` from k = WCK_PRE + 2,
 if no other command intervenes. Class bit 6 is set in ``OFF`` and
 ``STARTING``, and in neither ``UNKNOWN`` nor ``SYNCED``.
+
+``WCK_IDLE`` must be at least max(RL, WL) - 1. Otherwise the idle count can
+expire between a command and its burst, and a burst on a healthy link is
+classed ``NO_SYNC``. The reset value of 64 covers latencies up to 65.
 
 Pairing bursts with commands
 ----------------------------
@@ -367,8 +381,15 @@ commands whose bursts come in issue order and at least two cycles apart, so
 only the head needs to be examined. With illegal traffic the head-only rule
 above decides the outcome.
 
+The queue holds every burst in flight at full rate while max(RL, WL) is at
+most 32, or 31 when a burst can be missing. Longer latencies at full rate
+overflow it. Whether the queue is full is judged after the head of the same
+cycle has been removed. Emptying the queue does not count in ``MISSED``. A
+first half without its second half still removes the entry it pairs with.
+
 Writing ``PAIR_EN`` from 0 to 1 empties the queue and starts the settling
-window, which lasts max(RL, WL) + 2 cycles. Commands issued before the write
+window. If t0 is the first cycle in which ``PAIR_EN`` is 1, the window covers
+first halves in cycles t0 to t0 + max(RL, WL) + 1. Commands issued before the write
 were never queued, so their bursts, which can arrive during the window, are
 marked as having no context and not classed. A core reset clears
 ``PAIR_EN``, so after a core reset every burst has no context until software

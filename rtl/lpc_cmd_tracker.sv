@@ -57,9 +57,10 @@ module lpc_cmd_tracker (
   logic                    activity;
 
   logic [1:0]              sync_q;
-  logic [7:0]              sync_count;
+  logic [8:0]              sync_count;
   logic [1:0]              sync_next;
-  logic [7:0]              count_next;
+  logic [8:0]              count_next;
+  logic [8:0]              unknown_hold;
 
   logic [7:0]              cycle;
   logic                    pair_last;
@@ -122,6 +123,8 @@ module lpc_cmd_tracker (
     in_idle <= wck_idle;
   end
 
+  assign unknown_hold = {1'b0, in_idle} + {1'b0, in_pre} + 9'd1;
+
   // command decode
   assign is_read = in_valid && in_bits[2:0] == 3'b011;
   assign is_write = in_valid && in_bits[2:0] == 3'b010;
@@ -137,27 +140,39 @@ module lpc_cmd_tracker (
     count_next = sync_count;
     if (is_stop) begin
       sync_next = OFF;
+    end else if (sync_q == UNKNOWN) begin
+      if (is_sync) begin
+        count_next = unknown_hold;
+      end else if (activity) begin
+        if (sync_count < {1'b0, in_idle}) begin
+          count_next = {1'b0, in_idle};
+        end
+      end else if (sync_count == 9'd0) begin
+        sync_next = OFF;
+      end else begin
+        count_next = sync_count - 9'd1;
+      end
     end else if (is_sync) begin
       if (sync_q == SYNCED) begin
-        count_next = in_idle;
+        count_next = {1'b0, in_idle};
       end else begin
         sync_next = STARTING;
-        count_next = in_pre;
+        count_next = {1'b0, in_pre};
       end
     end else if (sync_q == STARTING) begin
-      if (sync_count == 8'd0) begin
+      if (sync_count == 9'd0) begin
         sync_next = SYNCED;
-        count_next = in_idle;
+        count_next = {1'b0, in_idle};
       end else begin
-        count_next = sync_count - 8'd1;
+        count_next = sync_count - 9'd1;
       end
     end else if (sync_q == SYNCED) begin
       if (activity) begin
-        count_next = in_idle;
-      end else if (sync_count == 8'd0) begin
+        count_next = {1'b0, in_idle};
+      end else if (sync_count == 9'd0) begin
         sync_next = OFF;
       end else begin
-        count_next = sync_count - 8'd1;
+        count_next = sync_count - 9'd1;
       end
     end
   end
@@ -170,9 +185,14 @@ module lpc_cmd_tracker (
     end
   end
 
-  // the count is read only in STARTING and SYNCED, which always load it first
+  // after a reset the link may still run wck, so the state stays unknown until
+  // a whole sync and idle period has passed without activity
   always_ff @(posedge clk) begin
-    sync_count <= count_next;
+    if (!reset_q) begin
+      sync_count <= unknown_hold;
+    end else begin
+      sync_count <= count_next;
+    end
   end
 
   // settling window
