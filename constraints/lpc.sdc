@@ -79,12 +79,12 @@ if {$lpc_mode eq "shift"} {
   set apb_input [expr {0.4 * $apb_period}]
 
   # shift budgets
-  set_input_delay {*}$core_outside -max $core_input [concat $capture [get_ports {ts_value[*] core_rst_n}]]
-  set_input_delay {*}$core_outside -min 0 [concat $capture [get_ports {ts_value[*] core_rst_n}]]
+  set_input_delay {*}$core_outside -max $core_input [concat $capture [get_ports {ts_value[*]}]]
+  set_input_delay {*}$core_outside -min 0 [concat $capture [get_ports {ts_value[*]}]]
   set_output_delay {*}$core_outside -max $core_input [get_ports xtrig_out]
   set_output_delay {*}$core_outside -min 0 [get_ports xtrig_out]
-  set_input_delay {*}$apb_outside -max $apb_input [concat $apb_inputs [get_ports apb_rst_n]]
-  set_input_delay {*}$apb_outside -min 0 [concat $apb_inputs [get_ports apb_rst_n]]
+  set_input_delay {*}$apb_outside -max $apb_input $apb_inputs
+  set_input_delay {*}$apb_outside -min 0 $apb_inputs
   set_output_delay {*}$apb_outside -max $apb_input $apb_outputs
   set_output_delay {*}$apb_outside -min 0 $apb_outputs
 } else {
@@ -101,14 +101,10 @@ if {$lpc_mode eq "shift"} {
   set_output_delay {*}$core_outside -min 0 [get_ports xtrig_out]
 
   # apb
-  set_input_delay {*}$apb_outside -max 2000 [concat $apb_inputs [get_ports apb_rst_n]]
-  set_input_delay {*}$apb_outside -min 0 [concat $apb_inputs [get_ports apb_rst_n]]
+  set_input_delay {*}$apb_outside -max 2000 $apb_inputs
+  set_input_delay {*}$apb_outside -min 0 $apb_inputs
   set_output_delay {*}$apb_outside -max 2000 $apb_outputs
   set_output_delay {*}$apb_outside -min 0 $apb_outputs
-
-  # core reset
-  set_input_delay {*}$core_outside -max [expr {0.4 * $core_period}] [get_ports core_rst_n]
-  set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 }
 
 # scan
@@ -123,8 +119,9 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
 # resets
 # Both resets are asynchronous to every clock and enter through reset
-# synchronizers. Their paths are bounded by one core period, without clock
-# latency, and their hold checks are removed because no edge relation exists.
+# synchronizers, so they have no input delay. Their paths are bounded by one
+# core period, without clock latency, and their hold checks are removed
+# because no edge relation exists.
 set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n apb_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n apb_rst_n}]
 

@@ -1,0 +1,330 @@
+Starnberg-LPC physical flow
+===========================
+
+The block is implemented flat in ASAP7 with OpenROAD-flow-scripts (ORFS).
+The project's own Tcl hooks derive the outline, place the pins and macros,
+block the short rows, build the power grid and swap the flops for scan
+flops. The flow settings are in ``flow/config.mk`` and the make targets in
+``flow/flow.mk``. Results land under ``build/lpc`` in the ORFS layout
+(``results/asap7/lpc/base``), and ORFS saves a database after every step.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - result
+   * - ``make synth``
+     - ``1_2_yosys.v`` and ``1_synth.odb``
+   * - ``make floorplan``
+     - ``2_1_floorplan.odb`` to ``2_4_floorplan_pdn.odb`` and ``2_floorplan.odb``
+   * - ``make place``
+     - ``3_1`` to ``3_5`` and ``3_place.odb`` (global placement, repair, detailed placement)
+   * - ``make early``
+     - ``signoff run signoff/lpc.toml --early`` on ``3_place.odb``
+   * - ``make check-floorplan``
+     - ``scripts/check_floorplan.py`` on ``3_place.odb``
+   * - ``make check-floorplan-cases``
+     - the same check on each case of ``tests/cases/floorplan``, each of which must fail
+   * - ``make flow-ci``
+     - ``place``, ``early`` and ``check-floorplan`` in sequence, with the time of each step
+
+ORFS runs on 8 threads (``NUM_CORES``). ``LPC_VARIANT`` selects the ORFS
+flow variant and ``LPC_WORK`` the work folder.
+
+Synthesis
+---------
+
+Yosys reads the SystemVerilog through slang and maps for the 937.5 ps core
+period at the slow corner (``CORNER = WC``). The stock adder map and the
+generic abc pass are left out, because adders built from the kit's full and
+half adders are too slow for this period. The flavours are LVT and SLVT, in
+that order, so LVT gives the flops, the clock buffers and most of the logic.
+``DFFHQx4`` has no scan twin and is kept out of synthesis together with the
+platform's own exclusions. Because the platform assigns ``DONT_USE_CELLS``
+unconditionally, the list is given on make's command line.
+
+Placement and repair use two corners, slow (SS, 0.63 V, 100 C) and fast
+(FF), with the fakeram views in both.
+
+Outline
+-------
+
+``flow/outline.tcl`` sizes the core from the synthesized netlist before the
+floorplan is initialized. Cells and macros fill 52% of the core, and the core
+is twice as wide as it is tall:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \qquad
+   H = \sqrt{A_{core} / 2}, \qquad W = 2H
+
+H is rounded up to whole rows (0.27 um) and W to whole sites (0.054 um). The
+die adds 2.16 um on every side. The macros take 16 x 16.72 x 84.0 um plus
+4 x 16.72 x 42.0 um, 25,281 um2. The first synthesis of the RTL gave
+7,902 um2 of cells, so the core is 357.48 x 178.74 um.
+
+The macro field and the east strip have fixed widths, and the front end
+takes the rest:
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - width (um)
+   * - front end
+     - W - 16.72 - 4 x 58.44 - 15.0 = 92.00
+   * - ring column
+     - 16.72
+   * - lane group (four)
+     - 16.72 + 25.0 + 16.72 = 58.44
+   * - east strip
+     - 15.00
+
+The outline script keeps the synthesized cell area, the macro area and the
+utilization setting in the database, and the floorplan check recomputes the
+starting utilization from them.
+
+Macros
+------
+
+``flow/macros.tcl`` finds the macros by master and instance name and places
+them flush with the core's top and bottom edges. An unflipped fakeram has
+its pins on its west edge and its clock pin near its top, so macros in the
+upper half are mirrored about x and every clock pin lies near the middle
+line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - column
+     - pins face
+     - upper half
+     - lower half
+   * - ``g_chan[c].u_ring.u_ram.u_macro``
+     - ring column, channel 0 at the north
+     - west
+     - MX (channels 0, 1)
+     - R0 (channels 2, 3)
+   * - ``g_lane[l].u_trace.u_data_ram.u_macro``
+     - west side of group l / 2
+     - east
+     - R180 (even lanes)
+     - MY (odd lanes)
+   * - ``g_lane[l].u_trace.u_side_ram.u_macro``
+     - east side of group l / 2
+     - west
+     - MX (even lanes)
+     - R0 (odd lanes)
+
+A macro that fits no slot stops the step. Tie cells that the floorplan's tie
+repair placed before the macros moved are unplaced again, so that global
+placement puts them beside their loads.
+
+Keep-outs
+---------
+
+Rows in a gap under 14 um tall above or below a macro get no well taps. With
+the macros flush with the core edges, the gap between the upper and lower
+macros is H - 168 um (10.74 um), so ``flow/keepouts.tcl`` puts a placement
+blockage over it in every macro column and cuts the rows there. The trace
+writers' channels carry a density limit of 35% during global placement, to
+leave room beside the write logic for later changes. The detailed placer
+stalls on partial blockages, so ``flow/release_channels.tcl`` removes the
+limits before it runs.
+
+Pins
+----
+
+``flow/pins.tcl`` places every pin explicitly. The west edge follows the
+capture neighbor's order, which ``flow/pin_order.tcl`` defines once for the
+flow and the check. From north to south, each channel c = 0 to 3 brings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order
+     - pins
+   * - 1
+     - ``cap<c>_valid``, ``cap<c>_first``
+   * - 2
+     - ``cap<c>_dq[0]`` to ``cap<c>_dq[127]``
+   * - 3
+     - ``cap<c>_dmi[0]`` to ``cap<c>_dmi[15]``
+   * - 4
+     - ``cap<c>_par[0]`` to ``cap<c>_par[15]``
+   * - 5
+     - ``ca<c>_valid``, ``ca<c>_bits[0]`` to ``ca<c>_bits[13]``
+
+The 708 west pins are on M4 at 0.24 um (every fifth track), centred on the
+core. The other edges:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer and pitch
+     - pins
+   * - north
+     - M5, 1.2 um from 6 um east of the core corner
+     - ``ts_value[0]`` to ``ts_value[47]``, ``xtrig_out``
+   * - north, middle
+     - M5
+     - ``core_clk`` at the middle of the edge, ``core_rst_n`` 2.4 um east of it
+   * - east
+     - M4, 1.2 um from 4 um below the core's top
+     - APB in port order, then ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+
+The IO placement step of ORFS copies these positions, because the flow keeps
+the floorplan's settings in later stages (``KEEP_VARS``).
+
+Power grid
+----------
+
+``flow/pdn.tcl`` builds one grid for the core and one for the macros. The
+M9 straps are the block's supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - pitch (um)
+     - use
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - 0.54
+     - rails on the rows
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4
+     - core straps
+   * - M6
+     - horizontal
+     - 0.288
+     - 5.4
+     - core straps
+   * - M7
+     - vertical
+     - 0.544
+     - 10.8
+     - mesh
+   * - M8
+     - horizontal
+     - 1.6
+     - 20.0
+     - mesh
+   * - M9
+     - vertical
+     - 1.6
+     - 20.0
+     - mesh and supply pins
+   * - M5 over macros
+     - vertical
+     - 0.12
+     - 2.7
+     - macro grid, to the macros' M4 supply bars
+
+The vias between M6 and M7 use a cut pitch of 0.078 um and those between M8
+and M9 one of 0.114 um, because pdngen's default arrays break the cut
+spacing there. ``flow/grid_check.tcl`` runs ``check_power_grid`` on both
+nets after the grid is built and stops the flow on an open strap or pin.
+The platform gives M8 and M9 no resistance, so ``flow/layer_rc.tcl`` sets
+the extraction rules' values (8.4e-3 and 8.9e-3 ohm a square) before the
+flow's own drop analysis.
+
+Scan
+----
+
+``flow/scan_swap.tcl`` replaces every DFFHQN by the SDFH of the same drive
+and flavour after the floorplan is initialized (``LPC_SCAN_SWAP = 1``). The
+scan enable is joined to ``scan_en``. Until the chains are stitched, the
+scan input takes the flop's own D net, so the function does not depend on
+the enable. The reset synchronizers use flops with an asynchronous reset,
+which have no scan twin and stay as they are.
+
+Constraints
+-----------
+
+``constraints/lpc.sdc`` serves the flow and both sign-off modes. Sign-off
+sets ``SIGNOFF_MODE`` to ``func`` or ``shift`` and the file then holds
+``scan_en`` and ``test_mode`` at 0 or 1. The flow reads the file without a
+mode, which times the functional clocks and leaves both inputs free, so that
+shift paths also get hold repair. Times are in ps and loads in fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - func (and flow)
+     - shift
+   * - ``core_clk`` period
+     - 937.5
+     - 10,000
+   * - ``apb_clk`` period
+     - 5,000
+     - 10,000
+   * - capture and CA inputs
+     - 330 max, 0 min, against ``core_clk``
+     - 40% of the period
+   * - ``ts_value``
+     - 420 max, 0 min
+     - 40% of the period
+   * - ``xtrig_out``
+     - 470 max, 0 min
+     - 40% of the period
+   * - APB inputs and outputs
+     - 2,000 max, 0 min, against ``apb_clk``
+     - 40% of the period
+   * - scan ports, ``scan_en``, ``test_mode``
+     - 40% of the period
+     - 40% of the period
+
+Chain 15 (``scan_in[15]``, ``scan_out[15]``) is budgeted against
+``apb_clk``, the other chains against ``core_clk``. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output loads 5 fF. Port delays count from
+the mean clock arrival (``at_mean_arrival``). Cells and nets take 5% early
+and late derates, and the fakeram macros, which have only a typical view,
+take 10% on their cells.
+
+The two clocks are asynchronous. Each crossing between them, and each path
+from ``core_rst_n`` and ``apb_rst_n``, is bounded by ``set_max_delay
+-ignore_clock_latency`` at one core period and has its hold check removed.
+The resets have no input delay, because they relate to no clock edge. There
+are no clock groups and no other exceptions.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan.py`` reads the placed database with the flow's
+settings and fails on any of the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - outline
+     - aspect ratio 2.0 within 5%, starting utilization within 1 point of the setting, placed utilization at most 65%
+   * - macros
+     - every macro in its slot, fixed, inside the core, on the manufacturing grid, without overlap, upper-half macros flipped about x, data macros facing east, sideband and ring macros facing west, the order of the columns and rows, trace macro clock pins within 10 um of the middle line, front end at least 60 um
+   * - keep-outs
+     - every gap under 14 um above or below a macro has a blockage, no row and no cell; every trace writer channel at most 50% cell density
+   * - pins
+     - every port in an interface and on its edge, on M2 to M7, the west pins in the neighbor's order, ``core_clk`` within 5% of the die width of the north edge's middle
+   * - layers
+     - ``MAX_ROUTING_LAYER`` equal to the limits' top layer, no signal wire above it, supply pins on M9
+   * - supplies
+     - every supply pin of every instance on its net, both nets with a grid and block pins
+   * - scan
+     - with the swap on, no DFFHQN left and every scan enable driven from ``scan_en`` through buffers
+
+Each case in ``tests/cases/floorplan`` is a Tcl script that spoils the placed
+database in one way, with the message that the check must give on its first
+line. ``make check-floorplan-cases`` runs them all.
