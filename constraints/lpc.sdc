@@ -117,6 +117,15 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$apb_outside -max [expr {0.4 * $apb_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 
+# scan enable and test mode in the flow
+# Both are static in functional mode and change only in shift mode, whose
+# period is over ten core periods. The flow leaves them free, so their paths
+# get ten core cycles for setup and keep the usual hold edge.
+if {$lpc_mode eq "flow"} {
+  set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
+  set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]
+}
+
 # resets
 # Both resets are asynchronous to every clock and enter through reset
 # synchronizers, so they have no input delay. Their paths are bounded by one

@@ -120,7 +120,9 @@ line.
      - MX (even lanes)
      - R0 (odd lanes)
 
-A macro that fits no slot stops the step. Tie cells that the floorplan's tie
+``place_macro`` puts the macro pins on the M4 tracks and can shift a macro by
+up to one track pitch, so a macro that would then cross the core edge is
+placed again one pitch further in. A macro that fits no slot stops the step. Tie cells that the floorplan's tie
 repair placed before the macros moved are unplaced again, so that global
 placement puts them beside their loads.
 
@@ -297,7 +299,13 @@ The two clocks are asynchronous. Each crossing between them, and each path
 from ``core_rst_n`` and ``apb_rst_n``, is bounded by ``set_max_delay
 -ignore_clock_latency`` at one core period and has its hold check removed.
 The resets have no input delay, because they relate to no clock edge. There
-are no clock groups and no other exceptions.
+are no clock groups.
+
+In the flow alone, ``scan_en`` and ``test_mode`` get a multicycle of ten core
+periods for setup (nine back for hold). Both are static in functional mode
+and change only in shift mode, whose period is over ten core periods, so this
+keeps the repair from building a fast scan enable tree for a path that sign-off
+never times at the core period.
 
 Floorplan check
 ---------------

@@ -4,6 +4,7 @@ LPC_WORK    ?= $(CURDIR)/build/lpc
 LPC_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_VARIANT)
 LPC_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_VARIANT)
 LPC_PLACED   = $(LPC_RESULTS)/3_place.odb
+LPC_SIGNOFF ?= signoff/lpc.toml
 
 # The platform sets DONT_USE_CELLS with a plain assignment, so the list is
 # given on make's command line. DFFHQx4 has no scan twin.
@@ -28,7 +29,7 @@ place:
 	$(LPC_ORFS) place
 
 early: $(LPC_PLACED)
-	signoff run signoff/lpc.toml --early $(LPC_PLACED)
+	signoff run $(LPC_SIGNOFF) --early $(LPC_PLACED)
 
 check-floorplan: $(LPC_PLACED)
 	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py LPC_CHECK_ODB=$(LPC_PLACED)

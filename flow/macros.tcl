@@ -39,9 +39,23 @@ proc macro_size {inst} {
 
 # Unflipped fakeram has its pins on the west edge and its clock pin near the
 # top. Macros in the upper half are mirrored about x, so that every clock pin
-# lies near the middle of the core.
+# lies near the middle of the core. place_macro puts the pins on track and may
+# shift a macro by up to one M4 pitch, so a macro that ends up past the core
+# edge is placed again one pitch further in.
 proc put {inst x y orientation} {
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  set core [[ord::get_db_block] getCoreArea]
+  for {set attempt 0} {$attempt < 4} {incr attempt} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set box [$inst getBBox]
+    if {[$box yMax] > [$core yMax]} {
+      set y [expr {$y - 0.048}]
+    } elseif {[$box yMin] < [$core yMin]} {
+      set y [expr {$y + 0.048}]
+    } else {
+      return
+    }
+  }
+  utl::error FLW 904 "[$inst getName] does not fit inside the core"
 }
 
 lassign [macro_size [dict get $rings 0]] ring_width ring_height
