@@ -1,9 +1,9 @@
 # Times in ps and loads in fF, as in the ASAP7 Liberty.
-#
-# Sign-off reads this file once for each mode (SIGNOFF_MODE func or shift) and
-# holds scan_en and test_mode by case analysis there. The flow reads it with no
-# mode: it then times the functional clocks and leaves both inputs free, so
-# that shift paths get hold repair too.
+
+# mode
+# Sign-off sets SIGNOFF_MODE to func or shift. The flow sets none, times the
+# functional clocks and leaves scan_en and test_mode free, so that shift
+# paths get hold repair too.
 
 if {[info exists ::SIGNOFF_MODE]} {
   set lpc_mode $::SIGNOFF_MODE
@@ -38,14 +38,14 @@ if {$lpc_mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
 }
-# Shift mode holds both high: every flop shifts, the clock gates are open and
-# the reset synchronizers are bypassed.
+# Shift mode holds both high, so every flop shifts, the clock gates are open
+# and the reset synchronizers are bypassed.
 if {$lpc_mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
 
-# neighbours
+# neighbors
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
@@ -120,7 +120,7 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[15]}]
 # scan enable and test mode in the flow
 # Both are static in functional mode and change only in shift mode, whose
 # period is over ten core periods. The flow leaves them free, so their paths
-# get ten core cycles for setup and keep the usual hold edge.
+# get ten core cycles for setup, with the hold check at the launch edge.
 if {$lpc_mode eq "flow"} {
   set_multicycle_path 10 -setup -from [get_ports {scan_en test_mode}]
   set_multicycle_path 9 -hold -from [get_ports {scan_en test_mode}]

@@ -40,7 +40,7 @@ Synthesis
 Yosys reads the SystemVerilog through slang and maps for the 937.5 ps core
 period at the slow corner (``CORNER = WC``). The stock adder map and the
 generic abc pass are left out, because adders built from the kit's full and
-half adders are too slow for this period. The flavours are LVT and SLVT, in
+half adders are too slow for this period. The flavors are LVT and SLVT, in
 that order, so LVT gives the flops, the clock buffers and most of the logic.
 ``DFFHQx4`` has no scan twin and is kept out of synthesis together with the
 platform's own exclusions. Because the platform assigns ``DONT_USE_CELLS``
@@ -161,7 +161,7 @@ flow and the check. From north to south, each channel c = 0 to 3 brings:
    * - 5
      - ``ca<c>_valid``, ``ca<c>_bits[0]`` to ``ca<c>_bits[13]``
 
-The 708 west pins are on M4 at 0.24 um (every fifth track), centred on the
+The 708 west pins are on M4 at 0.24 um (every fifth track), centered on the
 core. The other edges:
 
 .. list-table::
@@ -245,7 +245,7 @@ Scan
 ----
 
 ``flow/scan_swap.tcl`` replaces every DFFHQN by the SDFH of the same drive
-and flavour after the floorplan is initialized (``LPC_SCAN_SWAP = 1``). The
+and flavor after the floorplan is initialized (``LPC_SCAN_SWAP = 1``). The
 scan enable is joined to ``scan_en``. Until the chains are stitched, the
 scan input takes the flop's own D net, so the function does not depend on
 the enable. The reset synchronizers use flops with an asynchronous reset,

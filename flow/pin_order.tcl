@@ -1,4 +1,4 @@
-# West edge order of the capture neighbour, from north to south: each channel
+# West edge order of the capture neighbor, from north to south. Each channel
 # brings its capture bus and then its command-address bus, bits in port order.
 proc west_pin_order {} {
   set order {}

@@ -23,7 +23,7 @@ set north_pitch 1.200
 set side_size {0.240 0.024}
 set north_size {0.024 0.240}
 
-# west edge, centred on the core
+# west edge, centered on the core
 set west [west_pin_order]
 set top [expr {($core_y1 + $core_y2 + ([llength $west] - 1) * $side_pitch) / 2.0}]
 foreach name $west {

@@ -1,4 +1,4 @@
-# Every DFFHQN becomes the SDFH of the same drive and flavour. The scan
+# Every DFFHQN becomes the SDFH of the same drive and flavor. The scan
 # enable goes to scan_en, and the scan input takes the flop's own D net, which
 # keeps the function whatever the enable does until the chains are stitched.
 if {!$::env(LPC_SCAN_SWAP)} {
@@ -21,12 +21,12 @@ if {$enable_net eq "NULL"} {
 set swapped 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavour]} {
+  if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} $master -> drive flavor]} {
     continue
   }
-  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavor]
   if {$scan_master eq "NULL"} {
-    utl::error FLW 911 "no SDFHx${drive}_ASAP7_75t_$flavour for [$inst getName]"
+    utl::error FLW 911 "no SDFHx${drive}_ASAP7_75t_$flavor for [$inst getName]"
   }
 
   set name [$inst getName]

@@ -285,7 +285,7 @@ def check_pins(check, design, block, um, layers):
         found = placed[first] if first < len(placed) else "nothing"
         wanted = order[first] if first < len(order) else "nothing"
         check.fail(f"pins: west order differs at position {first}: {found} where {wanted} belongs")
-    check.note(f"{len(west)} west pins in the neighbour's order" if placed == order else f"{len(west)} west pins")
+    check.note(f"{len(west)} west pins in the neighbor's order" if placed == order else f"{len(west)} west pins")
 
 
 def check_layers(check, block, layers):
