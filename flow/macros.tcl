@@ -41,10 +41,11 @@ proc macro_size {inst} {
 # top. Macros in the upper half are mirrored about x, so that every clock pin
 # lies near the middle of the core. place_macro puts the pins on track and may
 # shift a macro by up to one M4 pitch, so a macro that ends up past the core
-# edge is placed again one pitch further in.
+# edge is unlocked and placed again one pitch further in.
 proc put {inst x y orientation} {
   set core [[ord::get_db_block] getCoreArea]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
+    $inst setPlacementStatus PLACED
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set box [$inst getBBox]
     if {[$box yMax] > [$core yMax]} {
