@@ -41,11 +41,12 @@ proc macro_size {inst} {
 # top. Macros in the upper half are mirrored about x, so that every clock pin
 # lies near the middle of the core. place_macro puts the pins on track and may
 # shift a macro by up to one M4 pitch, so a macro that ends up past the core
-# edge is unlocked and placed again one pitch further in.
+# edge is unlocked and placed again one pitch further in. Stacked rings are
+# placed from the actual edge of their neighbor.
 proc put {inst x y orientation} {
   set core [[ord::get_db_block] getCoreArea]
   for {set attempt 0} {$attempt < 4} {incr attempt} {
-    $inst setPlacementStatus PLACED
+    $inst setPlacementStatus NONE
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
     set box [$inst getBBox]
     if {[$box yMax] > [$core yMax]} {
@@ -70,12 +71,14 @@ if {$front_end < 60.0} {
 puts [format "macros: front end %.2f um, ring column %.2f um, groups %.2f um each, east strip %.2f um" \
   $front_end $ring_width $group_width $east_strip]
 
-# ring column, channel 0 at the north
+# ring column, channel 0 at the north, each stacked on the one placed before
 set x [expr {$core_x1 + $front_end}]
 put [dict get $rings 0] $x [expr {$core_y2 - $ring_height}] MX
-put [dict get $rings 1] $x [expr {$core_y2 - 2 * $ring_height}] MX
-put [dict get $rings 2] $x [expr {$core_y1 + $ring_height}] R0
+set below [expr {double([[[dict get $rings 0] getBBox] yMin]) / $dbu - $ring_height}]
+put [dict get $rings 1] $x $below MX
 put [dict get $rings 3] $x $core_y1 R0
+set above [expr {double([[[dict get $rings 3] getBBox] yMax]) / $dbu}]
+put [dict get $rings 2] $x $above R0
 
 # lane groups, lane 2c on top and 2c+1 below
 for {set channel 0} {$channel < 4} {incr channel} {
