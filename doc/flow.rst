@@ -131,7 +131,7 @@ Keep-outs
 
 Rows in a gap under 14 um tall above or below a macro get no well taps. With
 the macros flush with the core edges, the gap between the upper and lower
-macros is H - 168 um (10.74 um), so ``flow/keepouts.tcl`` puts a placement
+macros is about H - 168 um (10.73 um once the pins are on track), so ``flow/keepouts.tcl`` puts a placement
 blockage over it in every macro column and cuts the rows there. The trace
 writers' channels carry a density limit of 35% during global placement, to
 leave room beside the write logic for later changes. The detailed placer
