@@ -57,8 +57,8 @@ the rings on the actual edge of their neighbor.
 Other findings
 --------------
 
-The stand-in netlist used before the RTL was complete showed two more. The
-detailed placer ran for over ten minutes on the trace-writer channels'
+Three more faults were found and fixed before these runs. The detailed
+placer ran for over ten minutes on the trace-writer channels'
 partial blockages and took 3 s without them, so the limits are removed
 before it runs. Placement repair left 9,864 supply pins open on its new
 buffers, which the floorplan check reported, and ``global_connect`` now
