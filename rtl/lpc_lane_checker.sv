@@ -94,10 +94,13 @@ module lpc_lane_checker (
   logic [8:0]  in_partial;
 
   logic [7:0]  in_flags;
+  logic [7:0]  in_mismatch;
+  logic [7:0]  at_least_four;
+  logic [7:0]  at_least_five;
   logic [8:0]  first_partial;
   logic [7:0]  first_par;
   logic [7:0]  first_flags;
-  logic        first_mismatch;
+  logic [7:0]  first_mismatch;
 
   logic [8:0]  second_partial;
   logic [8:0]  check_next;
@@ -106,7 +109,7 @@ module lpc_lane_checker (
   logic [8:0]  check;
   logic [8:0]  syndrome;
   logic [15:0] flags;
-  logic        flag_mismatch;
+  logic [15:0] flag_mismatch;
   logic        par_unused;
 
   logic        ce_data;
@@ -130,9 +133,15 @@ module lpc_lane_checker (
   end
 
   // regenerated inversion flags of the half in the input register
+  // A byte sent inverted has at most three ones on the bus and one sent plain
+  // at most four, so both the flag and its mismatch follow from two thresholds
+  // of the captured byte, without inverting it first.
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      in_flags[b] = ones({1'b0, in_data[8*b +: 8] ^ {8{in_dmi[b]}}}) > 4;
+      at_least_four[b] = ones({1'b0, in_data[8*b +: 8]}) >= 4;
+      at_least_five[b] = ones({1'b0, in_data[8*b +: 8]}) >= 5;
+      in_mismatch[b] = in_dmi[b] ? at_least_four[b] : at_least_five[b];
+      in_flags[b] = in_dmi[b] ^ in_mismatch[b];
     end
   end
 
@@ -149,7 +158,7 @@ module lpc_lane_checker (
     first_partial <= in_partial;
     first_par <= in_par;
     first_flags <= in_flags;
-    first_mismatch <= |(in_flags ^ in_dmi);
+    first_mismatch <= in_mismatch;
   end
 
   // second half and syndrome
@@ -169,7 +178,7 @@ module lpc_lane_checker (
     check <= check_next;
     syndrome <= check_next ^ {in_par[0], first_par};
     flags <= {in_flags, first_flags};
-    flag_mismatch <= first_mismatch | (|(in_flags ^ in_dmi));
+    flag_mismatch <= {in_mismatch, first_mismatch};
     par_unused <= |in_par[7:1];
   end
 
@@ -200,7 +209,7 @@ module lpc_lane_checker (
     cls[1] <= ce_check;
     cls[2] <= syndrome_nonzero & ~ce_data & ~ce_check;
     cls[3] <= par_unused;
-    cls[4] <= flag_mismatch & inv_check_en;
+    cls[4] <= (|flag_mismatch) & inv_check_en;
     cls[5] <= no_cmd;
     cls[6] <= sync_state == 2'd1 || sync_state == 2'd2;
     out_ctx_valid <= ctx_valid;
