@@ -399,7 +399,7 @@ changed while ``PAIR_EN`` is 1.
 Trigger qualifier
 -----------------
 
-The qualifier holds ``QUAL_ENTRIES`` entries (32 in this revision, read in
+The qualifier holds ``QUAL_ENTRIES`` entries (35 in this revision, read in
 ``ID``). Entry e matches the burst of lane l when all of these hold:
 
 * ``LANE_MASK[l]`` = 1;
@@ -567,7 +567,7 @@ Registers
    * - 0x0000
      - ``ID``
      - RO
-     - 0x4C50_2001
+     - 0x4C50_2301
      - [31:16] 0x4C50, [15:8] ``QUAL_ENTRIES``, [7:0] revision (1 base, 2 ECO)
    * - 0x0004
      - ``CTRL``

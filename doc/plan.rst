@@ -217,8 +217,9 @@ Pipeline
      - north edge
 
 So ``xtrig_out`` is high in cycle N + 6, one cycle inside the bound of
-seven. The log decision reaches the trace writer in cycle N + 5 and the
-macro pair is written at the edge that ends cycle N + 6 or N + 7. Each lane
+seven. The log decision is registered in the trace writer at the edge that
+ends cycle N + 4, and the macro pair is written at the edge that ends cycle
+N + 5. Each lane
 sees a burst at most every second cycle, so its macro pair is written at
 most every second cycle and a readback waits at most one cycle for a free
 one.
@@ -342,5 +343,22 @@ Size
    * - total
      - about 48,500 before scan, about 15,000 flops
 
-``QUAL_ENTRIES`` moves the size most, by about 375 cells an entry, and is set
-after the first synthesis to bring the count nearest 50,000.
+``QUAL_ENTRIES`` moves the size most, by 90 to 870 cells an entry because the
+table's read multiplexer and OR trees change shape, and is set from synthesis
+to bring the count nearest 50,000. The count excludes buffers, ties and
+macros, as sign-off counts logic cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``QUAL_ENTRIES``
+     - logic cells after synthesis
+   * - 32
+     - 49,064
+   * - 34
+     - 49,339
+   * - 35
+     - 50,206
+
+So ``QUAL_ENTRIES`` is 35. The figures come from the runs recorded in
+``runs/qual_entries.rst``.

@@ -1,5 +1,5 @@
 module lpc #(
-  parameter int QUAL_ENTRIES = 32
+  parameter int QUAL_ENTRIES = 35
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
