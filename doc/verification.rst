@@ -1,0 +1,127 @@
+Starnberg-LPC verification
+==========================
+
+The block is verified at its ports by one self-checking testbench,
+``tb/lpc_tb.sv``, written from the Starnberg-LPC interface specification.
+The testbench carries its own model of the core in SystemVerilog. In every
+core cycle it drives the capture, CA and timestamp inputs, steps the model on
+the same values, and compares ``xtrig_out`` with the predicted value. Counters,
+status registers and trace and ring entries are read over APB and compared
+with the model. A Python model of the same specification,
+``model/lpc_model.py``, is tested by ``model/test_model.py`` and generates the
+directed link-code bursts in ``tests/cases/link_vectors.hex``
+(``tests/cases/make_link_vectors.py``). The testbench checks its own check
+bits, flags and class of each vector against the Python values before it
+drives them.
+
+Method
+------
+
+Register writes act in the model when the APB transfer completes. Because
+the core takes a write at an unknown edge inside the transfer, the runs write
+configuration only while no burst that depends on it is in flight. Two
+writes are made during traffic on purpose, and both are arranged so that the
+result does not depend on the edge:
+
+* qualifier entries that compare context, written after a core reset while
+  no burst has a context;
+* ``PAIR_EN`` on a channel with reads every two cycles, while the commands
+  issued during the transfer use columns that no entry matches.
+
+A register read is compared with the model value at the start and at the
+end of the transfer. The ``SETTLING`` bit is compared only where the window
+cannot end during the read.
+
+``xtrig_out`` is compared in every cycle. Every triggering burst is also
+checked to raise ``xtrig_out`` within seven cycles of its cycle N. Every run
+fails if it has no triggering burst. After a core reset the comparison
+resumes eight cycles after the reset is asserted. Entries written in the
+twelve cycles before a core reset are not compared, since their write may or
+may not reach the macro. Transfers away from any reset must take three to
+five wait states, or up to seven for a write to ``RB_CTRL``.
+
+The number of qualifier entries is read from ``ID`` after reset and must be
+between 16 and 48.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 10 10
+
+   * - plusargs
+     - covers
+     - review
+     - result
+   * - ``+test=workload``
+     - Four channels at full rate (a burst every two cycles on every lane), commands paired, 3% injected errors, entries that log and trigger. Prints ``FIGURE throughput_gbps`` from the ``CHECKED`` counters read back. Power workload.
+     -
+     - pass, 546.1 Gb/s
+   * - ``+test=link``
+     - 312 directed bursts: every message bit alone, each check bit, double errors, the 66 weight-5 values that are not columns, other syndromes, each unused parity beat alone, legal and mismatched inversion flags, single DMI, data and parity beats of each lane, combined classes. Halves that do not form a burst. A second pass with ``INV_CHECK_EN`` = 0. Every logged entry is read back.
+     - R3, R10, S2, S5
+     - pass
+   * - ``+test=core_reset``
+     - Core reset with 16 reads in flight on channel 0 (RL = 32, a read every two cycles). Channel 0 is never classed ``NO_CMD`` or ``NO_SYNC`` and never triggers falsely. Bursts before RL and WL are programmed have no context and no class. Contexts are correct after ``PAIR_EN`` and the settling window. ``NO_CMD``, ``OVERFLOW`` at the seventeenth read, an early burst that is missed, a write without a burst, a lone first half that takes its entry, due cycles modulo 256, ``CLEAR_COUNTERS``.
+     - R2, S1
+     - pass
+   * - ``+test=sync``
+     - Bursts 1 to ``WCK_PRE`` + 3 cycles after a sync in ``OFF``, idle expiry on both sides of the boundary, sync and stop together, CAS without flags, unknown codes, a sync while ``SYNCED``, four settings of ``SYNC_CFG``. After a core reset, ``UNKNOWN`` through activity and a sync, then ``OFF``.
+     -
+     - pass
+   * - ``+test=qualifier``, ``+test=qualifier +seed=3``
+     - Bursts without context against entries that compare command, bank or column (no match) and entries that ignore them (match on lane and class). Direction, bank and column care bits, class and lane masks. Two tables of random entries.
+     - S4
+     - pass
+   * - ``+test=trace``
+     - Logging at full rate, stop on each lane's own trigger with ``POST_COUNT`` of 0, 1, 37, 100 and 255, and rings with ``RING_POST`` of 0, 3, 20 and 255. Every entry of a stopped, wrapped trace and of a stopped ring is read back. ``STOP``, ``RESTART`` and their byte strobe.
+     - R3, R4, R5
+     - pass
+   * - ``+test=readback_live``
+     - Entries read at and next to the write pointer of a lane logging at full rate, and of a ring. The eight words must be one whole entry, the old or the new one. ``SOURCE`` above 11.
+     - R4
+     - pass
+   * - ``+test=regs``
+     - Reset value of every register, unmapped addresses, byte strobes on every writable field, writes to read-only registers, write-only registers reading 0, ``apb_paddr[1:0]``, counters, ``CLEAR_COUNTERS`` and its strobe.
+     -
+     - pass
+   * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``, ``+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5``
+     - From a random start, both resets at minimum length (24 ns and 20 ns). Errors before the table is written give no log and no trigger. Core reset alone in mid-traffic at four release phases, with the first accepted input (edge e4) checked through the counters. APB reset alone and both together in mid-traffic. An access in the first cycle after each reset. Core, APB and both resets at minimum length asserted in each of ten cycles of a write and of a read. A write cut by a core reset leaves the reset value, one cut by an APB reset leaves the old or the new value.
+     - R6, R7
+     - pass
+
+The eleven runs take about 6 s together on the RTL (the trace run, which
+reads 256 entries of a trace and of a ring over APB, about 1.8 s). They
+were last run on the RTL of the current checkout with 35 qualifier entries.
+
+Readings of the specification
+-----------------------------
+
+These points are not stated exactly, and the testbench takes them as
+follows.
+
+* A transfer that a core reset interrupts must end with ``apb_pslverr`` when
+  it completes more than four ``apb_clk`` cycles after the reset is
+  asserted. One that completes earlier may end either way, since the APB
+  side learns of the reset through a synchronizer.
+* A transfer started in the first cycle after a core reset may end with or
+  without ``apb_pslverr``. If it completes normally, its data is checked.
+* ``xtrig_out`` is not compared in the first eight cycles after a core reset
+  is asserted.
+* A ring with ``RING_POST`` = 0 shows ``STOPPED`` from cycle N + 5 of its
+  trigger, whether or not a word follows.
+* Whether ``RB_CTRL`` keeps its old value after a write with ``SOURCE``
+  above 11 is not compared.
+* ``CHECKED`` and ``FAILED`` are compared as 32-bit values. The width of
+  these counters is not given.
+
+Not covered
+-----------
+
+Counter wrap, ``RESTART`` or ``STOP`` while a logged burst is in flight,
+``CLEAR_COUNTERS`` while bursts complete, and a qualifier write that changes
+the decision for a burst in flight are not tested, because the model cannot
+tell the edge at which a register write takes effect. Test mode, scan and
+the ECO revision are not tested. ``scan_out`` is not compared, since it is
+not 0 after scan insertion.

@@ -1,0 +1,2204 @@
+`timescale 1ns / 1ps
+
+module lpc_tb;
+
+  typedef struct packed {
+    logic [127:0] data;
+    logic [15:0] dmi;
+    logic [15:0] par;
+  } lane_burst_t;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic apb_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+  logic [3:0] cap_valid = '0;
+  logic [3:0] cap_first = '0;
+  logic [3:0][127:0] cap_dq = '0;
+  logic [3:0][15:0] cap_dmi = '0;
+  logic [3:0][15:0] cap_par = '0;
+  logic [3:0] ca_valid = '0;
+  logic [3:0][13:0] ca_bits = '0;
+  logic [47:0] ts_value = '0;
+  logic xtrig_out;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [15:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  lpc dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cap0_valid(cap_valid[0]),
+    .cap0_first(cap_first[0]),
+    .cap0_dq(cap_dq[0]),
+    .cap0_dmi(cap_dmi[0]),
+    .cap0_par(cap_par[0]),
+    .cap1_valid(cap_valid[1]),
+    .cap1_first(cap_first[1]),
+    .cap1_dq(cap_dq[1]),
+    .cap1_dmi(cap_dmi[1]),
+    .cap1_par(cap_par[1]),
+    .cap2_valid(cap_valid[2]),
+    .cap2_first(cap_first[2]),
+    .cap2_dq(cap_dq[2]),
+    .cap2_dmi(cap_dmi[2]),
+    .cap2_par(cap_par[2]),
+    .cap3_valid(cap_valid[3]),
+    .cap3_first(cap_first[3]),
+    .cap3_dq(cap_dq[3]),
+    .cap3_dmi(cap_dmi[3]),
+    .cap3_par(cap_par[3]),
+    .ca0_valid(ca_valid[0]),
+    .ca0_bits(ca_bits[0]),
+    .ca1_valid(ca_valid[1]),
+    .ca1_bits(ca_bits[1]),
+    .ca2_valid(ca_valid[2]),
+    .ca2_bits(ca_bits[2]),
+    .ca3_valid(ca_valid[3]),
+    .ca3_bits(ca_bits[3]),
+    .ts_value(ts_value),
+    .xtrig_out(xtrig_out),
+    .apb_clk(apb_clk),
+    .apb_rst_n(apb_rst_n),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run control
+  string test_name = "workload";
+  int seed = 1;
+  int errors = 0;
+  int checks = 0;
+  real core_period = 0.9375;
+  real apb_period = 5.0;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH %0.3f ns cycle %0d: %s", $realtime, cyc, message);
+  endfunction
+
+  function automatic void expect_eq(string what, logic [255:0] seen, logic [255:0] expected);
+    checks++;
+    if (seen !== expected)
+      fail($sformatf("%s: expected %h, seen %h", what, expected, seen));
+  endfunction
+
+  // clocks
+  initial begin : core_clock
+    real next_edge;
+    next_edge = 0.0;
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever begin
+      next_edge = next_edge + core_period / 2.0;
+      #(next_edge - $realtime);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // the 1.3 ns offset keeps apb edges at least 50 ps from core edges
+  initial begin : apb_clock
+    #1.3;
+    forever begin
+      #(apb_period / 2.0);
+      apb_clk = ~apb_clk;
+    end
+  end
+
+  initial begin : watchdog
+    #400000.0;
+    $display("MISMATCH watchdog expired in %s", test_name);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // link code
+  logic [8:0] column [144];
+  bit is_column [512];
+  logic [143:0] check_mask [9];
+  logic [8:0] unused_weight5 [66];
+
+  function automatic void init_code();
+    int j;
+    int u;
+    j = 0;
+    u = 0;
+    for (int v = 0; v < 512; v++) begin
+      is_column[v] = 1'b0;
+      if ($countones(9'(v)) == 3) begin
+        column[j] = 9'(v);
+        j++;
+      end
+    end
+    for (int v = 0; v < 512; v++) begin
+      if ($countones(9'(v)) == 5) begin
+        if (j < 144) begin
+          column[j] = 9'(v);
+          j++;
+        end else begin
+          unused_weight5[u] = 9'(v);
+          u++;
+        end
+      end
+    end
+    for (int i = 0; i < 9; i++) begin
+      check_mask[i] = '0;
+      for (int k = 0; k < 144; k++)
+        check_mask[i][k] = column[k][i];
+    end
+    for (int k = 0; k < 144; k++)
+      is_column[column[k]] = 1'b1;
+  endfunction
+
+  function automatic logic [8:0] check_of(logic [127:0] data, logic [15:0] dmi);
+    logic [143:0] message;
+    logic [8:0] check;
+    message = {dmi, data};
+    for (int i = 0; i < 9; i++)
+      check[i] = ^(message & check_mask[i]);
+    return check;
+  endfunction
+
+  function automatic logic [15:0] flags_of(logic [127:0] data, logic [15:0] dmi);
+    logic [15:0] flags;
+    for (int beat = 0; beat < 16; beat++)
+      flags[beat] = $countones(data[8*beat +: 8] ^ {8{dmi[beat]}}) > 4;
+    return flags;
+  endfunction
+
+  // class bits 4:0 of a lane burst
+  function automatic logic [4:0] link_class(lane_burst_t burst, bit inv_check_en);
+    logic [8:0] syndrome;
+    logic [4:0] cls;
+    syndrome = burst.par[8:0] ^ check_of(burst.data, burst.dmi);
+    cls = '0;
+    if (syndrome != 0) begin
+      if ($countones(syndrome) == 1)
+        cls[1] = 1'b1;
+      else if (is_column[syndrome])
+        cls[0] = 1'b1;
+      else
+        cls[2] = 1'b1;
+    end
+    cls[3] = |burst.par[15:9];
+    cls[4] = inv_check_en && (flags_of(burst.data, burst.dmi) != burst.dmi);
+    return cls;
+  endfunction
+
+  function automatic lane_burst_t clean_burst();
+    lane_burst_t burst;
+    logic [7:0] value;
+    for (int beat = 0; beat < 16; beat++) begin
+      value = 8'($urandom);
+      if ($countones(value) > 4) begin
+        burst.data[8*beat +: 8] = ~value;
+        burst.dmi[beat] = 1'b1;
+      end else begin
+        burst.data[8*beat +: 8] = value;
+        burst.dmi[beat] = 1'b0;
+      end
+    end
+    burst.par = {7'b0, check_of(burst.data, burst.dmi)};
+    return burst;
+  endfunction
+
+  function automatic lane_burst_t inject_error(lane_burst_t burst, int kind);
+    int a;
+    int b;
+    case (kind)
+      0: begin
+        a = $urandom_range(127);
+        burst.data[a] = !burst.data[a];
+      end
+      1: begin
+        a = $urandom_range(8);
+        burst.par[a] = !burst.par[a];
+      end
+      2: begin
+        a = $urandom_range(143);
+        b = (a + 1 + $urandom_range(141)) % 144;
+        if (a < 128) burst.data[a] ^= 1'b1; else burst.dmi[a - 128] ^= 1'b1;
+        if (b < 128) burst.data[b] ^= 1'b1; else burst.dmi[b - 128] ^= 1'b1;
+      end
+      3: begin
+        a = 9 + $urandom_range(6);
+        burst.par[a] = 1'b1;
+      end
+      4: begin
+        a = $urandom_range(15);
+        burst.data[8*a +: 8] = 8'hFE;
+        burst.dmi[a] = 1'b0;
+        burst.par[8:0] = check_of(burst.data, burst.dmi);
+      end
+      default: burst.par[8:0] ^= unused_weight5[$urandom_range(65)];
+    endcase
+    return burst;
+  endfunction
+
+  // model state, core side
+  int cyc = 0;
+  int rel_edges = 0;
+  logic [47:0] ts_base = 48'h0000_0003_FFFF_F000;
+
+  bit m_inv_check_en;
+  logic [6:0] m_rl [4];
+  logic [6:0] m_wl [4];
+  bit m_pair_en [4];
+  logic [7:0] m_wck_pre [4];
+  logic [7:0] m_wck_idle [4];
+  logic [7:0] m_ring_post [4];
+  logic [7:0] m_post_count [8];
+  logic [15:0] m_rb_ctrl;
+  logic [31:0] m_entry [8];
+  bit m_entry_known;
+  int qual_entries = 32;
+  logic [21:0] m_qmatch [48];
+  logic [17:0] m_qaction [48];
+
+  logic [1:0] m_sync [4];
+  int m_timer [4];
+  int m_idle [4];
+  logic [7:0] q_due [4][16];
+  logic [10:0] q_ctx [4][16];
+  int q_count [4];
+  int m_settle_end [4];
+  logic [15:0] m_missed [4];
+  bit m_overflow [4];
+
+  bit fh_held [4];
+  logic [127:0] fh_dq [4];
+  logic [15:0] fh_dmi [4];
+  logic [15:0] fh_par [4];
+  bit fh_ctx_valid [4];
+  logic [10:0] fh_ctx [4];
+  bit fh_no_cmd [4];
+  logic [1:0] fh_sync [4];
+
+  logic [31:0] m_checked [8];
+  logic [31:0] m_failed [8];
+  int bursts_seen [8];
+
+  int tr_wptr [8];
+  bit tr_wrap [8];
+  bit tr_stopped [8];
+  bit tr_triggered [8];
+  int tr_post_left [8];
+  logic [255:0] tr_mem [8][256];
+  logic [255:0] tr_prev [8][256];
+  bit tr_known [8][256];
+  bit tr_prev_known [8][256];
+  int tr_wcyc [8][256];
+
+  int rg_wptr [4];
+  bit rg_wrap [4];
+  bit rg_stopped [4];
+  bit rg_triggered [4];
+  int rg_post_left [4];
+  int rg_trig_n [4];
+  bit rg_open [4];
+  logic [13:0] rg_slot0 [4];
+  logic [33:0] rg_ts [4];
+  logic [63:0] rg_mem [4][256];
+  logic [63:0] rg_prev [4][256];
+  bit rg_known [4][256];
+  bit rg_prev_known [4][256];
+  int rg_wcyc [4][256];
+
+  bit xt_pred [16];
+  bit xt_trig_at [16];
+  bit xt_seen [16];
+  int xt_mask_until = 1 << 30;
+  int xt_latency_checked = 0;
+  int trig_bursts = 0;
+  bit watch_channel0 = 1'b0;
+
+  // register reset values
+  function automatic void model_regs_reset();
+    m_inv_check_en = 1'b1;
+    m_rb_ctrl = '0;
+    for (int k = 0; k < 8; k++) m_entry[k] = '0;
+    m_entry_known = 1'b1;
+    for (int c = 0; c < 4; c++) begin
+      m_rl[c] = '0;
+      m_wl[c] = '0;
+      m_pair_en[c] = 1'b0;
+      m_wck_pre[c] = 8'h02;
+      m_wck_idle[c] = 8'h40;
+      m_ring_post[c] = '0;
+    end
+    for (int l = 0; l < 8; l++) m_post_count[l] = '0;
+    for (int e = 0; e < 48; e++) begin
+      m_qmatch[e] = '0;
+      m_qaction[e] = '0;
+    end
+  endfunction
+
+  // entries written shortly before a reset may or may not reach the macro
+  function automatic void model_core_reset();
+    model_regs_reset();
+    for (int c = 0; c < 4; c++) begin
+      m_sync[c] = 2'd0;
+      m_timer[c] = 0;
+      m_idle[c] = int'(m_wck_idle[c]) + int'(m_wck_pre[c]) + 1;
+      q_count[c] = 0;
+      m_settle_end[c] = 0;
+      m_missed[c] = '0;
+      m_overflow[c] = 1'b0;
+      fh_held[c] = 1'b0;
+      rg_wptr[c] = 0;
+      rg_wrap[c] = 1'b0;
+      rg_stopped[c] = 1'b0;
+      rg_triggered[c] = 1'b0;
+      rg_post_left[c] = 0;
+      rg_open[c] = 1'b0;
+      for (int a = 0; a < 256; a++)
+        if (rg_wcyc[c][a] > cyc - 12) begin
+          rg_known[c][a] = 1'b0;
+          rg_prev_known[c][a] = 1'b0;
+        end
+    end
+    for (int l = 0; l < 8; l++) begin
+      m_checked[l] = '0;
+      m_failed[l] = '0;
+      tr_wptr[l] = 0;
+      tr_wrap[l] = 1'b0;
+      tr_stopped[l] = 1'b0;
+      tr_triggered[l] = 1'b0;
+      tr_post_left[l] = 0;
+      for (int a = 0; a < 256; a++)
+        if (tr_wcyc[l][a] > cyc - 12) begin
+          tr_known[l][a] = 1'b0;
+          tr_prev_known[l][a] = 1'b0;
+        end
+    end
+    for (int k = 0; k < 16; k++) begin
+      xt_pred[k] = 1'b0;
+      xt_trig_at[k] = 1'b0;
+    end
+    xt_mask_until = cyc + 8;
+  endfunction
+
+  function automatic void model_power_up();
+    for (int l = 0; l < 8; l++)
+      for (int a = 0; a < 256; a++) begin
+        tr_known[l][a] = 1'b0;
+        tr_prev_known[l][a] = 1'b0;
+        tr_wcyc[l][a] = -100;
+        tr_mem[l][a] = '0;
+        tr_prev[l][a] = '0;
+      end
+    for (int c = 0; c < 4; c++)
+      for (int a = 0; a < 256; a++) begin
+        rg_known[c][a] = 1'b0;
+        rg_prev_known[c][a] = 1'b0;
+        rg_wcyc[c][a] = -100;
+        rg_mem[c][a] = '0;
+        rg_prev[c][a] = '0;
+      end
+    for (int l = 0; l < 8; l++) bursts_seen[l] = 0;
+    model_core_reset();
+  endfunction
+
+  // tracker
+  function automatic void tracker_step(int c, int t, bit ca_v, logic [13:0] bits, bit first_half,
+                                       output bit ctx_valid, output logic [10:0] ctx,
+                                       output bit no_cmd, output logic [1:0] sync_before);
+    logic [6:0] rise;
+    logic [6:0] fall;
+    bit rd;
+    bit wr;
+    bit cas;
+    bit stop;
+    bit sync;
+    bit activity;
+    int late;
+    rise = bits[6:0];
+    fall = bits[13:7];
+    rd = ca_v && rise[2:0] == 3'b011;
+    wr = ca_v && rise[2:0] == 3'b010;
+    cas = ca_v && rise[2:0] == 3'b001;
+    stop = cas && fall[3];
+    sync = cas && (|fall[2:0]) && !stop;
+    sync_before = m_sync[c];
+    ctx_valid = 1'b0;
+    ctx = '0;
+    no_cmd = 1'b0;
+
+    // head of the queue
+    if (q_count[c] > 0) begin
+      late = (t - int'(q_due[c][0])) & 255;
+      if (late == 0 && first_half) begin
+        ctx_valid = 1'b1;
+        ctx = q_ctx[c][0];
+        queue_pop(c);
+      end else if (late >= 1 && late <= 127) begin
+        queue_pop(c);
+        m_missed[c] = m_missed[c] + 16'd1;
+      end
+    end
+
+    if (m_pair_en[c] && (rd || wr)) begin
+      if (q_count[c] == 16) begin
+        m_overflow[c] = 1'b1;
+      end else begin
+        q_due[c][q_count[c]] = 8'((t + (rd ? int'(m_rl[c]) : int'(m_wl[c]))) & 255);
+        q_ctx[c][q_count[c]] = {fall[5:0], rise[6:3], wr};
+        q_count[c]++;
+      end
+    end
+
+    // sync state
+    activity = rd || wr || first_half;
+    if (stop) begin
+      m_sync[c] = 2'd1;
+    end else if (m_sync[c] == 2'd0) begin
+      if (sync)
+        m_idle[c] = int'(m_wck_idle[c]) + int'(m_wck_pre[c]) + 1;
+      else if (activity)
+        m_idle[c] = (m_idle[c] > int'(m_wck_idle[c])) ? m_idle[c] : int'(m_wck_idle[c]);
+      else if (m_idle[c] == 0)
+        m_sync[c] = 2'd1;
+      else
+        m_idle[c]--;
+    end else if (sync) begin
+      if (m_sync[c] == 2'd3) begin
+        m_idle[c] = m_wck_idle[c];
+      end else begin
+        m_sync[c] = 2'd2;
+        m_timer[c] = m_wck_pre[c];
+      end
+    end else if (m_sync[c] == 2'd2) begin
+      if (m_timer[c] == 0) begin
+        m_sync[c] = 2'd3;
+        m_idle[c] = m_wck_idle[c];
+      end else begin
+        m_timer[c]--;
+      end
+    end else if (m_sync[c] == 2'd3) begin
+      if (activity)
+        m_idle[c] = m_wck_idle[c];
+      else if (m_idle[c] == 0)
+        m_sync[c] = 2'd1;
+      else
+        m_idle[c]--;
+    end
+
+    if (first_half && !ctx_valid)
+      no_cmd = m_pair_en[c] && !(t < m_settle_end[c]);
+  endfunction
+
+  function automatic void queue_pop(int c);
+    for (int k = 0; k < 15; k++) begin
+      q_due[c][k] = q_due[c][k + 1];
+      q_ctx[c][k] = q_ctx[c][k + 1];
+    end
+    q_count[c]--;
+  endfunction
+
+  // qualifier
+  function automatic void qualify(int lane, logic [6:0] cls, bit ctx_valid, logic [10:0] ctx,
+                                  output bit log, output bit trig);
+    logic [21:0] match;
+    logic [17:0] action;
+    bit compares;
+    log = 1'b0;
+    trig = 1'b0;
+    for (int e = 0; e < qual_entries; e++) begin
+      match = m_qmatch[e];
+      action = m_qaction[e];
+      if (!action[8 + lane]) continue;
+      if (action[6:0] != 0 && (action[6:0] & cls) == 0) continue;
+      compares = !(match[20] && match[21]) || match[7:4] != 0 || match[19:14] != 0;
+      if (compares) begin
+        if (!ctx_valid) continue;
+        if (!(ctx[0] ? match[21] : match[20])) continue;
+        if (((ctx[4:1] ^ match[3:0]) & match[7:4]) != 0) continue;
+        if (((ctx[10:5] ^ match[13:8]) & match[19:14]) != 0) continue;
+      end
+      log |= action[16];
+      trig |= action[17];
+    end
+  endfunction
+
+  // trace writer
+  function automatic void trace_write(int lane, logic [255:0] entry, int n);
+    int a;
+    a = tr_wptr[lane];
+    tr_prev[lane][a] = tr_mem[lane][a];
+    tr_prev_known[lane][a] = tr_known[lane][a];
+    tr_mem[lane][a] = entry;
+    tr_known[lane][a] = 1'b1;
+    tr_wcyc[lane][a] = n;
+    tr_wptr[lane] = (a + 1) & 255;
+    if (a == 255) tr_wrap[lane] = 1'b1;
+  endfunction
+
+  function automatic void trace_burst(int lane, bit log, bit trig, logic [255:0] entry, int n);
+    if (tr_stopped[lane]) return;
+    if (trig && !tr_triggered[lane]) begin
+      tr_triggered[lane] = 1'b1;
+      tr_post_left[lane] = m_post_count[lane];
+      if (log) trace_write(lane, entry, n);
+      if (tr_post_left[lane] == 0) tr_stopped[lane] = 1'b1;
+      return;
+    end
+    if (log) begin
+      trace_write(lane, entry, n);
+      if (tr_triggered[lane]) begin
+        tr_post_left[lane]--;
+        if (tr_post_left[lane] == 0) tr_stopped[lane] = 1'b1;
+      end
+    end
+  endfunction
+
+  // command ring
+  function automatic void ring_trigger(int c, int n);
+    if (rg_stopped[c] || rg_triggered[c]) return;
+    rg_triggered[c] = 1'b1;
+    rg_trig_n[c] = n;
+    rg_post_left[c] = m_ring_post[c];
+  endfunction
+
+  function automatic void ring_step(int c, int t, bit ca_v, logic [13:0] bits, logic [47:0] ts);
+    bit counted;
+    logic [63:0] word;
+    int a;
+    counted = rg_triggered[c] && t >= rg_trig_n[c] + 5;
+    if (!rg_stopped[c] && counted && rg_post_left[c] == 0)
+      rg_stopped[c] = 1'b1;
+    if (rg_open[c]) begin
+      rg_open[c] = 1'b0;
+      word = {rg_ts[c], ca_v, ca_v ? bits : 14'd0, 1'b1, rg_slot0[c]};
+      if (rg_stopped[c]) return;
+      a = rg_wptr[c];
+      rg_prev[c][a] = rg_mem[c][a];
+      rg_prev_known[c][a] = rg_known[c][a];
+      rg_mem[c][a] = word;
+      rg_known[c][a] = 1'b1;
+      rg_wcyc[c][a] = t;
+      rg_wptr[c] = (a + 1) & 255;
+      if (a == 255) rg_wrap[c] = 1'b1;
+      if (counted) begin
+        rg_post_left[c]--;
+        if (rg_post_left[c] == 0) rg_stopped[c] = 1'b1;
+      end
+    end else if (ca_v) begin
+      rg_open[c] = 1'b1;
+      rg_slot0[c] = bits;
+      rg_ts[c] = ts[33:0];
+    end
+  endfunction
+
+  // burst completion at cycle n
+  function automatic lane_burst_t assemble(int c, int k);
+    lane_burst_t burst;
+    for (int b = 0; b < 8; b++) begin
+      burst.data[8*b +: 8] = fh_dq[c][16*b + 8*k +: 8];
+      burst.data[8*(b + 8) +: 8] = cap_dq[c][16*b + 8*k +: 8];
+      burst.dmi[b] = fh_dmi[c][2*b + k];
+      burst.dmi[b + 8] = cap_dmi[c][2*b + k];
+      burst.par[b] = fh_par[c][2*b + k];
+      burst.par[b + 8] = cap_par[c][2*b + k];
+    end
+    return burst;
+  endfunction
+
+  function automatic logic [127:0] sideband_of(lane_burst_t burst, logic [47:0] ts, logic [6:0] cls,
+                                               bit ctx_valid, logic [10:0] ctx, logic [1:0] sync);
+    logic [127:0] word;
+    if (!ctx_valid) ctx = '0;
+    word = '0;
+    word[15:0] = burst.dmi;
+    word[31:16] = burst.par;
+    word[40:32] = check_of(burst.data, burst.dmi);
+    word[56:41] = flags_of(burst.data, burst.dmi);
+    word[104:57] = ts;
+    word[111:105] = cls;
+    word[112] = ctx[0];
+    word[116:113] = ctx[4:1];
+    word[122:117] = ctx[10:5];
+    word[123] = ctx_valid;
+    word[125:124] = sync;
+    return word;
+  endfunction
+
+  function automatic void complete_burst(int c, int n, logic [47:0] ts);
+    lane_burst_t burst;
+    logic [6:0] cls;
+    bit log;
+    bit trig;
+    bit channel_trig;
+    int lane;
+    channel_trig = 1'b0;
+    for (int k = 0; k < 2; k++) begin
+      lane = 2 * c + k;
+      burst = assemble(c, k);
+      cls = {fh_sync[c] == 2'd1 || fh_sync[c] == 2'd2, fh_no_cmd[c], link_class(burst, m_inv_check_en)};
+      qualify(lane, cls, fh_ctx_valid[c], fh_ctx[c], log, trig);
+      m_checked[lane]++;
+      bursts_seen[lane]++;
+      if (watch_channel0 && c == 0 && cls[6:5] != 0)
+        fail($sformatf("scenario error: burst N=%0d of channel 0 classed %b", n, cls));
+      if (cls != 0) m_failed[lane]++;
+      trace_burst(lane, log, trig,
+                  {sideband_of(burst, ts, cls, fh_ctx_valid[c], fh_ctx[c], fh_sync[c]), burst.data}, n);
+      if (trig) begin
+        channel_trig = 1'b1;
+        trig_bursts++;
+      end
+    end
+    if (channel_trig) begin
+      xt_pred[(n + 6) % 16] = 1'b1;
+      xt_trig_at[n % 16] = 1'b1;
+      ring_trigger(c, n);
+    end
+  endfunction
+
+  // one core cycle of the model, on the values at the pins
+  function automatic void model_cycle(int t);
+    bit first_half;
+    bit second_half;
+    bit ctx_valid;
+    logic [10:0] ctx;
+    bit no_cmd;
+    logic [1:0] sync_before;
+    logic [47:0] ts;
+    ts = ts_value;
+    if (!(core_rst_n && rel_edges >= 3)) begin
+      for (int c = 0; c < 4; c++) fh_held[c] = 1'b0;
+      return;
+    end
+    for (int c = 0; c < 4; c++) begin
+      first_half = cap_valid[c] && cap_first[c];
+      second_half = cap_valid[c] && !cap_first[c];
+      if (second_half && fh_held[c])
+        complete_burst(c, t, ts);
+      fh_held[c] = 1'b0;
+      tracker_step(c, t, ca_valid[c], ca_bits[c], first_half, ctx_valid, ctx, no_cmd, sync_before);
+      if (first_half) begin
+        fh_held[c] = 1'b1;
+        fh_dq[c] = cap_dq[c];
+        fh_dmi[c] = cap_dmi[c];
+        fh_par[c] = cap_par[c];
+        fh_ctx_valid[c] = ctx_valid;
+        fh_ctx[c] = ctx;
+        fh_no_cmd[c] = no_cmd;
+        fh_sync[c] = sync_before;
+      end
+      ring_step(c, t, ca_valid[c], ca_bits[c], ts);
+    end
+  endfunction
+
+  // stimulus
+  int gen_mode [4];
+  int gen_gap [4];
+  int gen_rd_pct [4];
+  int gen_rl [4];
+  int gen_wl [4];
+  int gen_err_permille [4];
+  int gen_err_kinds [4];
+  bit gen_ctx_quiet [4];
+  bit gen_junk = 1'b1;
+  int gen_next [4];
+  int gen_slots [4];
+  bit sched [4][512];
+  int sched_count [4];
+  int last_first [4];
+  bit second_due [4];
+  lane_burst_t cur [4][2];
+  logic [14:0] ca_plan [4][int];
+  bit burst_plan [4][int];
+  logic [1:0] half_plan [4][int];
+  int force_kind [8];
+
+  lane_burst_t vectors [512];
+  logic [255:0] vector_raw [512];
+  int vector_count = 0;
+  int vector_next [8];
+
+  function automatic void gen_reset();
+    for (int c = 0; c < 4; c++) begin
+      gen_mode[c] = 0;
+      gen_gap[c] = 2;
+      gen_rd_pct[c] = 50;
+      gen_rl[c] = 16;
+      gen_wl[c] = 16;
+      gen_err_permille[c] = 0;
+      gen_err_kinds[c] = 6;
+      gen_ctx_quiet[c] = 1'b0;
+      gen_next[c] = 0;
+      gen_slots[c] = 0;
+      sched_count[c] = 0;
+      last_first[c] = -10;
+      second_due[c] = 1'b0;
+      for (int k = 0; k < 512; k++) sched[c][k] = 1'b0;
+    end
+    for (int l = 0; l < 8; l++) begin
+      force_kind[l] = -1;
+      vector_next[l] = l;
+    end
+  endfunction
+
+  function automatic logic [13:0] command_bits(bit write, logic [3:0] bank, logic [5:0] col);
+    return {1'b0, col, bank, write ? 3'b010 : 3'b011};
+  endfunction
+
+  function automatic logic [13:0] cas_bits(logic [3:0] flags);
+    return {3'b000, flags, 4'b0000, 3'b001};
+  endfunction
+
+  function automatic lane_burst_t make_lane_burst(int c, int k);
+    lane_burst_t burst;
+    int lane;
+    lane = 2 * c + k;
+    if (gen_mode[c] == 3 && vector_next[lane] < vector_count) begin
+      burst = vectors[vector_next[lane]];
+      vector_next[lane] += 8;
+      return burst;
+    end
+    burst = clean_burst();
+    if (force_kind[lane] >= 0) begin
+      burst = inject_error(burst, force_kind[lane]);
+      force_kind[lane] = -1;
+    end else if (gen_err_permille[c] > 0 && $urandom_range(999) < gen_err_permille[c]) begin
+      burst = inject_error(burst, $urandom_range(gen_err_kinds[c] - 1));
+    end
+    return burst;
+  endfunction
+
+  function automatic void drive_half(int c, bit second);
+    int beat;
+    cap_valid[c] = 1'b1;
+    cap_first[c] = !second;
+    for (int b = 0; b < 8; b++) begin
+      beat = second ? b + 8 : b;
+      for (int k = 0; k < 2; k++) begin
+        cap_dq[c][16*b + 8*k +: 8] = cur[c][k].data[8*beat +: 8];
+        cap_dmi[c][2*b + k] = cur[c][k].dmi[beat];
+        cap_par[c][2*b + k] = cur[c][k].par[beat];
+      end
+    end
+  endfunction
+
+  function automatic bit slot_free(int c, int f);
+    return !sched[c][(f - 1) & 511] && !sched[c][f & 511] && !sched[c][(f + 1) & 511] && f > last_first[c] + 1;
+  endfunction
+
+  function automatic void drive_cycle(int t);
+    bit write;
+    int f;
+    logic [3:0] bank;
+    logic [5:0] col;
+    for (int c = 0; c < 4; c++) begin
+      // command-address
+      ca_valid[c] = 1'b0;
+      ca_bits[c] = gen_junk ? 14'($urandom) : 14'd0;
+      if (ca_plan[c].exists(t)) begin
+        ca_valid[c] = ca_plan[c][t][14];
+        ca_bits[c] = ca_plan[c][t][13:0];
+        ca_plan[c].delete(t);
+      end else if (gen_mode[c] == 1 && t >= gen_next[c]) begin
+        write = $urandom_range(99) >= gen_rd_pct[c];
+        f = t + (write ? gen_wl[c] : gen_rl[c]);
+        if (slot_free(c, f)) begin
+          bank = 4'($urandom);
+          col = 6'($urandom);
+          if (gen_ctx_quiet[c]) col[5] = 1'b0;
+          ca_valid[c] = 1'b1;
+          ca_bits[c] = command_bits(write, bank, col);
+          sched[c][f & 511] = 1'b1;
+          sched_count[c]++;
+          last_first[c] = f;
+          gen_next[c] = t + gen_gap[c];
+        end
+      end
+
+      // capture
+      cap_valid[c] = 1'b0;
+      cap_first[c] = gen_junk ? 1'($urandom) : 1'b0;
+      if (gen_junk) begin
+        cap_dq[c] = {$urandom, $urandom, $urandom, $urandom};
+        cap_dmi[c] = 16'($urandom);
+        cap_par[c] = 16'($urandom);
+      end
+      if (half_plan[c].exists(t) && !second_due[c]) begin
+        cur[c][0] = clean_burst();
+        cur[c][1] = clean_burst();
+        drive_half(c, half_plan[c][t] == 2'd2);
+        half_plan[c].delete(t);
+      end else if (second_due[c]) begin
+        drive_half(c, 1'b1);
+        second_due[c] = 1'b0;
+        if (burst_plan[c].exists(t)) begin
+          fail($sformatf("planned burst of channel %0d at cycle %0d overlaps the one before", c, t));
+          burst_plan[c].delete(t);
+        end
+      end else if (sched[c][t & 511] || burst_plan[c].exists(t)
+                   || ((gen_mode[c] == 2 || gen_mode[c] == 3) && t >= gen_next[c])) begin
+        if (sched[c][t & 511]) begin
+          sched[c][t & 511] = 1'b0;
+          sched_count[c]--;
+        end
+        if (burst_plan[c].exists(t)) burst_plan[c].delete(t);
+        if (gen_mode[c] == 2 || gen_mode[c] == 3) gen_next[c] = t + gen_gap[c];
+        cur[c][0] = make_lane_burst(c, 0);
+        cur[c][1] = make_lane_burst(c, 1);
+        drive_half(c, 1'b0);
+        second_due[c] = 1'b1;
+        gen_slots[c]++;
+      end
+    end
+    ts_value = ts_base + 48'(t);
+  endfunction
+
+  // cross-trigger checks
+  function automatic void check_xtrig(int t);
+    bit any;
+    xt_seen[t % 16] = xtrig_out === 1'b1;
+    if (t >= xt_mask_until) begin
+      checks++;
+      if (xtrig_out !== xt_pred[t % 16])
+        fail($sformatf("xtrig_out in cycle %0d: expected %0d, seen %b", t, xt_pred[t % 16], xtrig_out));
+    end
+    xt_pred[t % 16] = 1'b0;
+    if (t >= 7 && xt_trig_at[(t - 7) % 16]) begin
+      any = 1'b0;
+      for (int d = 1; d <= 7; d++) any |= xt_seen[(t - 7 + d) % 16];
+      if (t - 7 >= xt_mask_until) begin
+        xt_latency_checked++;
+        if (!any) fail($sformatf("no xtrig_out within 7 cycles of triggering burst N=%0d", t - 7));
+      end
+      xt_trig_at[(t - 7) % 16] = 1'b0;
+    end
+  endfunction
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) begin
+      if (rel_edges < 1000) rel_edges++;
+    end else begin
+      rel_edges = 0;
+    end
+  end
+
+  bit run_model = 1'b0;
+
+  always @(negedge core_rst_n)
+    if (run_model) model_core_reset();
+
+  // pready stays low while the apb reset is held
+  int apb_reset_edges = 0;
+
+  always @(posedge apb_clk) begin
+    if (apb_rst_n) apb_reset_edges = 0;
+    else if (apb_reset_edges < 100) apb_reset_edges++;
+  end
+
+  always @(negedge apb_clk) begin
+    if (run_model && apb_reset_edges >= 2 && apb_pready === 1'b1)
+      fail("apb_pready high during the APB reset");
+  end
+
+  always @(negedge core_clk) begin
+    if (run_model) begin
+      check_xtrig(cyc);
+      drive_cycle(cyc);
+      model_cycle(cyc);
+    end
+    cyc++;
+  end
+
+  // register model
+  function automatic bit reg_mapped(logic [15:0] addr);
+    int off;
+    off = addr & 16'h1F;
+    if (addr == 16'h0000 || addr == 16'h0004 || addr == 16'h0008 || addr == 16'h000C || addr == 16'h0400)
+      return 1'b1;
+    if (addr >= 16'h0100 && addr < 16'h0180 && off <= 16'h18) return 1'b1;
+    if (addr >= 16'h0200 && addr < 16'h0300 && off <= 16'h10) return 1'b1;
+    if (addr >= 16'h0420 && addr <= 16'h043C) return 1'b1;
+    if (addr >= 16'h1000 && addr < 16'h1000 + 16'(8 * qual_entries)) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic [31:0] strobe_merge(logic [31:0] old, logic [31:0] data, logic [3:0] strb);
+    for (int b = 0; b < 4; b++)
+      if (strb[b]) old[8*b +: 8] = data[8*b +: 8];
+    return old;
+  endfunction
+
+  function automatic bit write_error(logic [15:0] addr, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] value;
+    addr[1:0] = 2'b00;
+    if (!reg_mapped(addr)) return 1'b1;
+    if (addr == 16'h0400) begin
+      value = strobe_merge({16'd0, m_rb_ctrl}, data, strb);
+      return value[3:0] > 4'd11;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void load_entry(int source, int a);
+    logic [255:0] entry;
+    if (source < 8) begin
+      entry = tr_mem[source][a];
+      m_entry_known = tr_known[source][a];
+    end else begin
+      entry = {192'd0, rg_mem[source - 8][a]};
+      m_entry_known = rg_known[source - 8][a];
+    end
+    for (int k = 0; k < 8; k++) m_entry[k] = entry[32*k +: 32];
+  endfunction
+
+  function automatic void model_write(logic [15:0] addr, logic [31:0] data, logic [3:0] strb);
+    logic [31:0] value;
+    int c;
+    int l;
+    int e;
+    int off;
+    logic [31:0] mask;
+    addr[1:0] = 2'b00;
+    mask = {{8{strb[3]}}, {8{strb[2]}}, {8{strb[1]}}, {8{strb[0]}}};
+    off = addr & 16'h1F;
+    if (addr == 16'h0004) begin
+      value = strobe_merge({31'd0, m_inv_check_en}, data, strb);
+      m_inv_check_en = value[0];
+    end else if (addr == 16'h0008) begin
+      if ((data & mask) & 32'h1) begin
+        for (int k = 0; k < 8; k++) begin
+          m_checked[k] = '0;
+          m_failed[k] = '0;
+        end
+        for (int k = 0; k < 4; k++) begin
+          m_missed[k] = '0;
+          m_overflow[k] = 1'b0;
+        end
+      end
+    end else if (addr >= 16'h0100 && addr < 16'h0180) begin
+      c = (addr - 16'h0100) >> 5;
+      if (off == 16'h00) begin
+        value = strobe_merge({15'd0, m_pair_en[c], 1'b0, m_wl[c], 1'b0, m_rl[c]}, data, strb);
+        m_rl[c] = value[6:0];
+        m_wl[c] = value[14:8];
+        if (value[16] && !m_pair_en[c])
+          m_settle_end[c] = cyc + ((m_rl[c] > m_wl[c]) ? int'(m_rl[c]) : int'(m_wl[c])) + 2;
+        if (value[16] != m_pair_en[c]) q_count[c] = 0;
+        m_pair_en[c] = value[16];
+      end else if (off == 16'h04) begin
+        value = strobe_merge({16'd0, m_wck_idle[c], m_wck_pre[c]}, data, strb);
+        m_wck_pre[c] = value[7:0];
+        m_wck_idle[c] = value[15:8];
+      end else if (off == 16'h10) begin
+        value = strobe_merge({24'd0, m_ring_post[c]}, data, strb);
+        m_ring_post[c] = value[7:0];
+      end else if (off == 16'h18) begin
+        if ((data & mask) & 32'h1) begin
+          rg_wptr[c] = 0;
+          rg_wrap[c] = 1'b0;
+          rg_stopped[c] = 1'b0;
+          rg_triggered[c] = 1'b0;
+        end
+        if ((data & mask) & 32'h2) rg_stopped[c] = 1'b1;
+      end
+    end else if (addr >= 16'h0200 && addr < 16'h0300) begin
+      l = (addr - 16'h0200) >> 5;
+      if (off == 16'h08) begin
+        value = strobe_merge({24'd0, m_post_count[l]}, data, strb);
+        m_post_count[l] = value[7:0];
+      end else if (off == 16'h10) begin
+        if ((data & mask) & 32'h1) begin
+          tr_wptr[l] = 0;
+          tr_wrap[l] = 1'b0;
+          tr_stopped[l] = 1'b0;
+          tr_triggered[l] = 1'b0;
+        end
+        if ((data & mask) & 32'h2) tr_stopped[l] = 1'b1;
+      end
+    end else if (addr == 16'h0400) begin
+      value = strobe_merge({16'd0, m_rb_ctrl}, data, strb);
+      if (value[3:0] <= 4'd11) begin
+        m_rb_ctrl = {value[15:8], 4'd0, value[3:0]};
+        load_entry(value[3:0], value[15:8]);
+      end
+    end else if (addr >= 16'h1000 && addr < 16'h1000 + 16'(8 * qual_entries)) begin
+      e = (addr - 16'h1000) >> 3;
+      if (addr[2]) begin
+        value = strobe_merge({14'd0, m_qaction[e]}, data, strb);
+        m_qaction[e] = {value[17:8], 1'b0, value[6:0]};
+      end else begin
+        value = strobe_merge({10'd0, m_qmatch[e]}, data, strb);
+        m_qmatch[e] = value[21:0];
+      end
+    end
+  endfunction
+
+  // expected read data, with 'known' cleared where the model cannot tell
+  function automatic logic [31:0] model_read(logic [15:0] addr, output bit err, output bit known);
+    int c;
+    int l;
+    int e;
+    int off;
+    logic [31:0] value;
+    addr[1:0] = 2'b00;
+    err = !reg_mapped(addr);
+    known = 1'b1;
+    value = '0;
+    off = addr & 16'h1F;
+    if (err) return '0;
+    if (addr == 16'h0000) begin
+      value = {16'h4C50, 8'(qual_entries), 8'h01};
+    end else if (addr == 16'h0004) begin
+      value = {31'd0, m_inv_check_en};
+    end else if (addr == 16'h000C) begin
+      for (int k = 0; k < 8; k++) value[k] = tr_stopped[k];
+      for (int k = 0; k < 4; k++) value[8 + k] = rg_stopped[k];
+    end else if (addr >= 16'h0100 && addr < 16'h0180) begin
+      c = (addr - 16'h0100) >> 5;
+      case (off)
+        16'h00: value = {15'd0, m_pair_en[c], 1'b0, m_wl[c], 1'b0, m_rl[c]};
+        16'h04: value = {16'd0, m_wck_idle[c], m_wck_pre[c]};
+        16'h08: begin
+          value[1:0] = m_sync[c];
+          value[6:2] = 5'(q_count[c]);
+          value[8] = m_pair_en[c] && cyc < m_settle_end[c];
+          value[9] = m_overflow[c];
+        end
+        16'h0C: value = {16'd0, m_missed[c]};
+        16'h10: value = {24'd0, m_ring_post[c]};
+        16'h14: value = {21'd0, rg_triggered[c], rg_stopped[c], rg_wrap[c], 8'(rg_wptr[c])};
+        default: value = '0;
+      endcase
+    end else if (addr >= 16'h0200 && addr < 16'h0300) begin
+      l = (addr - 16'h0200) >> 5;
+      case (off)
+        16'h00: value = m_checked[l];
+        16'h04: value = m_failed[l];
+        16'h08: value = {24'd0, m_post_count[l]};
+        16'h0C: value = {21'd0, tr_triggered[l], tr_stopped[l], tr_wrap[l], 8'(tr_wptr[l])};
+        default: value = '0;
+      endcase
+    end else if (addr == 16'h0400) begin
+      value = {16'd0, m_rb_ctrl};
+    end else if (addr >= 16'h0420 && addr <= 16'h043C) begin
+      value = m_entry[(addr - 16'h0420) >> 2];
+      known = m_entry_known;
+    end else if (addr >= 16'h1000) begin
+      e = (addr - 16'h1000) >> 3;
+      value = addr[2] ? {14'd0, m_qaction[e]} : {10'd0, m_qmatch[e]};
+    end
+    return value;
+  endfunction
+
+  // apb master
+  real last_reset_ns = 0.0;
+  int wait_states_min = 1000;
+  int wait_states_max = 0;
+
+  always @(negedge core_rst_n or negedge apb_rst_n or posedge core_rst_n or posedge apb_rst_n)
+    last_reset_ns = $realtime;
+
+  // one process drives the bus, so that the tasks which call it stay small
+  int xfer_kind;
+  bit xfer_write;
+  logic [31:0] xfer_care;
+  logic [15:0] xfer_addr;
+  logic [31:0] xfer_wdata;
+  logic [3:0] xfer_strb;
+  logic [31:0] xfer_rdata;
+  bit xfer_err;
+  bit xfer_done;
+  int xfer_requested = 0;
+  int xfer_served = 0;
+
+  // kind 0 is a bare transfer, 1 a checked write, 2 a checked read and 3 a read
+  // that must complete. A read is compared with the model before and after the
+  // transfer, since the value is taken at an unknown core edge in between.
+  initial begin : apb_master
+    int waited;
+    logic [31:0] prior;
+    logic [31:0] later;
+    logic [31:0] seen;
+    bit expected_err;
+    bit known;
+    forever begin
+      wait (xfer_requested != xfer_served);
+      if (xfer_kind == 1) expected_err = write_error(xfer_addr, xfer_wdata, xfer_strb);
+      if (xfer_kind == 2) prior = model_read(xfer_addr, expected_err, known);
+      waited = 0;
+      xfer_done = 1'b0;
+      xfer_err = 1'b0;
+      xfer_rdata = '0;
+      @(posedge apb_clk);
+      while (!apb_rst_n) @(posedge apb_clk);
+      apb_psel <= 1'b1;
+      apb_penable <= 1'b0;
+      apb_pwrite <= xfer_write;
+      apb_paddr <= xfer_addr;
+      apb_pwdata <= xfer_write ? xfer_wdata : $urandom;
+      apb_pstrb <= xfer_write ? xfer_strb : 4'b0000;
+      @(posedge apb_clk);
+      apb_penable <= 1'b1;
+      forever begin
+        @(negedge apb_clk);
+        if (!apb_rst_n) break;
+        if (apb_pready === 1'b1) begin
+          xfer_rdata = apb_prdata;
+          xfer_err = apb_pslverr === 1'b1;
+          xfer_done = 1'b1;
+          // wait states of a transfer away from any reset
+          if (!xfer_err && $realtime > last_reset_ns + 100.0) begin
+            if (waited < wait_states_min) wait_states_min = waited;
+            if (waited > wait_states_max) wait_states_max = waited;
+            checks++;
+            if (waited < 3 || waited > ((xfer_write && xfer_addr[15:2] == 14'h0100) ? 7 : 5))
+              fail($sformatf("%s %h took %0d wait states", xfer_write ? "write" : "read", xfer_addr, waited));
+          end
+          break;
+        end
+        waited++;
+        if (waited > 200) begin
+          fail($sformatf("APB transfer to %h never completed", xfer_addr));
+          break;
+        end
+      end
+      @(posedge apb_clk);
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      seen = xfer_rdata;
+      if (xfer_kind == 1) begin
+        checks++;
+        if (!xfer_done)
+          fail($sformatf("write %h aborted", xfer_addr));
+        else if (xfer_err != expected_err)
+          fail($sformatf("write %h data %h: PSLVERR %0d, expected %0d", xfer_addr, xfer_wdata, xfer_err, expected_err));
+        if (xfer_done && !xfer_err) model_write(xfer_addr, xfer_wdata, xfer_strb);
+      end else if (xfer_kind == 2) begin
+        later = model_read(xfer_addr, expected_err, known);
+        checks++;
+        if (!xfer_done)
+          fail($sformatf("read %h aborted", xfer_addr));
+        else if (xfer_err != expected_err)
+          fail($sformatf("read %h: PSLVERR %0d, expected %0d", xfer_addr, xfer_err, expected_err));
+        else if (xfer_err && seen !== '0)
+          fail($sformatf("read %h with PSLVERR returned %h", xfer_addr, seen));
+        else if (known && (seen & xfer_care) !== (prior & xfer_care) && (seen & xfer_care) !== (later & xfer_care))
+          fail($sformatf("read %h: expected %h, seen %h", xfer_addr, later & xfer_care, seen & xfer_care));
+      end else if (xfer_kind == 3) begin
+        if (!xfer_done || xfer_err) fail($sformatf("read %h failed", xfer_addr));
+      end
+      xfer_served = xfer_requested;
+    end
+  end
+
+  task automatic apb_request(int kind, bit write, logic [15:0] addr, logic [31:0] wdata,
+                             logic [3:0] strb, logic [31:0] care);
+    xfer_kind = kind;
+    xfer_write = write;
+    xfer_addr = addr;
+    xfer_wdata = wdata;
+    xfer_strb = strb;
+    xfer_care = care;
+    xfer_requested++;
+    wait (xfer_served == xfer_requested);
+  endtask
+
+  task automatic apb_xfer(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                          input logic [3:0] strb, output logic [31:0] rdata, output bit err,
+                          output bit done);
+    apb_request(0, write, addr, wdata, strb, '0);
+    rdata = xfer_rdata;
+    err = xfer_err;
+    done = xfer_done;
+  endtask
+
+  task automatic write_reg(logic [15:0] addr, logic [31:0] data, logic [3:0] strb = 4'hF);
+    apb_request(1, 1'b1, addr, data, strb, '0);
+  endtask
+
+  task automatic check_reg(logic [15:0] addr, logic [31:0] care = '1);
+    apb_request(2, 1'b0, addr, '0, 4'h0, care);
+  endtask
+
+  task automatic read_reg(logic [15:0] addr, output logic [31:0] rdata);
+    apb_request(3, 1'b0, addr, '0, 4'h0, '0);
+    rdata = xfer_rdata;
+  endtask
+
+  // test helpers
+  task automatic wait_cycles(int n);
+    repeat (n) @(negedge core_clk);
+  endtask
+
+  task automatic stop_traffic();
+    for (int c = 0; c < 4; c++) gen_mode[c] = 0;
+  endtask
+
+  task automatic drain();
+    int busy;
+    stop_traffic();
+    do begin
+      wait_cycles(1);
+      busy = 0;
+      for (int c = 0; c < 4; c++)
+        busy += sched_count[c] + int'(second_due[c]) + ca_plan[c].num() + burst_plan[c].num()
+                + half_plan[c].num();
+    end while (busy != 0);
+    wait_cycles(16);
+  endtask
+
+  task automatic check_status();
+    check_reg(16'h000C);
+    for (int c = 0; c < 4; c++) begin
+      check_reg(16'h0100 + 16'(32 * c));
+      check_reg(16'h0108 + 16'(32 * c), 32'h0000_02FF);
+      check_reg(16'h010C + 16'(32 * c));
+      check_reg(16'h0114 + 16'(32 * c));
+    end
+    for (int l = 0; l < 8; l++) begin
+      check_reg(16'h0200 + 16'(32 * l));
+      check_reg(16'h0204 + 16'(32 * l));
+      check_reg(16'h020C + 16'(32 * l));
+    end
+  endtask
+
+  task automatic check_entry(int source, int a, int words = 8);
+    write_reg(16'h0400, {16'd0, 8'(a), 4'd0, 4'(source)});
+    for (int k = 0; k < words; k++)
+      check_reg(16'h0420 + 16'(4 * k));
+  endtask
+
+  task automatic check_trace(int lane, int first, int count, int words = 8);
+    for (int k = 0; k < count; k++)
+      check_entry(lane, (first + k) & 255, words);
+  endtask
+
+  task automatic check_ring(int c, int first, int count);
+    for (int k = 0; k < count; k++)
+      check_entry(8 + c, (first + k) & 255, 2);
+  endtask
+
+  function automatic logic [31:0] entry_action(logic [7:0] lanes, logic [6:0] classes, bit log, bit trig);
+    return {14'd0, trig, log, lanes, 1'b0, classes};
+  endfunction
+
+  function automatic logic [31:0] entry_match(bit rd, bit wr, logic [3:0] bank, logic [3:0] bank_care,
+                                              logic [5:0] col, logic [5:0] col_care);
+    return {10'd0, wr, rd, col_care, col, bank_care, bank};
+  endfunction
+
+  task automatic set_entry(int e, logic [31:0] match, logic [31:0] action);
+    write_reg(16'h1000 + 16'(8 * e), match);
+    write_reg(16'h1004 + 16'(8 * e), action);
+  endtask
+
+  task automatic clear_table();
+    for (int e = 0; e < qual_entries; e++)
+      if (m_qaction[e] != 0) write_reg(16'h1004 + 16'(8 * e), 32'd0);
+  endtask
+
+  task automatic sync_channel(int c, int at);
+    ca_plan[c][cyc + at] = {1'b1, cas_bits(4'b0010)};
+  endtask
+
+  task automatic core_reset_pulse(real length_ns);
+    core_rst_n = 1'b0;
+    #(length_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset_pulse(real length_ns);
+    apb_rst_n = 1'b0;
+    #(length_ns);
+    apb_rst_n = 1'b1;
+  endtask
+
+  // three core and three apb cycles for the end of reset to reach the slave
+  task automatic wait_core_ready();
+    #(3.0 * core_period + 4.0 * apb_period);
+    @(posedge apb_clk);
+  endtask
+
+  // the entry count is a parameter of the design, read from ID
+  task automatic learn_id();
+    logic [31:0] id;
+    read_reg(16'h0000, id);
+    checks++;
+    if (id[31:16] !== 16'h4C50 || id[7:0] !== 8'h01 || id[15:8] < 8'd16 || id[15:8] > 8'd48)
+      fail($sformatf("ID reads %h", id));
+    else
+      qual_entries = id[15:8];
+  endtask
+
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    model_power_up();
+    gen_reset();
+    run_model = 1'b1;
+    #60.0;
+    @(posedge apb_clk);
+    #1.0;
+    apb_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    learn_id();
+  endtask
+
+  task automatic start_paired(int c, int rl, int wl, int gap, int rd_pct, int err_permille);
+    gen_rl[c] = rl;
+    gen_wl[c] = wl;
+    gen_gap[c] = gap;
+    gen_rd_pct[c] = rd_pct;
+    gen_err_permille[c] = err_permille;
+    gen_next[c] = cyc + 1;
+    gen_mode[c] = 1;
+  endtask
+
+  task automatic start_bursts(int c, int gap, int err_permille);
+    gen_gap[c] = gap;
+    gen_err_permille[c] = err_permille;
+    gen_next[c] = cyc + 1;
+    gen_mode[c] = 2;
+  endtask
+
+  task automatic wait_settled(int c);
+    while (cyc < m_settle_end[c] + 2) wait_cycles(1);
+  endtask
+
+  task automatic configure_channel(int c, int rl, int wl);
+    write_reg(16'h0100 + 16'(32 * c), {15'd0, 1'b1, 1'b0, 7'(wl), 1'b0, 7'(rl)});
+  endtask
+
+  // directed link-code bursts from tests/cases/link_vectors.hex
+  task automatic load_vectors();
+    lane_burst_t burst;
+    logic [4:0] cls;
+    for (int v = 0; v < 512; v++) vector_raw[v] = '0;
+    $readmemh("tests/cases/link_vectors.hex", vector_raw);
+    vector_count = 0;
+    while (vector_count < 512 && vector_raw[vector_count][47:40] == 8'hA5) begin
+      burst.data = vector_raw[vector_count][255:128];
+      burst.dmi = vector_raw[vector_count][127:112];
+      burst.par = vector_raw[vector_count][111:96];
+      vectors[vector_count] = burst;
+      cls = link_class(burst, 1'b1);
+      expect_eq($sformatf("vector %0d check bits", vector_count), 256'(check_of(burst.data, burst.dmi)),
+                256'(vector_raw[vector_count][88:80]));
+      expect_eq($sformatf("vector %0d flags", vector_count), 256'(flags_of(burst.data, burst.dmi)),
+                256'(vector_raw[vector_count][79:64]));
+      expect_eq($sformatf("vector %0d class", vector_count), 256'(cls), 256'(vector_raw[vector_count][60:56]));
+      vector_count++;
+    end
+    if (vector_count < 300) fail($sformatf("only %0d link vectors loaded", vector_count));
+  endtask
+
+  task automatic run_vectors();
+    int busy;
+    for (int l = 0; l < 8; l++) vector_next[l] = l;
+    for (int c = 0; c < 4; c++) begin
+      gen_gap[c] = 2;
+      gen_next[c] = cyc + 1;
+      gen_mode[c] = 3;
+    end
+    do begin
+      wait_cycles(1);
+      busy = 0;
+      for (int l = 0; l < 8; l++) if (vector_next[l] < vector_count) busy++;
+    end while (busy != 0);
+    drain();
+  endtask
+
+  task automatic test_link();
+    int t;
+    power_up();
+    load_vectors();
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h04, 1'b0, 1'b1));
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+    run_vectors();
+    check_status();
+
+    // vector v sits in lane v % 8 at address v / 8
+    for (int v = 0; v < vector_count; v++)
+      if (v % 4 == 0) begin
+        check_entry(v % 8, v / 8);
+      end else begin
+        write_reg(16'h0400, {16'd0, 8'(v / 8), 4'd0, 4'(v % 8)});
+        for (int k = 4; k < 8; k++) check_reg(16'h0420 + 16'(4 * k));
+      end
+
+    // halves that do not make a burst are neither counted nor logged
+    t = cyc + 10;
+    for (int c = 0; c < 4; c++) begin
+      half_plan[c][t] = 2'd2;
+      half_plan[c][t + 3] = 2'd1;
+      half_plan[c][t + 6 + c % 2] = 2'd1;
+      burst_plan[c][t + 7 + c % 2] = 1'b1;
+      half_plan[c][t + 12] = 2'd1;
+      half_plan[c][t + 13] = 2'd1;
+      half_plan[c][t + 16] = 2'd2;
+      half_plan[c][t + 17] = 2'd2;
+    end
+    drain();
+    check_status();
+    check_trace(0, tr_wptr[0] - 1, 1);
+
+    // flags are still stored with the inversion check off
+    write_reg(16'h0004, 32'd0);
+    for (int l = 0; l < 8; l++) write_reg(16'h0210 + 16'(32 * l), 32'd1);
+    run_vectors();
+    check_status();
+    for (int v = 0; v < vector_count; v++)
+      if (vector_raw[v][55:48] == 8'd7 || vector_raw[v][55:48] == 8'd9 || v % 37 == 0)
+        check_entry(v % 8, v / 8);
+  endtask
+
+  task automatic test_workload();
+    int slots;
+    int start [4];
+    int done;
+    logic [31:0] value;
+    real bits;
+    real gbps;
+    slots = 2000;
+    void'($value$plusargs("slots=%d", slots));
+    power_up();
+    for (int c = 0; c < 4; c++) configure_channel(c, 18 + 2 * c, 18 + 2 * c);
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 0, 4'd3, 4'hF, 0, 0), entry_action(8'hFF, 7'h04, 1'b1, 1'b1));
+    set_entry(2, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h20, 7'h08, 1'b0, 1'b1));
+    set_entry(3, entry_match(0, 1, 4'd7, 4'hF, 6'h01, 6'h01), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd200);
+    for (int c = 0; c < 4; c++) write_reg(16'h0110 + 16'(32 * c), 32'd64);
+    for (int c = 0; c < 4; c++) sync_channel(c, 2);
+    wait_cycles(30);
+    for (int c = 0; c < 4; c++) wait_settled(c);
+    write_reg(16'h0008, 32'd1);
+
+    // every lane a burst every two cycles
+    for (int c = 0; c < 4; c++) begin
+      start[c] = gen_slots[c];
+      start_paired(c, 18 + 2 * c, 18 + 2 * c, 2, 50, 30);
+    end
+    do begin
+      wait_cycles(1);
+      done = 0;
+      for (int c = 0; c < 4; c++) begin
+        if (gen_mode[c] == 1 && sched_count[c] + gen_slots[c] - start[c] >= slots) gen_mode[c] = 0;
+        if (gen_mode[c] == 0) done++;
+      end
+    end while (done != 4);
+    drain();
+    check_status();
+
+    bits = 0.0;
+    for (int l = 0; l < 8; l++) begin
+      read_reg(16'h0200 + 16'(32 * l), value);
+      bits += 128.0 * value;
+    end
+    gbps = bits / (2.0 * slots * core_period);
+    $display("lpc_tb: %0d burst slots a lane, %0.0f bits checked", slots, bits);
+    $display("FIGURE throughput_gbps %0.1f", gbps);
+    if (gbps < 546.0) fail($sformatf("throughput %0.1f Gb/s", gbps));
+
+    for (int l = 0; l < 8; l++) check_trace(l, 0, 3);
+    for (int c = 0; c < 4; c++) check_ring(c, rg_wptr[c] - 3, 3);
+  endtask
+
+  task automatic wait_channel_idle(int c);
+    gen_mode[c] = 0;
+    while (sched_count[c] != 0 || second_due[c]) wait_cycles(1);
+    wait_cycles(4);
+  endtask
+
+  task automatic test_core_reset();
+    int t0;
+    power_up();
+    configure_channel(0, 32, 32);
+    configure_channel(1, 12, 12);
+    configure_channel(2, 10, 14);
+    // entries that compare context use column bit 5 so that the window around a PAIR_EN write can avoid them
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h03, 7'h60, 1'b0, 1'b1));
+    set_entry(1, entry_match(1, 0, 0, 0, 6'h20, 6'h20), entry_action(8'h03, 7'h00, 1'b1, 1'b0));
+    set_entry(2, entry_match(1, 0, 4'd5, 4'hF, 6'h20, 6'h20), entry_action(8'h03, 7'h00, 1'b0, 1'b1));
+    set_entry(3, entry_match(0, 1, 4'd2, 4'hF, 6'h20, 6'h20), entry_action(8'h3C, 7'h00, 1'b1, 1'b1));
+    for (int l = 0; l < 6; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+    for (int c = 0; c < 3; c++) sync_channel(c, 2);
+    wait_cycles(10);
+    for (int c = 0; c < 3; c++) wait_settled(c);
+    start_paired(0, 32, 32, 2, 100, 10);
+    start_paired(1, 12, 12, 2, 0, 10);
+    start_paired(2, 10, 14, 3, 50, 10);
+    wait_cycles(400);
+
+    // core reset in mid-traffic, with 16 reads in flight on channel 0
+    $display("lpc_tb: core reset in mid-traffic at cycle %0d, channel 0 queue %0d", cyc, q_count[0]);
+    core_reset_pulse(30.0);
+    watch_channel0 = 1'b1;
+    wait_core_ready();
+
+    // no burst has a context now, so entries that compare it can be written during traffic
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h03, 7'h60, 1'b0, 1'b1));
+    set_entry(1, entry_match(1, 0, 0, 0, 6'h20, 6'h20), entry_action(8'h03, 7'h00, 1'b1, 1'b0));
+    set_entry(2, entry_match(1, 0, 4'd5, 4'hF, 6'h20, 6'h20), entry_action(8'h03, 7'h00, 1'b0, 1'b1));
+    set_entry(3, entry_match(0, 1, 4'd2, 4'hF, 6'h20, 6'h20), entry_action(8'h3C, 7'h00, 1'b1, 1'b1));
+    for (int l = 0; l < 6; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+
+    // channel 1 bursts are logged whole, before RL and WL are programmed
+    wait_channel_idle(1);
+    set_entry(5, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h0C, 7'h00, 1'b1, 1'b0));
+    start_paired(1, 12, 12, 8, 0, 0);
+    wait_cycles(160);
+    write_reg(16'h0100, {16'd0, 1'b0, 7'd32, 1'b0, 7'd32});
+    write_reg(16'h0120, {16'd0, 1'b0, 7'd12, 1'b0, 7'd12});
+    write_reg(16'h0140, {16'd0, 1'b0, 7'd14, 1'b0, 7'd10});
+    wait_cycles(100);
+    wait_channel_idle(1);
+    for (int k = 0; k < tr_wptr[2]; k++) begin
+      if (k < 3) check_entry(2, k);
+      write_reg(16'h0400, {16'd0, 8'(k), 8'd2});
+      check_reg(16'h043C);
+      write_reg(16'h0400, {16'd0, 8'(k), 8'd3});
+      check_reg(16'h043C);
+    end
+    write_reg(16'h1004 + 16'(8 * 5), 32'd0);
+    configure_channel(1, 12, 12);
+    check_reg(16'h0128, 32'h0000_02FF);
+    wait_settled(1);
+    start_paired(1, 12, 12, 2, 0, 10);
+
+    // PAIR_EN on the running channels, commands in the write's window avoid column bit 5
+    gen_ctx_quiet[0] = 1'b1;
+    configure_channel(0, 32, 32);
+    gen_ctx_quiet[0] = 1'b0;
+    check_reg(16'h0108, 32'h0000_0003);
+    gen_ctx_quiet[2] = 1'b1;
+    configure_channel(2, 10, 14);
+    gen_ctx_quiet[2] = 1'b0;
+    wait_cycles(700);
+    drain();
+    watch_channel0 = 1'b0;
+    check_status();
+    check_trace(0, 0, 12);
+    check_trace(1, tr_wptr[1] - 12, 12);
+    check_trace(4, tr_wptr[4] - 4, 4);
+
+    // channel 3: no command, overflow at the seventeenth read, an early burst, a write without burst
+    write_reg(16'h0164, {16'd0, 8'd120, 8'd2});
+    configure_channel(3, 100, 100);
+    check_reg(16'h0168, 32'h0000_0100);
+    set_entry(6, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hC0, 7'h20, 1'b1, 1'b1));
+    write_reg(16'h02C8, 32'd255);
+    write_reg(16'h02E8, 32'd255);
+    wait_settled(3);
+    t0 = cyc + 10;
+    burst_plan[3][t0] = 1'b1;
+    for (int i = 0; i < 17; i++) begin
+      ca_plan[3][t0 + 4 + 2 * i] = {1'b1, command_bits(1'b0, 4'(i), 6'(3 * i))};
+      burst_plan[3][t0 + 104 + 2 * i] = 1'b1;
+    end
+    ca_plan[3][t0 + 200] = {1'b1, command_bits(1'b0, 4'd9, 6'd9)};
+    burst_plan[3][t0 + 299] = 1'b1;
+    ca_plan[3][t0 + 310] = {1'b1, command_bits(1'b1, 4'd1, 6'd2)};
+    // a first half without its second half still takes its entry, so no miss
+    ca_plan[3][t0 + 330] = {1'b1, command_bits(1'b0, 4'd3, 6'd4)};
+    half_plan[3][t0 + 430] = 2'd1;
+    ca_plan[3][t0 + 332] = {1'b1, command_bits(1'b0, 4'd5, 6'd6)};
+    burst_plan[3][t0 + 432] = 1'b1;
+    while (cyc < t0 + 50) wait_cycles(1);
+    check_reg(16'h0168, 32'h0000_027F);
+    while (cyc < t0 + 480) wait_cycles(1);
+    drain();
+    check_status();
+    check_trace(6, 0, tr_wptr[6]);
+    check_trace(7, 0, 2);
+    write_reg(16'h0008, 32'd1);
+    check_status();
+  endtask
+
+  task automatic test_sync();
+    int base [4];
+    int s;
+    int pre;
+    int idle;
+    power_up();
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h40, 1'b0, 1'b1));
+    write_reg(16'h0104, {16'd0, 8'd20, 8'd2});
+    write_reg(16'h0124, {16'd0, 8'd5, 8'd0});
+    write_reg(16'h0144, {16'd0, 8'd0, 8'd7});
+    write_reg(16'h0164, {16'd0, 8'd9, 8'd3});
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+    check_reg(16'h0108);
+
+    for (int c = 0; c < 4; c++) begin
+      pre = m_wck_pre[c];
+      idle = m_wck_idle[c];
+      s = cyc + 20;
+      ca_plan[c][s - 4] = {1'b1, cas_bits(4'b1000)};
+      // a burst k cycles after a sync, then a stop
+      for (int k = 1; k <= pre + 3; k++) begin
+        ca_plan[c][s] = {1'b1, cas_bits(4'(1 << (k % 3)))};
+        burst_plan[c][s + k] = 1'b1;
+        ca_plan[c][s + k + 2] = {1'b1, cas_bits(4'b1000)};
+        s = s + k + 5;
+      end
+      // idle expiry: the burst one cycle after the last idle cycle still sees SYNCED
+      ca_plan[c][s] = {1'b1, cas_bits(4'b0100)};
+      s = s + pre + 2;
+      ca_plan[c][s] = {1'b1, command_bits(1'b0, 4'd1, 6'd1)};
+      burst_plan[c][s + idle + 1] = 1'b1;
+      s = s + idle + 1;
+      burst_plan[c][s + idle + 2] = 1'b1;
+      s = s + idle + 6;
+      // sync and stop together stop, a CAS without flags and unknown codes do nothing
+      ca_plan[c][s] = {1'b1, cas_bits(4'b0001)};
+      s = s + pre + 2;
+      ca_plan[c][s] = {1'b1, cas_bits(4'b1001)};
+      burst_plan[c][s + 2] = 1'b1;
+      ca_plan[c][s + 5] = {1'b1, cas_bits(4'b0000)};
+      ca_plan[c][s + 6] = {1'b1, 14'h3FFC};
+      ca_plan[c][s + 7] = {1'b1, 14'h2AA8};
+      burst_plan[c][s + 8] = 1'b1;
+      s = s + 12;
+      // a sync while SYNCED only restarts the idle count
+      ca_plan[c][s] = {1'b1, cas_bits(4'b0010)};
+      s = s + pre + 2;
+      burst_plan[c][s] = 1'b1;
+      ca_plan[c][s + idle] = {1'b1, cas_bits(4'b0010)};
+      burst_plan[c][s + ((idle > 0) ? 2 * idle + 1 : 2)] = 1'b1;
+      s = s + 2 * idle + 5;
+      base[c] = s;
+    end
+    while (cyc < base[0] + 10 || cyc < base[1] + 10 || cyc < base[2] + 10 || cyc < base[3] + 10)
+      wait_cycles(1);
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++)
+      for (int a = 0; a < tr_wptr[l]; a++) begin
+        write_reg(16'h0400, {16'd0, 8'(a), 4'd0, 4'(l)});
+        check_reg(16'h0430);
+        check_reg(16'h043C);
+      end
+
+    // sustained traffic keeps SYNCED, then idle expiry and the OFF state in status
+    for (int c = 0; c < 4; c++) begin
+      sync_channel(c, 2);
+      start_bursts(c, 4, 20);
+    end
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++) check_reg(16'h0108 + 16'(32 * c), 32'h3);
+    drain();
+    wait_cycles(300);
+    for (int c = 0; c < 4; c++) check_reg(16'h0108 + 16'(32 * c), 32'h3);
+    for (int c = 0; c < 4; c++) start_bursts(c, 6, 20);
+    wait_cycles(100);
+    drain();
+    check_status();
+    check_trace(0, tr_wptr[0] - 4, 4);
+
+    // after a core reset, UNKNOWN holds through activity and a sync, and expires to OFF
+    core_reset_pulse(30.0);
+    s = cyc;
+    for (int k = 0; k < 12; k++) burst_plan[1][s + 20 + 50 * k] = 1'b1;
+    ca_plan[1][s + 300] = {1'b1, cas_bits(4'b0001)};
+    burst_plan[2][s + 200] = 1'b1;
+    ca_plan[3][s + 40] = {1'b1, cas_bits(4'b0100)};
+    burst_plan[3][s + 50] = 1'b1;
+    burst_plan[3][s + 140] = 1'b1;
+    wait_core_ready();
+    check_reg(16'h0108, 32'h3);
+    while (cyc < s + 700) wait_cycles(1);
+    drain();
+    check_status();
+  endtask
+
+  task automatic test_qualifier();
+    logic [31:0] match;
+    logic [31:0] action;
+    power_up();
+    configure_channel(0, 16, 16);
+    configure_channel(2, 20, 20);
+    configure_channel(3, 12, 12);
+    for (int c = 0; c < 4; c++) sync_channel(c, 2);
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+    set_entry(0, entry_match(1, 1, 0, 0, 6'h00, 6'h01), entry_action(8'h0C, 7'h00, 1'b0, 1'b1));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h0C, 7'h1F, 1'b0, 1'b1));
+    set_entry(2, entry_match(1, 0, 0, 0, 0, 0), entry_action(8'h30, 7'h20, 1'b1, 1'b0));
+    set_entry(3, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h30, 7'h20, 1'b1, 1'b0));
+    set_entry(4, entry_match(1, 0, 4'b1010, 4'b1110, 0, 0), entry_action(8'h01, 7'h00, 1'b0, 1'b1));
+    set_entry(5, entry_match(0, 1, 0, 0, 6'h20, 6'h21), entry_action(8'h02, 7'h07, 1'b1, 1'b0));
+    set_entry(6, entry_match(0, 0, 0, 0, 0, 0), entry_action(8'hC0, 7'h00, 1'b1, 1'b1));
+    set_entry(7, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h80, 7'h10, 1'b0, 1'b1));
+    set_entry(8, entry_match(1, 1, 4'd6, 4'hF, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(9, entry_match(0, 1, 4'd6, 4'hF, 0, 0), entry_action(8'hC0, 7'h00, 1'b1, 1'b0));
+    wait_cycles(30);
+    for (int c = 0; c < 4; c++) wait_settled(c);
+    start_paired(0, 16, 16, 2, 50, 200);
+    start_bursts(1, 4, 200);
+    start_bursts(2, 6, 100);
+    start_paired(3, 12, 12, 4, 50, 100);
+    wait_cycles(600);
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 2, 2);
+
+    // random tables
+    for (int round = 0; round < 2; round++) begin
+      clear_table();
+      for (int l = 0; l < 8; l++) write_reg(16'h0210 + 16'(32 * l), 32'd1);
+      for (int e = 0; e < qual_entries; e++) begin
+        match = $urandom;
+        if ($urandom_range(2) == 0) match[21:20] = 2'b11;
+        if ($urandom_range(1) == 0) match[7:4] = 4'h0;
+        if ($urandom_range(1) == 0) match[19:14] = 6'h00;
+        action = $urandom;
+        action[16] = $urandom_range(2) == 0;
+        action[17] = $urandom_range(5) == 0;
+        if ($urandom_range(2) == 0) action[6:0] = 7'h00;
+        set_entry(e, match, action);
+      end
+      start_paired(0, 16, 16, 2, 50, 200);
+      start_bursts(1, 4, 200);
+      start_bursts(2, 6, 100);
+      start_paired(3, 12, 12, 2, 50, 100);
+      wait_cycles(500);
+      drain();
+      check_status();
+      for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
+    end
+    for (int e = 0; e < qual_entries; e += 5) begin
+      check_reg(16'h1000 + 16'(8 * e));
+      check_reg(16'h1004 + 16'(8 * e));
+    end
+  endtask
+
+  task automatic test_trace();
+    power_up();
+    for (int c = 0; c < 4; c++) configure_channel(c, 16, 16);
+    for (int c = 0; c < 4; c++) sync_channel(c, 2);
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h08, 1'b0, 1'b1));
+    write_reg(16'h0208, 32'd100);
+    write_reg(16'h0228, 32'd0);
+    write_reg(16'h0248, 32'd255);
+    write_reg(16'h0268, 32'd1);
+    for (int l = 4; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd37);
+    write_reg(16'h0110, 32'd20);
+    write_reg(16'h0130, 32'd0);
+    write_reg(16'h0150, 32'd255);
+    write_reg(16'h0170, 32'd3);
+    wait_cycles(30);
+    for (int c = 0; c < 4; c++) wait_settled(c);
+
+    // full-rate logging, then one unused-parity burst a lane as its trigger
+    for (int c = 0; c < 4; c++) begin
+      gen_err_kinds[c] = 3;
+      start_paired(c, 16, 16, 2, 50, 20);
+    end
+    wait_cycles(700);
+    for (int l = 0; l < 8; l++) begin
+      force_kind[l] = 3;
+      wait_cycles(8);
+    end
+    wait_cycles(400);
+    drain();
+    check_status();
+
+    // every entry of a stopped trace and ring
+    check_trace(0, 0, 256);
+    check_ring(0, 0, 256);
+    for (int k = 1; k <= 4; k++) begin
+      check_entry(9, (rg_wptr[1] - k) & 255);
+      check_entry(11, (rg_wptr[3] - k) & 255);
+    end
+    for (int l = 1; l < 8; l++) check_trace(l, tr_wptr[l] - 2, 2);
+
+    // STOP on a running trace and ring, then RESTART of all
+    write_reg(16'h0250, 32'd2);
+    write_reg(16'h0158, 32'd2);
+    for (int c = 0; c < 4; c++) start_paired(c, 16, 16, 2, 50, 20);
+    wait_cycles(100);
+    drain();
+    check_status();
+    write_reg(16'h0210, 32'd1, 4'b1110);
+    write_reg(16'h0118, 32'd1, 4'b1110);
+    check_status();
+    for (int l = 0; l < 8; l++) write_reg(16'h0210 + 16'(32 * l), 32'd1);
+    for (int c = 0; c < 4; c++) write_reg(16'h0118 + 16'(32 * c), 32'd1);
+    check_status();
+    for (int c = 0; c < 4; c++) start_paired(c, 16, 16, 2, 50, 20);
+    wait_cycles(100);
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, 0, 1);
+    for (int c = 0; c < 4; c++) check_ring(c, 0, 1);
+  endtask
+
+  // the eight words must be one whole entry, old or new
+  task automatic live_entry(int source, int a);
+    logic [255:0] seen;
+    logic [255:0] now;
+    logic [255:0] prior;
+    bit now_known;
+    bit old_known;
+    logic [31:0] word;
+    write_reg(16'h0400, {16'd0, 8'(a), 4'd0, 4'(source)});
+    if (source < 8) begin
+      now = tr_mem[source][a];
+      prior = tr_prev[source][a];
+      now_known = tr_known[source][a];
+      old_known = tr_prev_known[source][a];
+    end else begin
+      now = {192'd0, rg_mem[source - 8][a]};
+      prior = {192'd0, rg_prev[source - 8][a]};
+      now_known = rg_known[source - 8][a];
+      old_known = rg_prev_known[source - 8][a];
+    end
+    for (int k = 0; k < 8; k++) begin
+      read_reg(16'h0420 + 16'(4 * k), word);
+      seen[32*k +: 32] = word;
+    end
+    checks++;
+    if (!(now_known && seen == now) && !(old_known && seen == prior))
+      fail($sformatf("entry %0d of source %0d mixes bursts or is wrong: %h (new %h, old %h)",
+                     a, source, seen, now, prior));
+  endtask
+
+  task automatic test_readback_live();
+    int offset;
+    power_up();
+    configure_channel(0, 16, 16);
+    configure_channel(1, 16, 16);
+    for (int c = 0; c < 4; c++) sync_channel(c, 2);
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h0F, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h80, 7'h08, 1'b0, 1'b1));
+    wait_cycles(30);
+    wait_settled(0);
+    wait_settled(1);
+    start_paired(0, 16, 16, 2, 50, 20);
+    start_paired(1, 16, 16, 2, 50, 20);
+    start_bursts(3, 10, 0);
+    wait_cycles(300);
+    for (int n = 0; n < 40; n++) begin
+      if (n % 4 == 0) force_kind[7] = 3;
+      offset = int'($urandom_range(3)) - 1;
+      live_entry(n % 4, (tr_wptr[n % 4] + offset) & 255);
+      if (n % 5 == 0) live_entry(8 + n % 2, (rg_wptr[n % 2] + offset) & 255);
+    end
+    write_reg(16'h0400, 32'h0000_050C);
+    write_reg(16'h0400, 32'h0000_050F);
+    write_reg(16'h0400, 32'h0000_0701);
+    check_reg(16'h0400);
+    drain();
+    check_status();
+    check_trace(0, tr_wptr[0] - 2, 2);
+  endtask
+
+  // apb accesses next to resets
+  task automatic first_access(string what);
+    logic [31:0] rdata;
+    bit err;
+    bit done;
+    apb_xfer(1'b0, 16'h0000, '0, 4'h0, rdata, err, done);
+    checks++;
+    if (!done)
+      fail($sformatf("first access after %s aborted", what));
+    else if (err && rdata !== '0)
+      fail($sformatf("first access after %s: PSLVERR with data %h", what, rdata));
+    else if (!err && (rdata[31:16] !== 16'h4C50 || rdata[7:0] !== 8'h01))
+      fail($sformatf("first access after %s read %h", what, rdata));
+    $display("lpc_tb: first access after %s: %s", what, err ? "PSLVERR" : "completed");
+  endtask
+
+  task automatic table_for_resets();
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h04, 1'b0, 1'b1));
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+  endtask
+
+  task automatic traffic_for_resets();
+    for (int c = 0; c < 4; c++) start_bursts(c, 2 + c, 60);
+  endtask
+
+  // a reset of one or both domains, asserted in cycle k of a transfer
+  task automatic reset_in_transfer(int kind, int k, bit write);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    bit err;
+    bit done;
+    real asserted;
+    real completed;
+    old_value = {24'd0, m_ring_post[3]};
+    new_value = {24'd0, ~m_ring_post[3]};
+    asserted = 0.0;
+    completed = 0.0;
+    fork
+      begin
+        if (kind == 0)
+          apb_xfer(write, write ? 16'h0144 : 16'h0000, 32'h0000_1234, 4'hF, rdata, err, done);
+        else
+          apb_xfer(write, write ? 16'h0170 : 16'h0000, new_value, 4'hF, rdata, err, done);
+        completed = $realtime;
+      end
+      begin
+        @(posedge apb_clk);
+        repeat (k) @(posedge apb_clk);
+        #0.7;
+        asserted = $realtime;
+        if (kind != 1) core_rst_n = 1'b0;
+        if (kind != 0) apb_rst_n = 1'b0;
+        #20.0;
+        apb_rst_n = 1'b1;
+        #4.0;
+        core_rst_n = 1'b1;
+      end
+    join
+    checks++;
+    if (kind != 1 && done && !err && completed > asserted + 4.0 * apb_period && asserted > 0.0)
+      fail($sformatf("transfer completed without PSLVERR %0.1f ns into a core reset (k=%0d)",
+                     completed - asserted, k));
+    if (done && err && rdata !== '0) fail("PSLVERR with read data");
+    if (done && !err && !write && rdata !== {16'h4C50, 8'(qual_entries), 8'h01})
+      fail($sformatf("read during reset gave %h", rdata));
+    wait_core_ready();
+    if (kind == 0) begin
+      check_reg(16'h0144);
+    end else begin
+      read_reg(16'h0170, value);
+      checks++;
+      if (kind == 1 && write) begin
+        if (done && !err && value !== new_value) fail("completed write lost by an APB reset");
+        if (value !== old_value && value !== new_value)
+          fail($sformatf("write cut by an APB reset left %h", value));
+        m_ring_post[3] = value[7:0];
+      end
+      check_reg(16'h0170);
+    end
+  endtask
+
+  task automatic test_resets();
+    // both resets at minimum length from a random start
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    model_power_up();
+    gen_reset();
+    run_model = 1'b1;
+    #20.0;
+    apb_rst_n = 1'b1;
+    #4.0;
+    core_rst_n = 1'b1;
+    first_access("both resets");
+    wait_core_ready();
+    learn_id();
+    check_status();
+
+    // errors before the table is written: no log, no trigger
+    traffic_for_resets();
+    wait_cycles(300);
+    drain();
+    check_status();
+
+    table_for_resets();
+    write_reg(16'h0100, {15'd0, 1'b1, 1'b0, 7'd16, 1'b0, 7'd16});
+    wait_settled(0);
+    start_paired(0, 16, 16, 2, 50, 60);
+    for (int c = 1; c < 4; c++) start_bursts(c, 2 + c, 60);
+    wait_cycles(200);
+
+    // core reset alone in mid-traffic, four release phases
+    for (int n = 0; n < 4; n++) begin
+      #(0.23 * n);
+      core_reset_pulse(24.0);
+      first_access("core reset");
+      wait_core_ready();
+      check_reg(16'h0004);
+      wait_cycles(40 + n);
+      drain();
+      check_status();
+      table_for_resets();
+      traffic_for_resets();
+      wait_cycles(100);
+    end
+
+    // apb reset alone in mid-traffic
+    apb_reset_pulse(20.0);
+    first_access("APB reset");
+    wait_cycles(100);
+
+    // both together in mid-traffic
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    #20.0;
+    apb_rst_n = 1'b1;
+    #4.0;
+    core_rst_n = 1'b1;
+    first_access("both resets in traffic");
+    wait_core_ready();
+    drain();
+    check_status();
+
+    // resets in every cycle of a transfer
+    write_reg(16'h0170, 32'h0000_0033);
+    for (int kind = 0; kind < 3; kind++)
+      for (int k = 0; k < 10; k++) begin
+        reset_in_transfer(kind, k, 1'b1);
+        reset_in_transfer(kind, k, 1'b0);
+        if (kind != 1) write_reg(16'h0170, 32'h0000_0033);
+      end
+
+    table_for_resets();
+    traffic_for_resets();
+    wait_cycles(200);
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
+  endtask
+
+  task automatic test_regs();
+    logic [15:0] unmapped [12];
+    logic [31:0] data;
+    logic [15:0] addr;
+    logic [3:0] strb;
+    power_up();
+
+    // reset values of the whole map
+    check_reg(16'h0000);
+    check_reg(16'h0001);
+    check_reg(16'h0003);
+    for (int a = 16'h0004; a <= 16'h000C; a += 4) check_reg(16'(a));
+    for (int c = 0; c < 4; c++)
+      for (int off = 0; off <= 16'h18; off += 4) check_reg(16'h0100 + 16'(32 * c + off));
+    for (int l = 0; l < 8; l++)
+      for (int off = 0; off <= 16'h10; off += 4) check_reg(16'h0200 + 16'(32 * l + off));
+    for (int a = 16'h0400; a <= 16'h043C; a += 4) if (a == 16'h0400 || a >= 16'h0420) check_reg(16'(a));
+    for (int e = 0; e < qual_entries; e++) begin
+      check_reg(16'h1000 + 16'(8 * e));
+      check_reg(16'h1004 + 16'(8 * e));
+    end
+
+    // unmapped addresses
+    unmapped = '{16'h0010, 16'h00FC, 16'h011C, 16'h0180, 16'h0214, 16'h021C, 16'h0300, 16'h0404,
+                 16'h041C, 16'h0440, 16'h1000 + 16'(8 * qual_entries), 16'hFFFC};
+    for (int k = 0; k < 12; k++) begin
+      check_reg(unmapped[k]);
+      write_reg(unmapped[k], 32'hFFFF_FFFF);
+    end
+
+    // writable fields with byte strobes
+    for (int n = 0; n < 120; n++) begin
+      case (n % 8)
+        0: addr = 16'h0004;
+        1: addr = 16'h0100 + 16'(32 * $urandom_range(3));
+        2: addr = 16'h0104 + 16'(32 * $urandom_range(3));
+        3: addr = 16'h0110 + 16'(32 * $urandom_range(3));
+        4: addr = 16'h0208 + 16'(32 * $urandom_range(7));
+        5: addr = 16'h0400;
+        default: addr = 16'h1000 + 16'(4 * $urandom_range(63));
+      endcase
+      data = $urandom;
+      strb = 4'($urandom);
+      if (addr == 16'h0400 && write_error(addr, data, strb)) begin
+        write_reg(addr, data, strb);
+        write_reg(addr, 32'h0000_1207);
+      end else begin
+        write_reg(addr, data, strb);
+      end
+      check_reg(addr);
+    end
+    for (int c = 0; c < 4; c++) write_reg(16'h0100 + 16'(32 * c), 32'd0);
+
+    // read-only registers ignore writes, write-only ones read 0
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0108 + 16'(32 * c), 32'hFFFF_FFFF);
+      write_reg(16'h010C + 16'(32 * c), 32'hFFFF_FFFF);
+      write_reg(16'h0114 + 16'(32 * c), 32'hFFFF_FFFF);
+    end
+    for (int l = 0; l < 8; l++) begin
+      write_reg(16'h0200 + 16'(32 * l), 32'hFFFF_FFFF);
+      write_reg(16'h0204 + 16'(32 * l), 32'hFFFF_FFFF);
+      write_reg(16'h020C + 16'(32 * l), 32'hFFFF_FFFF);
+    end
+    write_reg(16'h0000, 32'hFFFF_FFFF);
+    write_reg(16'h000C, 32'hFFFF_FFFF);
+    write_reg(16'h0424, 32'hFFFF_FFFF);
+    check_status();
+    check_reg(16'h0000);
+    check_reg(16'h0424);
+
+    // counters, CLEAR_COUNTERS and its strobe, OVERFLOW and MISSED
+    write_reg(16'h0004, 32'd1);
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h06, 1'b1, 1'b1));
+    for (int l = 0; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+    configure_channel(0, 100, 100);
+    wait_settled(0);
+    for (int i = 0; i < 17; i++) ca_plan[0][cyc + 10 + 2 * i] = {1'b1, command_bits(1'b0, 4'(i), 6'(i))};
+    for (int c = 1; c < 4; c++) start_bursts(c, 2, 100);
+    wait_cycles(300);
+    drain();
+    check_status();
+    write_reg(16'h0008, 32'h0000_0001, 4'b1110);
+    check_status();
+    write_reg(16'h0008, 32'h0000_0001, 4'b0001);
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, 0, 1);
+    for (int k = 12; k < 16; k++) write_reg(16'h0400, {16'h0007, 4'd0, 4'(k)});
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    init_code();
+    gen_reset();
+    $display("lpc_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+    case (test_name)
+      "workload": test_workload();
+      "link": test_link();
+      "core_reset": test_core_reset();
+      "sync": test_sync();
+      "qualifier": test_qualifier();
+      "trace": test_trace();
+      "readback_live": test_readback_live();
+      "resets": test_resets();
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("lpc_tb: %0d qualifier entries", qual_entries);
+    $display("lpc_tb: %0d checks, %0d triggering bursts, xtrig latency checked on %0d, %0d to %0d wait states",
+             checks, trig_bursts, xt_latency_checked, wait_states_min, wait_states_max);
+    if (xt_latency_checked == 0)
+      fail("no triggering burst was checked");
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d mismatches", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
