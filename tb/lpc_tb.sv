@@ -1245,7 +1245,7 @@ module lpc_tb;
     rdata = xfer_rdata;
   endtask
 
-  // test helpers
+  // test steps
   task automatic wait_cycles(int n);
     repeat (n) @(negedge core_clk);
   endtask
