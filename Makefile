@@ -3,19 +3,17 @@ SHELL := bash
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
 
-.PHONY: ci model-test function mutants xcheck signoff
+.PHONY: ci model-test function xcheck
 
-# continuous integration: model tests, bench, and the flow through global placement
-ci: model-test function flow-ci
+# continuous integration: model tests, bench with coverage and mutants, the
+# four-state reset check, and the flow through placement
+ci: model-test function xcheck flow-ci check-floorplan-cases
 
 model-test:
 	python3 -m pytest -q model
 
 function:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/function -j $(JOBS)
-
-mutants:
-	signoff run $(CONFIG) --only mutants,coverage --out build/signoff/mutants -j $(JOBS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 -include flow/flow.mk
 -include model/murphi/model.mk
