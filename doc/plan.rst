@@ -362,3 +362,27 @@ macros, as sign-off counts logic cells.
 
 So ``QUAL_ENTRIES`` is 35. The figures come from the runs recorded in
 ``runs/qual_entries.rst``.
+
+ECO revision
+------------
+
+The ECO keeps the clean burst after each logged error, as the interface
+specification's section ECO revision defines. It adds one flop and a few
+gates to each trace writer's write enable and stop logic, beside the macros.
+The base layout keeps the trace-writer channels at low density for it. The
+frozen design's RTL and scripts stay as they are, and the change is a patch
+applied to a copy, with its own sign-off configuration under the same
+limits.
+
+The ECO's testbench run covers these cases, each against the base
+revision's behaviour:
+
+* a logged error followed by a clean burst that no entry logs: both are
+  written, and the clean one does not count against ``POST_COUNT``;
+* a logged error followed by another logged error: each is written once,
+  and the burst after the second is written too;
+* the post-trigger count expiring on a logged error: ``STOPPED`` is set only
+  after the following burst is written;
+* ``STOP`` in ``TRACE_CMD`` between an error and its following burst: the
+  following burst is not written;
+* ``ID`` reads revision 2.
