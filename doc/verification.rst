@@ -59,7 +59,7 @@ Runs
      -
      - pass, 546.1 Gb/s
    * - ``+test=link``
-     - 312 directed bursts: every message bit alone, each check bit, double errors, the 66 weight-5 values that are not columns, other syndromes, each unused parity beat alone, legal and mismatched inversion flags, single DMI, data and parity beats of each lane, combined classes. Halves that do not form a burst. A second pass with ``INV_CHECK_EN`` = 0. Every logged entry is read back.
+     - 536 directed bursts: every message bit alone, each check bit, double errors, the 66 weight-5 values that are not columns, other syndromes, each unused parity beat alone, legal and mismatched inversion flags, single DMI, data and parity beats of each lane, combined classes. Bytes of three, four and five ones with DMI 0 and 1 in every beat of every lane, first in whole bursts where each bit of a byte is set in one burst and clear in another, then with one failing byte among legal threshold bytes in each beat. Halves that do not form a burst. A second pass with ``INV_CHECK_EN`` = 0. Every logged entry is read back.
      - R3, R10, S2, S5
      - pass
    * - ``+test=core_reset``
@@ -71,7 +71,7 @@ Runs
      -
      - pass
    * - ``+test=qualifier``, ``+test=qualifier +seed=3``
-     - Bursts without context against entries that compare command, bank or column (no match) and entries that ignore them (match on lane and class). Direction, bank and column care bits, class and lane masks. Two tables of random entries.
+     - Bursts without context against entries that compare command, bank or column (no match) and entries that ignore them (match on lane and class). Direction, bank and column care bits, class and lane masks. Two tables of random entries. Then a sweep over all ``QUAL_ENTRIES`` entries in which each entry in turn is the only one with an action, first ``LOG`` alone against reads and then ``TRIG`` alone against writes, with the bank, column and care bits inverted. Each entry sees bursts that match it exactly, differ only in direction, and differ in one bank or column bit, so every lane meets every bit once as a care bit (no match) and once as a don't-care bit (match). The channels are two cycles apart, so that ``xtrig_out`` shows one lane at a time. Last, the entry ignores context and meets bursts without a command.
      - S4
      - pass
    * - ``+test=trace``
@@ -91,9 +91,9 @@ Runs
      - R6, R7
      - pass
 
-The eleven runs take about 6 s together on the RTL (the trace run, which
-reads 256 entries of a trace and of a ring over APB, about 1.8 s). They
-were last run on the RTL of the current checkout with 35 qualifier entries.
+The eleven runs take about 12 s together on the RTL when six run at once
+(the link run about 2.5 s, each qualifier run about 2 s). They were last
+run on the RTL of the current checkout with 35 qualifier entries.
 
 Readings of the specification
 -----------------------------

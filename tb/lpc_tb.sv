@@ -733,8 +733,8 @@ module lpc_tb;
   logic [1:0] half_plan [4][int];
   int force_kind [8];
 
-  lane_burst_t vectors [512];
-  logic [255:0] vector_raw [512];
+  lane_burst_t vectors [1024];
+  logic [255:0] vector_raw [1024];
   int vector_count = 0;
   int vector_next [8];
 
@@ -1394,10 +1394,10 @@ module lpc_tb;
   task automatic load_vectors();
     lane_burst_t burst;
     logic [4:0] cls;
-    for (int v = 0; v < 512; v++) vector_raw[v] = '0;
+    for (int v = 0; v < 1024; v++) vector_raw[v] = '0;
     $readmemh("tests/cases/link_vectors.hex", vector_raw);
     vector_count = 0;
-    while (vector_count < 512 && vector_raw[vector_count][47:40] == 8'hA5) begin
+    while (vector_count < 1024 && vector_raw[vector_count][47:40] == 8'hA5) begin
       burst.data = vector_raw[vector_count][255:128];
       burst.dmi = vector_raw[vector_count][127:112];
       burst.par = vector_raw[vector_count][111:96];
@@ -1792,6 +1792,78 @@ module lpc_tb;
       check_reg(16'h1000 + 16'(8 * e));
       check_reg(16'h1004 + 16'(8 * e));
     end
+    sweep_entries();
+  endtask
+
+  // bursts that match an entry exactly and that differ from it in one context bit
+  task automatic probe_contexts(bit write, logic [3:0] bank, logic [5:0] col);
+    logic [10:0] ctx [12];
+    int first;
+    int latency;
+    ctx[0] = {col, bank, write};
+    ctx[1] = {col, bank, !write};
+    for (int k = 0; k < 10; k++) ctx[2 + k] = ctx[0] ^ (11'd2 << k);
+
+    // channels two cycles apart, so that xtrig_out shows one channel at a time
+    first = cyc + 40;
+    for (int n = 0; n < 12; n++)
+      for (int c = 0; c < 4; c++) begin
+        latency = ctx[n][0] ? int'(m_wl[c]) : int'(m_rl[c]);
+        ca_plan[c][first + 8 * n + 2 * c - latency] = {1'b1, command_bits(ctx[n][0], ctx[n][4:1], ctx[n][10:5])};
+        burst_plan[c][first + 8 * n + 2 * c] = 1'b1;
+      end
+    drain();
+  endtask
+
+  // Every entry in turn is the only one with a nonzero action. Each lane sees
+  // every bank and column bit once as a care bit and once as a don't-care bit.
+  task automatic sweep_entries();
+    logic [3:0] bank;
+    logic [5:0] col;
+    logic [9:0] care;
+    logic [7:0] lanes;
+    int first;
+    clear_table();
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0100 + 16'(32 * c), 32'd0);
+      configure_channel(c, 16 + c, 19 - c);
+    end
+    for (int c = 0; c < 4; c++) wait_settled(c);
+
+    for (int e = 0; e < qual_entries; e++) begin
+      // restart the traces before TRIGGERED and POST_COUNT can stop them
+      if (e % 8 == 0)
+        for (int l = 0; l < 8; l++) write_reg(16'h0210 + 16'(32 * l), 32'd1);
+      bank = 4'($urandom);
+      col = 6'($urandom);
+      care = 10'($urandom);
+      lanes = '0;
+      for (int c = 0; c < 4; c++) lanes[2 * c + $urandom_range(1)] = 1'b1;
+
+      // log only, reads
+      for (int half = 0; half < 2; half++) begin
+        set_entry(e, entry_match(1, 0, bank, half ? ~care[3:0] : care[3:0], col, half ? ~care[9:4] : care[9:4]),
+                  entry_action(half ? ~lanes : lanes, 7'h00, 1'b1, 1'b0));
+        probe_contexts(1'b0, bank, col);
+      end
+
+      // trigger only, writes, bank, column and care bits inverted
+      for (int half = 0; half < 2; half++) begin
+        set_entry(e, entry_match(0, 1, ~bank, half ? care[3:0] : ~care[3:0], ~col, half ? care[9:4] : ~care[9:4]),
+                  entry_action(half ? ~lanes : lanes, 7'h00, 1'b0, 1'b1));
+        probe_contexts(1'b1, ~bank, ~col);
+      end
+
+      // no context compared, bursts without a command
+      set_entry(e, entry_match(1, 1, bank, 4'h0, col, 6'h00), entry_action(8'hFF, 7'h00, 1'b0, 1'b1));
+      first = cyc + 10;
+      for (int c = 0; c < 4; c++) burst_plan[c][first + 2 * c] = 1'b1;
+      drain();
+      write_reg(16'h1004 + 16'(8 * e), 32'd0);
+      for (int l = 0; l < 8; l++) check_reg(16'h020C + 16'(32 * l));
+    end
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
   endtask
 
   task automatic test_trace();

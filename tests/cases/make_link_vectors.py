@@ -30,6 +30,8 @@ GROUPS = {
     "inversion": 7,
     "bit_order": 8,
     "combined": 9,
+    "threshold": 10,
+    "threshold_beat": 11,
 }
 MARKER = 0xA5
 
@@ -39,6 +41,15 @@ def vector(group, data, dmi, par):
     return (data << 128 | dmi << 112 | par << 96 | result.check << 80
             | result.flags << 64 | result.cls << 56 | GROUPS[group] << 48
             | MARKER << 40)
+
+
+def rotate(byte, amount):
+    amount %= 8
+    return ((byte << amount) | (byte >> (8 - amount))) & 0xFF
+
+
+def ones_byte(count, amount):
+    return rotate((1 << count) - 1, amount)
 
 
 def build(seed=11):
@@ -124,6 +135,31 @@ def build(seed=11):
         beat = rng.randrange(16)
         dmi ^= 1 << beat
         out.append(vector("combined", data, dmi, par))
+
+    # threshold bytes, vector v in lane v % 8
+    assert len(out) % 8 == 0
+    for count in (3, 4, 5):
+        for flag in (0, 1):
+            for shift in (0, 4):
+                for lane in range(8):
+                    data = 0
+                    for beat in range(16):
+                        data |= ones_byte(count, beat + lane + shift) << (8 * beat)
+                    dmi = 0xFFFF if flag else 0
+                    out.append(vector("threshold", data, dmi, m.check_bits(data, dmi)))
+
+    # one mismatching threshold byte, the other beats legal at the threshold
+    failing = [(4, 1), (5, 0), (5, 1)]
+    legal = [(3, 0), (3, 1), (4, 0)]
+    for beat in range(16):
+        for lane in range(8):
+            data = 0
+            dmi = 0
+            for b in range(16):
+                count, flag = (failing if b == beat else legal)[(b + lane) % 3]
+                data |= ones_byte(count, b + lane) << (8 * b)
+                dmi |= flag << b
+            out.append(vector("threshold_beat", data, dmi, m.check_bits(data, dmi)))
     return out
 
 
