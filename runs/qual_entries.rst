@@ -84,3 +84,8 @@ by clocking the macros before the registers that drive them. Both figures
 are from the flow's own report at the slow corner with placement
 parasitics and ideal clocks, and the macro figures rest on their typical
 view, so they are estimates.
+
+The picture ``runs/placement.png`` shows this placement (variant ``q35``),
+drawn by ``scripts/def_png.py`` from the DEF of ``3_place.odb``. The front
+end is on the west, then the ring column, the four lane groups with their
+channels, and the east strip.

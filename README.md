@@ -1,0 +1,71 @@
+# Starnberg-LPC
+
+Starnberg-LPC is the link-protection checker of a bus-analyzer ASIC. It
+watches a x64 LPDDR5X interface (four x16 channels at 8533 MT/s) through a
+capture neighbor that presents one half burst of every channel in each core
+cycle. Eight byte-lane checkers regenerate the SEC-DED link-ECC check bits
+and the inversion flags of every BL16 burst and classify each mismatch. Four
+command trackers decode the CA bus, follow the WCK sync state and pair each
+burst with its command. A trigger qualifier selects the bursts to log into
+16 trace macros and drives a cross-trigger, and each channel keeps a ring of
+recent commands in its own macro. An APB slave on its own clock configures
+the block and reads the traces back. The block is closed flat in ASAP7 at
+1066.7 MHz.
+
+![placed layout, variant q35](runs/placement.png)
+
+The block is not signed off: the layout has been taken through placement
+and global routing, and no whole `signoff run` has been made yet. The table
+gives each target against the latest figure and the run that made it.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run --only bench`, run `test=workload` |
+| cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -15.5 ps, ideal clock (estimate) | placement, variant `q35` (`runs/qual_entries.rst`) |
+| hold at FF | 8 ps uncertainty | not measured | |
+| clock insertion delay | at most 350 ps at every corner | not measured | |
+| SLVT share | at most 28% of cells | 9.7% | synthesis, variant `q35` |
+| static IR drop | at most 3% per rail | not measured | |
+| cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
+| coverage | 90% of lines and branches | passed | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors | `signoff run --only mutants` |
+
+Figures that involve the fakeram macros rest on their typical view alone and
+are estimates. The block is flat, so no timing across levels needs joining.
+
+## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs. It runs the reference model's tests, the sign-off checks `lock`,
+`design` and `bench`, and the flow through global placement with the early
+sign-off run and the floorplan check.
+
+| target | what it does |
+|---|---|
+| `make ci` | model tests, bench, flow through placement, early sign-off, floorplan check |
+| `make function` | `signoff run signoff/lpc.toml --only lock,design,bench` |
+| `make mutants` | mutants and coverage |
+| `make synth`, `make floorplan`, `make place` | the ORFS flow stages, saved under `build/lpc` |
+| `make early` | `signoff run --early` on the placed database |
+| `make check-floorplan` | placed design against the floorplan and scan targets |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
+
+The project needs these tools, which the machine image provides: the
+`signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
+ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog
+and KLayout. `build/` is a scratch folder and may be a link to a cache.
+
+## Documents
+
+| document | content |
+|---|---|
+| `doc/interface.rst` | ports, link code, commands, pairing, qualifier, traces, registers, resets |
+| `doc/plan.rst` | units, pipeline, floorplan, budgets, clock, power, sizes |
+| `doc/design_review.rst` | review findings and the test or run that covers each |
+| `doc/protocol_model.rst` | the tracker protocol models and what they found |
+| `doc/flow.rst` | the physical flow |
+| `doc/verification.rst` | the testbench runs |
+| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/pending` | every open sign-off item with its figure |
