@@ -234,6 +234,12 @@ cells and a starting utilization of 52%, the core needs 62,080 um2, which at
 um to spare. Rows of that spare strip are under 14 um tall, so they get no
 taps and are blocked.
 
+Until RTL freeze the flow derives the outline from the synthesized cell area
+in the same way (``flow/outline.tcl``). The first synthesis of the full RTL
+gave 7,930 um2 of cells, so the core is 357.48 x 178.74 um, and the front
+end and the gap between the macro rows grow to match. The outline is fixed
+at RTL freeze from a starting utilization of 52%.
+
 From west to east:
 
 .. list-table::
