@@ -63,7 +63,7 @@ Runs
      - R3, R10, S2, S5
      - pass
    * - ``+test=core_reset``
-     - Core reset with 16 reads in flight on channel 0 (RL = 32, a read every two cycles). Channel 0 is never classed ``NO_CMD`` or ``NO_SYNC`` and never triggers falsely. Bursts before RL and WL are programmed have no context and no class. Contexts are correct after ``PAIR_EN`` and the settling window. ``NO_CMD``, ``OVERFLOW`` at the seventeenth read, an early burst that is missed, a write without a burst, a lone first half that takes its entry, due cycles modulo 256, ``CLEAR_COUNTERS``.
+     - Core reset with 16 reads in flight on channel 0 (RL = 32, a read every two cycles). Channel 0 is never classed ``NO_CMD`` or ``NO_SYNC`` and never triggers falsely. Bursts before RL and WL are programmed have no context and no class. Contexts are correct after ``PAIR_EN`` and the settling window. ``NO_CMD``, ``OVERFLOW`` at the seventeenth read, an early burst that is missed, a write without a burst, a lone first half that takes its entry, due cycles modulo 256, ``CLEAR_COUNTERS``. On every channel, with RL = WL = 100, ``SETTLING`` reads 1 in the window and 0 after it, a burst without a command inside the window is not classed, and one after it is classed ``NO_CMD`` and logged.
      - R2, S1
      - pass
    * - ``+test=sync``
@@ -83,7 +83,7 @@ Runs
      - R4
      - pass
    * - ``+test=regs``
-     - Reset value of every register, unmapped addresses, byte strobes on every writable field, writes to read-only registers, write-only registers reading 0, ``apb_paddr[1:0]``, counters, ``CLEAR_COUNTERS`` and its strobe.
+     - Reset value of every register, unmapped addresses, byte strobes on every writable field, writes to read-only registers, write-only registers reading 0, ``apb_paddr[1:0]``, counters, ``CLEAR_COUNTERS`` and its strobe. Writes with bits 1:0 set to every other register of each lane and channel, and to ``CTRL`` and ``STATUS``, leave running traces and rings as they are.
      -
      - pass
    * - ``+test=resets +verilator+rand+reset+2 +verilator+seed+7``, ``+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5``

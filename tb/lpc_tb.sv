@@ -1635,6 +1635,22 @@ module lpc_tb;
     check_trace(7, 0, 2);
     write_reg(16'h0008, 32'd1);
     check_status();
+
+    // On every channel a burst without a command inside the settling window is not
+    // classed and one after it is NO_CMD. Both sit 30 cycles clear of the window's
+    // ends, because the write takes effect at an unknown edge of its transfer.
+    set_entry(7, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h20, 1'b1, 1'b0));
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0100 + 16'(32 * c), 32'd0);
+      configure_channel(c, 100, 100);
+      burst_plan[c][cyc + 30] = 1'b1;
+      burst_plan[c][cyc + 160] = 1'b1;
+      check_reg(16'h0108 + 16'(32 * c), 32'h0000_0100);
+      drain();
+      check_reg(16'h0108 + 16'(32 * c), 32'h0000_0100);
+    end
+    check_status();
+    for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
   endtask
 
   task automatic test_sync();
@@ -2238,6 +2254,29 @@ module lpc_tb;
     check_status();
     for (int l = 0; l < 8; l++) check_trace(l, 0, 1);
     for (int k = 12; k < 16; k++) write_reg(16'h0400, {16'h0007, 4'd0, 4'(k)});
+
+    // writes next to TRACE_CMD and RING_CMD, with bits 1:0 set, leave running traces and rings alone
+    for (int l = 0; l < 8; l++) write_reg(16'h0210 + 16'(32 * l), 32'd1);
+    for (int c = 0; c < 4; c++) write_reg(16'h0118 + 16'(32 * c), 32'd1);
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 6; i++) ca_plan[c][cyc + 10 + 2 * i] = {1'b1, 14'h3F00};
+      start_bursts(c, 2, 0);
+    end
+    wait_cycles(60);
+    drain();
+    check_status();
+    write_reg(16'h0100, 32'd0);
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0100 + 16'(32 * c), 32'h0000_0B0B);
+      write_reg(16'h0104 + 16'(32 * c), 32'h0000_4003);
+      for (int off = 8; off <= 16'h14; off += 4) write_reg(16'h0100 + 16'(32 * c + off), 32'hFFFF_FF03);
+    end
+    for (int l = 0; l < 8; l++)
+      for (int off = 0; off <= 16'h0C; off += 4) write_reg(16'h0200 + 16'(32 * l + off), 32'hFFFF_FF03);
+    write_reg(16'h0004, 32'hFFFF_FF03);
+    write_reg(16'h000C, 32'hFFFF_FF03);
+    check_status();
   endtask
 
   initial begin : main
