@@ -22,6 +22,16 @@ Targets
      - ``2_1_floorplan.odb`` to ``2_4_floorplan_pdn.odb`` and ``2_floorplan.odb``
    * - ``make place``
      - ``3_1`` to ``3_5`` and ``3_place.odb`` (global placement, repair, detailed placement)
+   * - ``make cts``
+     - ``4_1_cts.odb`` and ``4_cts.odb`` (clock tree, macro clocks, timing repair), from ``3_place.odb``
+   * - ``make grt``
+     - ``5_1_grt.odb`` (global route and its repair), from ``4_cts.odb``
+   * - ``make route``
+     - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``, from ``5_1_grt.odb``
+   * - ``make final``
+     - ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def`` and the final report, from ``5_route.odb``
+   * - ``make gds``
+     - ``6_final.gds``, from ``6_final.def``
    * - ``make early``
      - ``signoff run signoff/lpc.toml --early`` on ``3_place.odb``
    * - ``make check-floorplan``
@@ -306,6 +316,63 @@ periods for setup (nine back for hold). Both are static in functional mode
 and change only in shift mode, whose period is over ten core periods, so this
 keeps the repair from building a fast scan enable tree for a path that sign-off
 never times at the core period.
+
+Clock tree
+----------
+
+``make cts`` builds the tree from SLVT buffers (``BUFx4``, ``BUFx8`` and
+``BUFx12f``), and the clock gates are ``ICGx1_ASAP7_75t_SL``. Clock wires are
+estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
+default clock resistance is almost three times that of M5. The tree builder
+balances the gated branches by their levels (``-balance_levels``).
+
+``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
+before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
+``BUFx8`` of its own beside its clock pin, fed from the ungated tree net
+within 40 um whose arrival at the slow corner puts the macro pin 40 ps ahead
+of the registers that drive the macro. A macro clock pin loads 25 fF, as much
+as about forty register clock pins, so it is never hung on a tree net
+directly.
+
+The same hook marks the tree as built, reads ``constraints/lpc.sdc`` again
+(its path is kept in ``LPC_SDC``, since ORFS clears ``SDC_FILE`` by then),
+so that the port budgets count from the built tree, and runs setup and hold
+repair and detailed placement (``SKIP_CTS_REPAIR_TIMING = 1``). Before the
+repair it also reads ``constraints/lpc_tree.sdc``, which only the flow uses.
+That file drops the hold check from ``scan_en`` and ``test_mode``, because
+sign-off holds both constant in either mode and they change between shift
+and capture at the tester's pace, and without it the late gated registers
+needed a hold buffer on thousands of scan enables. It also bounds their
+paths into the APB registers by ten core periods, because the crossing bound
+of ``lpc.sdc`` takes precedence over the multicycle there. Placement still
+reads ``lpc.sdc`` alone.
+``flow/clock_report.tcl`` reports the insertion delay at each corner and each
+macro's clock against its launching registers, after the final report's
+extraction.
+
+Routing
+-------
+
+Signals route on M2 to M7 and clocks on M4 to M7. ``flow/route_layers.tcl``
+sets the global router's layer adjustments before global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - adjustment
+   * - M2
+     - 0.20
+   * - M3, M5, M7
+     - 0.25
+   * - M4, M6
+     - 0.10
+
+At the platform's 0.25 on every layer, the placed layout overflowed on the
+horizontal layers alone, in the band where the front end's buses cross the
+ring column and the first lane group. M4 and M6 therefore keep more of their
+tracks, and M2 a little more, since it also carries the rails. The placer
+does not read these settings, so placement is unchanged.
 
 Floorplan check
 ---------------

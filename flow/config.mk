@@ -9,6 +9,7 @@ LPC_FLOW := $(LPC_ROOT)/flow
 export VERILOG_FILES ?= $(addprefix $(LPC_ROOT)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(LPC_ROOT)/design.json"))["files"]))'))
 export SDC_FILE      = $(LPC_ROOT)/constraints/lpc.sdc
 export LPC_SDC       = $(SDC_FILE)
+export LPC_TREE_SDC  = $(LPC_ROOT)/constraints/lpc_tree.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 937.5
 
 # macros
@@ -66,5 +67,21 @@ export TNS_END_PERCENT    = 100
 # scan
 export LPC_SCAN_SWAP = 1
 
+# clock tree
+# Timing is repaired in the tree step's own hook, once the constraints have
+# been read again against the built tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(LPC_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(LPC_FLOW)/cts_repair.tcl
+# The gated branches are balanced by their levels. Without that, the gated
+# registers came up to 250 ps after the others, and hold repair faced 4,333
+# endpoints instead of 1,636.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+                  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/route_layers.tcl
+
 # reports
-export PRE_FINAL_REPORT_TCL = $(LPC_FLOW)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL  = $(LPC_FLOW)/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LPC_FLOW)/clock_report.tcl

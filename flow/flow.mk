@@ -17,7 +17,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
-.PHONY: synth floorplan place early check-floorplan check-floorplan-cases flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-cases flow-ci clean-flow
 
 synth:
 	$(LPC_ORFS) synth
@@ -27,6 +27,24 @@ floorplan:
 
 place:
 	$(LPC_ORFS) place
+
+# Each later stage starts from the database that the stage before it saved,
+# without ORFS's own dependency chase, which would synthesize again after
+# any change to the RTL.
+cts:
+	$(LPC_ORFS) do-cts
+
+grt:
+	$(LPC_ORFS) do-5_1_grt
+
+route:
+	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final:
+	$(LPC_ORFS) do-finish
+
+gds:
+	$(LPC_ORFS) do-gds
 
 early: $(LPC_PLACED)
 	signoff run $(LPC_SIGNOFF) --early $(LPC_PLACED)
