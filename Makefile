@@ -3,11 +3,11 @@ SHELL := bash
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
 
-.PHONY: ci model-test function xcheck
+.PHONY: ci model-test function xcheck check-vt
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function xcheck flow-ci check-floorplan-cases
+ci: model-test function xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model
@@ -23,3 +23,9 @@ xcheck:
 	scripts/xcheck.sh
 	! scripts/xcheck.sh tests/cases/xcheck_unreset_output.v > build/xcheck-bad.log
 	grep -q "XCHECK FAIL" build/xcheck-bad.log
+
+# SLVT share of the synthesized netlist, and its bad case
+LPC_SYNTH_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/1_2_yosys.v
+check-vt: $(LPC_SYNTH_NETLIST)
+	python3 scripts/check_vt.py $(LPC_SYNTH_NETLIST)
+	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v

@@ -28,8 +28,8 @@ gives each target against the latest figure and the run that made it.
 | SLVT share | at most 28% of cells | 9.7% | synthesis, variant `q35` |
 | static IR drop | at most 3% per rail | not measured | |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
-| coverage | 90% of lines and branches | passed | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | passed, 4 survivors | `signoff run --only mutants` |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
 are estimates. The block is flat, so no timing across levels needs joining.
@@ -50,6 +50,7 @@ sign-off run and the floorplan check.
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make check-vt` | SLVT share of the synthesized netlist |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
 
 The project needs these tools, which the machine image provides: the
