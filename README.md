@@ -36,16 +36,18 @@ are estimates. The block is flat, so no timing across levels needs joining.
 
 ## Using the repository
 
-The test command is `make ci`, which `.ci/run` calls after installing what it
-needs. It runs the reference model's tests, the sign-off checks `lock`,
-`design` and `bench`, and the flow through global placement with the early
-sign-off run and the floorplan check.
+The test command is `make ci`, which `.ci/run` calls step by step after
+installing what it needs. It runs the reference model's tests, the sign-off
+checks `lock`, `design`, `bench`, `coverage` and `mutants`, the four-state
+reset check, the flow through placement with the early sign-off run, the
+floorplan check and its bad cases, and the SLVT share check. Each project
+check is also run on a bad input of its own under `tests/cases/`, which it
+must fail.
 
 | target | what it does |
 |---|---|
-| `make ci` | model tests, bench, flow through placement, early sign-off, floorplan check |
-| `make function` | `signoff run signoff/lpc.toml --only lock,design,bench` |
-| `make mutants` | mutants and coverage |
+| `make ci` | everything that CI runs, in the order of `.ci/run` |
+| `make function` | `signoff run signoff/lpc.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the ORFS flow stages, saved under `build/lpc` |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | placed design against the floorplan and scan targets |
