@@ -29,27 +29,27 @@ test or run named. A second review of the plan added S1 to S5.
      - The sideband word as first listed (DMI, parity, check bits, flags, timestamp, class, syndrome, context, sync state) needs at least 132 bits in a 128-bit macro.
      - serious
      - The syndrome is not stored, since it is the captured XOR the regenerated check bits. The bit map has 126 bits.
-     - Bench reads back logged entries and compares every sideband field with the model.
+     - Bench run ``trace`` reads back logged entries and compares every sideband field with the model.
    * - R4
      - A trace fills in 480 ns at full logging rate while one entry takes eight APB reads of about 30 ns, so a dump of a running trace mixes bursts 256 entries apart, and a ring laps about 32 times during a dump.
      - serious
      - Each trace and ring stops on its own trigger after a programmed post-trigger count, or on a control bit, with a status bit. A whole entry is read in one free cycle into an entry register.
-     - Bench run logging at full rate, stopping on trigger and reading every entry of a stopped trace and ring; a second run reads an entry while its lane logs.
+     - Bench run ``trace`` logs at full rate, stops on trigger and reads every entry of a stopped trace and ring; run ``readback_live`` reads entries while their lane logs.
    * - R5
      - Two CA cycles and the 48-bit timestamp need 76 bits in a 64-bit ring word.
      - moderate
      - Two 14-bit slots with a valid bit each and ``ts_value[33:0]``, which wraps every 16.1 s.
-     - Bench ring readback against the model.
+     - Bench run ``trace``, ring readback against the model.
    * - R6
      - The qualifier table's clock gate opens only on a table write, so the synchronous reset never reaches the table. From the all-ones start of a gate-level simulation every action bit is set, and the first error logs and triggers before software writes the table.
      - moderate
      - A gate whose registers have a reset value has the reset in its enable.
-     - Gate-level simulation from all-ones and random starts; bench run injecting errors before the table is written, expecting no log and no trigger.
+     - Sign-off gate-level simulation from all-ones and random starts (not run yet); bench runs ``resets`` inject errors before the table is written and expect no log and no trigger.
    * - R7
      - An APB write is open and the core is reset for 8 core cycles. A reset request synchronizer reads 0, which passes the "seen low once" guard, and then samples the still-high request and performs a write that the bus already reported as failed.
      - moderate
      - The core's request synchronizer has no reset, and the core reset's minimum length covers the APB side's abort.
-     - Bench run with a core reset of minimum length during an APB write, checking the error response and the old register value.
+     - Bench runs ``resets`` apply a core reset of minimum length in each cycle of an APB write and check the error response and the old register value.
    * - R8
      - Static IR drop was not budgeted. About 115 mW on 0.062 mm2 is 1.85 W/mm2, and one feed point a bump exceeds 3% at that density on this kit.
      - moderate
@@ -64,17 +64,17 @@ test or run named. A second review of the plan added S1 to S5.
      - A burst with good data, DMI and check bits but parity beat 12 set has a zero syndrome and matching flags, so it counts as clean and can never be logged.
      - moderate
      - A seventh class bit for a set bit in the unused parity beats.
-     - Bench case with each unused beat set alone, expecting that class.
+     - Bench run ``link`` sets each unused beat alone and expects that class.
    * - S1
      - After a core reset on a live link, RL and WL still hold their reset values, so the window based on the largest programmed latency ends at once and bursts pair with the wrong commands until software reprograms the latencies.
      - serious
      - A per-channel ``PAIR_EN``, cleared by reset. While it is 0 nothing is queued and bursts have no context and no class. Setting it empties the queue and starts the settling window.
-     - Bench run ``core_reset``, bursts before and after ``PAIR_EN`` is set.
+     - Bench run ``core_reset`` sends bursts before and after ``PAIR_EN`` is set.
    * - S2
      - The inversion flag checked against the ones count of the captured byte alone reports every legally inverted byte (0x01 with DMI 1 for data 0xFE) as a mismatch.
      - serious
      - The captured byte is inverted when its DMI bit is 1, and the regenerated flag (more than four ones in the recovered byte) is compared with the DMI bit.
-     - Bench link-code cases with legal inverted bytes and mismatches.
+     - Bench run ``link``: legal inverted bytes, mismatches, and bytes at the threshold in every beat of every lane.
    * - S3
      - The ECO's write of the burst after a logged error conflicts with a trace stop. Masking it loses the burst, bypassing it overwrites a stopped trace during a dump.
      - moderate
@@ -84,12 +84,12 @@ test or run named. A second review of the plan added S1 to S5.
      - Qualifier matching was undefined for a burst without context. Zeros or stale context could match an entry for bank 0, column 0 and trigger falsely.
      - moderate
      - An entry that compares any command, bank or column bit does not match a burst without context. Entries that ignore all of them match on lane and class alone.
-     - Bench cases with context-free bursts against both kinds of entry.
+     - Bench runs ``qualifier`` send context-free bursts against both kinds of entry.
    * - S5
      - The bit order of the DMI and parity buses was not defined, so the block and the capture neighbor could assign check bits and flags to the wrong beats.
      - moderate
      - Beat b of byte lane 2c + k is bit 2b + k of ``cap<c>_dmi`` and ``cap<c>_par``, the order of the DQ bytes.
-     - Bench link-code cases that set single DMI and parity bits of each lane.
+     - Bench run ``link`` sets single DMI and parity bits of each lane.
 
 Checked and found sound: the 546.1 Gb/s throughput arithmetic, the trigger
 pipeline to N + 6 with one cycle spare, the macro write rate against
