@@ -692,6 +692,24 @@ Requests that meet
    * - ``CLEAR_COUNTERS`` while bursts complete
      - a burst counted in the same cycle as the clear is lost from the count
 
+Further rules decide what happens when two events fall on one edge:
+
+* ``RESTART`` and ``STOP`` written together clear ``WPTR``, ``WRAP`` and
+  ``TRIGGERED`` and leave the trace or ring stopped.
+* A burst whose macro write falls on the same edge as ``STOP`` or
+  ``RESTART`` is written with the old state and pointer. A trigger on the
+  edge of ``STOP`` still sets ``TRIGGERED``.
+* For a ring, ``RESTART`` wins over a trigger on the same edge, and ``STOP``
+  keeps a word written on the edge of the pulse.
+* ``POST_COUNT`` and ``RING_POST`` are sampled when the trigger happens, and
+  later writes of them have no effect until the next trigger.
+* ``CLEAR_COUNTERS`` wins over an increment of ``MISSED`` or an
+  ``OVERFLOW`` on the same edge.
+* Command bits in ``CMD``, ``TRACE_CMD`` and ``RING_CMD`` act only when byte
+  strobe 0 is set.
+* Every write to ``RB_CTRL`` starts a read, whatever its strobes, and
+  ``RB_DATAk`` read 0 until the first read after a core reset.
+
 Resets
 ------
 
