@@ -1,8 +1,9 @@
 """Small picture of a layout for the run records.
 
-    layout_png.py LAYOUT PICTURE.png [WIDTH]
+    layout_png.py LAYOUT PICTURE.png [WIDTH] [LAYERS]
 
-LAYOUT is a GDS, or a DEF, which is then read with the kit's LEFs. Runs
+LAYOUT is a GDS, or a DEF, which is then read with the kit's LEFs. LAYERS
+is a comma-separated list of the layer names to show (all by default). Runs
 under any Python with the klayout module and takes the layer colors from the
 flow's platform folder.
 """
@@ -26,6 +27,7 @@ LEFS = [
 def main():
     layout, picture = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 1000
+    shown = sys.argv[4].split(",") if len(sys.argv) > 4 else None
 
     options = db.LoadLayoutOptions()
     if layout.endswith(".def"):
@@ -42,6 +44,13 @@ def main():
     if not layout.endswith(".def"):
         view.load_layer_props(os.path.join(PLATFORM, "KLayout", "asap7.lyp"))
     view.max_hier()
+    if shown:
+        layers = view.begin_layers()
+        while not layers.at_end():
+            properties = layers.current()
+            name = properties.source_name or properties.name or ""
+            properties.visible = any(name.split()[0] == layer for layer in shown if name)
+            layers.next()
 
     cell = view.cellview(0).cell
     box = cell.dbbox()
