@@ -88,8 +88,10 @@ the clock tree database::
 Detailed route
 --------------
 
-The first iteration's violations are mostly on M2 and M3, where the cells
-are dense:
+The first iteration's violations are mostly on M2 and M3, the pin-access
+layers. The front end holds most of the logic, at 40 to 55% cell area and
+about 11 signal pins per um2 in 20 um squares of ``5_1_grt.odb``, while the
+channels and the east strip carry 5 to 30%:
 
 .. list-table::
    :header-rows: 1
