@@ -1,5 +1,6 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,note
-first_placement,place,-121.6,-678.5,-18.6,,,9570,ideal clocks
-first_route,cts,-57.6,-4003,7.8,,,10548,insertion 563 ps at SS; 5973 hold buffers; setup misses on APB scan enables only
-first_route,grt,-74.8,-5259,9.1,0,,10668,core clock -10.8 ps; 1207 more hold buffers
-first_route,route,,,,,36817,,first detailed-route iteration; stopped in the second
+base-first,placement,-121.6,-678.5,-18.6,,,,first full RTL with 32 entries (first_placement.rst)
+q35,placement,-15.5,-35.0,-18.6,,,8077,35 entries and registered inversion mismatches (qual_entries.rst)
+base-route,clock tree,-57.6,-4003,7.8,,,10548,insertion 563 ps at SS; 5973 hold buffers; setup misses on APB scan enables only
+base-route,global route,-74.8,-5259,9.1,0,,10668,core clock -10.8 ps; 1207 more hold buffers
+base-route,detailed route,,,,,36817,,first iteration; stopped in the second
