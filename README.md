@@ -14,17 +14,20 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 
 ![placed layout, variant q35](runs/placement.png)
 
-The block is not signed off: the layout has been taken through placement
-and global routing, and no whole `signoff run` has been made yet. The table
-gives each target against the latest figure and the run that made it.
+The block is not signed off. The layout has been taken through the clock
+tree and global routing without overflow, but detailed routing did not
+converge (36,817 violations after its first iteration), so there is no GDS
+and no whole `signoff run` yet. The tree builder's insertion delay misses
+its cap, and the plan's own H-tree is still to be built. The table gives
+each target against the latest figure and the run that made it.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run --only bench`, run `test=workload` |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
 | core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -15.5 ps, ideal clock (estimate) | placement, variant `q35` (`runs/qual_entries.rst`) |
-| hold at FF | 8 ps uncertainty | not measured | |
-| clock insertion delay | at most 350 ps at every corner | not measured | |
+| hold at FF | 8 ps uncertainty | WNS +9.1 ps, flow's two-corner report (estimate) | global route, variant `base` (`runs/first_route.rst`) |
+| clock insertion delay | at most 350 ps at every corner | 563 ps at SS, 387 ps at FF: missed | clock tree, variant `base` (`runs/first_route.rst`) |
 | SLVT share | at most 28% of cells | 9.7% | synthesis, variant `q35` |
 | static IR drop | at most 3% per rail | not measured | |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
