@@ -50,7 +50,7 @@ about 40 ps ahead of its launching registers::
     clock report: g_lane[2].u_trace.u_side_ram.u_macro clock at 440.1 ps, 16.2 ps ahead of 402 launching registers
 
 The macros came 16 to 68 ps (42 on average) ahead of their launching
-registers at SS. The lead was set at SS, and at FF it is about two thirds of
+registers at SS. The 40 ps advance was set at SS, and at FF it is about two thirds of
 that, so 399 of the hold buffers still drive macro inputs.
 
 Scan enable
@@ -179,6 +179,6 @@ There is no ``6_final.odb`` or ``6_final.gds``, so sign-off, including the
 timing run, was not started, and hold and setup after extraction are
 unknown. The design review's insertion delay cap of 350 ps is missed by
 about 230 ps. The next pass needs a trunk and taps of its own, with the
-gates at the taps, and the macro lead set at FF. Detailed routing needs the
+gates at the taps, and the macro clock advance set at FF. Detailed routing needs the
 crowding on M2 and M3 and the band at the ring column relieved, most likely
 in the floorplan, before it is run to the end.
