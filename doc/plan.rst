@@ -234,11 +234,15 @@ cells and a starting utilization of 52%, the core needs 62,080 um2, which at
 um to spare. Rows of that spare strip are under 14 um tall, so they get no
 taps and are blocked.
 
-Until RTL freeze the flow derives the outline from the synthesized cell area
-in the same way (``flow/outline.tcl``). The first synthesis of the full RTL
-gave 7,930 um2 of cells, so the core is 357.48 x 178.74 um, and the front
-end and the gap between the macro rows grow to match. The outline is fixed
-at RTL freeze from a starting utilization of 52%.
+The outline was fixed at RTL freeze (commit 308f9b2, the last change to
+the RTL). Synthesis of that RTL gave 8,073 um2 of cells, so at 52% with the
+macros the core needs 64,142 um2. Twice as wide as tall and rounded up to
+whole rows (0.27 um) and sites (0.054 um), it is 358.56 x 179.28 um
+(64,282.6 um2, 51.9%). The die adds a margin of 2.16 um on each side and is
+362.88 x 183.60 um, or 66,624.8 um2. ``flow/outline.tcl`` sets these sizes,
+and the floorplan check fails when the synthesized area no longer gives 52%
+within one point. The front end is 93.1 um wide and the gap between the
+macro rows is 11.3 um.
 
 From west to east:
 

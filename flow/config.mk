@@ -66,6 +66,7 @@ export TNS_END_PERCENT    = 100
 
 # scan
 export LPC_SCAN_SWAP = 1
+export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/scan_stitch.tcl
 
 # clock tree
 # Timing is repaired in the tree step's own hook, once the constraints have

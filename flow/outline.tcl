@@ -1,6 +1,4 @@
-# Core from the synthesized area: cells and macros fill 52% of it, with a
-# width of twice the height. The sides are rounded up to whole rows and sites.
-set utilization [expr {[info exists ::env(LPC_CORE_UTILIZATION)] ? $::env(LPC_CORE_UTILIZATION) / 100.0 : 0.52}]
+set utilization 0.52
 set margin 2.16
 
 set block [ord::get_db_block]
@@ -17,18 +15,11 @@ foreach inst [$block getInsts] {
   }
 }
 
-set site NULL
-foreach lib [[ord::get_db] getLibs] {
-  if {[set found [$lib findSite $::env(PLACE_SITE)]] ne "NULL"} {
-    set site $found
-  }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set width [expr {ceil(2.0 * $height / $site_width) * $site_width}]
+# The outline was fixed at RTL freeze from the synthesized area of that
+# netlist (8,073 um2 of cells and 25,281 um2 of macros at 52%, twice as wide as
+# tall), and no longer follows the netlist.
+set width 358.560
+set height 179.280
 
 set core_x2 [expr {$margin + $width}]
 set core_y2 [expr {$margin + $height}]
