@@ -38,6 +38,10 @@ Targets
      - ``scripts/check_floorplan.py`` on ``3_place.odb``
    * - ``make check-floorplan-cases``
      - the same check on each case of ``tests/cases/floorplan``, each of which must fail
+   * - ``make check-insertion``
+     - ``scripts/check_insertion.tcl`` on ``6_final.odb`` at SS, TT and FF
+   * - ``make check-insertion-case``
+     - the same check on each case of ``tests/cases/insertion``, each of which must fail
    * - ``make flow-ci``
      - ``place``, ``early`` and ``check-floorplan`` in sequence, with the time of each step
 
@@ -403,3 +407,51 @@ settings and fails on any of the following:
 Each case in ``tests/cases/floorplan`` is a Tcl script that spoils the placed
 database in one way, with the message that the check must give on its first
 line. ``make check-floorplan-cases`` runs them all.
+
+Clock insertion check
+---------------------
+
+``scripts/check_insertion.tcl`` measures the clock insertion delay of a
+built tree against the cap of 350 ps at SS, TT and FF. Each corner is
+loaded in an OpenROAD session of its own, with the platform's WC, TC or BC
+NLDM views and the fakeram views, because the latencies of several corners
+loaded together mix. The constraints are ``constraints/lpc.sdc`` in the
+``func`` mode with every clock propagated, so the late arrivals carry the 5%
+late derate.
+
+The sinks are the clock pins of the rising-edge flops (``SDFH``, ``DFFH``
+and ``DFFASRH``) and of the 20 fakeram macros. The clock gates are traced
+through, and the registers behind them are counted as gated. For each clock
+the check reports the number of registers and macros, the earliest early and
+latest late arrival of the registers, their difference as the skew, and the
+earliest and latest macro clock pin. It fails on any of the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - registers
+     - every register a rising-edge flop reached by one clock, the latest arrival at most 350 ps at every corner
+   * - macros
+     - all 20 present, each clock pin reached by one propagated clock, the latest at most 350 ps at every corner
+   * - tree
+     - at least one clock buffer between each clock port and its sinks
+   * - run
+     - a verdict from every corner within 30 minutes
+
+Parasitics are read from SPEF when ``LPC_SPEF_SS``, ``LPC_SPEF_TT`` or
+``LPC_SPEF_FF`` names a file for the corner, or ``LPC_SPEF`` one for all
+corners. Without one, they are estimated from the global routing in the
+database, or from placement with the clock wires on M5 if the database holds
+no global routing, and the log states which was used. ``LPC_INSERTION_ODB``
+selects a database other than ``6_final.odb``, such as a clock tree
+database. The logs of each corner are written to ``build/insertion``, and
+the last line is ``INSERTION PASS`` or ``INSERTION FAIL``. On the final
+layout, the final report's extraction can be given as SPEF::
+
+    make check-insertion LPC_SPEF=build/lpc/results/asap7/lpc/base/6_final.spef
+
+Each case in ``tests/cases/insertion`` is a Tcl script that spoils the
+database in memory, with the message that the check must give on its first
+line. ``make check-insertion-case`` runs them all.

@@ -18,6 +18,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
 .PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-cases flow-ci clean-flow
+.PHONY: check-insertion check-insertion-case
 
 synth:
 	$(LPC_ORFS) synth
@@ -63,6 +64,57 @@ check-floorplan-cases: $(LPC_PLACED)
 			LPC_CHECK_APPLY=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case >$$log 2>&1; then \
 			echo "$$case: the check passed a bad layout"; failed=$$((failed + 1)); \
 		elif grep -qF -- "$$expect" $$log; then \
+			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
+		else \
+			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# clock insertion delay
+LPC_INSERTION_ODB   ?= $(LPC_RESULTS)/6_final.odb
+LPC_INSERTION_WORK   = $(CURDIR)/build/insertion
+LPC_INSERTION_LOGS   = $(LPC_INSERTION_WORK)/logs/asap7/lpc/$(LPC_VARIANT)
+LPC_INSERTION_NAME  ?= insertion
+LPC_INSERTION_APPLY ?=
+
+# Each corner is loaded in an OpenROAD session of its own, because the
+# latencies of several corners loaded together mix. A corner that ends
+# without its verdict line counts as failed.
+check-insertion: $(LPC_INSERTION_ODB)
+	@mkdir -p $(LPC_INSERTION_LOGS)
+	@failed=0; \
+	for corner in SS TT FF; do \
+		log=$(LPC_INSERTION_LOGS)/$(LPC_INSERTION_NAME)_$$corner.log; \
+		rm -f $$log; \
+		if timeout 1800 env $(LPC_ORFS) WORK_HOME=$(LPC_INSERTION_WORK) NUM_CORES=4 run \
+			RUN_SCRIPT=$(CURDIR)/scripts/check_insertion.tcl RUN_LOG_NAME_STEM=$(LPC_INSERTION_NAME)_$$corner \
+			LPC_INSERTION_ODB=$(LPC_INSERTION_ODB) LPC_INSERTION_CORNER=$$corner \
+			LPC_INSERTION_APPLY=$(LPC_INSERTION_APPLY); then status=0; else status=$$?; fi; \
+		if [ $$status -eq 0 ] && grep -qx "insertion $$corner: pass" $$log; then \
+			:; \
+		elif grep -qx "insertion $$corner: fail" $$log 2>/dev/null; then \
+			failed=1; \
+		else \
+			echo "insertion $$corner: no result (exit $$status), see $$log"; failed=1; \
+		fi; \
+	done; \
+	if [ $$failed -eq 0 ]; then echo "INSERTION PASS"; else echo "INSERTION FAIL"; exit 1; fi
+
+# Each case spoils the database in memory, and the whole check must fail
+# with the message that the case expects.
+check-insertion-case: $(LPC_INSERTION_ODB)
+	@mkdir -p $(LPC_INSERTION_LOGS)
+	@passed=0; failed=0; \
+	for case in tests/cases/insertion/*.tcl; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		name=case_$$(basename $$case .tcl); \
+		log=$(LPC_INSERTION_LOGS)/$$name.log; \
+		if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-insertion \
+			LPC_INSERTION_APPLY=$(CURDIR)/$$case LPC_INSERTION_NAME=$$name >$$log 2>&1; then \
+			echo "$$case: the check passed a bad layout"; failed=$$((failed + 1)); \
+		elif grep -qx "INSERTION FAIL" $$log && grep -qF -- "$$expect" $$log; then \
 			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
 		else \
 			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
