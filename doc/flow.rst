@@ -263,7 +263,25 @@ and flavor after the floorplan is initialized (``LPC_SCAN_SWAP = 1``). The
 scan enable is joined to ``scan_en``. Until the chains are stitched, the
 scan input takes the flop's own D net, so the function does not depend on
 the enable. The reset synchronizers use flops with an asynchronous reset,
-which have no scan twin and stay as they are.
+which have no scan twin and stay out of the chains.
+
+``flow/scan_stitch.tcl`` stitches sixteen chains after global placement
+(``POST_GLOBAL_PLACE_TCL``). Each flop's clock is traced back through buffers
+and clock gates to its port. The ``core_clk`` flops are ordered along a
+serpentine of 4 um columns from west to east and cut into chains 0 to 14 of
+equal length (889 or 890 flops), and the 81 ``apb_clk`` flops form chain 15.
+SDFH has only QN, so each stage inverts the shifted data. The tie cell that
+held each ``scan_out`` low in the RTL is removed and the port joins the last
+flop's output. A chain never ends on a synchronizer's first stage (instance
+names ending in ``_sync.stage``), whose output is unsettled after a capture;
+such a flop swaps places with the one before it.
+
+After the clock tree is built, ``flow/scan_reorder.tcl`` orders each chain
+again without changing its flops: the flops of one leaf net follow each
+other, and the leaf groups follow the serpentine of their centers. Neighbors
+in a chain then share a clock driver, so shift paths need hold buffers only
+where a chain moves to the next leaf net. The same rule for the last flop
+applies.
 
 Constraints
 -----------
@@ -325,24 +343,77 @@ Clock tree
 ----------
 
 ``make cts`` builds the tree from SLVT buffers (``BUFx4``, ``BUFx8`` and
-``BUFx12f``), and the clock gates are ``ICGx1_ASAP7_75t_SL``. Clock wires are
-estimated on M5 (``set_wire_rc -clock -layer M5``), because the platform's
-default clock resistance is almost three times that of M5. The tree builder
-balances the gated branches by their levels (``-balance_levels``).
+``BUFx12f``). Clock wires are estimated on M5 (``set_wire_rc -clock -layer
+M5``), because the platform's default clock resistance is almost three times
+that of M5.
+
+The RTL has 144 clock gates, and the largest clock up to 320 registers
+across a channel. Built from one gate, such a branch came up to 250 ps after
+the ungated registers in the first clock tree. ``flow/cts_prepare.tcl``
+therefore splits each gate's registers by location, halving the larger side
+of their bounding box until a group holds at most 24 within 15 um, and gives
+every group a copy of the gate (``ICGx4_ASAP7_75t_SL``, same enable and test
+enable) at its center, so that 1,485 gates sit at the tree's taps in place of
+the leaf buffers. The tree builder is given only the root nets
+(``-clk_nets``), so each gate drives its registers itself. It clusters the
+gates like macros, at most 8 within 20 um, and the ungated registers at most
+20 within 30 um, and both the root and the register clusters get
+``BUFx12f``.
+
+Trials on the placed database, each with the tree built and the scan chains
+ordered along it, gave these latest arrivals at SS (placement parasitics,
+the late derate included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - ungated registers (ps)
+     - gated registers (ps)
+     - hold TNS at FF (ns)
+   * - gates of the RTL, stock tree (first clock tree)
+     - 563
+     - 563
+     - 
+   * - 493 gates at the taps, gated branches buffered
+     - 457
+     - 460
+     - -27.9
+   * - 493 gates at the taps, root nets only
+     - 385
+     - 423
+     - -17.4
+   * - 1,485 gates within 15 um, root nets only
+     - 384
+     - 370
+     - -14.1
+   * - the same with ``BUFx12f`` at the root and the clusters
+     - 374
+     - 352
+     - -18.3
+   * - the same with the ungated registers on leaf buffers of their own
+     - 384
+     - 384
+     - -25.3
+
+The last row was not kept. The cap of 350 ps at SS is not met by any of
+them.
 
 ``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
 before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
 ``BUFx8`` of its own beside its clock pin, fed from the ungated tree net
-within 40 um whose arrival at the slow corner puts the macro pin 40 ps ahead
-of the registers that drive the macro. A macro clock pin loads 25 fF, as much
+within 40 um whose arrival at the slow corner puts the macro pin 55 ps ahead
+of the registers that drive the macro, which is about 40 ps at the fast
+corner, where the macros' hold time of 50 ps binds. A macro clock pin loads 25 fF, as much
 as about forty register clock pins, so it is never hung on a tree net
 directly.
 
 The same hook marks the tree as built, reads ``constraints/lpc.sdc`` again
 (its path is kept in ``LPC_SDC``, since ORFS clears ``SDC_FILE`` by then),
 so that the port budgets count from the built tree, and runs setup and hold
-repair and detailed placement (``SKIP_CTS_REPAIR_TIMING = 1``). Before the
-repair it also reads ``constraints/lpc_tree.sdc``, which only the flow uses.
+repair and detailed placement (``SKIP_CTS_REPAIR_TIMING = 1``). The hold
+cells ``HB1xp67`` to ``HB4xp67``, which the platform bars with every other
+``xp67`` cell, are allowed for this repair. Before the repair it also reads ``constraints/lpc_tree.sdc``, which only the flow uses.
 That file drops the hold check from ``scan_en`` and ``test_mode``, because
 sign-off holds both constant in either mode and they change between shift
 and capture at the tester's pace, and without it the late gated registers

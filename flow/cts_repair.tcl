@@ -1,13 +1,13 @@
 # macros onto the register tree
 # A macro clock pin loads as much as forty register clock pins, so each macro
 # gets a buffer of its own. The buffer is fed from the ungated tree net near
-# the macro whose arrival puts the macro pin about 40 ps ahead of the
-# registers that drive the macro, which covers its 50 ps hold time with few
-# hold buffers.
+# the macro whose arrival puts the macro pin about 55 ps ahead of the
+# registers that drive the macro at SS. The lead shrinks to about 40 ps at FF,
+# where the macro's 50 ps hold time binds.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set lead 40.0
+set lead 55.0
 set buffer_delay 40.0
 set reach 40.0
 
@@ -127,7 +127,15 @@ source $::env(LPC_TREE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# shift order along the tree
+source [file join [file dirname [info script]] scan_reorder.tcl]
+estimate_parasitics -placement
+
 # setup and hold repair
+# The platform bars the hold cells (HB*xp67) with every other xp67 cell. They
+# give more delay for their area than buffers, so hold repair
+# may use them.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper
 detailed_placement
 global_connect
