@@ -3,7 +3,7 @@ SHELL := bash
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
 
-.PHONY: ci model-test function xcheck check-vt
+.PHONY: ci model-test function xcheck check-vt signoff layout scan-shift xcheck-final
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
@@ -29,3 +29,36 @@ LPC_SYNTH_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/1_2_yosys.v
 check-vt: $(LPC_SYNTH_NETLIST)
 	python3 scripts/check_vt.py $(LPC_SYNTH_NETLIST)
 	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v
+
+# the whole layout from a clean checkout, then sign-off and the project's own
+# layout checks, which all run whatever sign-off's verdict is
+layout:
+	$(MAKE) synth floorplan place
+	$(MAKE) cts grt route final gds
+
+signoff: layout
+	status=0; \
+	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) -k check-floorplan check-vt check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
+	exit $$status
+
+# scan shift through every chain of the final netlist, and its bad cases
+LPC_FINAL_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/6_final.v
+scan-shift: $(LPC_FINAL_NETLIST)
+	scripts/scan_shift.sh $(LPC_FINAL_NETLIST)
+	python3 tests/cases/scan_broken_chain.py $(LPC_FINAL_NETLIST) build/netsim/cases
+	! scripts/scan_shift.sh build/netsim/cases/scan_broken_si.v > build/netsim/cases/scan_broken_si.log
+	grep -q "FAIL cannot be traced: SI of" build/netsim/cases/scan_broken_si.log
+	! scripts/scan_shift.sh build/netsim/cases/scan_stuck_enable.v > build/netsim/cases/scan_stuck_enable.log
+	grep -q "chain  6 core_clk FAIL length" build/netsim/cases/scan_stuck_enable.log
+	! scripts/scan_shift.sh build/netsim/cases/scan_sync_end.v > build/netsim/cases/scan_sync_end.log
+	grep -q "FAIL cannot be traced: ends on the synchronizer first stage" build/netsim/cases/scan_sync_end.log
+	! scripts/scan_shift.sh build/netsim/cases/scan_no_model.v > build/netsim/cases/scan_no_model.log
+	grep -q "FAIL no model for 1 cell types" build/netsim/cases/scan_no_model.log
+
+# four-state check of the control outputs on the final netlist, and its bad case
+xcheck-final: $(LPC_FINAL_NETLIST)
+	scripts/xcheck.sh --layout $(LPC_FINAL_NETLIST)
+	python3 tests/cases/xcheck_unreset_layout.py $(LPC_FINAL_NETLIST) build/netsim/cases/xcheck_unreset_layout.v
+	! scripts/xcheck.sh --layout build/netsim/cases/xcheck_unreset_layout.v > build/netsim/cases/xcheck_unreset_layout.log
+	grep -q "XCHECK FAIL after reset: xtrig_out=x" build/netsim/cases/xcheck_unreset_layout.log

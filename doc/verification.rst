@@ -116,6 +116,114 @@ follows.
 * ``CHECKED`` and ``FAILED`` are compared as 32-bit values. The width of
   these counters is not given.
 
+Layout netlist
+--------------
+
+Two scripts simulate the gate-level netlist of the layout in Icarus Verilog
+with the PDK's cell models. The PDK provides RVT models only, so each run
+writes copies renamed for the LVT and SLVT cells under ``build/netsim``. A run
+fails when a cell of the netlist has no model or uses a pin that its model
+lacks. The fakeram macros take the behavioral models of the four-state check
+(``tests/xcheck/models.v``), and tap, filler and decap cells are empty
+modules.
+
+The cell models have no delays, so in the copies every flop and latch output
+switches 50 ps after its clock. Without this delay the clock tree's buffers
+reach the flops in different delta cycles, and a flop late in the tree
+captures its neighbour's new value. In a trial without it, three of the 16
+chains lost one or more stages.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_shift.sh NETLIST.v`` first traces each chain from
+``scan_out[i]`` back to ``scan_in[i]``, from the SI pin of every scan flop
+through buffers and inverters to the QN pin of the flop before it. The trace
+fails when a chain reaches any other cell, another chain's port or a flop for
+the second time, when a flop is clocked from the wrong clock (``core_clk`` for
+chains 0 to 14, ``apb_clk`` for chain 15), or when the last flop is the first
+stage of a synchronizer (``u_apb.u_ready_sync``, ``u_apb.u_ack_sync`` or
+``u_regfile.u_req_sync``). Every SDFH flop must be in a chain. The trace gives
+the length of each chain and its number of inversions, one for each flop and
+one for each inverter.
+
+The generated testbench holds ``scan_en``, ``test_mode``, ``core_rst_n`` and
+``apb_rst_n`` at 1 and every other input at 0. It shifts pseudo-random bits
+through all chains at once, each on its own clock, for 128 cycles more than
+the longest chain, and changes ``scan_in`` and samples ``scan_out`` on the
+falling edge. Once a chain has filled, its ``scan_out`` bit must never be
+unknown and must equal the bit sent as many cycles earlier as the chain is
+long, inverted when the number of inversions is odd. The delay and inversion
+that explain the simulated output are also searched for, and they must agree
+with the trace. The script prints a line for each chain and ends with
+``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+Four-state check
+~~~~~~~~~~~~~~~~
+
+``scripts/xcheck.sh --layout NETLIST.v`` runs the four-state testbench
+(``tests/xcheck/lpc_xcheck_tb.sv``) on the layout netlist with the same
+models. Its checks are kept, except that ``scan_out`` need not be known,
+because each of its bits now comes from the last flop of a chain, which holds
+data that no reset reaches.
+
+Running
+~~~~~~~
+
+``make scan-shift`` and ``make xcheck-final`` run the scripts on
+``6_final.v`` of the variant and fail while that file does not exist. Each
+target then makes its bad cases from the same netlist and requires the
+expected failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad case
+     - made by
+     - expected failure
+   * - SI of a flop in the middle of chain 6 is left open
+     - ``tests/cases/scan_broken_chain.py``
+     - chain 6 cannot be traced
+   * - SE of the same flop is tied low
+     - ``tests/cases/scan_broken_chain.py``
+     - chain 6 differs in simulation
+   * - ``scan_out[15]`` comes from the first stage of the APB ready synchronizer
+     - ``tests/cases/scan_broken_chain.py``
+     - chain 15 ends on a synchronizer
+   * - the same flop is an SRAM-flavor cell, which has no model
+     - ``tests/cases/scan_broken_chain.py``
+     - no model
+   * - ``xtrig_out`` comes from an added flop that no reset reaches
+     - ``tests/cases/xcheck_unreset_layout.py``
+     - ``XCHECK FAIL``
+
+Runtimes were measured on the placed netlist of variant ``base``, which has
+66,284 instances and 13,430 scan flops. Chain 0 holds 889 of them, chains 1
+to 14 hold 890 each and chain 15 holds 81. The simulation times varied with
+the machine's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - preparation
+     - compilation
+     - simulation
+   * - scan shift, 1,018 core cycles
+     - 3 s
+     - 8 s
+     - 190 to 230 s
+   * - four-state check
+     - 3 s
+     - 8 s
+     - 9 s
+
+With its bad cases, ``make scan-shift`` takes about eight minutes, because
+the stuck scan enable needs a whole shift, and ``make xcheck-final`` takes
+under a minute. Verilator builds a netlist of this size with the same models
+in about seven minutes on eight threads and then shifts in 11 s, but it has no
+unknown values, so both checks use Icarus.
+
 Not covered
 -----------
 

@@ -30,6 +30,11 @@ module lpc_xcheck_tb;
 
   int           errors = 0;
 
+  // On a layout netlist scan_out shows the last flop of each chain, which
+  // holds data that no reset reaches, so it is left out there.
+  bit           layout = 1'b0;
+  initial layout = $test$plusargs("layout");
+
   always #0.46875 core_clk = ~core_clk;
   always #2.5 apb_clk = ~apb_clk;
 
@@ -62,7 +67,7 @@ module lpc_xcheck_tb;
 
   // control outputs must be known once both resets have acted
   task automatic check_known(input string where);
-    if ((^{xtrig_out, apb_pready, apb_pslverr, scan_out}) === 1'bx) begin
+    if ((^{xtrig_out, apb_pready, apb_pslverr, layout ? 16'h0000 : scan_out}) === 1'bx) begin
       if (errors < 5) begin
         $display("XCHECK FAIL %s: xtrig_out=%b apb_pready=%b apb_pslverr=%b scan_out=%h",
                  where, xtrig_out, apb_pready, apb_pslverr, scan_out);

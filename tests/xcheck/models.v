@@ -1,4 +1,4 @@
-// behavioral stand-ins for the kit cells that the RTL instantiates, for icarus
+// behavioral stand-ins for the fakeram macros, for icarus
 
 module fakeram_256x128 (
   output reg [127:0] rd_out,
@@ -38,21 +38,4 @@ module fakeram_256x64 (
       rd_out <= memory[addr_in];
     end
   end
-endmodule
-
-module ICGx1_ASAP7_75t_SL (
-  output GCLK,
-  input  ENA,
-  input  SE,
-  input  CLK
-);
-  reg enable_latch;
-
-  always @(CLK or ENA or SE) begin
-    if (!CLK) begin
-      enable_latch <= ENA | SE;
-    end
-  end
-
-  assign GCLK = CLK & enable_latch;
 endmodule
