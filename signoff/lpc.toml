@@ -55,3 +55,8 @@ reason = "test mode bypasses the reset synchronizers, so the tester drives both 
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned, so the byte address bits are not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
+reason = "no writable register field reaches above bit 21, so these write data bits and the top byte's strobe are not decoded"
