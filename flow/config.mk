@@ -91,6 +91,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/grt_repair.tcl
 
 # reports
 export PRE_FINAL_REPORT_TCL  = $(LPC_FLOW)/layer_rc.tcl
