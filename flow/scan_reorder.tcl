@@ -16,7 +16,7 @@ proc lpc_first_stage {inst} {
 }
 
 proc lpc_is_buffer {inst} {
-  return [string match BUF* [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
 }
 
 # flops from scan_in to scan_out, through the buffers that repair put on the
@@ -45,28 +45,29 @@ proc lpc_chain_flops {block chain} {
   return $flops
 }
 
-# the pin that carries the last flop's output toward scan_out
-proc lpc_chain_tail {block chain} {
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set net [$bterm getNet]
-  set tail $bterm
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+# A port buffer at the core edge beside its pin, on a net of its own. The
+# path that led to scan_out before is left to the clean-up below, because its
+# buffers can also drive functional loads.
+proc lpc_port_buffer {block bterm name} {
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {[$core xMax] - 4 * [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# functional connections, which the reorder must leave as they are
+set connections {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [[$iterm getMTerm] getName] ne "SI"} {
+      dict set connections [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
     }
-    if {$driver eq "NULL"} {
-      utl::error FLW 926 "scan_out\[$chain\] has no driver"
-    }
-    if {![lpc_is_buffer $driver]} {
-      return $tail
-    }
-    set tail [$driver findITerm A]
-    set net [$tail getNet]
   }
-  utl::error FLW 927 "scan_out\[$chain\] is behind more than 64 buffers"
 }
 
 for {set chain 0} {$chain < 16} {incr chain} {
@@ -103,9 +104,15 @@ for {set chain 0} {$chain < 16} {incr chain} {
     set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
   }
 
-  # restitch, with the output path moved to the new last flop
-  set tail [lpc_chain_tail $block $chain]
+  # restitch from the chain's input, through a port buffer
   set previous [[[lindex $flops 0] findITerm SI] getNet]
+  set scan_in [$block findBTerm "scan_in\[$chain\]"]
+  if {[$scan_in getNet] eq $previous} {
+    set buffer [lpc_port_buffer $block $scan_in "lpc_scan_in_buffer_$chain"]
+    [$buffer findITerm A] connect $previous
+    set previous [odb::dbNet_create $block "lpc_scan_in_$chain"]
+    [$buffer findITerm Y] connect $previous
+  }
   set old_nets {}
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -114,11 +121,16 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $si connect $previous
     set previous [[$inst findITerm QN] getNet]
   }
-  if {[llength [$previous getBTerms]]} {
-    utl::error FLW 925 "last flop of chain $chain already drives a port"
-  }
-  $tail disconnect
-  $tail connect $previous
+
+  # scan_out from the new last flop through a port buffer
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  lappend old_nets [$scan_out getNet]
+  $scan_out disconnect
+  set buffer [lpc_port_buffer $block $scan_out "lpc_scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $previous
+  set output [odb::dbNet_create $block "lpc_scan_out_$chain"]
+  [$buffer findITerm Y] connect $output
+  $scan_out connect $output
 
   # buffers of the old order that now drive nothing
   set removed 0
@@ -137,4 +149,22 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
   puts [format "scan reorder: chain %2d, %5d flops on %4d leaf nets, %d buffers removed" \
     $chain [llength $order] [dict size $groups] $removed]
+}
+
+# every functional pin on the net that it had before
+set changed 0
+dict for {key name} $connections {
+  lassign $key inst_name pin
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL" || [$net getName] ne $name} {
+    puts "scan reorder: $inst_name/$pin moved from $name"
+    incr changed
+  }
+}
+if {$changed} {
+  utl::error FLW 928 "scan reorder changed $changed functional connections"
 }
