@@ -60,8 +60,15 @@ export PRE_DETAIL_PLACE_TCL = $(LPC_FLOW)/release_channels.tcl
 export POST_DETAIL_PLACE_TCL = $(LPC_FLOW)/connect_supplies.tcl
 
 # timing repair
+# After the first routing, the extracted setup slack at SS was 54 ps below
+# the global-route estimate and hold at FF 19 ps below, and 60 pins missed
+# the 320 ps slew limit at SS, so the repairs after global routing keep
+# margins for routing.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+export LPC_GRT_SETUP_MARGIN = 40
+export LPC_GRT_HOLD_MARGIN  = 20
+export LPC_GRT_SLEW_MARGIN = 20
 export TNS_END_PERCENT    = 100
 
 # scan

@@ -17,7 +17,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=8 \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route final gds early check-floorplan check-floorplan-cases flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route route-eco final gds pictures early check-floorplan check-floorplan-cases flow-ci clean-flow
 .PHONY: check-insertion check-insertion-case
 
 synth:
@@ -41,11 +41,21 @@ grt:
 route:
 	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# timing ECO on the routed database, before the final report
+route-eco:
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco LPC_FLOW=$(CURDIR)/flow
+
 final:
 	$(LPC_ORFS) do-finish
 
 gds:
 	$(LPC_ORFS) do-gds
+
+# the final report's placement and clock pictures, scaled down for runs/
+LPC_REPORTS = $(LPC_WORK)/reports/asap7/lpc/$(LPC_VARIANT)
+pictures:
+	convert $(LPC_REPORTS)/final_placement.webp.png -resize 1000x -colors 128 runs/final_placement.png
+	convert $(LPC_REPORTS)/final_clocks.webp.png -resize 1000x -colors 128 runs/final_clocks.png
 
 early: $(LPC_PLACED)
 	signoff run $(LPC_SIGNOFF) --early $(LPC_PLACED)
