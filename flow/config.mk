@@ -97,6 +97,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 
 # routing
+export PRE_DETAIL_ROUTE_TCL = $(LPC_FLOW)/dead_buffers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LPC_FLOW)/grt_repair.tcl

@@ -151,6 +151,8 @@ for {set chain 0} {$chain < 16} {incr chain} {
     $chain [llength $order] [dict size $groups] $removed]
 }
 
+source [file join [file dirname [info script]] dead_buffers.tcl]
+
 # every functional pin on the net that it had before
 set changed 0
 dict for {key name} $connections {
