@@ -65,7 +65,7 @@ foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [[$iterm getMTerm] getName] ne "SI"} {
-      dict set connections [list [$inst getName] [[$iterm getMTerm] getName]] [$net getName]
+      dict set connections [list [$inst getName] [[$iterm getMTerm] getName]] [list [$net getId] [$net getName]]
     }
   }
 }
@@ -155,14 +155,15 @@ source [file join [file dirname [info script]] dead_buffers.tcl]
 
 # every functional pin on the net that it had before
 set changed 0
-dict for {key name} $connections {
+dict for {key old} $connections {
   lassign $key inst_name pin
+  lassign $old id name
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     continue
   }
   set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL" || [$net getName] ne $name} {
+  if {$net eq "NULL" || [$net getId] != $id} {
     puts "scan reorder: $inst_name/$pin moved from $name"
     incr changed
   }
