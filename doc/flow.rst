@@ -28,6 +28,10 @@ Targets
      - ``5_1_grt.odb`` (global route and its repair), from ``4_cts.odb``
    * - ``make route``
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``, from ``5_1_grt.odb``
+   * - ``make route-eco``
+     - timing ECO on ``5_route.odb`` (not run yet), keeping the routed database as ``5_route_pre_eco.odb``
+   * - ``make pictures``
+     - ``runs/final_placement.png`` and ``runs/final_clocks.png`` from the final report's pictures
    * - ``make final``
      - ``6_1_fill.odb``, ``6_final.odb``, ``6_final.def`` and the final report, from ``5_route.odb``
    * - ``make gds``
@@ -448,6 +452,22 @@ horizontal layers alone, in the band where the front end's buses cross the
 ring column and the first lane group. M4 and M6 therefore keep more of their
 tracks, and M2 a little more, since it also carries the rails. The placer
 does not read these settings, so placement is unchanged.
+
+After global routing, ``flow/grt_repair.tcl`` runs the stock repairs
+(``SKIP_INCREMENTAL_REPAIR = 1``) with margins for what detailed routing
+takes: 20% of the slew limit, 40 ps of setup and 20 ps of hold. The first
+routed layout lost 54 ps of setup and 19 ps of hold between the global-route
+estimate and extraction, and 60 pins exceeded the slew limit. Hold repair may
+use the hold cells and at most 2% more instances. Before detailed routing,
+``flow/dead_buffers.tcl`` removes buffers that drive nothing and renames a
+net that kept a port's name after losing the port. It does the same after
+the scan reorder, so in a clean run it finds nothing here.
+
+``flow/route_eco.tcl`` (``make route-eco``) is the timing ECO on the routed
+database: it extracts the routing, repairs setup and hold with the hold cells
+allowed, legalizes, removes the wires of every net on a new, resized or moved
+cell, routes those nets again and fills. It was written after the first
+routed layout and has not been run.
 
 Floorplan check
 ---------------

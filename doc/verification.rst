@@ -230,6 +230,8 @@ Not covered
 Counter wrap, ``RESTART`` or ``STOP`` while a logged burst is in flight,
 ``CLEAR_COUNTERS`` while bursts complete, and a qualifier write that changes
 the decision for a burst in flight are not tested, because the model cannot
-tell the edge at which a register write takes effect. Test mode, scan and
-the ECO revision are not tested. ``scan_out`` is not compared, since it is
-not 0 after scan insertion.
+tell the edge at which a register write takes effect. The testbench does
+not exercise test mode, scan or the ECO revision, and it does not compare
+``scan_out``, which is not 0 after scan insertion. Shifting through the
+chains is tested on the layout netlist instead (see the layout netlist
+section), and capture in test mode is not tested.

@@ -12,30 +12,47 @@ recent commands in its own macro. An APB slave on its own clock configures
 the block and reads the traces back. The block is closed flat in ASAP7 at
 1066.7 MHz.
 
-![placed layout, variant q35](runs/placement.png)
+![final placement of the first routed layout](runs/final_placement.png)
 
-The block is not signed off. The layout has been taken through the clock
-tree and global routing without overflow, but detailed routing did not
-converge (36,817 violations after its first iteration), so there is no GDS
-and no whole `signoff run` yet. The tree builder's insertion delay misses
-its cap, and the plan's own H-tree is still to be built. The table gives
-each target against the latest figure and the run that made it.
+The block is not signed off. The frozen RTL was taken to a routed layout
+and GDS in the fixed outline and through one whole `signoff run
+signoff/lpc.toml` (`runs/first_signoff.rst`), whose verdict was SIGNOFF
+FAIL: 19 checks passed (DRC and LVS among them), and gatesim, equiv, rtl,
+routing, power, ir, slack, clocks, electrical and record failed. Most of
+this has one cause: the flow's reordering of the scan chains after the clock
+tree rewired a buffer that fed both a scan output and functional logic, so
+the final netlist differs from the RTL in 17 registers. Sign-off's
+equivalence check found it, the flow is mended, and a new layout from the
+mended flow has not been routed yet. Every failing item stands in
+`signoff/pending` with its figure. The run was made stage by stage in a
+working copy with the committed flow, not by one `make signoff` from a
+clean checkout.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run --only bench`, run `test=workload` |
+| throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -15.5 ps, ideal clock (estimate) | placement, variant `q35` (`runs/qual_entries.rst`) |
-| hold at FF | 8 ps uncertainty | WNS +9.1 ps, flow's two-corner report (estimate) | global route, variant `base` (`runs/first_route.rst`) |
-| clock insertion delay | at most 350 ps at every corner | 563 ps at SS, 387 ps at FF: missed | clock tree, variant `base` (`runs/first_route.rst`) |
-| SLVT share | at most 28% of cells | 9.7% | synthesis, variant `q35` |
-| static IR drop | at most 3% per rail | not measured | |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -53.9 ps, 103 endpoints: missed | first routed layout, sign-off |
+| hold at FF | 8 ps uncertainty | WNS -9.2 ps, 13 endpoints: missed | first routed layout, sign-off |
+| clock insertion delay | at most 350 ps at every corner | 387 ps at SS: missed; 319 ps at TT, 286 ps at FF | first routed layout, `make check-insertion` |
+| port register skew | within 5% of the period of the mean | 84 ps at SS: missed | first routed layout, sign-off `clocks` |
+| SLVT share | at most 28% of cells | 9.7% | synthesis of the frozen RTL, `make check-vt` |
+| static IR drop | at most 3% per rail | not measured (the workload fails on the final netlist) | |
+| DRC, LVS | none | none | first routed layout, sign-off |
+| routing | no violation | 2 M4 spacing markers | first routed layout, sign-off |
+| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | first routed layout, `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | first routed layout, `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
-are estimates. The block is flat, so no timing across levels needs joining.
+are estimates. The block is flat, so no timing across levels needs joining,
+and the project has no flat-timing script.
+
+The RTL is frozen at commit 308f9b2. The outline was fixed from that
+synthesis at a starting utilization of 52% and an aspect ratio of 2:1: the
+core is 358.56 x 179.28 um and the die 362.88 x 183.60 um (66,624.8 um2).
 
 ## Using the repository
 
@@ -56,12 +73,17 @@ must fail.
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make check-vt` | SLVT share of the synthesized netlist |
+| `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later ORFS stages, each from the database of the stage before |
+| `make check-insertion` | clock insertion delay of the final layout at SS, TT and FF, macro clock pins included |
+| `make scan-shift` | shift simulation through every scan chain of the final netlist |
+| `make xcheck-final` | the four-state check on the final netlist with the kit's cell models |
+| `make signoff` | the whole layout from a clean checkout, `signoff run signoff/lpc.toml` and the checks above |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
 
 The project needs these tools, which the machine image provides: the
 `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog
-and KLayout. `build/` is a scratch folder and may be a link to a cache.
+and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder and may be a link to a cache.
 
 ## Documents
 
