@@ -152,3 +152,38 @@ nets that kept a port's name, and fails if any functional pin is on another
 net afterwards. The mended tree step, run on the same placement with its
 timing repair left out, gave a database on which sign-off's equivalence
 check passed for every register and macro input.
+
+Second layout
+-------------
+
+The mended tree step, the repair margins after global routing and the
+dead-buffer sweep before detailed routing were run on the same placement as
+variant ``fix``. The tree step inserted 2,201 hold buffers and global routing
+1,422 more, and detailed routing again ended with the two ring-macro markers
+after 66 minutes. A partial sign-off run on its routed database
+(``--only equiv,structure,crossings,slack,electrical,clocks``, with
+``files.odb`` pointed at ``fix/5_route.odb``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - first layout
+     - second layout
+   * - equiv
+     - 17 registers and 2 macro inputs differ
+     - equal
+   * - structure
+     - pass
+     - pass
+   * - setup at SS
+     - -53.9 ps, 103 endpoints
+     - -35.6 ps, 13 endpoints (register file table read)
+   * - hold at FF
+     - -9.2 ps, 13 endpoints
+     - -4.8 ps, 14 endpoints
+   * - slew at SS
+     - 60 pins, two unbuffered scan ports
+     - 10 pins, every port buffered
+
+Its final report, GDS and a whole run were not reached in this session.

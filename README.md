@@ -22,8 +22,12 @@ routing, power, ir, slack, clocks, electrical and record failed. Most of
 this has one cause: the flow's reordering of the scan chains after the clock
 tree rewired a buffer that fed both a scan output and functional logic, so
 the final netlist differs from the RTL in 17 registers. Sign-off's
-equivalence check found it, the flow is mended, and a new layout from the
-mended flow has not been routed yet. Every failing item stands in
+equivalence check found it and the flow is mended. A second layout from the
+mended flow (variant `fix`, same placement) was routed at the end of the
+session and checked in part on its routed database: structure, crossings
+and equivalence pass, setup misses by 35.6 ps at SS (13 endpoints), hold by
+4.8 ps at FF (14) and slew on 10 pins, and it has had no whole run and no
+GDS check yet. Every failing item of the whole run stands in
 `signoff/pending` with its figure. The run was made stage by stage in a
 working copy with the committed flow, not by one `make signoff` from a
 clean checkout.
