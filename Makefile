@@ -34,7 +34,7 @@ check-vt: $(LPC_SYNTH_NETLIST)
 # layout checks, which all run whatever sign-off's verdict is
 layout:
 	$(MAKE) synth floorplan place
-	$(MAKE) cts grt route final gds
+	$(MAKE) cts grt route route-eco final gds
 
 signoff: layout
 	status=0; \

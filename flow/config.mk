@@ -70,6 +70,8 @@ export LPC_GRT_SETUP_MARGIN = 40
 export LPC_GRT_HOLD_MARGIN  = 20
 export LPC_GRT_SLEW_MARGIN = 20
 export TNS_END_PERCENT    = 100
+export LPC_ECO_SETUP_MARGIN = 10
+export LPC_ECO_HOLD_MARGIN  = 10
 
 # scan
 export LPC_SCAN_SWAP = 1

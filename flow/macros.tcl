@@ -4,6 +4,10 @@
 # macro field and the east strip.
 set channel_width 25.0
 set east_strip 15.0
+# Stacked ring macros stand apart by this much: abutting, a pin of the lower
+# macro 0.048 um from its edge left an M4 spacing marker against the upper
+# macro in the first two routed layouts.
+set ring_gap 1.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -74,10 +78,10 @@ puts [format "macros: front end %.2f um, ring column %.2f um, groups %.2f um eac
 # ring column, channel 0 at the north, each stacked on the one placed before
 set x [expr {$core_x1 + $front_end}]
 put [dict get $rings 0] $x [expr {$core_y2 - $ring_height}] MX
-set below [expr {double([[[dict get $rings 0] getBBox] yMin]) / $dbu - $ring_height}]
+set below [expr {double([[[dict get $rings 0] getBBox] yMin]) / $dbu - $ring_height - $ring_gap}]
 put [dict get $rings 1] $x $below MX
 put [dict get $rings 3] $x $core_y1 R0
-set above [expr {double([[[dict get $rings 3] getBBox] yMax]) / $dbu}]
+set above [expr {double([[[dict get $rings 3] getBBox] yMax]) / $dbu + $ring_gap}]
 put [dict get $rings 2] $x $above R0
 
 # lane groups, lane 2c on top and 2c+1 below

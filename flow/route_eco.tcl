@@ -2,7 +2,9 @@
 # Setup and hold are repaired against the extracted routing, only the nets
 # whose pins changed or moved lose their wires, and the router joins them
 # again around the rest. The routed database before the ECO is kept as
-# 5_route_pre_eco.odb.
+# 5_route_pre_eco.odb. Slew is repaired first, then setup and hold with
+# margins (LPC_ECO_*_MARGIN) for the difference between this extraction and
+# sign-off's.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(LPC_FLOW)/layer_rc.tcl
@@ -10,8 +12,13 @@ orfs_write_db $::env(RESULTS_DIR)/5_route_pre_eco.odb
 
 # extracted timing
 set_propagated_clock [all_clocks]
+# Extracted parasitics annotate every corner only when read back from a
+# SPEF, as in the stock final report; straight from the extractor, the first
+# trial read 182 ps of setup slack where sign-off read -35.6 ps.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_route_eco_before.spef
 puts "route eco: before"
 report_tns
 report_wns
@@ -29,8 +36,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing_helper -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_design -verbose
+repair_timing -setup -setup_margin $::env(LPC_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+repair_timing -hold -hold_margin $::env(LPC_ECO_HOLD_MARGIN) -verbose
 detailed_placement
 
 # wires of every net on a new, resized or moved cell
@@ -63,6 +71,8 @@ check_placement
 
 # extracted timing after
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_route_eco_after.spef
 puts "route eco: after"
 report_tns
 report_wns
