@@ -29,7 +29,7 @@ Targets
    * - ``make route``
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``, from ``5_1_grt.odb``
    * - ``make route-eco``
-     - timing ECO on ``5_route.odb`` (not run yet), keeping the routed database as ``5_route_pre_eco.odb``
+     - timing ECO on ``5_route.odb``, which routes the block again, keeping the routed database as ``5_route_pre_eco.odb``
    * - ``make pictures``
      - ``runs/final_placement.png`` and ``runs/final_clocks.png`` from the final report's pictures
    * - ``make final``
@@ -140,7 +140,11 @@ line.
 
 ``place_macro`` puts the macro pins on the M4 tracks and can shift a macro by
 up to one track pitch, so a macro that would then cross the core edge is
-placed again one pitch further in. A macro that fits no slot stops the step. Tie cells that the floorplan's tie
+placed again one pitch further in. A macro that fits no slot stops the step.
+The ring macros are stacked in pairs from the top and bottom edges with 1 um
+between the two of a pair. Abutting, as in the first two routed layouts, the
+lower macro's ``rd_out[0]`` pin lay 0.048 um below the upper macro and left
+an M4 spacing marker at each pair. Tie cells that the floorplan's tie
 repair placed before the macros moved are unplaced again, so that global
 placement puts them beside their loads.
 
@@ -463,11 +467,24 @@ use the hold cells and at most 2% more instances. Before detailed routing,
 net that kept a port's name after losing the port. It does the same after
 the scan reorder, so in a clean run it finds nothing here.
 
-``flow/route_eco.tcl`` (``make route-eco``) is the timing ECO on the routed
-database: it extracts the routing, repairs setup and hold with the hold cells
-allowed, legalizes, removes the wires of every net on a new, resized or moved
-cell, routes those nets again and fills. It was written after the first
-routed layout and has not been run.
+``flow/route_eco.tcl`` (``make route-eco``, part of ``make layout``) is the
+timing ECO on the routed database. It extracts the routing, reads the
+parasitics back from a SPEF so that both corners are annotated, and repairs
+slew and capacitance with a 10% margin, then setup with 20 ps and hold with
+10 ps of margin, with the hold cells allowed. The routed database before the
+ECO is kept as ``5_route_pre_eco.odb``.
+
+The router in this OpenROAD takes every net that has guides as open. In the
+first trial on the second layout, with guides for all nets and only the
+changed nets' wires destroyed, it routed every net again over its own wires
+and counted 1.25 million markers at 30% of the first iteration. With guides
+for the changed nets alone, it dropped the wires of the other nets and
+crashed. The ECO therefore destroys every signal wire and routes the whole
+block again from the global routes, with the stock router settings and
+antenna repair, which costs about as long as the first detailed route. On the
+second layout the repair before routing resized 62 cells (57 to SLVT),
+inserted 46 slew and 303 hold buffers, and reached +20.4 ps of setup and
++10.0 ps of hold in its own extraction, from -35.6 ps and -10.3 ps.
 
 Floorplan check
 ---------------
