@@ -407,6 +407,75 @@ the late derate included):
 The last row was not kept. The cap of 350 ps at SS is not met by any of
 them.
 
+The tree builder pulls each branch point toward the centroid of its sinks.
+Most ungated registers sit in the front end, so in these trees the
+ungated registers in the east (the lane checkers' trace registers in lane
+group 3's channel, and the east strip) hung on a 110 um wire with two repair
+buffers and came about 60 ps after the mean. They set both the latest
+arrival and every late port register. ``flow/clock_balance.tcl``, sourced by
+the tree step's second hook before the macros are placed on the tree, mends
+this in two ways on ``core_clk``, and never moves a load onto a gated net:
+
+* a builder branch net with at least 8 clock-cell loads whose registers come
+  late gets a copy of its driver at the center of its farther half of loads,
+  fed from the driver's own input net
+* late leaf cells (more than 20 ps after the mean) are grouped by location,
+  at most 8 within 25 um, and each group gets a ``BUFx12f`` fed from the
+  ungated branch net within 45 um whose arrival brings its registers closest
+  to the mean, one group to a net; a second pass moves a group that is still
+  more than 10 ps off, and buffers left without loads are removed
+
+The macro buffers also take at most two to a tree net, since six on one west
+branch net slowed the gated registers behind it by 25 ps, and the builder
+clusters the gates by 4 rather than 8. Measured on the tree stage of the
+second layout's placement (variant ``clk4``, placement parasitics, one corner
+to a session) against the tree of that layout (variant ``fix``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - latest arrival SS / TT / FF (ps)
+     - port registers from the mean SS / TT / FF (ps)
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - hold buffers
+     - clock buffers
+   * - second layout (``fix``)
+     - 378.1 / 307.8 / 272.9
+     - 64.2 / 57.4 / 54.3
+     - -13.2
+     - 8.9
+     - 2,201
+     - 495
+   * - clusters of 4 gates and late leaves regrouped
+     - 361.2 / 290.3 / 255.7
+     - 35.0 / 30.8 / 35.2
+     - -11.1
+     - 9.6
+     - 2,429
+     - 691
+   * - plus copies at wide branches
+     - 343.2 / 282.2 / 252.5
+     - 37.5 / 39.9 / 42.2
+     - -12.6
+     - 3.1
+     - 2,002
+     - 697
+   * - plus at most two macro buffers to a net (the flow)
+     - 343.2 / 282.2 / 252.5
+     - 37.9 / 40.3 / 42.7
+     - -1.5
+     - 9.6
+     - 2,009
+     - 697
+
+The limits are 350 ps and 46.9 ps, so both are met at the tree stage with
+7 ps and 4 ps to spare. The routed layouts lost about 9 ps of insertion and
+up to 20 ps of port skew after the tree stage, so the margin is thin. This
+step came after the run recorded in ``runs/clean_signoff.rst`` and has not
+been routed yet.
+
 ``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
 before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
 ``BUFx8`` of its own beside its clock pin, fed from the ungated tree net

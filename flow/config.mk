@@ -87,14 +87,15 @@ export POST_CTS_TCL = $(LPC_FLOW)/cts_repair.tcl
 # The clock gates, copied to the taps by the tree step's first hook, are
 # sinks of the root's tree, which the builder clusters like macros. At its
 # default diameter of 168 um, a cluster of gates from across the die shared
-# one buffer. Only the root nets get a tree, so each gate drives its
+# one buffer, and clusters of 4 gates in place of 8 brought the latest gated
+# register 8 ps earlier. Only the root nets get a tree, so each gate drives its
 # registers itself, which saved about 40 ps of insertion against a tree of
 # two levels under every gate. Ungated registers are clustered by 20 within
 # 30 um, and the root and the sink clusters get the strongest buffer.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -clk_nets {core_clk apb_clk} \
                   -root_buf BUFx12f_ASAP7_75t_SL \
-                  -macro_clustering_size 8 -macro_clustering_max_diameter 20 \
+                  -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
                   -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
                   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

@@ -19,6 +19,9 @@ proc lpc_arrival {iterm} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# late branches onto earlier nets
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # ungated tree nets, through buffers alone, with the arrival at their loads
 set tree {}
 foreach entry $::lpc_macro_clocks {
@@ -54,6 +57,10 @@ foreach entry $::lpc_macro_clocks {
   }
 }
 
+# A tree net takes at most two macro buffers. Six of them on one branch net
+# in the west once slowed the gated registers behind it by 25 ps.
+set macro_share 2
+set shared {}
 set index 0
 foreach entry $::lpc_macro_clocks {
   lassign $entry inst_name root_name
@@ -89,6 +96,9 @@ foreach entry $::lpc_macro_clocks {
     if {$distance > $reach} {
       continue
     }
+    if {[dict exists $shared $name] && [dict get $shared $name] >= $macro_share} {
+      continue
+    }
     set error [expr {abs($arrival + 0.5 * $distance - $wanted)}]
     if {$best eq "NULL" || $error < $best_error} {
       set best $net
@@ -98,6 +108,7 @@ foreach entry $::lpc_macro_clocks {
   if {$best eq "NULL"} {
     utl::error FLW 930 "no tree net of $root_name within $reach um of $inst_name"
   }
+  dict incr shared [$best getName]
 
   # buffer just outside the macro edge that carries the pin
   set box [$macro getBBox]
