@@ -42,8 +42,12 @@ placement parasitics::
     insertion FF core_clk: registers 140.4 to 272.9 ps, skew 132.5 ps, latest g_lane[6].u_checker.trace_flags[5]$_DFF_P_/CLK
 
 The cap of 350 ps holds at TT and FF and is missed by 28 ps at SS. The
-latest registers are ungated lane-checker registers at the south-west of the
-front end, furthest from the clock pin. The clock port's own driving cell
+latest registers are ungated lane-checker trace registers of lanes 6 and 7,
+placed in the east beside lane group 3's trace writers (the latest at x = 347
+um, y = 129 um). This record first put them at the south-west of the front
+end, by distance from the clock pin. Their coordinates in the database, read
+after the run, show them in the east on a long branch wire of the tree (see
+the clock tree section of the flow document). The clock port's own driving cell
 (``BUFx4``, from the constraints) takes 48 to 57 ps before the root buffer.
 
 Repair after global routing
@@ -118,7 +122,7 @@ The whole run took 27 minutes with 8 jobs. Its figures, from
      - routing took more than the repair's margins of 0 and 10 ps
    * - clocks
      - port registers up to 84 ps from the mean at SS, against 47 ps
-     - the late ungated lane-checker inputs at the south-west
+     - late ungated lane-checker trace registers in the east, on a long branch wire
    * - electrical
      - 60 pins over the slew limit at SS, two scan ports without a buffer
      - no slew margin after global routing, and the reorder
