@@ -471,7 +471,25 @@ to a session) against the tree of that layout (variant ``fix``):
      - 697
 
 The limits are 350 ps and 46.9 ps, so both are met at the tree stage with
-7 ps and 4 ps to spare. The routed layouts lost about 9 ps of insertion and
+7 ps and 4 ps to spare. Global routing of the same tree, before any repair
+and with global-route parasitics, gave these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock layers
+     - latest arrival SS / TT / FF (ps)
+     - port registers from the mean SS / TT / FF (ps)
+     - overflow
+   * - M4 to M7 (platform default)
+     - 360.7 / 297.8 / 266.5
+     - 33.2 / 28.9 / 32.1
+     - 0
+   * - M5 to M7 (``MIN_CLK_ROUTING_LAYER = M5``, the flow)
+     - 346.9 / 279.3 / 248.8
+     - 33.4 / 35.6 / 37.6
+     - 0
+ The routed layouts lost about 9 ps of insertion and
 up to 20 ps of port skew after the tree stage, so the margin is thin. This
 step came after the run recorded in ``runs/clean_signoff.rst`` and has not
 been routed yet.

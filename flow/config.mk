@@ -48,6 +48,9 @@ export MACRO_ROWS_HALO_Y   = 1
 # routing layers
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# Clock nets route on M5 to M7, as the tree step estimates them. On M4 to
+# M7 the latest arrival at SS after global routing was 14 ps later.
+export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
 export PLACE_DENSITY      = 0.45
