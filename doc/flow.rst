@@ -489,10 +489,20 @@ and with global-route parasitics, gave these figures:
      - 346.9 / 279.3 / 248.8
      - 33.4 / 35.6 / 37.6
      - 0
- The routed layouts lost about 9 ps of insertion and
-up to 20 ps of port skew after the tree stage, so the margin is thin. This
-step came after the run recorded in ``runs/clean_signoff.rst`` and has not
-been routed yet.
+   * - M5 to M7, after the flow's repair at global route
+     - 356.1 / 293.2 / 262.9
+     - 41.4 / 43.2 / 45.1
+     - 0
+
+After that repair (1,421 hold buffers, setup +1.3 ps at SS and hold
++15.6 ps at FF in the same measurement), the latest register and the worst
+port register are the same one, ``g_lane[6].u_checker.trace_par[4]``, 6 ps
+over the insertion cap at SS and 1.8 ps inside the port window at FF.
+
+These figures come from variant ``clk4``, the second layout's placement with
+the balanced tree, taken through the tree step and global routing only. The
+balancing and the clock layers came after the run recorded in
+``runs/clean_signoff.rst`` and have not been through detailed routing.
 
 ``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
 before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
