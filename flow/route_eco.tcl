@@ -27,10 +27,16 @@ report_worst_slack -min
 # repair
 remove_fillers
 global_route -start_incremental
-unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_design -slew_margin $::env(LPC_ECO_SLEW_MARGIN) -cap_margin $::env(LPC_ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(LPC_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) -verbose
+
+# The hold cells are freed for hold repair alone. Freed before the slew
+# repair, they served as wire buffers, and two in a row on one readback path
+# cost 267 ps in the clean-checkout run.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(LPC_ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
 detailed_placement
 global_route -end_incremental
 source $::env(LPC_FLOW)/dead_buffers.tcl
