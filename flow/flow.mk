@@ -41,9 +41,11 @@ grt:
 route:
 	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing ECO on the routed database, before the final report
+# timing ECO on the routed database, before the final report: the repair
+# replaces the global route, and the stock steps route the block again
 route-eco:
 	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco LPC_FLOW=$(CURDIR)/flow
+	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final:
 	$(LPC_ORFS) do-finish
@@ -88,9 +90,11 @@ LPC_INSERTION_WORK   = $(CURDIR)/build/insertion
 LPC_INSERTION_LOGS   = $(LPC_INSERTION_WORK)/logs/asap7/lpc/$(LPC_VARIANT)
 LPC_INSERTION_NAME  ?= insertion
 LPC_INSERTION_APPLY ?=
+LPC_INSERTION_SPEF  ?= $(if $(filter %/6_final.odb,$(LPC_INSERTION_ODB)),$(LPC_RESULTS)/6_final.spef)
 
 # Each corner is loaded in an OpenROAD session of its own, because the
-# latencies of several corners loaded together mix. A corner that ends
+# latencies of several corners loaded together mix. The final layout is
+# timed with the final report's extraction. A corner that ends
 # without its verdict line counts as failed.
 check-insertion: $(LPC_INSERTION_ODB)
 	@mkdir -p $(LPC_INSERTION_LOGS)
@@ -101,7 +105,7 @@ check-insertion: $(LPC_INSERTION_ODB)
 		if timeout 1800 env $(LPC_ORFS) WORK_HOME=$(LPC_INSERTION_WORK) NUM_CORES=4 run \
 			RUN_SCRIPT=$(CURDIR)/scripts/check_insertion.tcl RUN_LOG_NAME_STEM=$(LPC_INSERTION_NAME)_$$corner \
 			LPC_INSERTION_ODB=$(LPC_INSERTION_ODB) LPC_INSERTION_CORNER=$$corner \
-			LPC_INSERTION_APPLY=$(LPC_INSERTION_APPLY); then status=0; else status=$$?; fi; \
+			LPC_INSERTION_APPLY=$(LPC_INSERTION_APPLY) LPC_SPEF=$(LPC_INSERTION_SPEF); then status=0; else status=$$?; fi; \
 		if [ $$status -eq 0 ] && grep -qx "insertion $$corner: pass" $$log; then \
 			:; \
 		elif grep -qx "insertion $$corner: fail" $$log 2>/dev/null; then \
