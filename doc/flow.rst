@@ -567,9 +567,10 @@ the scan reorder, so in a clean run it finds nothing here.
 ``flow/route_eco.tcl`` (``make route-eco``, part of ``make layout``) is the
 timing ECO on the routed database. It extracts the routing, reads the
 parasitics back from a SPEF so that both corners are annotated, and repairs
-slew and capacitance with a 10% margin, then setup with 20 ps and hold with
-10 ps of margin, with the hold cells allowed. The routed database before the
-ECO is kept as ``5_route_pre_eco.odb``.
+slew and capacitance with a 10% margin, then setup with 20 ps of margin,
+and then hold with 10 ps of margin. The hold cells are allowed for the hold
+repair alone. The routed database and the global route before the ECO are
+kept as ``5_route_pre_eco.odb`` and ``5_1_grt_pre_eco.odb``.
 
 The router in this OpenROAD takes every net that has guides as open. In the
 first trial on the second layout, with guides for all nets and only the
@@ -577,11 +578,20 @@ changed nets' wires destroyed, it routed every net again over its own wires
 and counted 1.25 million markers at 30% of the first iteration. With guides
 for the changed nets alone, it dropped the wires of the other nets and
 crashed. The ECO therefore destroys every signal wire and routes the whole
-block again from the global routes, with the stock router settings and
-antenna repair, which costs about as long as the first detailed route. On the
-second layout the repair before routing resized 62 cells (57 to SLVT),
-inserted 46 slew and 303 hold buffers, and reached +20.4 ps of setup and
-+10.0 ps of hold in its own extraction, from -35.6 ps and -10.3 ps.
+block again from the global routes, which costs about as long as the first
+detailed route.
+
+In the clean-checkout run the reroute ran inside the ECO's own session. The
+router counted no violation, but sign-off found 31,943 routing markers,
+23,711 DRC violations and 12 M2 shapes missing from the GDS on that layout,
+where the first layout, routed by the stock step in a session of its own,
+had 2 markers and passed DRC and LVS. The ECO now saves its repaired database
+as ``5_1_grt.odb`` and leaves detailed routing, fill and the routed database
+to the stock steps (``do-5_2_route``, ``do-5_3_fillcell``, ``do-5_route``).
+That form has been started on the second layout and its result is not part
+of this document yet. The same run also showed the slew repair taking the
+hold cells as wire buffers when they were freed before it (21 of them, two
+in a row on the worst setup path).
 
 Floorplan check
 ---------------

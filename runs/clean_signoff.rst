@@ -48,3 +48,109 @@ the second layout with the final margins (slew 10%, setup 20 ps, hold
 10 ps), it resized 62 cells (57 of them to SLVT), inserted 46 slew buffers
 in 38 nets and 303 hold buffers, and reached +20.4 ps of setup and +10.0 ps
 of hold in its own extraction.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - synthesis, floorplan, placement
+     - 20
+     - setup WNS -103.3 ps at placement, 54% utilization with the macros
+   * - clock tree
+     - 6
+     - WNS -0.3 ps, hold +9.2 ps, 1,188 hold buffers
+   * - global route and repair
+     - 63
+     - no overflow, WNS -25.7 ps, hold -30.8 ps, 1,432 hold buffers (the 2% budget)
+   * - detailed route
+     - 68
+     - no violation after the seventh iteration; extracted WNS -38.9 ps, hold -23.9 ps
+   * - routed-database ECO
+     - 66
+     - 38 slew buffers, 58 cells resized, 101 hold buffers; after the reroute WNS -51.3 ps, hold +6.6 ps
+   * - final report and GDS
+     - 8
+     -
+   * - ``signoff run``
+     - 25
+     - SIGNOFF FAIL, 17 checks pass
+
+Global routing left one readback hold path at -30.8 ps through every round
+of the repair, which then spent its buffer budget elsewhere. The capturing
+register's clock comes through a branch net whose driver stands east of the
+ring column while its ten leaf buffers sit in the front end, so its route
+crosses the macros and reached the far leaf 110 ps after the driver::
+
+   66.1    8.1   11.2  150.2 ^ clkbuf_4_2__f_core_clk_regs/Y (BUFx12f_ASAP7_75t_SL)
+         332.7  110.4  260.6 ^ clkbuf_leaf_39_core_clk_regs/A (BUFx12f_ASAP7_75t_SL)
+
+The ECO's hold repair, without a budget, closed that path.
+
+Sign-off
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - lock, size, placement, structure, design, grid, crossings, bench, coverage, macros, parasitics, corners, exceptions, constrained, sdc, mutants, goals
+     - pass
+     -
+   * - equiv, rtl, gatesim, power, ir
+     - pass, but failed as a whole because their pending rows from the first layout were stale
+     - the rows are removed
+   * - slack
+     - setup -51.3 ps at SS on 3 of 30,802 endpoints; hold +4.7 ps at FF
+     - two hold cells in a row, used by the ECO's slew repair as wire buffers, take 267 ps of a readback path
+   * - electrical
+     - 32 pins over the slew limit at SS (worst 613 ps), 7 over the capacitance limit
+     - the same hold cells, and leaf buffer inputs on long clock branch wires
+   * - clocks
+     - port registers up to 70.4 ps from the mean at SS (6 of 791), clock-pin slew 134.6 ps at TT
+     - clock branch nets that cross the ring column
+   * - routing
+     - 31,943 markers (21,555 M2 minimum area, 6,674 corner spacing)
+     - the ECO's detailed route inside its own session
+   * - drc
+     - 23,711 violations (21,321 V1.M2.EN.2), 12 M2 shapes missing from the GDS
+     - the same
+   * - lvs
+     - 12 M2 shapes of the database missing from the GDS
+     - the same
+   * - record
+     - no ``runs/signoff.csv``
+     - not yet recorded
+
+Sign-off's figures: 65,481 placed cells, 10,757 um2 of cells (56.5% of the
+core with the macros), 1,118,159 um of wire, 165.6 mW at TT from the
+workload's activity (132.0 mW in the macros, from their Liberty and the
+stated macro power, an estimate), IR drop 2.11%, clock latency 281 ps (mean
+at SS).
+
+The router reported no violation after the ECO's reroute, yet sign-off's
+routing check, the DRC deck and the GDS comparison all found the same
+areas broken, while the first layout, routed by the stock step in a session
+of its own, had 2 markers and passed DRC and LVS. The ECO now saves its
+repaired database as the global route and leaves detailed routing and fill
+to the stock steps. Its slew repair also no longer sees the hold cells:
+with them freed, it placed 21 of them as wire buffers.
+
+Project checks
+--------------
+
+``make check-insertion`` ran in ``make signoff`` without the final
+extraction, with parasitics estimated from the global routes in the
+database::
+
+    insertion SS core_clk: registers 214.3 to 403.9 ps, skew 189.6 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+    insertion TT core_clk: registers 169.3 to 342.1 ps, skew 172.8 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+    insertion FF core_clk: registers 146.2 to 312.7 ps, skew 166.5 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+
+It now reads the final report's SPEF for the final layout.

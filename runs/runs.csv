@@ -8,3 +8,10 @@ base,placement,-13.1,-46.3,,,,9762,frozen RTL in the fixed outline; scan chains 
 base,clock tree,-13.2,-69.3,8.9,,,10336,1485 gates at the taps; insertion 378 ps at SS (placement parasitics); 2202 hold buffers
 base,global route,0.0,0.0,9.0,0,,10568,706 more hold buffers; insertion 393 ps at SS
 base,detailed route,-53.9,-1618.6,-10.7,0,2,,63 min on 8 threads; 2 M4 spacing markers where stacked ring macros abut; final report with extracted parasitics
+clean,placement,-103.3,-412.8,-15.2,,,9738,make signoff from a clean checkout (commit 4f7a288); ring macros 1 um apart (clean_signoff.rst)
+clean,clock tree,-0.3,-0.3,9.2,,,10309,1188 hold buffers
+clean,global route,-25.7,-40.5,-30.8,0,,10605,1432 hold buffers to the 2% budget; a readback hold path behind a 110 ps clock branch wire left at -30.8 ps
+clean,detailed route,-38.9,-139.0,-23.9,0,0,,68 min; extracted figures before the ECO
+clean,route eco,-51.3,-81.6,6.6,0,31943,10757,repair then whole reroute inside the ECO session; sign-off counted 31943 router markers and 23711 DRC violations where the router counted none; SIGNOFF FAIL
+clk4,clock tree,-1.5,,9.6,,,10376,balanced tree on the second layout's placement; insertion 343.2 ps at SS; port registers within 37.9 ps (placement parasitics)
+clk4,global route,0.0,0.0,14.8,0,,10590,clock nets on M5 to M7; insertion 356.1 ps at SS; port registers within 45.1 ps
