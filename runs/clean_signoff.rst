@@ -114,7 +114,7 @@ Sign-off
      - the same hold cells, and leaf buffer inputs on long clock branch wires
    * - clocks
      - port registers up to 70.4 ps from the mean at SS (6 of 791), clock-pin slew 134.6 ps at TT
-     - clock branch nets that cross the ring column
+     - the clock paths read run through branch nets that cross the ring column
    * - routing
      - 31,943 markers (21,555 M2 minimum area, 6,674 corner spacing)
      - the ECO's detailed route inside its own session
@@ -153,4 +153,17 @@ database::
     insertion TT core_clk: registers 169.3 to 342.1 ps, skew 172.8 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
     insertion FF core_clk: registers 146.2 to 312.7 ps, skew 166.5 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
 
-It now reads the final report's SPEF for the final layout.
+It now reads the final report's SPEF for the final layout. Run so after
+``make signoff`` on the same database, it gave::
+
+    insertion SS core_clk: registers 203.7 to 390.2 ps, skew 186.5 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+    insertion TT core_clk: registers 161.1 to 332.9 ps, skew 171.8 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+    insertion FF core_clk: registers 138.5 to 306.1 ps, skew 167.6 ps, latest g_lane[2].u_checker.trace_flags[4]$_DFF_P_/CLK
+
+The other project checks in ``make signoff`` passed and failed on their bad
+cases: the floorplan check (starting utilization 51.9%, placed 54.5%, front
+end 93.1 um, 13,430 scan flops), the SLVT share (9.7%), the insertion check's
+three bad cases, the scan shift through all 16 chains (889 or 890 flops on
+``core_clk``, 81 on ``apb_clk``) and its four bad cases, and the four-state
+check on the final netlist and its bad case. The whole ``make signoff`` took
+4 h 35 min.

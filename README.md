@@ -12,40 +12,58 @@ recent commands in its own macro. An APB slave on its own clock configures
 the block and reads the traces back. The block is closed flat in ASAP7 at
 1066.7 MHz.
 
-![final placement of the first routed layout](runs/final_placement.png)
+![final placement of the clean-checkout layout](runs/final_placement.png)
 
-The block is not signed off. The frozen RTL was taken to a routed layout
-and GDS in the fixed outline and through one whole `signoff run
-signoff/lpc.toml` (`runs/first_signoff.rst`), whose verdict was SIGNOFF
-FAIL: 19 checks passed (DRC and LVS among them), and gatesim, equiv, rtl,
-routing, power, ir, slack, clocks, electrical and record failed. Most of
-this has one cause: the flow's reordering of the scan chains after the clock
-tree rewired a buffer that fed both a scan output and functional logic, so
-the final netlist differs from the RTL in 17 registers. Sign-off's
-equivalence check found it and the flow is mended. A second layout from the
-mended flow (variant `fix`, same placement) was routed at the end of the
-session and checked in part on its routed database: structure, crossings
-and equivalence pass, setup misses by 35.6 ps at SS (13 endpoints), hold by
-4.8 ps at FF (14) and slew on 10 pins, and it has had no whole run and no
-GDS check yet. Every failing item of the whole run stands in
-`signoff/pending` with its figure. The run was made stage by stage in a
-working copy with the committed flow, not by one `make signoff` from a
-clean checkout.
+The block is not signed off. `make signoff` ran once from a clean checkout
+at the frozen RTL (`runs/clean_signoff.rst`): it built the layout to GDS,
+through the routed-database ECO, and the whole `signoff run
+signoff/lpc.toml` gave SIGNOFF FAIL with 17 checks passing. Equivalence,
+the bench on the final netlist, power and IR drop pass on this layout, so
+the scan reorder fault of the first layout is gone. What fails:
+
+* The ECO routed the whole block again inside its own session. The router
+  counted no violation there, but sign-off found 31,943 routing markers,
+  23,711 DRC violations and 12 M2 shapes missing from the GDS (routing, drc,
+  lvs). The first layout, routed by the stock steps, had 2 markers and passed
+  DRC and LVS. The ECO now hands its routing to the stock steps, which have
+  not yet routed an ECO.
+* The ECO's slew repair used hold cells as wire buffers, which left setup at
+  -51.3 ps on 3 endpoints at SS and 32 slew pins (slack, electrical). The
+  hold cells are now kept for hold repair.
+* Port registers are up to 70.4 ps from the mean clock arrival against
+  46.9 ps, and the clock-pin slew is 134.6 ps at TT against 60 (clocks).
+  Insertion is 390.2 ps at SS against 350 (`make check-insertion`). The
+  clock paths read so far run through tree branch nets whose driver stands
+  east of the ring column and whose leaves sit in the front end, with up to
+  110 ps on one wire. A clock balancing
+  step and M5 clock routing, added to the flow after this run, met the port
+  window at global route (45.1 ps) and left insertion at 356.1 ps; they have
+  not been routed.
+* `runs/signoff.csv` has not been recorded (record).
+
+The run took 4 h 35 min on 8 threads. The project's own checks in it:
+the floorplan, SLVT share, scan shift and four-state checks passed, and each
+failed on its bad cases; the insertion check failed at SS and passed at TT
+and FF. Every failing item stands in `signoff/pending` with its figure. The flow at
+the head of the repository differs from the run in the clock balancing, the
+clock layers, the ECO's routing and hold cells, and the SPEF that
+`make check-insertion` reads.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -53.9 ps, 103 endpoints: missed | first routed layout, sign-off |
-| hold at FF | 8 ps uncertainty | WNS -9.2 ps, 13 endpoints: missed | first routed layout, sign-off |
-| clock insertion delay | at most 350 ps at every corner | 387 ps at SS: missed; 319 ps at TT, 286 ps at FF | first routed layout, `make check-insertion` |
-| port register skew | within 5% of the period of the mean | 84 ps at SS: missed | first routed layout, sign-off `clocks` |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -51.3 ps, 3 endpoints: missed | clean-checkout layout, sign-off |
+| hold at FF | 8 ps uncertainty | +4.7 ps | clean-checkout layout, sign-off |
+| clock insertion delay | at most 350 ps at every corner | 390.2 ps at SS: missed; 332.9 ps at TT, 306.1 ps at FF | clean-checkout layout, `make check-insertion` with its final extraction |
+| port register skew | within 5% of the period of the mean | 70.4 ps at SS: missed | clean-checkout layout, sign-off `clocks` |
 | SLVT share | at most 28% of cells | 9.7% | synthesis of the frozen RTL, `make check-vt` |
-| static IR drop | at most 3% per rail | not measured (the workload fails on the final netlist) | |
-| DRC, LVS | none | none | first routed layout, sign-off |
-| routing | no violation | 2 M4 spacing markers | first routed layout, sign-off |
-| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | first routed layout, `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | first routed layout, `make xcheck-final` |
+| power | about 115 mW (plan) | 165.6 mW, 132.0 mW of it in the macros (estimate) | clean-checkout layout, sign-off `power` |
+| static IR drop | at most 3% per rail | 2.11% | clean-checkout layout, sign-off `ir` |
+| DRC, LVS | none | 23,711 DRC violations, 12 shapes missing from the GDS: missed | clean-checkout layout, sign-off |
+| routing | no violation | 31,943 markers: missed | clean-checkout layout, sign-off |
+| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | clean-checkout layout, `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | clean-checkout layout, `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
@@ -78,6 +96,7 @@ must fail.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make check-vt` | SLVT share of the synthesized netlist |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later ORFS stages, each from the database of the stage before |
+| `make route-eco` | timing ECO on the routed database, then the stock routing steps again |
 | `make check-insertion` | clock insertion delay of the final layout at SS, TT and FF, macro clock pins included |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
 | `make xcheck-final` | the four-state check on the final netlist with the kit's cell models |
