@@ -588,8 +588,14 @@ where the first layout, routed by the stock step in a session of its own,
 had 2 markers and passed DRC and LVS. The ECO now saves its repaired database
 as ``5_1_grt.odb`` and leaves detailed routing, fill and the routed database
 to the stock steps (``do-5_2_route``, ``do-5_3_fillcell``, ``do-5_route``).
-That form has been started on the second layout and its result is not part
-of this document yet. The same run also showed the slew repair taking the
+On the second layout (variant ``eco2``, whose floorplan still had the ring
+macros abutting) this form routed clean apart from the 2 known ring-macro
+markers, and sign-off's equivalence passed. Its timing did not improve: the
+repair met its margins against the old routes, but after the whole block
+was routed again setup at SS read -82.5 ps on 21 endpoints (from -35.6 ps on
+13), with 49 slew pins, because the new routes differ from the old ones
+everywhere. An ECO that keeps the routing, such as Vt swaps that keep each
+cell's footprint, has not been tried. The same run also showed the slew repair taking the
 hold cells as wire buffers when they were freed before it (21 of them, two
 in a row on the worst setup path).
 

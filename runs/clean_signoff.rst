@@ -167,3 +167,45 @@ three bad cases, the scan shift through all 16 chains (889 or 890 flops on
 ``core_clk``, 81 on ``apb_clk``) and its four bad cases, and the four-state
 check on the final netlist and its bad case. The whole ``make signoff`` took
 4 h 35 min.
+
+The mended ECO on the second layout
+-----------------------------------
+
+After the run, the ECO in its new form (repair, every wire destroyed, the
+database saved as the global route, the stock routing steps in sessions of
+their own, hold cells for hold repair only) was run on the second layout's
+routed database as variant ``eco2``. Its router ended with the 2 known
+markers of that layout's abutting ring macros, and a partial sign-off run
+(``--only routing,slack,electrical,clocks,equiv`` on ``eco2/5_route.odb``)
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second layout
+     - after the ECO (``eco2``)
+   * - routing
+     - 2 M4 markers
+     - the same 2 M4 markers
+   * - equiv
+     - pass
+     - pass
+   * - setup at SS
+     - -35.6 ps, 13 endpoints
+     - -82.5 ps, 21 endpoints (``cap3_dmi[8]`` to ``g_lane[6].u_checker.trace_dmi[4]``)
+   * - hold
+     - -4.8 ps at FF
+     - pass
+   * - slew at SS
+     - 10 pins
+     - 49 pins (worst 656 ps), 7 capacitance pins
+   * - port registers at SS
+     - 84 ps (first layout)
+     - 97.2 ps, 54 of 790
+
+Routing the whole block again gives routes that differ everywhere, so the
+repair's margins of 20 ps against the old routes do not hold. The stock
+routing steps mend the DRC and LVS faults of the in-session reroute, but
+this ECO does not close timing. It stays in ``make layout`` as it is until a
+form that keeps the routing is tried.

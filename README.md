@@ -25,8 +25,9 @@ the scan reorder fault of the first layout is gone. What fails:
   counted no violation there, but sign-off found 31,943 routing markers,
   23,711 DRC violations and 12 M2 shapes missing from the GDS (routing, drc,
   lvs). The first layout, routed by the stock steps, had 2 markers and passed
-  DRC and LVS. The ECO now hands its routing to the stock steps, which have
-  not yet routed an ECO.
+  DRC and LVS. The ECO now hands its routing to the stock steps. Tried so on
+  the second layout, it routed clean, but the whole new routing moved setup
+  from -35.6 to -82.5 ps at SS, so the reroute undoes the repair.
 * The ECO's slew repair used hold cells as wire buffers, which left setup at
   -51.3 ps on 3 endpoints at SS and 32 slew pins (slack, electrical). The
   hold cells are now kept for hold repair.
