@@ -15,3 +15,4 @@ clean,detailed route,-38.9,-139.0,-23.9,0,0,,68 min; extracted figures before th
 clean,route eco,-51.3,-81.6,6.6,0,31943,10757,repair then whole reroute inside the ECO session; sign-off counted 31943 router markers and 23711 DRC violations where the router counted none; SIGNOFF FAIL
 clk4,clock tree,-1.5,,9.6,,,10376,balanced tree on the second layout's placement; insertion 343.2 ps at SS; port registers within 37.9 ps (placement parasitics)
 clk4,global route,0.0,0.0,14.8,0,,10590,clock nets on M5 to M7; insertion 356.1 ps at SS; port registers within 45.1 ps
+eco2,route eco,-82.5,,,0,2,,mended ECO on the second layout (stock routing steps); sign-off setup at SS on 21 endpoints; hold met; 49 slew pins; equivalent (clean_signoff.rst)
