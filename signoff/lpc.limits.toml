@@ -89,3 +89,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_throughput_gbps"
 min = 546.0
+
+# outline fixed at RTL freeze from a starting utilization of 52% at 2:1:
+# die 362.88 x 183.60 um
+[[goal]]
+figure = "die_area_um2"
+max = 66625.0
