@@ -97,3 +97,51 @@ readback, the Hsiao code size (9 check bits for 144 message bits), the macro
 sizes and clock-pin positions from the LEF, the outline arithmetic, the pin
 pitch on each edge, the M6 tracks over the macro field, and the slow-corner
 stage budgets.
+
+Closure findings
+----------------
+
+The clean-checkout layout (``runs/clean_signoff.rst``) and the trials after
+it (``runs/runs.csv``) added C1 to C6. C4 is closed by the corrected power
+budget of the implementation plan. The others are open, and each names the
+run planned to close it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - closed by
+   * - C1
+     - ``make check-insertion`` reads 390.2 ps at SS against 350 ps on the clean-checkout layout, with the registers' clock arrivals spread from 203.7 to 390.2 ps (186 ps of the 937.5 ps period). One branch net, with its driver east of the ring column and its leaves in the front end, carries 110 ps on one unbuffered wire. Port registers are up to 70.4 ps from the mean against 46.9 ps, the clock-pin slew is 134.6 ps at TT against 60 ps, and hold repair added 1,188 buffers after the tree and 1,432 more at global route. The trunk designed in R1 is not built.
+     - serious
+     - Build the SLVT trunk and H-tree of R1, so that no branch net crosses the ring column. The clock balancing and M5 to M7 clock routing of variant ``clk4`` gave 356.1 ps at SS and port registers within 45.1 ps at global route, and have not been routed.
+     - Open. The next routed layout, with ``make check-insertion`` at most 350 ps at SS, TT and FF on its final extraction, sign-off's ``clocks`` check passing, and fewer hold buffers than the clean-checkout run.
+   * - C2
+     - The routed-database ECO destroys every signal wire and routes the block again, which undoes its own repair. In variant ``eco2`` setup at SS went from -35.6 to -82.5 ps. Routed inside the ECO's own session on the clean-checkout layout, it left 21,555 M2 minimum-area markers and 12 M2 shapes missing from the GDS.
+     - serious
+     - Reroute only the nets that the repair touched and keep every other wire.
+     - Open. The ECO in that form on a routed layout, with sign-off's ``routing``, ``drc`` and ``lvs`` clean and slack changed only by what the repair did.
+   * - C3
+     - The clean-checkout run placed at -103.3 ps of setup, reached -25.7 ps after the global-route repair against its 40 ps margin, and -38.9 ps after detailed routing.
+     - serious
+     - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The hold path left at -30.8 ps hangs on the 110 ps branch wire of C1.
+     - Open. The stage rows of the next layout in ``runs/runs.csv``, with both margins met at global route.
+   * - C4
+     - Sign-off read 165.6 mW at TT, 132.0 mW of it in the macros, against the plan's 115 mW. The plan took the specification's 72 mW as the macros' whole power, while sign-off adds it to the 60.0 mW of the macros' own Liberty views.
+     - moderate
+     - The power estimate (166 mW) and the drop budget follow sign-off's composition. Whether the specification's macro figures include the views' clock and leakage power is not settled. If they do, 60.0 mW is counted twice.
+     - The implementation plan, section Power, from the clean-checkout run's power and drop reports (``runs/clean_signoff.rst``).
+   * - C5
+     - 32 pins over the slew limit (worst 613 ps) and 7 over the capacitance limit at SS on the clean-checkout layout, leaf buffer inputs on long clock wires among them.
+     - moderate
+     - The ECO keeps the hold cells for hold repair, and the leaf buffers leave the long clock wires with C1.
+     - Open. The final whole sign-off run, with no pin over its limit at SS, TT or FF.
+   * - C6
+     - ``runs/signoff.csv`` is not written, so sign-off's ``record`` check fails.
+     - minor
+     - None in the design. The file is written by a whole run with ``--record``.
+     - Open. The final whole run with ``--record``.

@@ -323,14 +323,106 @@ hold buffers.
 Power
 -----
 
-The block draws about 115 mW, of which 72 mW is the macros at full write
-rate (4 mW for each trace macro and 2 mW for each ring macro), or 1.85
-W/mm2. M1 and M2 rails, M5 and M6 straps, a macro grid from M4 to M5 and a
-mesh on M7 to M9 carry it. The M9 straps are the block's supply pins. The
+The block is estimated at 166 mW at TT, of which 132 mW is the macros. On
+the 0.0643 mm2 core this is 2.58 W/mm2. The figures are sign-off's power
+analysis of the clean-checkout layout (``runs/clean_signoff.rst``), with the
+bench's workload on the final netlist at the 0.9375 ns period and the
+extracted parasitics.
+
+Sign-off counts two parts for each macro and adds them. The first is the
+macro's own Liberty power at the workload's activity. The fakeram view
+charges 1.345 pJ on each edge of the clock pin, whether the macro is enabled
+or not, and leaks 128.9 uW, the same for both sizes. Its data pins carry
+0.013 pJ a transition with or without a write, so the view holds no write
+energy of note. The second part is the power that the specification states
+for each macro at full write rate, 4 mW for a trace macro and 2 mW for a
+ring macro. Sign-off adds it to every instance whatever the workload
+writes. The workload enables the trace macros in 0.5 to 0.75% of its cycles
+and the ring macros in 1.6 to 5.5%, where full rate is a write every second
+cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - each trace macro (mW)
+     - each ring macro (mW)
+   * - clock pin, 2 x 1.345 pJ every 0.9375 ns
+     - 2.87
+     - 2.87
+   * - leakage
+     - 0.13
+     - 0.13
+   * - Liberty, data pins and output nets included
+     - 3.00
+     - 3.00
+   * - specification's figure at full write rate
+     - 4.00
+     - 2.00
+   * - counted by sign-off
+     - 7.00
+     - 5.00
+
+So the 16 trace macros at 7.00 mW and the 4 ring macros at 5.00 mW come to
+132.0 mW, of which 60.0 mW is Liberty's and 72.0 mW the specification's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - macros
+     - 132.0
+   * - clock network
+     - 13.0
+   * - registers
+     - 8.6
+   * - combinational logic
+     - 12.0
+   * - block
+     - 165.6
+
+The earlier estimate of 115 mW took the specification's 72 mW as the whole
+power of the macros and allowed 43 mW for the cells. The cells draw 33.6
+mW, and sign-off adds the views' 60.0 mW on top of the 72 mW. The
+specification does not say whether its figures include the clock and
+leakage power that the views already carry. If they do, 60.0 mW is counted
+twice and the block draws 105.6 mW. The estimate and the drop budget follow
+sign-off's figure, because the drop is judged at it.
+
+M1 and M2 rails, M5 and M6 straps, a macro grid from M4 to M5 and a mesh on
+M7 to M9 carry the current. The M9 straps are the block's supply pins. The
 chip grid's via arrays land on them on a lattice of about 40 um for each
 rail, each covering about 16 um of strap, and the drop is analyzed with
-those feed points and never with whole straps. At 0.7 V the 3% limit is 21
-mV on each rail.
+those feed points and never with whole straps.
+
+At 0.7 V the specification's limit of 3% is 21 mV on each rail. A static
+drop scales with the current, so with the same spread of current each rail
+reaches the limit at the power given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - feed points
+     - drop at 165.6 mW (mV)
+     - worst point
+     - limit reached at (mW)
+   * - VDD
+     - 180
+     - 14.8 (2.11%)
+     - clock buffer at (247.2, 126.6) um
+     - 236
+   * - VSS
+     - 225
+     - 13.2 (1.89%)
+     - clock buffer at (93.6, 96.7) um
+     - 263
+
+VDD binds and keeps 6.2 mV of its 21 mV. The macros' 132.0 mW does not
+depend on the layout, so the cells can grow by about 70 mW, to about 104
+mW, before the drop reaches the limit, as long as the added current spreads
+like the present one.
 
 Size
 ----
