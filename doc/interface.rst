@@ -767,3 +767,14 @@ counted against ``POST_COUNT``. When the post-trigger count expires on a
 logged error, the trace stops only after the following burst is written.
 ``STOP`` in ``TRACE_CMD`` still takes effect at once, and a stopped trace
 writes no following burst. ``ID`` reads revision 2.
+
+A following burst is the next burst of the lane, however late it comes. It
+is written at ``WPTR``, advances it and can set ``WRAP`` like any other
+write. A burst that is written only because it follows a logged error is
+neither counted nor followed in turn, whatever its class. A following burst
+that the qualifier logs by its own decision is a logged burst, so it is
+counted, and if its class is nonzero it is a logged error with a following
+burst of its own. When the count expires on a logged error (with
+``POST_COUNT`` = 0, on the triggering burst), exactly one more burst of the
+lane is written, and ``STOPPED`` is set with that write. ``RESTART`` and a
+core reset clear a pending following burst.
