@@ -385,12 +385,17 @@ class Trace:
     triggered: bool = False
     post_left: int = 0
     memory: dict = field(default_factory=dict)
+    revision: int = REVISION
+    follow: bool = False
+    stop_next: bool = False
 
     def restart(self):
+        # a pending follower is kept, as RESTART clears only what it lists
         self.wptr = 0
         self.wrap = False
         self.stopped = False
         self.triggered = False
+        self.stop_next = False
 
     def stop(self):
         self.stopped = True
@@ -402,23 +407,32 @@ class Trace:
             self.wptr = 0
             self.wrap = True
 
-    def burst(self, log, trig, word):
+    def burst(self, log, trig, word, cls=0):
+        following = self.follow
+        self.follow = False
         if self.stopped:
             return
+        if log or following:
+            self._write(word)
+        if self.stop_next:
+            self.stop_next = False
+            self.stopped = True
+            return
+
+        # a burst written only as a follower is not logged, so it is not counted and has no follower
+        self.follow = self.revision == 2 and log and cls != 0
+        expired = False
         if trig and not self.triggered:
             self.triggered = True
             self.post_left = self.post_count
-            if log:
-                self._write(word)
-            if self.post_left == 0:
-                self.stopped = True
-            return
-        if log:
-            self._write(word)
-            if self.triggered:
-                self.post_left -= 1
-                if self.post_left == 0:
-                    self.stopped = True
+            expired = self.post_left == 0
+        elif log and self.triggered:
+            self.post_left -= 1
+            expired = self.post_left == 0
+        if expired and self.follow:
+            self.stop_next = True
+        elif expired:
+            self.stopped = True
 
     def status(self):
         return self.wptr | self.wrap << 8 | self.stopped << 9 | self.triggered << 10
@@ -492,8 +506,9 @@ class Burst:
 
 
 class Lpc:
-    def __init__(self, qual_entries=QUAL_ENTRIES):
+    def __init__(self, qual_entries=QUAL_ENTRIES, revision=REVISION):
         self.qual_entries = qual_entries
+        self.revision = revision
         self.t = 0
         self.trace_memory = [dict() for _ in range(LANES)]
         self.ring_memory = [dict() for _ in range(CHANNELS)]
@@ -503,7 +518,7 @@ class Lpc:
         self.inv_check_en = True
         self.trackers = [Tracker() for _ in range(CHANNELS)]
         self.table = [(0, 0) for _ in range(self.qual_entries)]
-        self.traces = [Trace(memory=self.trace_memory[l]) for l in range(LANES)]
+        self.traces = [Trace(memory=self.trace_memory[l], revision=self.revision) for l in range(LANES)]
         self.rings = [Ring(memory=self.ring_memory[c]) for c in range(CHANNELS)]
         self.ring_post = [0] * CHANNELS
         self.checked = [0] * LANES
@@ -603,7 +618,7 @@ class Lpc:
         if not self.mapped(addr):
             return None
         if addr == 0x0000:
-            return 0x4C500000 | self.qual_entries << 8 | REVISION
+            return 0x4C500000 | self.qual_entries << 8 | self.revision
         if addr == 0x0004:
             return int(self.inv_check_en)
         if addr == 0x000C:
@@ -702,7 +717,7 @@ class Lpc:
             self.checked[lane] = (self.checked[lane] + 1) & 0xFFFFFFFF
             if result.cls:
                 self.failed[lane] = (self.failed[lane] + 1) & 0xFFFFFFFF
-            self.traces[lane].burst(log, trig, (data, sideband))
+            self.traces[lane].burst(log, trig, (data, sideband), result.cls)
             if trig:
                 self.xtrig[n + XTRIG_DELAY] = True
                 channel_trig = True

@@ -362,3 +362,149 @@ def test_block_registers():
 
 def test_figure():
     assert round(m.throughput_gbps([1000] * 8, 1000, 0.9375), 1) == 546.1
+
+
+# ECO revision
+
+def eco_trace(post_count=0, revision=2):
+    return m.Trace(post_count=post_count, revision=revision)
+
+
+@pytest.mark.parametrize("revision, written", [(1, 1), (2, 2)])
+def test_eco_follower_not_counted(revision, written):
+    trace = eco_trace(post_count=2, revision=revision)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "error", m.UE)
+    trace.burst(False, False, "follower")
+    trace.burst(False, False, "clean")
+    assert trace.wptr == written and not trace.stopped
+    assert trace.memory[written - 1] == ("follower" if revision == 2 else "error")
+
+
+@pytest.mark.parametrize("revision, words", [(1, ["a", "b"]), (2, ["a", "b", "c"])])
+def test_eco_errors_in_a_row(revision, words):
+    trace = eco_trace(revision=revision)
+    trace.burst(True, False, "a", m.CE_DATA)
+    trace.burst(True, False, "b", m.INV_FLAG)
+    trace.burst(False, False, "c")
+    trace.burst(False, False, "d")
+    assert [trace.memory[a] for a in range(trace.wptr)] == words
+
+
+def test_eco_stop_waits_for_follower():
+    trace = eco_trace(post_count=1)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "error", m.PAR_UNUSED)
+    assert not trace.stopped and trace.status() == 1 | 1 << 10
+    trace.burst(False, False, "follower")
+    assert trace.stopped and trace.wptr == 2
+    trace.burst(True, False, "late", m.UE)
+    assert trace.wptr == 2
+
+
+def test_eco_base_stops_on_error():
+    trace = eco_trace(post_count=1, revision=1)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "error", m.PAR_UNUSED)
+    assert trace.stopped and trace.wptr == 1
+
+
+def test_eco_stop_after_clean_count():
+    trace = eco_trace(post_count=1)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "clean")
+    assert trace.stopped and trace.wptr == 1
+
+
+def test_eco_triggering_error_with_post_zero():
+    trace = eco_trace()
+    trace.burst(True, True, "error", m.UE)
+    assert not trace.stopped and trace.triggered
+    trace.burst(False, False, "follower")
+    assert trace.stopped and trace.wptr == 2
+
+
+@pytest.mark.parametrize("deferred", [False, True])
+def test_eco_stop_command_drops_follower(deferred):
+    trace = eco_trace(post_count=1)
+    if deferred:
+        trace.burst(False, True, "trigger")
+    trace.burst(True, False, "error", m.CE_CHECK)
+    trace.stop()
+    trace.burst(False, False, "follower")
+    assert trace.wptr == 1 and trace.stopped
+    trace.restart()
+    trace.burst(False, False, "clean")
+    assert trace.wptr == 0
+
+
+def test_eco_follower_that_is_an_error_has_no_follower():
+    trace = eco_trace()
+    trace.burst(True, False, "error", m.UE)
+    trace.burst(False, False, "follower", m.NO_SYNC)
+    trace.burst(False, False, "clean")
+    assert trace.wptr == 2
+
+
+def test_eco_logged_follower_counts():
+    trace = eco_trace(post_count=2)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "first", m.UE)
+    trace.burst(True, False, "second", m.UE)
+    assert not trace.stopped and trace.stop_next
+    trace.burst(False, False, "follower")
+    assert trace.stopped and trace.wptr == 3
+
+
+def test_eco_restart_keeps_pending_follower():
+    trace = eco_trace()
+    trace.burst(True, False, "error", m.UE)
+    trace.restart()
+    trace.burst(False, False, "follower")
+    assert trace.wptr == 1 and trace.memory[0] == "follower"
+
+
+def eco_block(revision):
+    lpc = m.Lpc(revision=revision)
+    lpc.write(0x1000, 3 << 20)
+    lpc.write(0x1004, action(0xFF, 0x1F, log=1))
+    return lpc
+
+
+@pytest.mark.parametrize("revision", [1, 2])
+def test_eco_block_lanes_apart(revision):
+    lpc = eco_block(revision)
+    data, dmi, par = m.clean_burst(11)
+    drive_burst(lpc, 1, [(data ^ 4, dmi, par), m.clean_burst(12)])
+    drive_burst(lpc, 1, [m.clean_burst(13), m.clean_burst(14)])
+    drive_burst(lpc, 1, [m.clean_burst(15), m.clean_burst(16)])
+    assert lpc.read(0x024C) & 0xFF == revision
+    assert lpc.read(0x026C) & 0xFF == 0
+    assert lpc.checked[2:4] == [3, 3] and lpc.failed[2:4] == [1, 0]
+
+
+def test_eco_block_stop_and_status():
+    lpc = eco_block(2)
+    lpc.write(0x1008, 3 << 20)
+    lpc.write(0x100C, action(0x01, 0x1F, trig=1))
+    lpc.write(0x0208, 0)
+    data, dmi, par = m.clean_burst(21)
+    drive_burst(lpc, 0, [(data, dmi, par | 1 << 12), m.clean_burst(22)])
+    assert lpc.read(0x000C) == 0 and lpc.read(0x020C) == 1 | 1 << 10
+    drive_burst(lpc, 0, [m.clean_burst(23), m.clean_burst(24)])
+    assert lpc.read(0x000C) == 1 and lpc.read(0x020C) == 2 | 1 << 9 | 1 << 10
+
+
+def test_eco_block_stop_command():
+    lpc = eco_block(2)
+    data, dmi, par = m.clean_burst(31)
+    drive_burst(lpc, 3, [(data, dmi ^ 1, par), (data, dmi, par ^ 2)])
+    lpc.write(0x02D0, 2)
+    drive_burst(lpc, 3, [m.clean_burst(32), m.clean_burst(33)])
+    assert lpc.read(0x02CC) == 1 | 1 << 9
+    assert lpc.read(0x02EC) == 2
+
+
+def test_eco_id():
+    assert m.Lpc(revision=2).read(0x0000) == 0x4C502002
+    assert m.Lpc(35, revision=2).read(0x0000) == 0x4C502302

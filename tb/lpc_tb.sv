@@ -1,6 +1,13 @@
 `timescale 1ns / 1ps
 
+// revision of the design under test: 1 base, 2 ECO
+`ifndef LPC_REVISION
+`define LPC_REVISION 1
+`endif
+
 module lpc_tb;
+
+  localparam int Revision = `LPC_REVISION;
 
   typedef struct packed {
     logic [127:0] data;
@@ -305,6 +312,10 @@ module lpc_tb;
   bit tr_stopped [8];
   bit tr_triggered [8];
   int tr_post_left [8];
+  bit tr_follow [8];
+  bit tr_stop_next [8];
+  bit tr_follow_restarted [8];
+  bit tr_after_unlogged [8];
   logic [255:0] tr_mem [8][256];
   logic [255:0] tr_prev [8][256];
   bit tr_known [8][256];
@@ -333,6 +344,12 @@ module lpc_tb;
   int xt_latency_checked = 0;
   int trig_bursts = 0;
   bit watch_channel0 = 1'b0;
+  bit watch_clean_context = 1'b0;
+  int eco_written = 0;
+  int eco_counted = 0;
+  int eco_chained = 0;
+  int eco_restarted = 0;
+  int eco_trigger_deferred = 0;
 
   // register reset values
   function automatic void model_regs_reset();
@@ -387,6 +404,10 @@ module lpc_tb;
       tr_stopped[l] = 1'b0;
       tr_triggered[l] = 1'b0;
       tr_post_left[l] = 0;
+      tr_follow[l] = 1'b0;
+      tr_stop_next[l] = 1'b0;
+      tr_follow_restarted[l] = 1'b0;
+      tr_after_unlogged[l] = 1'b0;
       for (int a = 0; a < 256; a++)
         if (tr_wcyc[l][a] > cyc - 12) begin
           tr_known[l][a] = 1'b0;
@@ -555,22 +576,48 @@ module lpc_tb;
     if (a == 255) tr_wrap[lane] = 1'b1;
   endfunction
 
-  function automatic void trace_burst(int lane, bit log, bit trig, logic [255:0] entry, int n);
-    if (tr_stopped[lane]) return;
+  // In the ECO revision the burst after a logged error is written too, and is
+  // not counted. The eco_ counts show how often a run depends on a reading of
+  // that revision: a follower that is also logged and counted, a burst after
+  // a follower that is an error without a log decision (not written), a
+  // follower after a RESTART (written), and a stop on a triggering error that
+  // waits for its follower.
+  function automatic void trace_burst(int lane, bit log, bit trig, logic [6:0] cls, logic [255:0] entry, int n);
+    bit following;
+    bit expired;
+    following = tr_follow[lane];
+    tr_follow[lane] = 1'b0;
+    if (tr_stopped[lane]) begin
+      tr_after_unlogged[lane] = 1'b0;
+      return;
+    end
+    if (log || following) trace_write(lane, entry, n);
+    if (following && !log) eco_written++;
+    if (following && log && tr_triggered[lane]) eco_counted++;
+    if (following && !log && tr_follow_restarted[lane]) eco_restarted++;
+    if (tr_after_unlogged[lane] && !following && !log) eco_chained++;
+    tr_after_unlogged[lane] = following && !log && cls != 0;
+    tr_follow_restarted[lane] = 1'b0;
+    if (tr_stop_next[lane]) begin
+      tr_stop_next[lane] = 1'b0;
+      tr_stopped[lane] = 1'b1;
+      return;
+    end
+    tr_follow[lane] = Revision == 2 && log && cls != 0;
+    expired = 1'b0;
     if (trig && !tr_triggered[lane]) begin
       tr_triggered[lane] = 1'b1;
       tr_post_left[lane] = m_post_count[lane];
-      if (log) trace_write(lane, entry, n);
-      if (tr_post_left[lane] == 0) tr_stopped[lane] = 1'b1;
-      return;
+      expired = tr_post_left[lane] == 0;
+      if (expired && tr_follow[lane]) eco_trigger_deferred++;
+    end else if (log && tr_triggered[lane]) begin
+      tr_post_left[lane]--;
+      expired = tr_post_left[lane] == 0;
     end
-    if (log) begin
-      trace_write(lane, entry, n);
-      if (tr_triggered[lane]) begin
-        tr_post_left[lane]--;
-        if (tr_post_left[lane] == 0) tr_stopped[lane] = 1'b1;
-      end
-    end
+    if (expired && tr_follow[lane])
+      tr_stop_next[lane] = 1'b1;
+    else if (expired)
+      tr_stopped[lane] = 1'b1;
   endfunction
 
   // command ring
@@ -661,8 +708,10 @@ module lpc_tb;
       bursts_seen[lane]++;
       if (watch_channel0 && c == 0 && cls[6:5] != 0)
         fail($sformatf("scenario error: burst N=%0d of channel 0 classed %b", n, cls));
+      if (watch_clean_context && cls[6:5] != 0)
+        fail($sformatf("scenario error: burst N=%0d of lane %0d classed %b", n, lane, cls));
       if (cls != 0) m_failed[lane]++;
-      trace_burst(lane, log, trig,
+      trace_burst(lane, log, trig, cls,
                   {sideband_of(burst, ts, cls, fh_ctx_valid[c], fh_ctx[c], fh_sync[c]), burst.data}, n);
       if (trig) begin
         channel_trig = 1'b1;
@@ -731,6 +780,7 @@ module lpc_tb;
   logic [14:0] ca_plan [4][int];
   bit burst_plan [4][int];
   logic [1:0] half_plan [4][int];
+  int kind_plan [8][int];
   int force_kind [8];
 
   lane_burst_t vectors [1024];
@@ -863,6 +913,11 @@ module lpc_tb;
         end
         if (burst_plan[c].exists(t)) burst_plan[c].delete(t);
         if (gen_mode[c] == 2 || gen_mode[c] == 3) gen_next[c] = t + gen_gap[c];
+        for (int k = 0; k < 2; k++)
+          if (kind_plan[2 * c + k].exists(t)) begin
+            force_kind[2 * c + k] = kind_plan[2 * c + k][t];
+            kind_plan[2 * c + k].delete(t);
+          end
         cur[c][0] = make_lane_burst(c, 0);
         cur[c][1] = make_lane_burst(c, 1);
         drive_half(c, 1'b0);
@@ -1032,6 +1087,8 @@ module lpc_tb;
           tr_wrap[l] = 1'b0;
           tr_stopped[l] = 1'b0;
           tr_triggered[l] = 1'b0;
+          tr_stop_next[l] = 1'b0;
+          tr_follow_restarted[l] = tr_follow[l];
         end
         if ((data & mask) & 32'h2) tr_stopped[l] = 1'b1;
       end
@@ -1067,7 +1124,7 @@ module lpc_tb;
     off = addr & 16'h1F;
     if (err) return '0;
     if (addr == 16'h0000) begin
-      value = {16'h4C50, 8'(qual_entries), 8'h01};
+      value = {16'h4C50, 8'(qual_entries), 8'(Revision)};
     end else if (addr == 16'h0004) begin
       value = {31'd0, m_inv_check_en};
     end else if (addr == 16'h000C) begin
@@ -1344,10 +1401,12 @@ module lpc_tb;
     logic [31:0] id;
     read_reg(16'h0000, id);
     checks++;
-    if (id[31:16] !== 16'h4C50 || id[7:0] !== 8'h01 || id[15:8] < 8'd16 || id[15:8] > 8'd48)
+    if (id[31:16] !== 16'h4C50 || id[15:8] < 8'd16 || id[15:8] > 8'd48)
       fail($sformatf("ID reads %h", id));
     else
       qual_entries = id[15:8];
+    if (id[7:0] !== 8'(Revision))
+      fail($sformatf("ID reads revision %0d, the testbench expects %0d", id[7:0], Revision));
   endtask
 
   task automatic power_up();
@@ -2015,7 +2074,7 @@ module lpc_tb;
       fail($sformatf("first access after %s aborted", what));
     else if (err && rdata !== '0)
       fail($sformatf("first access after %s: PSLVERR with data %h", what, rdata));
-    else if (!err && (rdata[31:16] !== 16'h4C50 || rdata[7:0] !== 8'h01))
+    else if (!err && (rdata[31:16] !== 16'h4C50 || rdata[7:0] !== 8'(Revision)))
       fail($sformatf("first access after %s read %h", what, rdata));
     $display("lpc_tb: first access after %s: %s", what, err ? "PSLVERR" : "completed");
   endtask
@@ -2070,7 +2129,7 @@ module lpc_tb;
       fail($sformatf("transfer completed without PSLVERR %0.1f ns into a core reset (k=%0d)",
                      completed - asserted, k));
     if (done && err && rdata !== '0) fail("PSLVERR with read data");
-    if (done && !err && !write && rdata !== {16'h4C50, 8'(qual_entries), 8'h01})
+    if (done && !err && !write && rdata !== {16'h4C50, 8'(qual_entries), 8'(Revision)})
       fail($sformatf("read during reset gave %h", rdata));
     wait_core_ready();
     if (kind == 0) begin
@@ -2164,6 +2223,154 @@ module lpc_tb;
     drain();
     check_status();
     for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
+  endtask
+
+  // ECO revision cases
+  function automatic void plan_sequence(int c, int start, int gap, string lane0, string lane1);
+    int t;
+    string mark;
+    ca_plan[c][start - 8] = {1'b1, cas_bits(4'b0010)};
+    for (int i = 0; i < lane0.len(); i++) begin
+      t = start + gap * i;
+      burst_plan[c][t] = 1'b1;
+      mark = lane0.substr(i, i);
+      if (mark != "-") kind_plan[2 * c][t] = mark.atoi();
+      mark = lane1.substr(i, i);
+      if (mark != "-") kind_plan[2 * c + 1][t] = mark.atoi();
+    end
+  endfunction
+
+  // the model must agree with the case before the design is compared with it
+  function automatic void expect_lane(string what, int lane, int written, bit stopped);
+    expect_eq($sformatf("%s, lane %0d entries", what, lane), 256'(tr_wptr[lane]), 256'(written));
+    expect_eq($sformatf("%s, lane %0d stopped", what, lane), 256'(tr_stopped[lane]), 256'(stopped));
+  endfunction
+
+  task automatic restart_traces(int post_count);
+    for (int l = 0; l < 8; l++) begin
+      write_reg(16'h0208 + 16'(32 * l), post_count);
+      write_reg(16'h0210 + 16'(32 * l), 32'd1);
+    end
+  endtask
+
+  task automatic test_eco();
+    int first;
+    int written;
+    bit eco;
+    eco = Revision == 2;
+    power_up();
+    check_reg(16'h0000);
+    for (int c = 0; c < 4; c++) write_reg(16'h0104 + 16'(32 * c), {16'd0, 8'd255, 8'd2});
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b0, 1'b1));
+    restart_traces(2);
+    watch_clean_context = 1'b1;
+
+    // an error and a clean follower that no entry logs, with a lone first half between them
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) begin
+      plan_sequence(c, first + 2 * c, 8, $sformatf("-%0d--", c), "----");
+      half_plan[c][first + 2 * c + 12] = 2'd1;
+    end
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("follower", 2 * c, eco ? 2 : 1, 1'b0);
+      expect_lane("follower", 2 * c + 1, 0, 1'b0);
+    end
+
+    // the count expires on an error, so STOPPED waits for the follower
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 8, $sformatf("%0d", 5 - c), $sformatf("%0d", c + 2));
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("count expired on an error", 2 * c, eco ? 3 : 2, !eco);
+      expect_lane("count expired on an error", 2 * c + 1, 1, 1'b0);
+    end
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "----", $sformatf("-%0d--", 4 - c));
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("follower written, then stopped", 2 * c, eco ? 4 : 2, 1'b1);
+      expect_lane("follower written, then stopped", 2 * c + 1, eco ? 4 : 2, 1'b1);
+    end
+    for (int l = 0; l < 8; l++) check_trace(l, 0, 4);
+
+    // POST_COUNT of 0 and a triggering error: the follower is written before the stop
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b0, 1'b1));
+    restart_traces(0);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 6, $sformatf("--%0d--", c), $sformatf("-%0d-%0d-", c + 1, c));
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("trigger on an error", 2 * c, eco ? 2 : 1, 1'b1);
+      expect_lane("trigger on an error", 2 * c + 1, eco ? 2 : 1, 1'b1);
+    end
+    for (int l = 0; l < 8; l++) check_trace(l, 0, 2);
+
+    // errors in a row: each is written once, and so is the burst after the last
+    write_reg(16'h1004 + 16'(8 * 1), 32'd0);
+    restart_traces(255);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, $sformatf("%0d%0d--%0d--", c, c + 1, 5 - c), "-045---");
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("errors in a row", 2 * c, eco ? 5 : 3, 1'b0);
+      expect_lane("errors in a row", 2 * c + 1, eco ? 4 : 3, 1'b0);
+    end
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 3 * c, 12, "--3--", $sformatf("%0d%0d%0d--", c, c + 2, 1));
+    drain();
+    check_status();
+    for (int c = 0; c < 4; c++) begin
+      expect_lane("errors in a row", 2 * c, eco ? 7 : 4, 1'b0);
+      expect_lane("errors in a row", 2 * c + 1, eco ? 8 : 6, 1'b0);
+    end
+    for (int l = 0; l < 8; l++) check_trace(l, 0, tr_wptr[l]);
+
+    // STOP between an error and its follower, on lanes 0, 3, 4 and 7
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "2", "3");
+    drain();
+    for (int l = 0; l < 8; l += 4) begin
+      write_reg(16'h0210 + 16'(32 * l), 32'd2);
+      write_reg(16'h0210 + 16'(32 * (l + 3)), 32'd2);
+    end
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "--", "--");
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) begin
+      written = l % 2 ? (eco ? 9 : 7) : (eco ? 8 : 5);
+      if (l % 4 == 0 || l % 4 == 3) expect_lane("STOP before the follower", l, written, 1'b1);
+      else expect_lane("STOP before the follower", l, written + int'(eco), 1'b0);
+    end
+    for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 2, 2);
+
+    // STOP while the stop waits for the follower
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b0, 1'b1));
+    restart_traces(1);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 4, $sformatf("%0d-%0d", c, c + 1), $sformatf("%0d-%0d", 5 - c, 4 - c));
+    drain();
+    for (int l = 0; l < 8; l += 4) begin
+      write_reg(16'h0210 + 16'(32 * l), 32'd2);
+      write_reg(16'h0210 + 16'(32 * (l + 3)), 32'd2);
+    end
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "--", "--");
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) begin
+      if (l % 4 == 0 || l % 4 == 3) expect_lane("STOP before a deferred stop", l, eco ? 3 : 2, 1'b1);
+      else expect_lane("STOP before a deferred stop", l, eco ? 4 : 2, 1'b1);
+    end
+    for (int l = 0; l < 8; l++) check_trace(l, 0, tr_wptr[l]);
+    watch_clean_context = 1'b0;
   endtask
 
   task automatic test_regs();
@@ -2296,9 +2503,13 @@ module lpc_tb;
       "readback_live": test_readback_live();
       "resets": test_resets();
       "regs": test_regs();
+      "eco": test_eco();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("lpc_tb: %0d qualifier entries", qual_entries);
+    $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
+    if (Revision == 2)
+      $display("lpc_tb: %0d bursts written as followers alone; readings used: %0d followers counted, %0d chained, %0d after a RESTART, %0d stops deferred on a trigger",
+               eco_written, eco_counted, eco_chained, eco_restarted, eco_trigger_deferred);
     $display("lpc_tb: %0d checks, %0d triggering bursts, xtrig latency checked on %0d, %0d to %0d wait states",
              checks, trig_bursts, xt_latency_checked, wait_states_min, wait_states_max);
     if (xt_latency_checked == 0)
