@@ -1,8 +1,9 @@
 LPC_ECO_MK   := $(lastword $(MAKEFILE_LIST))
-LPC_ECO_WORK  = build/eco
+LPC_ECO_WORK  ?= build/eco
 LPC_ECO_PATCH ?= eco/follow_burst.patch
-LPC_ECO_FILES  = $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))'))
-LPC_ECO_SYNTH  = $(LPC_WORK)/results/asap7/lpc/ecosyn/1_2_yosys.v
+LPC_ECO_SYNTH_VARIANT ?= ecosyn
+LPC_ECO_FILES  = $(addprefix $(CURDIR)/$(LPC_ECO_WORK)/rtl/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')))
+LPC_ECO_SYNTH  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SYNTH_VARIANT)/1_2_yosys.v
 
 .PHONY: eco-rtl eco-rtl-case eco-lint eco-synth
 
@@ -22,13 +23,74 @@ eco-rtl:
 
 eco-rtl-case:
 	! $(MAKE) --no-print-directory -f $(LPC_ECO_MK) eco-rtl \
-		LPC_ECO_PATCH=tests/cases/eco/stale_context.patch > build/eco-rtl-case.log 2>&1
+		LPC_ECO_WORK=$(LPC_ECO_WORK) LPC_ECO_PATCH=tests/cases/eco/stale_context.patch > build/eco-rtl-case.log 2>&1
 	grep -q "ECO RTL FAIL: tests/cases/eco/stale_context.patch does not apply" build/eco-rtl-case.log
-	$(MAKE) --no-print-directory -f $(LPC_ECO_MK) eco-rtl
+	$(MAKE) --no-print-directory -f $(LPC_ECO_MK) eco-rtl LPC_ECO_WORK=$(LPC_ECO_WORK)
 
 eco-lint: eco-rtl
 	verilator --lint-only --top-module lpc tests/xcheck/blackboxes.v $(LPC_ECO_FILES)
 
 # synthesis of the patched RTL, with the flow's own settings
 eco-synth: eco-rtl
-	$(LPC_ORFS) FLOW_VARIANT=ecosyn NUM_CORES=4 VERILOG_FILES='$(LPC_ECO_FILES)' synth
+	$(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_SYNTH_VARIANT) NUM_CORES=4 VERILOG_FILES='$(LPC_ECO_FILES)' synth
+
+# functional ECO on the routed database of LPC_ECO_SOURCE
+# The stage copies the routed database into a variant of its own, patches
+# it from the new synthesis and routes the changed nets where
+# flow/eco_route.tcl is present, after which the stock steps fill the
+# block and write the GDS.
+LPC_ECO_SOURCE  ?= fix
+LPC_ECO_VARIANT ?= ecofn
+LPC_ECO_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_VARIANT)
+LPC_ECO_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_ECO_VARIANT)
+LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4
+LPC_ECO_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+	$(if $(shell grep -s eco/eco.mk $(firstword $(MAKEFILE_LIST))),,-f $(LPC_ECO_MK))
+
+.PHONY: eco eco-finish eco-count eco-count-cases
+
+eco: $(LPC_ECO_SYNTH)
+	mkdir -p $(LPC_ECO_RESULTS)
+	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_source.odb
+	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.sdc $(LPC_ECO_RESULTS)/5_eco_source.sdc
+	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc
+	echo 500 > /proc/self/oom_score_adj; \
+	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_SYNTH=$(LPC_ECO_SYNTH)
+	grep -q "^eco: saved" $(LPC_ECO_LOGS)/5_4_eco_functional.log
+	$(LPC_ECO_MAKE) eco-count
+	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
+		$(LPC_ECO_MAKE) eco-finish; \
+	else echo "eco: the changed nets are not routed, so fill and GDS are left out"; fi
+
+eco-finish:
+	$(LPC_ECO_RUN) do-finish
+	$(LPC_ECO_RUN) do-gds
+
+# cells added, removed and moved, and the clock network, against the start
+LPC_ECO_COUNT = $(LPC_ECO_RUN) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/eco_count.py
+
+eco-count:
+	$(LPC_ECO_COUNT) RUN_LOG_NAME_STEM=5_5_eco_count LPC_COUNT_BEFORE=$(LPC_ECO_RESULTS)/5_eco_source.odb \
+		LPC_COUNT_AFTER=$(LPC_ECO_RESULTS)/5_eco.odb
+	grep -qx "ECO COUNT PASS" $(LPC_ECO_LOGS)/5_5_eco_count.log
+
+# Each case spoils the start database in memory, and the count against the
+# start itself must fail with the message that the case expects.
+eco-count-cases:
+	@passed=0; failed=0; \
+	for case in tests/cases/eco_count/*.py; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		log=$(LPC_ECO_LOGS)/case_$$(basename $$case .py).log; \
+		$(LPC_ECO_COUNT) RUN_LOG_NAME_STEM=case LPC_COUNT_BEFORE=$(LPC_ECO_RESULTS)/5_eco_source.odb \
+			LPC_COUNT_AFTER=$(LPC_ECO_RESULTS)/5_eco_source.odb LPC_COUNT_APPLY=$(CURDIR)/$$case >$$log 2>&1 || true; \
+		if grep -qx "ECO COUNT PASS" $$log; then \
+			echo "$$case: the count passed a bad layout"; failed=$$((failed + 1)); \
+		elif grep -q "^ECO COUNT FAIL" $$log && grep -qF -- "$$expect" $$log; then \
+			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
+		else \
+			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$passed -gt 0 -a $$failed -eq 0

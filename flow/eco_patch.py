@@ -1,0 +1,968 @@
+#!/usr/bin/env python3
+"""Functional ECO patch of a routed lpc database.
+
+    eco_patch.py --layout LAYOUT.v --target SYNTH.v --liberty LIB... --tcl EDITS.tcl
+
+LAYOUT.v is the routed database's netlist and SYNTH.v the synthesis of the
+patched RTL. Both are simulated with the same random values on every
+register, macro output and input port, so that a net of one netlist matches
+a net of the other when their values agree on every pattern. A register, macro
+input or output port whose driving function differs is a change. Its cone is
+copied from SYNTH.v into the layout and cut at every net that the layout
+already has, and the gates that no longer drive anything are removed. New
+registers become scan flops on the clock net of a neighbour register, which
+is also where they join the scan chain.
+
+The edits are written as a Tcl script for the database.
+"""
+
+import argparse
+import gzip
+import hashlib
+import random
+import re
+import sys
+from collections import defaultdict
+
+SEGMENT = 1024
+# leaf bias of each segment, so that wide AND and OR terms toggle too
+BIASES = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (4, 0), (4, 1), (1, 0)]
+WIDTH = SEGMENT * len(BIASES)
+MASK = (1 << WIDTH) - 1
+
+BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
+PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*")
+SCAN_PORTS = re.compile(r"^scan_(in|out)\[\d+\]$")
+
+
+# liberty
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.inputs = []
+        self.outputs = {}
+        self.sequential = False
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bcell\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", text)]
+        for index, (start, name) in enumerate(starts):
+            end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+            body = text[start:end]
+            cell = Cell(name)
+            cell.sequential = bool(re.search(r"\b(ff|latch|ff_bank|latch_bank|statetable)\s*\(", body)) \
+                or "clock_gating_integrated_cell" in body
+            pins = [(match.start(), match.group(1)) for match in re.finditer(r"\bpin\s*\(\s*\"?(\w+)\"?\s*\)\s*\{", body)]
+            for pin_index, (pin_start, pin) in enumerate(pins):
+                pin_end = pins[pin_index + 1][0] if pin_index + 1 < len(pins) else len(body)
+                pin_body = body[pin_start:pin_end]
+                direction = re.search(r"\bdirection\s*:\s*(\w+)", pin_body)
+                if not direction:
+                    continue
+                if direction.group(1) == "input":
+                    cell.inputs.append(pin)
+                elif direction.group(1) == "output":
+                    function = re.search(r"(?<![\w])function\s*:\s*\"([^\"]*)\"", pin_body)
+                    cell.outputs[pin] = function.group(1) if function else None
+            cells.setdefault(name, cell)
+    return cells
+
+
+def compile_function(text, inputs):
+    expression = text.replace("!", "~").replace("*", "&").replace("+", "|")
+    if re.search(r"[^\w\s~&|^()]", expression):
+        raise ValueError(f"function not understood: {text}")
+    names = set(re.findall(r"[A-Za-z_]\w*", expression))
+    unknown = names - set(inputs)
+    if unknown:
+        raise ValueError(f"function {text} reads {sorted(unknown)}")
+    expression = re.sub(r"\b1\b", "MASK", expression)
+    return eval(f"lambda {', '.join(inputs) or '_=0'}: ({expression}) & MASK", {"MASK": MASK})
+
+
+# netlist
+
+IDENTIFIER = r"\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?"
+
+
+def clean_name(token):
+    """Name as the database keeps it: escaped names have their brackets escaped."""
+    token = token.strip()
+    if token.startswith("\\"):
+        return re.sub(r"([\[\]])", r"\\\1", token[1:])
+    return re.sub(r"\s+", "", token)
+
+
+class Netlist:
+    def __init__(self, path):
+        self.path = path
+        self.instances = {}
+        self.masters = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.alias = {}
+        self.read(path)
+
+    def read(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+        widths = {}
+        for statement in self.statements(text):
+            statement = statement.strip()
+            if not statement or statement.startswith("module") or statement == "endmodule":
+                continue
+            head = statement.split(None, 1)[0]
+            if head in ("input", "output", "inout", "wire"):
+                match = re.match(r"(\w+)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", statement, re.S)
+                kind, msb, lsb, names = match.groups()
+                for name in re.findall(IDENTIFIER, names):
+                    name = clean_name(name)
+                    bits = [name] if msb is None else [f"{name}[{bit}]" for bit in self.range(int(msb), int(lsb))]
+                    widths[name] = bits
+                    if kind == "input":
+                        self.inputs.update(bits)
+                    elif kind == "output":
+                        self.outputs.update(bits)
+                continue
+            if head == "assign":
+                match = re.match(r"assign\s+(.*?)\s*=\s*(.*)$", statement, re.S)
+                self.alias[clean_name(match.group(1))] = self.expand(match.group(2), widths)
+                continue
+            match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, re.S)
+            if not match:
+                raise ValueError(f"{path}: statement not understood: {statement[:120]}")
+            master, name, body = match.group(1), clean_name(match.group(2)), match.group(3)
+            connections = {}
+            for pin, expression in self.pins(body):
+                connections[pin] = self.expand(expression, widths)
+            self.instances[name] = connections
+            self.masters[name] = master
+        for name, rhs in list(self.alias.items()):
+            self.alias[name] = rhs[0] if rhs else None
+
+    @staticmethod
+    def range(msb, lsb):
+        step = -1 if msb >= lsb else 1
+        return list(range(msb, lsb + step, step))
+
+    @staticmethod
+    def statements(text):
+        # escaped names may hold semicolons only in theory; split plainly
+        return text.split(";")
+
+    @staticmethod
+    def pins(body):
+        position = 0
+        while True:
+            match = re.compile(r"\.\s*(\w+)\s*\(").search(body, position)
+            if not match:
+                return
+            depth = 1
+            index = match.end()
+            while depth:
+                if body[index] == "(":
+                    depth += 1
+                elif body[index] == ")":
+                    depth -= 1
+                elif body[index] == "\\":
+                    while not body[index].isspace():
+                        index += 1
+                index += 1
+            yield match.group(1), body[match.end():index - 1]
+            position = index
+
+    @staticmethod
+    def expand(expression, widths):
+        expression = expression.strip()
+        if not expression:
+            return []
+        if expression.startswith("{"):
+            inner = expression[1:expression.rindex("}")]
+            bits = []
+            for token in re.findall(IDENTIFIER + r"|\d+'[bh][0-9a-fA-FxXzZ]+", inner):
+                bits.extend(Netlist.expand(token, widths))
+            return bits
+        constant = re.match(r"(\d+)'([bh])([0-9a-fA-FxXzZ]+)$", expression)
+        if constant:
+            size, base, digits = int(constant.group(1)), constant.group(2), constant.group(3)
+            value = int(digits, 2 if base == "b" else 16)
+            return [f"1'b{(value >> bit) & 1}" for bit in reversed(range(size))]
+        name = clean_name(expression)
+        return list(widths.get(name, [name]))
+
+    def link(self, cells):
+        for name, connections in self.instances.items():
+            macro = self.is_macro(name)
+            cell = cells.get(self.masters[name])
+            if cell is None and not macro:
+                continue
+            for pin, nets in connections.items():
+                output = pin == "rd_out" if macro else pin in cell.outputs
+                for index, net in enumerate(nets):
+                    if output:
+                        self.driver[net] = (name, pin, index)
+                    else:
+                        self.loads[net].append((name, pin, index))
+        for net in self.outputs:
+            self.loads[net].append(("<port>", net, 0))
+        for name, source in self.alias.items():
+            if source:
+                self.loads[source].append(("<assign>", name, 0))
+
+    def is_macro(self, name):
+        return self.masters[name].startswith("fakeram")
+
+
+
+def register_name(name):
+    return re.sub(r"\$_\w+_$", "", name)
+
+
+def register_keys(netlist):
+    """Key of each register, the same in both netlists.
+
+    Registers that synthesis left unnamed (_NNN_) are paired by their order,
+    which the compare step then checks through their inputs.
+    """
+    keys = {}
+    unnamed = []
+    for name, master in netlist.masters.items():
+        if not FLOP.match(master):
+            continue
+        if re.fullmatch(r"_\d+_", name):
+            unnamed.append(name)
+        else:
+            keys[name] = register_name(name)
+    for rank, name in enumerate(sorted(unnamed, key=lambda item: int(item.strip("_")))):
+        keys[name] = f"unnamed register {rank}"
+    return keys
+
+
+# simulation
+
+def leaf(key):
+    generator = random.Random(hashlib.blake2b(key.encode(), digest_size=16).digest())
+    value = 0
+    for segment, (terms, mode) in enumerate(BIASES):
+        bits = generator.getrandbits(SEGMENT)
+        for _ in range(terms - 1):
+            other = generator.getrandbits(SEGMENT)
+            bits = bits | other if mode else bits & other
+        value |= bits << (segment * SEGMENT)
+    return value
+
+
+class Simulation:
+    def __init__(self, netlist, cells):
+        self.netlist = netlist
+        self.cells = cells
+        self.functions = {}
+        self.values = {}
+        self.keys = register_keys(netlist)
+
+    def function(self, master, pin):
+        key = (master, pin)
+        if key not in self.functions:
+            cell = self.cells[master]
+            self.functions[key] = compile_function(cell.outputs[pin], cell.inputs)
+        return self.functions[key]
+
+    def source_value(self, net):
+        """Value of a net without a combinational driver, or None."""
+        netlist = self.netlist
+        if net.startswith("1'b"):
+            return MASK if net == "1'b1" else 0
+        if net in netlist.alias:
+            return None
+        if net in netlist.inputs:
+            return leaf(f"port {net}")
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return 0
+        name, pin, index = driver
+        master = netlist.masters[name]
+        if netlist.is_macro(name):
+            return leaf(f"macro {name}/{pin}[{index}]")
+        cell = self.cells[master]
+        if cell.sequential:
+            if FLOP.match(master):
+                state = leaf(f"register {self.keys[name]}")
+                return state if pin == "Q" else ~state & MASK
+            return leaf(f"cell {name}/{pin}")
+        if cell.outputs[pin] is None:
+            return leaf(f"cell {name}/{pin}")
+        return None
+
+    def value(self, net):
+        if net in self.values:
+            return self.values[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.values:
+                stack.pop()
+                continue
+            value = self.source_value(current)
+            if value is not None:
+                self.values[current] = value
+                stack.pop()
+                continue
+            if current in self.netlist.alias:
+                inputs = [self.netlist.alias[current]]
+            else:
+                name, pin, _ = self.netlist.driver[current]
+                inputs = [self.netlist.instances[name].get(input_pin, [None])[0]
+                          for input_pin in self.cells[self.netlist.masters[name]].inputs]
+            missing = [item for item in inputs if item is not None and item not in self.values]
+            if missing:
+                stack.extend(missing)
+                continue
+            stack.pop()
+            if current in self.netlist.alias:
+                self.values[current] = self.values[inputs[0]] if inputs[0] else 0
+            else:
+                arguments = [self.values[item] if item is not None else 0 for item in inputs]
+                self.values[current] = self.function(self.netlist.masters[name], pin)(*arguments)
+        return self.values[net]
+
+
+# patch
+
+def scope(name):
+    parts = name.split(".")
+    return ".".join(parts[:2]) if parts[0].startswith("g_") else parts[0]
+
+
+class Point:
+    """A register input, macro input or clock gate enable that both netlists have."""
+
+    def __init__(self, kind, name, layout_name, pin, bit, target_net, layout_net):
+        self.kind = kind
+        self.name = name
+        self.layout_name = layout_name
+        self.pin = pin
+        self.bit = bit
+        self.target_net = target_net
+        self.layout_net = layout_net
+        self.changed = False
+
+
+class Patch:
+    def __init__(self, layout, target, cells, options):
+        self.layout = layout
+        self.target = target
+        self.cells = cells
+        self.options = options
+        self.layout_sim = Simulation(layout, cells)
+        self.target_sim = Simulation(target, cells)
+        self.index = {}
+        self.new_cells = []          # (name, master, {pin: net}, reference instances)
+        self.new_nets = []
+        self.reconnect = []          # (instance, pin, bit, old net, new net)
+        self.copied = {}
+        self.realized = {}
+        self.counter = 0
+        self.new_registers = {}
+        self.points = []
+        self.substitutions = []      # (layout net, [(instance, pin, bit)], target net)
+        self.pin_values = {}
+        self.frozen = set()
+
+    def fresh(self, kind):
+        self.counter += 1
+        return f"eco_fn_{kind}{self.counter}"
+
+    # registers
+    def match_registers(self):
+        """Pair registers that one synthesis merged and the other kept by their inputs."""
+        for _ in range(4):
+            layout_keys = self.layout_sim.keys
+            target_keys = self.target_sim.keys
+            layout_by_key = {key: name for name, key in layout_keys.items()}
+            target_by_key = {key: name for name, key in target_keys.items()}
+            layout_alone = [name for name, key in layout_keys.items() if key not in target_by_key]
+            target_alone = [name for name, key in target_keys.items() if key not in layout_by_key]
+            if not layout_alone and not target_alone:
+                return
+            layout_data = defaultdict(list)
+            for name in layout_keys:
+                layout_data[self.layout_sim.value(self.layout.instances[name]["D"][0])].append(name)
+            target_data = defaultdict(list)
+            for name in target_keys:
+                target_data[self.target_sim.value(self.target.instances[name]["D"][0])].append(name)
+            moved = 0
+            for name in target_alone:
+                value = self.target_sim.value(self.target.instances[name]["D"][0])
+                twins = [item for item in layout_data.get(value, []) if item != name]
+                if twins and value not in (0, MASK):
+                    target_keys[name] = layout_keys[twins[0]]
+                    moved += 1
+            for name in layout_alone:
+                value = self.layout_sim.value(self.layout.instances[name]["D"][0])
+                twins = [item for item in target_data.get(value, [])
+                         if target_keys[item] in layout_by_key or target_keys[item] != layout_keys[name]]
+                if twins and value not in (0, MASK):
+                    layout_keys[name] = target_keys[twins[0]]
+                    moved += 1
+            if not moved:
+                return
+            self.layout_sim.values.clear()
+            self.target_sim.values.clear()
+
+    # comparison points
+    def compare(self):
+        self.match_registers()
+        layout_by_key = {}
+        for name, key in self.layout_sim.keys.items():
+            layout_by_key.setdefault(key, name)
+        for name, master in sorted(self.target.masters.items()):
+            connections = self.target.instances[name]
+            if FLOP.match(master):
+                layout_name = layout_by_key.get(self.target_sim.keys[name])
+                if layout_name is None:
+                    self.new_registers[name] = master
+                    continue
+                self.points.append(Point("register", name, layout_name, "D", 0, connections["D"][0],
+                                         self.layout.instances[layout_name]["D"][0]))
+            elif self.target.is_macro(name):
+                if name not in self.layout.instances:
+                    raise SystemExit(f"ECO FAIL macro {name} is not in the layout")
+                for pin, nets in connections.items():
+                    if pin in ("clk", "rd_out"):
+                        continue
+                    for bit, net in enumerate(nets):
+                        self.points.append(Point("macro", name, name, pin, bit, net, self.layout.instances[name][pin][bit]))
+            elif master.startswith("ICG") and name in self.layout.instances:
+                self.points.append(Point("clock gate", name, name, "ENA", 0, connections["ENA"][0],
+                                         self.layout.instances[name]["ENA"][0]))
+        for point in self.points:
+            point.expected = self.target_sim.value(point.target_net)
+            point.changed = point.expected != self.layout_sim.value(point.layout_net)
+        for port in sorted(self.target.outputs):
+            if SCAN_PORTS.match(port):
+                continue
+            source = self.target.alias.get(port, port)
+            layout_source = self.layout.alias.get(port, port)
+            if self.target_sim.value(source) != self.layout_sim.value(layout_source):
+                raise SystemExit(f"ECO FAIL output port {port} changes; port patches are not supported")
+        self.sinks = {(point.layout_name, point.pin, point.bit): point for point in self.points}
+
+    def changed(self):
+        return [point for point in self.points if point.changed]
+
+    # rewiring
+    def levels(self):
+        layout = self.layout
+        level = {}
+        for net in layout.driver:
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in level:
+                    stack.pop()
+                    continue
+                inputs = self.layout_inputs(current)
+                missing = [item for item in inputs if item not in level]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                stack.pop()
+                level[current] = 1 + max((level[item] for item in inputs), default=0)
+        self.level = level
+
+    def layout_inputs(self, net):
+        """Input nets of the combinational driver of a layout net."""
+        layout = self.layout
+        if net in layout.alias:
+            return [layout.alias[net]] if layout.alias[net] else []
+        driver = layout.driver.get(net)
+        if driver is None or self.layout_sim.source_value(net) is not None:
+            return []
+        name = driver[0]
+        return [item for item in (layout.instances[name].get(pin, [None])[0]
+                                  for pin in self.cells[layout.masters[name]].inputs) if item]
+
+    def fanout(self, loads):
+        """Cells and comparison points that a set of load pins reaches."""
+        layout = self.layout
+        cells = {}
+        points = set()
+        ports = False
+        work = list(loads)
+        seen = set()
+        while work:
+            instance, pin, bit = work.pop()
+            if (instance, pin, bit) in seen:
+                continue
+            seen.add((instance, pin, bit))
+            if instance.startswith("<"):
+                ports = ports or instance == "<port>" and not SCAN_PORTS.match(pin)
+                continue
+            point = self.sinks.get((instance, pin, bit))
+            if point is not None:
+                points.add(point)
+                continue
+            master = layout.masters[instance]
+            cell = self.cells.get(master)
+            if cell is None or cell.sequential or layout.is_macro(instance):
+                continue
+            for output_pin in cell.outputs:
+                nets = layout.instances[instance].get(output_pin)
+                if not nets:
+                    continue
+                cells[(instance, output_pin)] = nets[0]
+                work.extend(layout.loads.get(nets[0], []))
+        return cells, points, ports
+
+    def resimulate(self, cells, overrides):
+        """Values of the fanout cells with some input pins forced."""
+        layout = self.layout
+        values = {}
+        for (instance, output_pin), net in sorted(cells.items(), key=lambda item: self.level.get(item[1], 0)):
+            master = layout.masters[instance]
+            arguments = []
+            for pin in self.cells[master].inputs:
+                source = layout.instances[instance].get(pin, [None])[0]
+                if (instance, pin) in overrides:
+                    arguments.append(overrides[(instance, pin)])
+                elif (instance, pin) in self.pin_values:
+                    arguments.append(self.pin_values[(instance, pin)])
+                elif source in values:
+                    arguments.append(values[source])
+                elif source is None:
+                    arguments.append(0)
+                else:
+                    arguments.append(self.layout_sim.value(source))
+            values[net] = self.layout_sim.function(master, output_pin)(*arguments)
+        return values
+
+    def point_value(self, point, values, overrides):
+        key = (point.layout_name, point.pin)
+        if key in overrides:
+            return overrides[key]
+        if key in self.pin_values:
+            return self.pin_values[key]
+        return values.get(point.layout_net, self.layout_sim.value(point.layout_net))
+
+    def cone(self, netlist, simulation, nets, depth, layout_side):
+        found = set()
+        frontier = set(nets)
+        for _ in range(depth):
+            following = set()
+            for net in frontier:
+                if net in found or net is None or net.startswith("1'b"):
+                    continue
+                found.add(net)
+                if layout_side:
+                    following.update(self.layout_inputs(net))
+                else:
+                    driver = netlist.driver.get(net)
+                    if driver is None or simulation.source_value(net) is not None and driver[0] not in self.new_registers:
+                        continue
+                    if driver[0] in self.new_registers:
+                        continue
+                    name = driver[0]
+                    following.update(netlist.instances[name].get(pin, [None])[0] for pin in self.cells[netlist.masters[name]].inputs)
+            frontier = following
+        return found
+
+    def cost(self, net, seen):
+        if net in seen or net in self.realized:
+            return 0
+        seen.add(net)
+        driver = self.target.driver.get(net)
+        if driver and driver[0] in self.new_registers:
+            return 0
+        value = self.target_sim.value(net)
+        if value not in (0, MASK) and (value in self.index or (~value & MASK) in self.index):
+            return 0 if value in self.index else 1
+        if net in self.target.alias:
+            return self.cost(self.target.alias[net], seen)
+        if driver is None:
+            return 1000
+        name = driver[0]
+        master = self.target.masters[name]
+        if self.cells[master].sequential or self.target.is_macro(name):
+            return 1000
+        inputs = [self.target.instances[name][pin][0] for pin in self.cells[master].inputs]
+        if BUFFER.match(master):
+            return self.cost(inputs[0], seen)
+        return 1 + sum(self.cost(item, seen) for item in inputs)
+
+    def rewire(self, depth):
+        """Greedy search for layout nets that, fed from a new function, mend changed points."""
+        self.levels()
+        layout = self.layout
+        while True:
+            changed = self.changed()
+            if not changed:
+                return
+            groups = defaultdict(list)
+            for point in changed:
+                groups[scope(point.name)].append(point)
+            best = None
+            for group, points in sorted(groups.items()):
+                layout_nets = self.cone(layout, self.layout_sim, [point.layout_net for point in points], depth, True)
+                target_nets = self.cone(self.target, self.target_sim, [point.target_net for point in points], depth, False)
+                candidates = []
+                for net in sorted(layout_nets):
+                    if net in self.frozen or self.layout_sim.source_value(net) is not None or net in layout.alias:
+                        continue
+                    loads = [load for load in layout.loads.get(net, [])
+                             if not load[0].startswith("<") and load[:2] not in self.pin_values]
+                    useful = []
+                    for load in loads:
+                        _, reached, ports = self.fanout([load])
+                        if ports:
+                            useful = []
+                            break
+                        if any(point.changed for point in reached):
+                            useful.append(load)
+                    if not useful:
+                        continue
+                    cells, reached, _ = self.fanout(useful)
+                    if len(cells) > 400:
+                        continue
+                    candidates.append((net, useful, cells, reached))
+                for target_net in sorted(target_nets):
+                    value = self.target_sim.value(target_net)
+                    price = None
+                    for net, useful, cells, reached in candidates:
+                        if self.layout_sim.value(net) == value:
+                            continue
+                        overrides = {(instance, pin): value for instance, pin, _ in useful}
+                        values = self.resimulate(cells, overrides)
+                        fixed = 0
+                        broken = 0
+                        for point in reached:
+                            good = self.point_value(point, values, overrides) == point.expected
+                            if point.changed and good:
+                                fixed += 1
+                            elif not point.changed and not good:
+                                broken += 1
+                        if broken or not fixed:
+                            continue
+                        if price is None:
+                            price = self.cost(target_net, set())
+                        key = (-fixed, price, len(useful), net, target_net)
+                        if best is None or key < best[0]:
+                            best = (key, net, useful, target_net, cells, overrides)
+            if best is None:
+                return
+            key, net, useful, target_net, cells, overrides = best
+            values = self.resimulate(cells, overrides)
+            for load in useful:
+                self.pin_values[load[:2]] = overrides[load[:2]]
+            for (instance, output_pin), output in cells.items():
+                self.frozen.add(output)
+            for (instance, output_pin), output in cells.items():
+                self.layout_sim.values[output] = values[output]
+            for point in self.points:
+                if point.changed:
+                    point.changed = self.point_value(point, {}, {}) != point.expected
+            self.substitutions.append((net, useful, target_net))
+            print(f"eco patch: {net} -> {target_net} on {len(useful)} pins mends {-key[0]} points for {key[1]} cells")
+
+    def build_index(self):
+        layout = self.layout
+        self.index = {}
+        nets = set(layout.driver) | set(layout.inputs) | set(layout.alias)
+        for net in sorted(nets):
+            if net in self.frozen:
+                continue
+            value = self.layout_sim.value(net)
+            if value in (0, MASK):
+                continue
+            best = self.index.get(value)
+            if best is None or self.preference(net) < self.preference(best):
+                self.index[value] = net
+
+    def preference(self, net):
+        driver = self.layout.driver.get(net)
+        if driver is None:
+            return (0, net)
+        master = self.layout.masters[driver[0]]
+        return (1 if BUFFER.match(master) else 0, net)
+
+    # cone copy
+    def realize(self, net):
+        if net in self.realized:
+            return self.realized[net]
+        if net.startswith("1'b"):
+            raise SystemExit(f"ECO FAIL constant {net} in a copied cone")
+        driver = self.target.driver.get(net)
+        if driver and driver[0] in self.new_registers:
+            result = self.new_register_nets[driver[0]]
+            self.realized[net] = result
+            return result
+        value = self.target_sim.value(net)
+        if value not in (0, MASK):
+            match = self.index.get(value)
+            if match is not None:
+                self.realized[net] = match
+                return match
+            match = self.index.get(~value & MASK)
+            if match is not None:
+                output = self.fresh("net")
+                self.new_nets.append(output)
+                self.new_cells.append((self.fresh("inv"), self.options.inverter, {"A": match, "Y": output}, [match]))
+                self.realized[net] = output
+                return output
+        if net in self.target.alias:
+            result = self.realize(self.target.alias[net])
+            self.realized[net] = result
+            return result
+        if driver is None:
+            raise SystemExit(f"ECO FAIL {net} of the synthesis has no driver and no match in the layout")
+        name, pin, _ = driver
+        master = self.target.masters[name]
+        cell = self.cells[master]
+        if cell.sequential or self.target.is_macro(name):
+            raise SystemExit(f"ECO FAIL {net} from {name} has no match in the layout")
+        if BUFFER.match(master):
+            result = self.realize(self.target.instances[name]["A"][0])
+            self.realized[net] = result
+            return result
+        if name not in self.copied:
+            connections = {}
+            for input_pin in cell.inputs:
+                connections[input_pin] = self.realize(self.target.instances[name][input_pin][0])
+            outputs = {}
+            for output_pin in cell.outputs:
+                if self.target.instances[name].get(output_pin):
+                    output = self.fresh("net")
+                    self.new_nets.append(output)
+                    connections[output_pin] = output
+                    outputs[output_pin] = output
+            self.copied[name] = outputs
+            self.new_cells.append((self.fresh("cell"), master, connections, [value for key, value in connections.items() if key in cell.inputs]))
+        result = self.copied[name][pin]
+        self.realized[net] = result
+        return result
+
+    def pin_name(self, instance, pin, bit):
+        width = len(self.layout.instances[instance][pin])
+        return pin if width == 1 else f"{pin}[{width - 1 - bit}]"
+
+    def private_sink(self, instance, pin, bit=0):
+        """Walk back from a sink through buffers that feed it alone."""
+        layout = self.layout
+        net = layout.instances[instance][pin][bit]
+        while True:
+            driver = layout.driver.get(net)
+            if driver is None or not BUFFER.match(layout.masters[driver[0]]):
+                return instance, pin, bit, net
+            if len(layout.loads[net]) != 1 or (driver[0], "A") in self.pin_values:
+                return instance, pin, bit, net
+            instance, pin, bit = driver[0], "A", 0
+            net = layout.instances[instance]["A"][0]
+
+    def neighbour(self, name):
+        """Existing scan flop that a new register sits beside."""
+        prefix = scope(name) + "."
+        candidates = [point.layout_name for point in self.points if point.kind == "register" and point.name.startswith(prefix)]
+        changed = [point.layout_name for point in self.points
+                   if point.kind == "register" and point.name.startswith(prefix) and point.was_changed]
+        for candidate in changed + candidates:
+            if self.layout.masters[candidate].startswith("SDFH") and self.chain_successor(candidate):
+                return candidate
+        raise SystemExit(f"ECO FAIL no scan flop beside {name}")
+
+    def chain_successor(self, flop):
+        """Load of the flop's output that leads, through buffers, to a scan input."""
+        layout = self.layout
+        output = layout.instances[flop]["QN"][0]
+        for load in layout.loads[output]:
+            instance, pin, _ = load
+            if instance.startswith("<"):
+                continue
+            if pin == "SI":
+                return load
+            if BUFFER.match(layout.masters[instance]):
+                net = layout.instances[instance]["Y"][0]
+                for _ in range(16):
+                    loads = layout.loads[net]
+                    if len(loads) != 1 or loads[0][0].startswith("<"):
+                        break
+                    if loads[0][1] == "SI":
+                        return load
+                    if not BUFFER.match(layout.masters[loads[0][0]]):
+                        break
+                    net = layout.instances[loads[0][0]]["Y"][0]
+        return None
+
+    def build(self):
+        self.new_register_nets = {}
+        scan_masters = {}
+        for name, master in self.new_registers.items():
+            match = re.match(r"DFFHQNx(\d)_ASAP7_75t_(\w+)$", master)
+            if not match:
+                raise SystemExit(f"ECO FAIL new register {name} is a {master}, which has no scan twin")
+            scan_masters[name] = f"SDFHx{match.group(1)}_ASAP7_75t_{match.group(2)}"
+            self.new_register_nets[name] = self.fresh("net")
+            self.new_nets.append(self.new_register_nets[name])
+
+        moved = set()
+        for net, useful, target_net in self.substitutions:
+            source = self.realize(target_net)
+            for instance, pin, bit in useful:
+                self.reconnect.append((instance, self.pin_name(instance, pin, bit), bit, net, source))
+                moved.add((instance, pin, bit))
+
+        for point in self.changed():
+            source = self.realize(point.target_net)
+            instance, sink_pin, bit, old = self.private_sink(point.layout_name, point.pin, point.bit)
+            if (instance, sink_pin, bit) in moved:
+                raise SystemExit(f"ECO FAIL {instance}/{sink_pin} is moved twice")
+            if old != source:
+                self.reconnect.append((instance, self.pin_name(instance, sink_pin, bit), bit, old, source))
+
+        self.scan = []
+        for name, master in sorted(self.new_registers.items()):
+            neighbour = self.neighbour(name)
+            connections = dict(self.layout.instances[neighbour])
+            data = self.realize(self.target.instances[name]["D"][0])
+            output = self.new_register_nets[name]
+            successor = self.chain_successor(neighbour)
+            previous = connections["QN"][0]
+            self.new_cells.append((name, scan_masters[name], {
+                "CLK": connections["CLK"][0], "SE": connections["SE"][0], "SI": previous,
+                "D": data, "QN": output}, [neighbour]))
+            self.reconnect.append((successor[0], self.pin_name(successor[0], successor[1], successor[2]), successor[2], previous, output))
+            self.scan.append((name, neighbour, successor[0]))
+
+    # dead gates
+    def sweep(self):
+        layout = self.layout
+        loads = {net: list(items) for net, items in layout.loads.items()}
+        for instance, pin, bit, old, new in self.reconnect:
+            base_pin = pin.split("[")[0]
+            loads[old] = [load for load in loads.get(old, []) if load != (instance, base_pin, bit)]
+        for name, master, connections, _ in self.new_cells:
+            cell = self.cells[master]
+            for pin in cell.inputs:
+                net = connections.get(pin)
+                if net in loads:
+                    loads[net].append((name, pin, 0))
+        self.removed = []
+        work = [old for _, _, _, old, _ in self.reconnect]
+        while work:
+            net = work.pop()
+            if loads.get(net) or net in layout.outputs:
+                continue
+            driver = layout.driver.get(net)
+            if driver is None:
+                continue
+            instance = driver[0]
+            master = layout.masters[instance]
+            cell = self.cells.get(master)
+            if cell is None or cell.sequential or layout.is_macro(instance) or instance in self.removed:
+                continue
+            outputs = [layout.instances[instance][pin][0] for pin in cell.outputs if layout.instances[instance].get(pin)]
+            if any(loads.get(output) for output in outputs):
+                continue
+            self.removed.append(instance)
+            for pin in cell.inputs:
+                source = layout.instances[instance].get(pin, [None])[0]
+                if source is None:
+                    continue
+                loads[source] = [load for load in loads.get(source, []) if load[0] != instance]
+                work.append(source)
+
+    # output
+    def write_tcl(self, path):
+        def quote(name):
+            return "{" + name + "}"
+
+        lines = ["# new nets"]
+        for net in self.new_nets:
+            lines.append(f"lpc_eco_net {quote(net)}")
+        lines.append("")
+        lines.append("# new cells")
+        for name, master, connections, references in self.new_cells:
+            pins = " ".join(f"{pin} {quote(net)}" for pin, net in connections.items())
+            lines.append(f"lpc_eco_cell {quote(name)} {master} {{{pins}}} {{{' '.join(quote(item) for item in references)}}}")
+        lines.append("")
+        lines.append("# moved pins")
+        for instance, pin, bit, old, new in self.reconnect:
+            lines.append(f"lpc_eco_reconnect {quote(instance)} {quote(pin)} {quote(old)} {quote(new)}")
+        lines.append("")
+        lines.append("# dead cells")
+        for instance in self.removed:
+            lines.append(f"lpc_eco_remove {quote(instance)}")
+        with open(path, "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+
+    def report(self, changed):
+        print(f"eco patch: {len(changed)} changed points, {len(self.new_registers)} new registers")
+        for point in changed:
+            print(f"  {point.kind:10} {point.name} {point.pin}{'[%d]' % point.bit if point.kind == 'macro' else ''}")
+        for name in sorted(self.new_registers):
+            print(f"  new        {name}")
+        print(f"eco patch: {len(self.substitutions)} nets rewired, {len(self.changed())} points copied whole")
+        print(f"eco patch: {len(self.new_cells)} cells added ({len(self.new_registers)} registers), "
+              f"{len(self.reconnect)} pins moved, {len(self.removed)} cells removed")
+        for name, neighbour, successor in self.scan:
+            print(f"  scan {name} after {neighbour}, before {successor}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--layout", required=True)
+    parser.add_argument("--target", required=True)
+    parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--tcl")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
+    parser.add_argument("--depth", type=int, default=6)
+    parser.add_argument("--check", action="store_true", help="only compare, and fail on any difference")
+    options = parser.parse_args()
+
+    cells = read_liberty(options.liberty)
+    layout = Netlist(options.layout)
+    target = Netlist(options.target)
+    for netlist in (layout, target):
+        unknown = sorted({master for master in netlist.masters.values()
+                          if master not in cells and not master.startswith("fakeram") and not PHYSICAL.match(master)})
+        if unknown:
+            raise SystemExit(f"ECO FAIL {netlist.path}: no Liberty view of {', '.join(unknown)}")
+        netlist.link(cells)
+
+    patch = Patch(layout, target, cells, options)
+    patch.compare()
+    changed = patch.changed()
+    if options.check:
+        for point in changed:
+            print(f"eco check: {point.kind} {point.name} {point.pin} differs")
+        for name in sorted(patch.new_registers):
+            print(f"eco check: register {name} is missing")
+        if changed or patch.new_registers:
+            raise SystemExit(f"ECO FAIL {len(changed)} points differ and {len(patch.new_registers)} registers are missing")
+        print(f"eco check: all {len(patch.points)} points equal")
+        return
+    if not changed and not patch.new_registers:
+        raise SystemExit("ECO FAIL the synthesis and the layout do not differ")
+    for point in patch.points:
+        point.was_changed = point.changed
+    patch.build_index()
+    patch.rewire(options.depth)
+    patch.build_index()
+    patch.build()
+    patch.sweep()
+    patch.write_tcl(options.tcl)
+    patch.report(changed)
+
+
+if __name__ == "__main__":
+    main()
