@@ -116,6 +116,142 @@ follows.
 * ``CHECKED`` and ``FAILED`` are compared as 32-bit values. The width of
   these counters is not given.
 
+ECO revision
+------------
+
+The testbench takes the revision of the design from the define
+``LPC_REVISION``, 1 for the base revision (the default) and 2 for the ECO
+revision of the interface specification. Every run then expects that
+revision in ``ID``, and in revision 2 the testbench's trace model also writes
+the burst that follows a logged error. The ECO revision's bench is built with
+``LPC_REVISION`` = 2 on the patched copy of the RTL. It runs the eleven runs
+above unchanged and ``+test=eco``. Built with revision 1, the eleven runs
+keep their stimulus and their check counts.
+
+In ``+test=eco`` entry 0 logs every burst whose class has a link-code or
+inversion-flag bit (``CLASS_MASK`` 0x1F), so an error is logged and a clean
+burst is logged by no entry. Each step drives a short sequence of bursts on
+all four channels. A sync command goes eight cycles ahead of every sequence
+and ``WCK_IDLE`` is 255, so that no burst is classed ``NO_SYNC`` or
+``NO_CMD``, and the run fails on a scenario error if one is. The error kinds
+vary over the lanes, and the two lanes of a channel carry different patterns,
+so an error on one lane must not make the other lane write a follower. After
+each step the status registers are read, the model's ``WPTR`` and ``STOPPED``
+are compared with the figures that the case states for the revision in force,
+and the entries are read back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 32 28
+
+   * - case
+     - revision 2
+     - revision 1
+   * - A triggering clean burst (``POST_COUNT`` = 2), a logged error, a lone
+       first half, a clean burst that no entry logs, then another clean burst.
+     - the error and the clean follower are written, the count stands at 1
+     - the error alone
+   * - The next logged error, on which the count expires, and a read of the
+       status.
+     - written, ``STOPPED`` reads 0
+     - written, ``STOPPED`` reads 1
+   * - The follower, a logged error on one lane and clean on the other, at full
+       rate.
+     - written, and ``STOPPED`` is set with it, nothing after it
+     - nothing written
+   * - A triggering error with ``POST_COUNT`` = 0, then a logged error or a
+       clean burst.
+     - both written, then stopped
+     - the triggering error alone
+   * - Two and three errors in a row, then clean bursts, at full rate and 12
+       cycles apart.
+     - each error once, then the clean burst after the last
+     - the errors alone
+   * - ``STOP`` on lanes 0, 3, 4 and 7 between an error and its follower.
+     - no follower on those lanes, a follower on the others
+     - no follower
+   * - ``STOP`` while the stop waits for its follower.
+     - no follower, stopped
+     - stopped on the error
+   * - ``RESTART`` while a follower and a stop are pending, then clean bursts.
+     - nothing written, the trace runs
+     - the same
+   * - An error at address 254 and its follower.
+     - the follower is written at 255, ``WPTR`` wraps to 0 and ``WRAP`` is set
+     - ``WPTR`` 255
+   * - ``ID`` after reset, in every run.
+     - revision 2
+     - revision 1
+
+A lone first half is not a burst, so the follower of an error is the next
+whole burst of the lane. Writes to ``TRACE_CMD`` are made only while no burst
+is in flight, as in the base runs, so ``STOP`` on the edge of a follower's
+write is not tested.
+
+The eleven base runs meet the revision as well. In revision 2, each run prints
+how many bursts were written only as followers, how many logged followers were
+counted, how many bursts came after a follower that is an unlogged error, and
+how many stops on a triggering error waited for a follower.
+
+.. list-table:: Bursts written only as followers, revision 2 on the patched RTL
+   :header-rows: 1
+
+   * - run
+     - bursts
+   * - ``workload``
+     - 464
+   * - ``core_reset``
+     - 41
+   * - ``qualifier``, ``qualifier +seed=3``
+     - 1,183 and 1,227
+   * - ``regs``
+     - 34
+   * - ``resets``, both seeds
+     - 135 and 138
+   * - ``eco``
+     - 64
+   * - ``link``, ``sync``, ``trace``, ``readback_live``
+     - 0
+
+The runs on the patched RTL are those of ``signoff run signoff/lpc_eco.toml
+--only lock,design,bench,coverage,mutants`` with ``+test=eco`` added to the run
+list of ``eco/design.json``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - runs
+     - all 12 pass
+   * - throughput
+     - 546.1 Gb/s, no drops
+   * - cross-trigger
+     - ``xtrig_out`` in cycle N + 6 of every triggering burst
+   * - coverage
+     - 100% of lines, 99.6% of branches
+   * - mutants
+     - 29 of 30, 19 of 20 in control
+
+The mutants are drawn by module, not by line. ``signoff/lpc_eco.toml`` keeps
+every module that the revision leaves unchanged, so that the draw falls in the
+trace writers, the register file and the top. The base revision's sign-off
+draws the others with the same testbench. Two mutants survive. One holds the
+readback request of lane 2 after its read is done. The other lets the
+post-trigger count of lane 6 step after it has expired. Once the count has
+expired, the stop is decided and ``POST_COUNT`` is sampled again at the next
+trigger, so no case of the specification shows that count, and the mutant
+also passed six more seeds of the workload, trace, qualifier, sync, regs,
+core reset and live readback runs.
+
+The ECO cases fail on the base RTL built with ``LPC_REVISION`` = 2, which is
+the case that shows that they can fail. ``make function-eco-cases`` builds the
+base RTL with the four-state check's macro and clock-gate models, runs
+``+test=eco`` as revision 1, which must pass, and as revision 2, which must
+fail with ``ID`` at revision 1 and a follower missing. That run ends with 974
+mismatches. After the two reads of ``ID``, the first is in lane 0, whose
+``TRACE_STATUS`` reads ``WPTR`` 1 where the follower makes it 2.
+
 Layout netlist
 --------------
 

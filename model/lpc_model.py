@@ -390,11 +390,11 @@ class Trace:
     stop_next: bool = False
 
     def restart(self):
-        # a pending follower is kept, as RESTART clears only what it lists
         self.wptr = 0
         self.wrap = False
         self.stopped = False
         self.triggered = False
+        self.follow = False
         self.stop_next = False
 
     def stop(self):

@@ -456,12 +456,34 @@ def test_eco_logged_follower_counts():
     assert trace.stopped and trace.wptr == 3
 
 
-def test_eco_restart_keeps_pending_follower():
-    trace = eco_trace()
+def test_eco_restart_clears_pending_follower():
+    trace = eco_trace(post_count=1)
+    trace.burst(False, True, "trigger")
     trace.burst(True, False, "error", m.UE)
+    assert trace.stop_next
     trace.restart()
+    trace.burst(False, False, "clean")
+    assert trace.wptr == 0 and not trace.stopped
+
+
+def test_eco_follower_wraps():
+    trace = eco_trace()
+    for k in range(255):
+        trace.burst(True, False, k)
+    trace.burst(True, False, "error", m.UE)
+    assert trace.wptr == 0 and trace.wrap
     trace.burst(False, False, "follower")
     assert trace.wptr == 1 and trace.memory[0] == "follower"
+
+
+def test_eco_late_follower():
+    lpc = eco_block(2)
+    data, dmi, par = m.clean_burst(41)
+    drive_burst(lpc, 2, [m.clean_burst(42), (data ^ 1 << 100, dmi, par)])
+    for _ in range(500):
+        lpc.step(idle_pins(), 0)
+    drive_burst(lpc, 2, [m.clean_burst(43), m.clean_burst(44)])
+    assert lpc.read(0x02AC) & 0xFF == 2 and lpc.read(0x028C) & 0xFF == 0
 
 
 def eco_block(revision):
@@ -508,3 +530,12 @@ def test_eco_block_stop_command():
 def test_eco_id():
     assert m.Lpc(revision=2).read(0x0000) == 0x4C502002
     assert m.Lpc(35, revision=2).read(0x0000) == 0x4C502302
+
+
+def test_eco_one_burst_after_expiry_even_if_logged():
+    trace = eco_trace(post_count=1)
+    trace.burst(False, True, "trigger")
+    trace.burst(True, False, "expiring", m.UE)
+    trace.burst(True, False, "follower", m.CE_DATA)
+    trace.burst(False, False, "clean")
+    assert trace.stopped and trace.wptr == 2 and trace.memory[1] == "follower"

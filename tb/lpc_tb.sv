@@ -314,7 +314,6 @@ module lpc_tb;
   int tr_post_left [8];
   bit tr_follow [8];
   bit tr_stop_next [8];
-  bit tr_follow_restarted [8];
   bit tr_after_unlogged [8];
   logic [255:0] tr_mem [8][256];
   logic [255:0] tr_prev [8][256];
@@ -348,7 +347,6 @@ module lpc_tb;
   int eco_written = 0;
   int eco_counted = 0;
   int eco_chained = 0;
-  int eco_restarted = 0;
   int eco_trigger_deferred = 0;
 
   // register reset values
@@ -406,7 +404,6 @@ module lpc_tb;
       tr_post_left[l] = 0;
       tr_follow[l] = 1'b0;
       tr_stop_next[l] = 1'b0;
-      tr_follow_restarted[l] = 1'b0;
       tr_after_unlogged[l] = 1'b0;
       for (int a = 0; a < 256; a++)
         if (tr_wcyc[l][a] > cyc - 12) begin
@@ -576,12 +573,8 @@ module lpc_tb;
     if (a == 255) tr_wrap[lane] = 1'b1;
   endfunction
 
-  // In the ECO revision the burst after a logged error is written too, and is
-  // not counted. The eco_ counts show how often a run depends on a reading of
-  // that revision: a follower that is also logged and counted, a burst after
-  // a follower that is an error without a log decision (not written), a
-  // follower after a RESTART (written), and a stop on a triggering error that
-  // waits for its follower.
+  // In the ECO revision the burst after a logged error is written too. The
+  // eco_ counts give how often a run meets each rule of that revision.
   function automatic void trace_burst(int lane, bit log, bit trig, logic [6:0] cls, logic [255:0] entry, int n);
     bit following;
     bit expired;
@@ -594,10 +587,8 @@ module lpc_tb;
     if (log || following) trace_write(lane, entry, n);
     if (following && !log) eco_written++;
     if (following && log && tr_triggered[lane]) eco_counted++;
-    if (following && !log && tr_follow_restarted[lane]) eco_restarted++;
     if (tr_after_unlogged[lane] && !following && !log) eco_chained++;
     tr_after_unlogged[lane] = following && !log && cls != 0;
-    tr_follow_restarted[lane] = 1'b0;
     if (tr_stop_next[lane]) begin
       tr_stop_next[lane] = 1'b0;
       tr_stopped[lane] = 1'b1;
@@ -1088,7 +1079,7 @@ module lpc_tb;
           tr_stopped[l] = 1'b0;
           tr_triggered[l] = 1'b0;
           tr_stop_next[l] = 1'b0;
-          tr_follow_restarted[l] = tr_follow[l];
+          tr_follow[l] = 1'b0;
         end
         if ((data & mask) & 32'h2) tr_stopped[l] = 1'b1;
       end
@@ -2226,6 +2217,8 @@ module lpc_tb;
   endtask
 
   // ECO revision cases
+
+  // one character a burst on each lane, '-' clean or an error kind of inject_error
   function automatic void plan_sequence(int c, int start, int gap, string lane0, string lane1);
     int t;
     string mark;
@@ -2256,11 +2249,15 @@ module lpc_tb;
   task automatic test_eco();
     int first;
     int written;
+    string pattern;
     bit eco;
     eco = Revision == 2;
     power_up();
     check_reg(16'h0000);
-    for (int c = 0; c < 4; c++) write_reg(16'h0104 + 16'(32 * c), {16'd0, 8'd255, 8'd2});
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0104 + 16'(32 * c), {16'd0, 8'd255, 8'd2});
+      check_reg(16'h0104 + 16'(32 * c));
+    end
     set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b1, 1'b0));
     set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b0, 1'b1));
     restart_traces(2);
@@ -2279,7 +2276,8 @@ module lpc_tb;
       expect_lane("follower", 2 * c + 1, 0, 1'b0);
     end
 
-    // the count expires on an error, so STOPPED waits for the follower
+    // the count expires on an error, so STOPPED waits for the follower, which
+    // is written even when it is a logged error itself
     first = cyc + 20;
     for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 8, $sformatf("%0d", 5 - c), $sformatf("%0d", c + 2));
     drain();
@@ -2289,7 +2287,7 @@ module lpc_tb;
       expect_lane("count expired on an error", 2 * c + 1, 1, 1'b0);
     end
     first = cyc + 20;
-    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "----", $sformatf("-%0d--", 4 - c));
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, $sformatf("%0d---", c), $sformatf("-%0d--", 4 - c));
     drain();
     check_status();
     for (int c = 0; c < 4; c++) begin
@@ -2302,7 +2300,7 @@ module lpc_tb;
     set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b0, 1'b1));
     restart_traces(0);
     first = cyc + 20;
-    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 6, $sformatf("--%0d--", c), $sformatf("-%0d-%0d-", c + 1, c));
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 6, $sformatf("--%0d%0d-", c, 5 - c), $sformatf("-%0d-%0d-", c + 1, c));
     drain();
     check_status();
     for (int c = 0; c < 4; c++) begin
@@ -2370,6 +2368,39 @@ module lpc_tb;
       else expect_lane("STOP before a deferred stop", l, eco ? 4 : 2, 1'b1);
     end
     for (int l = 0; l < 8; l++) check_trace(l, 0, tr_wptr[l]);
+
+    // RESTART clears a pending follower and a stop that waits for one
+    restart_traces(1);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 4, $sformatf("%0d-%0d", 3 - c, c + 2), $sformatf("%0d", c + 1));
+    drain();
+    check_status();
+    restart_traces(1);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "--", "--");
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) expect_lane("RESTART with a follower pending", l, 0, 1'b0);
+
+    // a follower at address 255 wraps like any other write
+    write_reg(16'h1004 + 16'(8 * 1), 32'd0);
+    set_entry(2, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    restart_traces(255);
+    pattern = "";
+    for (int i = 0; i < 254; i++) pattern = {pattern, "-"};
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, pattern, pattern);
+    drain();
+    write_reg(16'h1004 + 16'(8 * 2), 32'd0);
+    first = cyc + 20;
+    for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, $sformatf("%0d--", c), $sformatf("-%0d--", 5 - c));
+    drain();
+    check_status();
+    for (int l = 0; l < 8; l++) begin
+      expect_lane("follower at the last address", l, eco ? 0 : 255, 1'b0);
+      expect_eq($sformatf("follower at the last address, lane %0d wrap", l), 256'(tr_wrap[l]), 256'(eco));
+      check_trace(l, 253, 4);
+    end
     watch_clean_context = 1'b0;
   endtask
 
@@ -2508,8 +2539,8 @@ module lpc_tb;
     endcase
     $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
     if (Revision == 2)
-      $display("lpc_tb: %0d bursts written as followers alone; readings used: %0d followers counted, %0d chained, %0d after a RESTART, %0d stops deferred on a trigger",
-               eco_written, eco_counted, eco_chained, eco_restarted, eco_trigger_deferred);
+      $display("lpc_tb: %0d bursts written only as followers, %0d logged followers counted, %0d bursts after an unlogged follower, %0d stops on a triggering error",
+               eco_written, eco_counted, eco_chained, eco_trigger_deferred);
     $display("lpc_tb: %0d checks, %0d triggering bursts, xtrig latency checked on %0d, %0d to %0d wait states",
              checks, trig_bursts, xt_latency_checked, wait_states_min, wait_states_max);
     if (xt_latency_checked == 0)
