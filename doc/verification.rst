@@ -131,14 +131,14 @@ keep their stimulus and their check counts.
 In ``+test=eco`` entry 0 logs every burst whose class has a link-code or
 inversion-flag bit (``CLASS_MASK`` 0x1F), so an error is logged and a clean
 burst is logged by no entry. Each step drives a short sequence of bursts on
-all four channels. A sync command goes eight cycles ahead of every sequence
-and ``WCK_IDLE`` is 255, so that no burst is classed ``NO_SYNC`` or
-``NO_CMD``, and the run fails on a scenario error if one is. The error kinds
-vary over the lanes, and the two lanes of a channel carry different patterns,
-so an error on one lane must not make the other lane write a follower. After
-each step the status registers are read, the model's ``WPTR`` and ``STOPPED``
-are compared with the figures that the case states for the revision in force,
-and the entries are read back.
+all four channels. A sync command goes eight cycles ahead of every sequence,
+``WCK_PRE`` is 1 to 4 and ``WCK_IDLE`` 252 to 255, so that no burst is classed
+``NO_SYNC`` or ``NO_CMD``, and the run fails on a scenario error if one is.
+The error kinds vary over the lanes, and the two lanes of a channel carry
+different patterns, so an error on one lane must not make the other lane write
+a follower. After each step the status registers are read, the model's
+``WPTR`` and ``STOPPED`` are compared with the figures that the case states
+for the revision in force, and the entries are read back.
 
 .. list-table::
    :header-rows: 1
@@ -183,8 +183,9 @@ and the entries are read back.
      - revision 2
      - revision 1
 
-A lone first half is not a burst, so the follower of an error is the next
-whole burst of the lane. Writes to ``TRACE_CMD`` are made only while no burst
+The run also writes ``STOP`` to each running ring and to a trace first without
+byte strobe 0, and reads that nothing stopped. A lone first half is not a
+burst, so the follower of an error is the next whole burst of the lane. Writes to ``TRACE_CMD`` are made only while no burst
 is in flight, as in the base runs, so ``STOP`` on the edge of a follower's
 write is not tested.
 
@@ -248,7 +249,7 @@ The ECO cases fail on the base RTL built with ``LPC_REVISION`` = 2, which is
 the case that shows that they can fail. ``make function-eco-cases`` builds the
 base RTL with the four-state check's macro and clock-gate models, runs
 ``+test=eco`` as revision 1, which must pass, and as revision 2, which must
-fail with ``ID`` at revision 1 and a follower missing. That run ends with 974
+fail with ``ID`` at revision 1 and a follower missing. That run ends with 979
 mismatches. After the two reads of ``ID``, the first is in lane 0, whose
 ``TRACE_STATUS`` reads ``WPTR`` 1 where the follower makes it 2.
 

@@ -2255,13 +2255,21 @@ module lpc_tb;
     power_up();
     check_reg(16'h0000);
     for (int c = 0; c < 4; c++) begin
-      write_reg(16'h0104 + 16'(32 * c), {16'd0, 8'd255, 8'd2});
+      write_reg(16'h0104 + 16'(32 * c), {16'd0, 8'(255 - c), 8'(c + 1)});
       check_reg(16'h0104 + 16'(32 * c));
     end
     set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h1F, 1'b1, 1'b0));
     set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b0, 1'b1));
     restart_traces(2);
     watch_clean_context = 1'b1;
+
+    // STOP of a running ring acts only with byte strobe 0
+    for (int c = 0; c < 4; c++) begin
+      write_reg(16'h0118 + 16'(32 * c), 32'd2, 4'b1110);
+      check_reg(16'h0114 + 16'(32 * c));
+      write_reg(16'h0118 + 16'(32 * c), 32'd2, 4'b0001);
+    end
+    check_reg(16'h000C);
 
     // an error and a clean follower that no entry logs, with a lone first half between them
     first = cyc + 20;
@@ -2330,11 +2338,14 @@ module lpc_tb;
     end
     for (int l = 0; l < 8; l++) check_trace(l, 0, tr_wptr[l]);
 
-    // STOP between an error and its follower, on lanes 0, 3, 4 and 7
+    // STOP between an error and its follower, on lanes 0, 3, 4 and 7, and
+    // without byte strobe 0 first
     first = cyc + 20;
     for (int c = 0; c < 4; c++) plan_sequence(c, first + 2 * c, 2, "2", "3");
     drain();
     for (int l = 0; l < 8; l += 4) begin
+      write_reg(16'h0210 + 16'(32 * l), 32'd2, 4'b1110);
+      check_reg(16'h020C + 16'(32 * l));
       write_reg(16'h0210 + 16'(32 * l), 32'd2);
       write_reg(16'h0210 + 16'(32 * (l + 3)), 32'd2);
     end
