@@ -1,0 +1,573 @@
+Starnberg-LPC integration guide
+===============================
+
+Starnberg-LPC (``lpc``) is a hard block of 362.88 x 183.60 um in ASAP7. It
+takes one half burst of each of four LPDDR5X channels from the capture
+neighbor on its west edge and the timestamp from the timebase neighbor on
+its north edge, and it is configured over APB and tested through its scan
+ports on the east edge. The core runs on ``core_clk`` at 1066.7 MHz and the
+APB slave on ``apb_clk`` at 200 MHz. The supply pins are M9 straps over the
+whole block. The behaviour at the ports is defined in the Starnberg-LPC
+interface specification, and the budgets and the floorplan are derived in
+the Starnberg-LPC implementation plan.
+
+The views and figures in this guide were built by ``make handoff REV=base
+LPC_HANDOFF_VARIANT=fix`` from the second layout (flow variant ``fix``),
+which stands in for the final base layout until that is rebuilt. This run
+is called the hand-off run below. The second layout has not been signed
+off, so every view carries its open items (see Open items).
+
+Hand-off views
+--------------
+
+``make handoff REV=base`` builds the views of a finished layout into
+``build/handoff/base``. Every view that needs parasitics reads the SPEF of
+its corner, and every timing report and timing model is written in an
+OpenROAD session that loads only its own corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``lpc.gds``
+     - the layout, copied from the flow's ``6_final.gds``
+   * - ``lpc.v``
+     - the netlist, copied from the flow's ``6_final.v``, which the final report writes from the database without the physical-only cells (taps, fill and decaps) and without supply connections
+   * - ``lpc_SS.spef``, ``lpc_TT.spef``, ``lpc_FF.spef``
+     - parasitics extracted by OpenRCX with the platform's rules, one session for each corner
+   * - ``lpc_func.sdc``, ``lpc_shift.sdc``
+     - constraints of each mode, written by ``write_sdc`` after ``constraints/lpc.sdc`` is read against the built tree
+   * - ``timing_func_setup_SS.rpt``, ``timing_func_hold_FF.rpt``, ``timing_shift_setup_SS.rpt``, ``timing_shift_hold_FF.rpt``
+     - worst slack, WNS and TNS, the 50 worst endpoints of each clock and the 5 worst paths in full
+   * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
+     - power at TT and the static IR drop of each rail with the chip's feed points
+   * - ``lpc.lef``
+     - abstract written by ``write_abstract_lef -bloat_occupied_layers``
+   * - ``lpc_SS.lib``, ``lpc_TT.lib``, ``lpc_FF.lib``
+     - Liberty timing model of the functional mode at each corner, written by ``write_timing_model``
+   * - ``lpc_pins.csv``
+     - every signal pin with its edge, layer and center, and every supply strap
+   * - ``MANIFEST``
+     - revision, flow variant, source files, commit and the checksum of each view
+
+The kit has one set of extraction rules, so the three SPEF files differ only
+in their corner name and date. In the hand-off run they were equal to the
+final report's extraction of the same layout apart from the date line. The
+via resistances are those that the database holds from the platform's RC
+settings (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7).
+
+Each SDC is written from a session with all three corners loaded, so that
+the register clock pin that the port delays count from is the one nearest
+the mean arrival at every corner. The SDC holds numbers only and sources no
+file. The timing models read the functional SDC without its
+``set_driving_cell`` lines, because the neighbors' driving cell on
+``core_clk`` would be counted into every arc of the model. That SDC is kept
+in ``build/handoff_work/base/lpc_func_model.sdc``.
+
+OpenSTA stops the clock at an ICG whose ``SE`` is held at 1, as
+``test_mode`` is in shift mode, because of the ``when`` condition on the
+cell's clock arc. The registers behind the clock gates then have no clock
+arrival and go untimed. The timing sessions therefore read copies of the
+kit's sequential libraries without that condition, written into
+``build/handoff_work/REV/liberty``. In a trial on the second layout, the
+shift mode's hold at FF read -3.0 ps with the kit's libraries, where the
+hand-off run reads -4.8 ps with the copies, the same as the functional mode.
+Flat timing of the block in shift mode with OpenSTA needs the same copies.
+
+Building the views
+~~~~~~~~~~~~~~~~~~
+
+The target takes the layout of one revision. Each setting can be given on
+the command line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variable
+     - default
+     - use
+   * - ``REV``
+     - ``base``
+     - revision, ``base`` or ``eco``, which names the output folder
+   * - ``LPC_HANDOFF_VARIANT_base``, ``LPC_HANDOFF_VARIANT_eco``
+     - ``base``
+     - flow variant of each revision
+   * - ``LPC_HANDOFF_VARIANT``
+     - the variant of ``REV``
+     - flow variant of this run
+   * - ``LPC_HANDOFF_ODB``, ``LPC_HANDOFF_NETLIST``, ``LPC_HANDOFF_GDS``
+     - ``6_final.odb``, ``6_final.v`` and ``6_final.gds`` of the variant
+     - database, netlist and GDS of this run; ``LPC_HANDOFF_ODB_eco`` and the like set them for one revision
+
+Every OpenROAD step runs on 4 threads in a session of its own, with its log
+under ``build/handoff_work/REV``. ``flow/handoff/check_views.py`` checks
+each view as soon as it is written, and the target stops on a missing or
+empty file, or on a file without one of its sections (a SPEF corner, a
+clock, the case analysis of the mode, a slack summary or a path, an IR
+summary, a LEF pin, a setup, hold or clock-to-output arc). At the end
+``make handoff-cases`` spoils a linked copy of the views in each way of
+``tests/cases/handoff`` (a SPEF corner removed, an SDC that sources a file,
+a timing report without paths, an empty model), and the check must fail on
+each with the message that the case names. A last case gives the library
+copy a sequential library without the ICG's condition, which must stop it.
+
+The hand-off run took 19 min (1,140 s) on a shared machine under a load of
+about 19 on 15 cores. Extraction took 171 s for the three corners, the two
+SDC sessions with three corners each 333 s, the four timing reports 167 s,
+the IR analysis of both rails 261 s, and the abstract, the pin map and the
+three models 189 s.
+
+Pins
+----
+
+Every pin lies on the die edge. The west edge carries the capture neighbor's
+708 pins in its own order, from north to south, channel 0 first. Each
+channel brings ``cap<c>_valid``, ``cap<c>_first``, ``cap<c>_dq[0]`` to
+``[127]``, ``cap<c>_dmi[0]`` to ``[15]``, ``cap<c>_par[0]`` to ``[15]``,
+``ca<c>_valid`` and ``ca<c>_bits[0]`` to ``[13]``, on M4 at 0.24 um. The
+north edge carries ``ts_value[0]`` to ``[47]`` and ``xtrig_out`` on M5 at
+1.2 um from the west, and ``core_clk`` at the middle of the edge with
+``core_rst_n`` 2.4 um east of it. The east edge carries the APB ports, then
+``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]`` and ``scan_out[0]``
+to ``[15]``, on M4 at 1.2 um from the north. The south edge has no pins. A
+side pin is 0.240 x 0.024 um and a north pin 0.024 x 0.240 um.
+
+The table gives the center of the first and the last pin of each group in
+um from the die's lower left corner. It is generated from ``lpc_pins.csv`` of
+the hand-off run by ``flow/handoff/pin_table.py`` (``make
+integration-pins``), and should not be edited by hand.
+
+.. begin pin table
+
+.. csv-table::
+   :header: "pins", "dir", "edge", "layer", "count", "first (um)", "last (um)", "pitch (um)"
+
+   "``ts_value[0]`` to ``ts_value[47]``", "input", "north", "M5", "48", "x = 8.172", "x = 64.572", "1.200"
+   "``xtrig_out``", "output", "north", "M5", "1", "x = 65.772", "", ""
+   "``core_clk``", "input", "north", "M5", "1", "x = 181.452", "", ""
+   "``core_rst_n``", "input", "north", "M5", "1", "x = 183.852", "", ""
+   "``cap0_valid``", "input", "west", "M4", "1", "y = 176.652", "", ""
+   "``cap0_first``", "input", "west", "M4", "1", "y = 176.412", "", ""
+   "``cap0_dq[0]`` to ``cap0_dq[127]``", "input", "west", "M4", "128", "y = 176.172", "y = 145.692", "0.240"
+   "``cap0_dmi[0]`` to ``cap0_dmi[15]``", "input", "west", "M4", "16", "y = 145.452", "y = 141.852", "0.240"
+   "``cap0_par[0]`` to ``cap0_par[15]``", "input", "west", "M4", "16", "y = 141.612", "y = 138.012", "0.240"
+   "``ca0_valid``", "input", "west", "M4", "1", "y = 137.772", "", ""
+   "``ca0_bits[0]`` to ``ca0_bits[13]``", "input", "west", "M4", "14", "y = 137.532", "y = 134.412", "0.240"
+   "``cap1_valid``", "input", "west", "M4", "1", "y = 134.172", "", ""
+   "``cap1_first``", "input", "west", "M4", "1", "y = 133.932", "", ""
+   "``cap1_dq[0]`` to ``cap1_dq[127]``", "input", "west", "M4", "128", "y = 133.692", "y = 103.212", "0.240"
+   "``cap1_dmi[0]`` to ``cap1_dmi[15]``", "input", "west", "M4", "16", "y = 102.972", "y = 99.372", "0.240"
+   "``cap1_par[0]`` to ``cap1_par[15]``", "input", "west", "M4", "16", "y = 99.132", "y = 95.532", "0.240"
+   "``ca1_valid``", "input", "west", "M4", "1", "y = 95.292", "", ""
+   "``ca1_bits[0]`` to ``ca1_bits[13]``", "input", "west", "M4", "14", "y = 95.052", "y = 91.932", "0.240"
+   "``cap2_valid``", "input", "west", "M4", "1", "y = 91.692", "", ""
+   "``cap2_first``", "input", "west", "M4", "1", "y = 91.452", "", ""
+   "``cap2_dq[0]`` to ``cap2_dq[127]``", "input", "west", "M4", "128", "y = 91.212", "y = 60.732", "0.240"
+   "``cap2_dmi[0]`` to ``cap2_dmi[15]``", "input", "west", "M4", "16", "y = 60.492", "y = 56.892", "0.240"
+   "``cap2_par[0]`` to ``cap2_par[15]``", "input", "west", "M4", "16", "y = 56.652", "y = 53.052", "0.240"
+   "``ca2_valid``", "input", "west", "M4", "1", "y = 52.812", "", ""
+   "``ca2_bits[0]`` to ``ca2_bits[13]``", "input", "west", "M4", "14", "y = 52.572", "y = 49.452", "0.240"
+   "``cap3_valid``", "input", "west", "M4", "1", "y = 49.212", "", ""
+   "``cap3_first``", "input", "west", "M4", "1", "y = 48.972", "", ""
+   "``cap3_dq[0]`` to ``cap3_dq[127]``", "input", "west", "M4", "128", "y = 48.732", "y = 18.252", "0.240"
+   "``cap3_dmi[0]`` to ``cap3_dmi[15]``", "input", "west", "M4", "16", "y = 18.012", "y = 14.412", "0.240"
+   "``cap3_par[0]`` to ``cap3_par[15]``", "input", "west", "M4", "16", "y = 14.172", "y = 10.572", "0.240"
+   "``ca3_valid``", "input", "west", "M4", "1", "y = 10.332", "", ""
+   "``ca3_bits[0]`` to ``ca3_bits[13]``", "input", "west", "M4", "14", "y = 10.092", "y = 6.972", "0.240"
+   "``apb_clk``", "input", "east", "M4", "1", "y = 177.420", "", ""
+   "``apb_rst_n``", "input", "east", "M4", "1", "y = 176.220", "", ""
+   "``apb_psel``", "input", "east", "M4", "1", "y = 175.020", "", ""
+   "``apb_penable``", "input", "east", "M4", "1", "y = 173.820", "", ""
+   "``apb_pwrite``", "input", "east", "M4", "1", "y = 172.620", "", ""
+   "``apb_paddr[0]`` to ``apb_paddr[15]``", "input", "east", "M4", "16", "y = 171.420", "y = 153.420", "1.200"
+   "``apb_pwdata[0]`` to ``apb_pwdata[31]``", "input", "east", "M4", "32", "y = 152.220", "y = 115.020", "1.200"
+   "``apb_pstrb[0]`` to ``apb_pstrb[3]``", "input", "east", "M4", "4", "y = 113.820", "y = 110.220", "1.200"
+   "``apb_prdata[0]`` to ``apb_prdata[31]``", "output", "east", "M4", "32", "y = 109.020", "y = 71.820", "1.200"
+   "``apb_pready``", "output", "east", "M4", "1", "y = 70.620", "", ""
+   "``apb_pslverr``", "output", "east", "M4", "1", "y = 69.420", "", ""
+   "``scan_en``", "input", "east", "M4", "1", "y = 68.220", "", ""
+   "``test_mode``", "input", "east", "M4", "1", "y = 67.020", "", ""
+   "``scan_in[0]`` to ``scan_in[15]``", "input", "east", "M4", "16", "y = 65.820", "y = 47.820", "1.200"
+   "``scan_out[0]`` to ``scan_out[15]``", "output", "east", "M4", "16", "y = 46.620", "y = 28.620", "1.200"
+   "``VDD``", "supply", "over the die", "M9", "18", "x = 16.160", "x = 356.160", "20.000"
+   "``VSS``", "supply", "over the die", "M9", "18", "x = 6.160", "x = 346.160", "20.000"
+
+.. end pin table
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period, func (ps)
+     - period, shift (ps)
+     - uncertainty, setup / hold (ps)
+   * - ``core_clk``
+     - ``core_clk``, north edge
+     - 937.5
+     - 10,000
+     - 28 / 8
+   * - ``apb_clk``
+     - ``apb_clk``, east edge
+     - 5,000
+     - 10,000
+     - 150 / 8
+
+The two clocks are asynchronous. Every path between them is bounded by one
+core period without clock latency and has no hold check.
+
+The clock insertion delay of the block is capped at 350 ps at every corner,
+so that the block balances with the capture and timebase neighbors. The
+figures below are the earliest and the latest arrival at the register clock
+pins and at the macro clock pins of the clean-checkout layout, from ``make check-insertion`` with
+that layout's final extraction (the clean-checkout run). The cap is missed
+at SS by 40.2 ps, so the insertion delay is open. The second layout, from
+which the views were built, has not been measured so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk`` registers (ps)
+     - ``core_clk`` macro clock pins (ps)
+     - ``apb_clk`` registers (ps)
+   * - SS
+     - 203.7 to 390.2
+     - 194.8 to 312.3
+     - 67.1 to 85.5
+   * - TT
+     - 161.1 to 332.9
+     - 153.1 to 253.1
+     - 52.4 to 66.6
+   * - FF
+     - 138.5 to 306.1
+     - 131.1 to 224.0
+     - 44.4 to 56.5
+
+The port delays count from the mean clock arrival at the registers, so the
+neighbors must launch and capture against that arrival. In the SDC each
+port delay names, as ``-reference_pin``, the register clock pin nearest the
+mean at every corner. The mean arrivals of the second layout are the same
+in both modes. From the hand-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - reference pin
+   * - ``core_clk``
+     - 272.5
+     - 218.2
+     - 191.4
+     - ``u_readback.g_group[0].entry[27]$_DFF_P_/CLK``
+   * - ``apb_clk``
+     - 74.3
+     - 57.7
+     - 48.8
+     - ``u_apb.req_wdata[6]$_DFFE_PP_/CLK``
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer of its own domain. Either can be applied alone, and both clocks
+must run during a reset. The minimum lengths and the effects are those of
+the interface specification, section Resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``core_rst_n``
+     - 24 ns
+     - every core register, queue, trace and ring restarts; macro contents are kept; APB transfers complete with ``apb_pslverr``
+   * - ``apb_rst_n``
+     - 20 ns
+     - the APB slave alone; the core keeps checking, logging and triggering
+
+Both resets have no input delay, because they relate to no clock edge. Their
+paths are bounded by one core period (937.5 ps) without clock latency and
+have no hold check. In test mode the synchronizers pass their reset input
+directly, so the tester drives both resets.
+
+Port budgets
+------------
+
+The neighbors are modeled by a ``BUFx4_ASAP7_75t_L`` driving every input
+and a load of 5 fF on every output. Cells and nets take derates of 5%,
+early and late, and the fakeram macros 10%. The delays are outside the
+block, counted from the mean clock arrival, and the block's share at SS
+follows from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func, max / min (ps)
+     - shift, max / min
+     - block's share at SS (ps)
+   * - ``cap<c>_*``, ``ca<c>_*``
+     - ``core_clk``
+     - 330 / 0, input
+     - 40% of the period / 0
+     - 579, input buffer, up to 85 um of wire and setup
+   * - ``ts_value``
+     - ``core_clk``
+     - 420 / 0, input
+     - 40% of the period / 0
+     - 489
+   * - ``xtrig_out``
+     - ``core_clk``
+     - 470 / 0, output
+     - 40% of the period / 0
+     - 439, clock to output and a short wire
+   * - APB inputs and outputs
+     - ``apb_clk``
+     - 2,000 / 0
+     - 40% of the period / 0
+     -
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``, ``scan_en``, ``test_mode``
+     - ``core_clk``
+     - 40% of the period / 0
+     - 40% of the period / 0
+     -
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``apb_clk``
+     - 40% of the period / 0
+     - 40% of the period / 0
+     -
+
+The shares are the implementation plan's, section Timing budgets, at the
+937.5 ps period with 28 ps of setup uncertainty.
+
+Timing of the second layout
+---------------------------
+
+The hand-off run's reports, each from its own corner with that corner's
+SPEF and the mode's SDC, give these figures for the second layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - check
+     - corner
+     - worst slack (ps)
+     - TNS (ps)
+     - failing endpoints
+     - worst endpoint
+   * - func
+     - setup
+     - SS
+     - -35.6
+     - -105.3
+     - 13
+     - ``u_regfile.table_rdata[19]$_DFFE_PP_/D``
+   * - func
+     - hold
+     - FF
+     - -4.8
+     - -37.1
+     - 14
+     - ``g_lane[4].u_trace.u_data_ram.u_macro/wd_in[68]``
+   * - shift
+     - setup
+     - SS
+     - +5,414.5
+     - 0
+     - 0
+     - ``u_apb.req_addr[7]$_DFFE_PP_/D``
+   * - shift
+     - hold
+     - FF
+     - -4.8
+     - -37.1
+     - 14
+     - ``g_lane[4].u_trace.u_data_ram.u_macro/wd_in[68]``
+
+These are the figures of sign-off's partial run on the same layout (setup
+-35.6 ps on 13 endpoints, hold -4.8 ps on 14 in either mode), so the
+standalone SDC times the block as the project's constraints do. The second
+layout also has 10 pins over the 320 ps slew limit at SS in that run, which
+the hand-off reports do not cover.
+
+Supplies and feed points
+------------------------
+
+The block has one supply, ``VDD`` at 0.7 V (0.63 V at SS and 0.77 V at
+FF), and its ground ``VSS``. Each has 18 straps on M9, 1.6 um wide, from
+y = 2.15 to 181.45 um and at 20 um pitch, interleaved with the other's (see
+the pin table). Below them a mesh on M7 and M8, straps on M5 and M6 and the
+M1 and M2 rails carry the current, and the macros have a grid of their own
+from M4 to M5.
+
+The chip grid must land its via arrays on every second strap of each rail,
+40 um apart along the strap, each covering 16 um of strap. These feed points
+are the ones that the block's IR drop was analyzed with, and whole straps
+must not be assumed. ``scripts/power_sources.tcl`` writes them from the
+straps into ``signoff/lpc.power.toml`` as five points 4 um apart across each
+16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - straps fed (x, um)
+     - feed point centers (y, um)
+     - feed points
+   * - ``VDD``
+     - 16.16 to 336.16, every 40
+     - 31.8, 71.8, 111.8, 151.8
+     - 36
+   * - ``VSS``
+     - 26.16 to 346.16, every 40
+     - 11.8, 51.8, 91.8, 131.8, 171.8
+     - 45
+
+The limit is 3% of the supply on each rail, 21 mV at 0.7 V.
+
+The hand-off run's reports analyze each rail at TT with these feed points
+and the layer and via resistances of the database, with M8 and M9 from the
+extraction rules and V9 at V8's 6.3 ohm, since the platform's RC settings
+stop at V8. No workload
+is read there: every input toggles in a tenth of its clock's cycles, which
+gives 164.0 mW for the cells and the macros' Liberty views, and the
+specification's 72 mW of macro write power is added on the macros. Sign-off
+analyzed the clean-checkout layout with the bench's workload at 165.6 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - power (mW)
+     - ``VDD`` worst drop
+     - ``VSS`` worst rise
+   * - hand-off run, second layout
+     - 236
+     - 20.1 mV (2.87%), 8.4 mV on average
+     - 19.6 mV (2.80%), 7.2 mV on average
+   * - sign-off, clean-checkout layout
+     - 165.6
+     - 2.11%, one figure for both rails
+     -
+
+Both rails stay inside 21 mV in the hand-off run, by 0.9 and 1.4 mV.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. The ``core_clk``
+flops are ordered along a serpentine of columns from west to east and cut
+into chains 0 to 14, and the ``apb_clk`` flops form chain 15. The reset
+synchronizers' flops have an asynchronous reset and are in no chain. The
+scan flop has only an inverted output, so a chain of odd length shifts its
+data out inverted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 14
+     - ``core_clk``
+     - 889 or 890
+   * - 15
+     - ``apb_clk``
+     - 81
+
+These lengths come from ``make scan-shift`` on the clean-checkout layout,
+which shifted a pattern through all 16 chains of the final netlist (13,430
+scan flops). In the first layout's run of the same check, chain 0 held 889
+flops and chains 0 and 15 shifted inverted.
+
+Shift mode holds ``scan_en`` and ``test_mode`` at 1. Every clock gate is
+then open and the reset synchronizers are bypassed. Both clocks shift at
+100 MHz in ``lpc_shift.sdc``, with port delays of 40% of the period. In
+functional mode both inputs must be held at 0, as ``lpc_func.sdc`` assumes,
+and ``scan_out`` then follows the last flop of each chain.
+
+ECO revision
+------------
+
+The ECO revision keeps the clean burst that follows each logged error, as
+the interface specification's section ECO revision defines, and ``ID``
+reads revision 2. It adds one flop and a few gates to each trace writer's
+write enable and stop logic. Its ports, pins, clocks, resets and supplies
+are those of the base revision, so the pin map, the port budgets and the
+feed points above stand for both.
+
+Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco
+LPC_HANDOFF_VARIANT_eco=VARIANT`` once its layout is finished. The
+functional ECO stage (``make eco``) writes that layout as variant ``ecofn``
+unless told otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO revision
+   * - layout, netlist and parasitics
+     - not yet built
+   * - setup at SS and hold at FF
+     - not yet built
+   * - clock insertion delay and mean arrival
+     - not yet built
+   * - IR drop
+     - not yet built
+   * - abstract and timing models
+     - not yet built
+
+These figures will be added when the ECO revision's layout has been
+finished and its views built.
+
+Open items
+----------
+
+The block is not signed off. These items stand open against the
+clean-checkout layout, each with its figure from that layout's sign-off run
+or ``make check-insertion``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state
+   * - setup slack
+     - -51.3 ps at SS on 3 of 30,802 endpoints, readback entry registers behind two hold cells used as wire buffers; hold passes (+4.7 ps at FF)
+   * - clocks
+     - port registers up to 70.4 ps from the mean arrival at SS against 46.9 ps, and clock-pin slew 134.6 ps at TT against 60 ps
+   * - clock insertion delay
+     - 390.2 ps at SS against 350 ps (332.9 ps at TT, 306.1 ps at FF)
+   * - electrical
+     - 32 pins over the 320 ps slew limit at SS and 7 over the capacitance limit
+   * - routing, DRC and LVS
+     - 31,943 router markers, 23,711 DRC violations and 12 M2 shapes missing from the GDS, all from the routed-database ECO's route inside its own session
+   * - record
+     - no whole sign-off run has been recorded
+
+The views themselves leave these points open:
+
+* They come from the second layout, which has 2 M4 spacing markers where
+  its stacked ring macros abut. It predates the 1 um gap between those
+  macros, the clock balancing and the M5 clock routing of the current flow.
+* The IR reports use an input activity of 0.1, not the bench's workload,
+  so their power and drop are above sign-off's (see Supplies and feed
+  points).
+* The Liberty models cover the functional mode only, and their macro timing
+  rests on the fakeram's typical view.
+* The second layout misses setup by 35.6 ps at SS and hold by 4.8 ps at FF
+  (see Timing of the second layout), and sign-off's partial run found 10
+  pins over the slew limit at SS. The hand-off reports give slack alone.
+* The netlist has no supply connections.
+* The ECO revision's views have not been built.
