@@ -87,16 +87,12 @@ export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/scan_stitch.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(LPC_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(LPC_FLOW)/cts_repair.tcl
-# The clock gates, copied to the taps by the tree step's first hook, are
-# sinks of the root's tree, which the builder clusters like macros. At its
-# default diameter of 168 um, a cluster of gates from across the die shared
-# one buffer, and clusters of 4 gates in place of 8 brought the latest gated
-# register 8 ps earlier. Only the root nets get a tree, so each gate drives its
-# registers itself, which saved about 40 ps of insertion against a tree of
-# two levels under every gate. Ungated registers are clustered by 20 within
-# 30 um, and the root and the sink clusters get the strongest buffer.
+# The tree step's first hook builds the trunk from core_clk to 18 taps and
+# hangs every register and clock gate copy on its nearest tap. The builder
+# then works on the tap nets alone (the hook appends -clk_nets) and on
+# apb_clk. Each gate copy drives its registers itself. Ungated registers
+# are clustered by 20 within 30 um, gate copies by 4 within 20 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -clk_nets {core_clk apb_clk} \
                   -root_buf BUFx12f_ASAP7_75t_SL \
                   -macro_clustering_size 4 -macro_clustering_max_diameter 20 \
                   -sink_clustering_size 20 -sink_clustering_max_diameter 30 \

@@ -28,7 +28,8 @@ puts "macro clocks: [llength $::lpc_macro_clocks] clock pins taken off the tree"
 set lpc_gate_sinks 24
 set lpc_gate_span [expr {15 * [[ord::get_db_block] getDbUnitsPerMicron]}]
 set block [ord::get_db_block]
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+# ICGx8DC drives its registers about 14 ps faster than ICGx4 at SS.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_SL]
 
 proc lpc_split_sinks {sinks limit span} {
   set xs {}
@@ -114,3 +115,5 @@ foreach gate $gates {
 puts "clock gates: [llength $gates] gates of the RTL, $copies copies added at the taps"
 detailed_placement
 check_placement
+
+source [file join [file dirname [info script]] clock_trunk.tcl]

@@ -19,8 +19,8 @@ proc lpc_arrival {iterm} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# late branches onto earlier nets
-source [file join [file dirname [info script]] clock_balance.tcl]
+# taps of the trunk
+source [file join [file dirname [info script]] clock_taps.tcl]
 
 # ungated tree nets, through buffers alone, with the arrival at their loads
 set tree {}
@@ -87,6 +87,9 @@ foreach entry $::lpc_macro_clocks {
   set best NULL
   set best_error 0
   dict for {name arrival} $tree {
+    if {[string match lpc_trunk_* $name]} {
+      continue
+    }
     set net [$block findNet $name]
     set distance 1e9
     foreach iterm [$net getITerms] {

@@ -1,0 +1,139 @@
+Core clock trunk
+================
+
+The clean-checkout layout read 390.2 ps of insertion at SS against the cap
+of 350 ps, with register arrivals spread from 203.7 to 390.2 ps. The tree
+was the stock builder's, run on the root net with clustering settings and a
+balancing pass after it. Its branch points follow the centroid of their
+sinks, and since most registers sit in the front end, branch nets driven
+from east of the ring column reached leaves in the front end over one long
+wire.
+
+The core clock now runs on a trunk built by ``flow/clock_trunk.tcl`` before
+the builder, which then works only below the trunk's 18 taps. The trials
+below were run on the second layout's placement (variant ``fix``), each
+through the tree hook and the builder, with placement parasitics (clock
+wires on M5) and one corner to a session. They carry no timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - latest at SS (ps)
+     - earliest (ps)
+     - mean (ps)
+     - worst port register from the mean (ps)
+   * - ``clk4``
+     - stock builder on the root net, balancing pass (before this work)
+     - 343.2
+     - 178.9
+     - 282.1
+     - 37.9
+   * - ``tr1``
+     - trunk down the channel under the pin, ``BUFx16f`` every 60 um, spine along the middle row, 18 taps, builder on the taps
+     - 375.3
+     - 141.5
+     - 303.9
+     - 98.2
+   * - ``tr2``
+     - ``BUFx24`` every 100 um, branch buffers off the spine, the builder's root buffer behind each tap taken out
+     - 352.2
+     - 163.4
+     - 295.5
+     - 72.1
+   * - ``tr4``
+     - near taps delayed to the latest tap's mean
+     - 355.3
+     - 238.7
+     - 309.9
+     - 43.4
+   * - ``tr6``
+     - gate copies ``ICGx8DC`` in place of ``ICGx4``
+     - 347.7
+     - 238.6
+     - 307.8
+     - 41.5
+   * - ``tr7``
+     - ``tr4`` with the old balancing pass after the taps
+     - 355.9
+     - 238.7
+     - 310.4
+     - 44.0
+   * - ``tr8``, ``tr9``
+     - ``tr6`` with larger builder buffers, or gate clusters of 8
+     - 348.8, 359.2
+     - 238.6, 238.1
+     - 309.4, 311.4
+     - 43.1, 45.1
+   * - ``tr11``
+     - drop in the channel next to the front end, one foot buffer for each half
+     - 365.5
+     - 252.0
+     - 320.2
+     - 35.2
+   * - ``tr12``
+     - the fourth channel's branch fed from the spine, not from the third's
+     - 343.8
+     - 229.6
+     - 292.6
+     - 28.7
+
+The old balancing pass, larger builder buffers and larger gate clusters
+gained nothing and were dropped. In ``tr10`` and ``tr11`` the fourth
+channel's taps, chained behind the third channel's branch, came last and
+set the delay target for every other tap, so that the front end, which had
+gained a stage, was delayed again. ``tr12`` is the flow.
+
+Each stage of the trunk costs 40 to 55 ps at SS, of which most is the wire:
+a ``BUFx24`` stage over 93 um with two loads took 50 ps. In ``tr12`` a late
+front end register (``u_qualifier.g_entry[29].entry_col[3]``) is reached in
+these steps, with the wire length taken as each net's bounding box:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - wire (um)
+     - arrival at SS (ps)
+   * - ``core_clk`` pin
+     - root buffer, top of the first channel
+     - 46
+     - 20.5
+   * - root buffer
+     - foot of the drop, middle row
+     - 88
+     - 69.1
+   * - foot (west)
+     - front end node
+     - 94
+     - 119.1
+   * - front end node
+     - node of the southern half
+     - 91
+     - 159.6
+   * - node of the half
+     - tap
+     - 90
+     - 200.1
+   * - tap
+     - builder's branch buffer
+     - 21
+     - 224.8
+   * - branch buffer
+     - leaf buffer
+     - 62
+     - 263.7
+   * - leaf buffer
+     - clock gate copy
+     - 22
+     - 297.4
+   * - clock gate copy
+     - register
+     - 20
+     - 322.3
+
+The latest register of ``tr12`` (343.8 ps) sits behind the northern tap of
+the fourth channel, whose builder tree took 127 ps from the tap to the
+register against about 115 ps elsewhere.
