@@ -37,9 +37,9 @@ OpenROAD session that loads only its own corner.
    * - ``lpc_SS.spef``, ``lpc_TT.spef``, ``lpc_FF.spef``
      - parasitics extracted by OpenRCX with the platform's rules, one session for each corner
    * - ``lpc_func.sdc``, ``lpc_shift.sdc``
-     - constraints of each mode, written by ``write_sdc`` after ``constraints/lpc.sdc`` is read against the built tree
+     - constraints of each mode with the clocks propagated, written by ``write_sdc`` after ``constraints/lpc.sdc`` is read against the built tree
    * - ``timing_func_setup_SS.rpt``, ``timing_func_hold_FF.rpt``, ``timing_shift_setup_SS.rpt``, ``timing_shift_hold_FF.rpt``
-     - worst slack, WNS and TNS, the 50 worst endpoints of each clock and the 5 worst paths in full
+     - worst slack, WNS and TNS, the 50 worst endpoints of each path group and the 5 worst paths of each group in full
    * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
      - power at TT and the static IR drop of each rail with the chip's feed points
    * - ``lpc.lef``
@@ -109,14 +109,17 @@ summary, a LEF pin, a setup, hold or clock-to-output arc). At the end
 ``make handoff-cases`` spoils a linked copy of the views in each way of
 ``tests/cases/handoff`` (a SPEF corner removed, an SDC that sources a file,
 a timing report without paths, an empty model), and the check must fail on
-each with the message that the case names. A last case gives the library
-copy a sequential library without the ICG's condition, which must stop it.
+each with the message that the case names. Three more cases give the
+sessions' input readers a bad file (a sequential library without the ICG's
+condition, a feed point off the M9 straps, a limits file without macro
+power), and each must stop its reader.
 
 The hand-off run took 19 min (1,140 s) on a shared machine under a load of
 about 19 on 15 cores. Extraction took 171 s for the three corners, the two
 SDC sessions with three corners each 333 s, the four timing reports 167 s,
 the IR analysis of both rails 261 s, and the abstract, the pin map and the
-three models 189 s.
+three models 189 s. A second run of the same target took 21 min and wrote
+the same views byte for byte, apart from the date line of each SPEF.
 
 Pins
 ----

@@ -107,7 +107,8 @@ handoff:
 
 # Each shell case spoils a linked copy of the views by replacing or removing
 # a file, and the check must fail with the message that the case expects.
-# Each Tcl case gives the library copy of the timing sessions a bad input.
+# Each Tcl case gives one of the input readers of the sessions (library
+# copy, feed points, macro power) a bad file, which must stop it.
 handoff-cases:
 	@passed=0; failed=0; \
 	for case in tests/cases/handoff/*.sh; do \
@@ -128,7 +129,7 @@ handoff-cases:
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
 		log=$(LPC_HANDOFF_WORK)/cases/$$(basename $$case .tcl).log; \
 		if tclsh $$case $(LPC_HANDOFF_WORK)/cases/$$(basename $$case .tcl) > $$log 2>&1; then \
-			echo "$$case: the library copy passed a bad library"; failed=$$((failed + 1)); \
+			echo "$$case: the reader passed a bad file"; failed=$$((failed + 1)); \
 		elif grep -qF -- "$$expect" $$log; then \
 			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
 		else \

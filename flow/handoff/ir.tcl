@@ -23,14 +23,8 @@ set_power_activity -input -activity 0.1
 
 # macro power
 # Each macro's Liberty power gets the specification's write power added.
-set limits [open $::env(LPC_HANDOFF_LIMITS)]
-set macro_power {}
-foreach line [split [read $limits] \n] {
-  if {[regexp {^macro_mw\.(\S+)\s*=\s*([0-9.]+)} $line -> master milliwatts]} {
-    dict set macro_power $master $milliwatts
-  }
-}
-close $limits
+source $::env(LPC_FLOW)/handoff/power_inputs.tcl
+set macro_power [macro_write_power $::env(LPC_HANDOFF_LIMITS)]
 foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
   set master [get_property $inst ref_name]
   if {![dict exists $macro_power $master]} {
@@ -41,24 +35,10 @@ foreach inst [get_cells -filter "ref_name =~ fakeram*"] {
 }
 
 # feed points
-set toml [open $::env(LPC_HANDOFF_SOURCES)]
-set rail ""
-set feeds {}
-foreach line [split [read $toml] \n] {
-  if {[regexp {^sources\.(\w+)\s*=} $line -> rail]} {
-    continue
-  }
-  if {$rail ne "" && [regexp {\["M9",\s*([0-9.]+),\s*([0-9.]+)\]} $line -> x y]} {
-    dict lappend feeds $rail [list $x $y]
-  }
-}
-close $toml
+set feeds [feed_points $::env(LPC_HANDOFF_SOURCES)]
 
 # drop of each rail
 foreach {rail volts} {VDD 0.7 VSS 0.0} {
-  if {![dict exists $feeds $rail]} {
-    error "no feed points for $rail in $::env(LPC_HANDOFF_SOURCES)"
-  }
   set sources [open $work/$rail.vsrc w]
   foreach point [dict get $feeds $rail] {
     puts $sources "[lindex $point 0], [lindex $point 1], 1.6, $volts"
