@@ -98,7 +98,7 @@ the command line.
      - flow variant of this run
    * - ``LPC_HANDOFF_ODB``, ``LPC_HANDOFF_NETLIST``, ``LPC_HANDOFF_GDS``
      - ``6_final.odb``, ``6_final.v`` and ``6_final.gds`` of the variant
-     - database, netlist and GDS of this run; ``LPC_HANDOFF_ODB_eco`` and the like set them for one revision
+     - database, netlist and GDS of this run, which ``LPC_HANDOFF_ODB_eco`` and the like set for one revision
 
 Every OpenROAD step runs on 4 threads in a session of its own, with its log
 under ``build/handoff_work/REV``. ``flow/handoff/check_views.py`` checks
@@ -292,10 +292,10 @@ the interface specification, section Resets.
      - effect
    * - ``core_rst_n``
      - 24 ns
-     - every core register, queue, trace and ring restarts; macro contents are kept; APB transfers complete with ``apb_pslverr``
+     - every core register, queue, trace and ring restarts, macro contents are kept, and APB transfers complete with ``apb_pslverr``
    * - ``apb_rst_n``
      - 20 ns
-     - the APB slave alone; the core keeps checking, logging and triggering
+     - the APB slave alone, while the core keeps checking, logging and triggering
 
 Both resets have no input delay, because they relate to no clock edge. Their
 paths are bounded by one core period (937.5 ps) without clock latency and
@@ -547,7 +547,7 @@ or ``make check-insertion``:
    * - item
      - state
    * - setup slack
-     - -51.3 ps at SS on 3 of 30,802 endpoints, readback entry registers behind two hold cells used as wire buffers; hold passes (+4.7 ps at FF)
+     - -51.3 ps at SS on 3 of 30,802 endpoints, readback entry registers behind two hold cells used as wire buffers, with hold met (+4.7 ps at FF)
    * - clocks
      - port registers up to 70.4 ps from the mean arrival at SS against 46.9 ps, and clock-pin slew 134.6 ps at TT against 60 ps
    * - clock insertion delay
