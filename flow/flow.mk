@@ -18,7 +18,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
 .PHONY: synth floorplan place cts grt route route-eco final gds pictures early check-floorplan check-floorplan-cases flow-ci clean-flow
-.PHONY: check-insertion check-insertion-case
+.PHONY: check-insertion check-insertion-case check-reroute check-reroute-case
 
 synth:
 	$(LPC_ORFS) synth
@@ -41,11 +41,42 @@ grt:
 route:
 	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# timing ECO on the routed database, before the final report: the repair
-# replaces the global route, and the stock steps route the block again
+# timing ECO on the routed database, before the final report
+# The extraction runs in a session of its own, because it rewrites the wires
+# that the ECO keeps. The ECO replaces 5_route.odb and 5_route.sdc, and the
+# comparison counts the nets that it routed again.
 route-eco:
-	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco LPC_FLOW=$(CURDIR)/flow
-	$(LPC_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=extract
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reroute
+
+# nets that the ECO routed again, from each net's wires before and after
+LPC_REROUTE = $(LPC_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/check_reroute.py \
+	LPC_REROUTE_BEFORE=$(LPC_RESULTS)/5_route_pre_eco.odb LPC_REROUTE_AFTER=$(LPC_RESULTS)/5_route.odb \
+	LPC_REROUTE_NETS=$(LPC_REPORTS)/5_route_eco_nets.txt
+
+check-reroute:
+	$(LPC_REROUTE) RUN_LOG_NAME_STEM=5_5_check_reroute
+
+# Each case spoils the ECO's database in memory, and the check must fail
+# with the message that the case expects.
+check-reroute-case:
+	@passed=0; failed=0; \
+	for case in tests/cases/reroute/*.py; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		log=$(LPC_LOGS)/case_$$(basename $$case .py).log; \
+		if $(LPC_REROUTE) LPC_REROUTE_APPLY=$(CURDIR)/$$case RUN_LOG_NAME_STEM=case >$$log 2>&1; then \
+			echo "$$case: the check passed a bad layout"; failed=$$((failed + 1)); \
+		elif grep -qF -- "$$expect" $$log; then \
+			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
+		else \
+			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$passed -gt 0 -a $$failed -eq 0
 
 final:
 	$(LPC_ORFS) do-finish
