@@ -7,7 +7,7 @@ JOBS ?= 8
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function xcheck flow-ci check-floorplan-cases check-vt
+ci: model-test function function-eco xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model
@@ -16,6 +16,9 @@ function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
 -include flow/flow.mk
+-include eco/eco.mk
+-include tb/eco_function.mk
+-include flow/handoff.mk
 -include model/murphi/model.mk
 
 # four-state check of the control outputs after reset, and its bad case

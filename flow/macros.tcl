@@ -1,9 +1,4 @@
-# Macro columns, west to east: the command rings, then one group for each
-# channel (data macros facing east, a channel for the trace writers, sideband
-# macros facing west). The front end takes the width that is left after the
-# macro field and the east strip.
-set channel_width 25.0
-set east_strip 15.0
+source [file join [file dirname [info script]] field.tcl]
 # Stacked ring macros stand apart by this much: abutting, a pin of the lower
 # macro 0.048 um from its edge left an M4 spacing marker against the upper
 # macro in the first two routed layouts.

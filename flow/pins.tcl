@@ -32,15 +32,22 @@ foreach name $west {
 }
 
 # north edge: timestamp and cross-trigger over the front end, clock and
-# reset at the middle
+# reset over the first channel
 set x [expr {$core_x1 + 6.0}]
 foreach name [concat [bus ts_value 48] xtrig_out] {
   place_pin -pin_name $name -layer M5 -location [list $x $die_y2] -pin_size $north_size -force_to_die_boundary
   set x [expr {$x + $north_pitch}]
 }
-set middle [expr {$die_x2 / 2.0}]
-place_pin -pin_name core_clk -layer M5 -location [list $middle $die_y2] -pin_size $north_size -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$middle + 2.4}] $die_y2] -pin_size $north_size -force_to_die_boundary
+# The clock pin stands over the first lane group's channel, where the clock
+# trunk drops to the middle row. At the middle of the edge, 40 um east of
+# the drop, the latest register came 20 ps later at SS.
+source [file join [file dirname [info script]] field.tcl]
+set group_width [expr {2 * [lpc_macro_width fakeram_256x128] + $channel_width}]
+set core_x2 [expr {double([$core xMax]) / $dbu}]
+set drop [expr {$core_x2 - $east_strip - 4 * $group_width + [lpc_macro_width fakeram_256x128] + $channel_width / 2}]
+set drop [expr {round($drop / $north_pitch) * $north_pitch}]
+place_pin -pin_name core_clk -layer M5 -location [list $drop $die_y2] -pin_size $north_size -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$drop + 2.4}] $die_y2] -pin_size $north_size -force_to_die_boundary
 
 # east edge: apb in the north half, scan in the south half
 set apb [concat apb_clk apb_rst_n apb_psel apb_penable apb_pwrite [bus apb_paddr 16] [bus apb_pwdata 32] \

@@ -24,6 +24,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 SHORT_GAP_UM = 14.0
 CHANNEL_DENSITY_MAX = 0.50
+CLOCK_PIN_CHANNEL_UM = 2.0
 PLACED_UTILIZATION_MAX = 0.65
 ASPECT_RATIO = 2.0
 FRONT_END_MIN_UM = 60.0
@@ -246,7 +247,7 @@ def check_keepouts(check, block, um, macros):
             check.fail(f"keep-out: channel of lane {lane} at {100 * density:.0f}% density, above {100 * CHANNEL_DENSITY_MAX:.0f}%")
 
 
-def check_pins(check, design, block, um, layers):
+def check_pins(check, design, block, um, layers, macros):
     die = box_of(block.getDieArea())
     edges = {"west": lambda b: b[0] == die[0], "east": lambda b: b[2] == die[2],
              "north": lambda b: b[3] == die[3], "south": lambda b: b[1] == die[1]}
@@ -273,10 +274,10 @@ def check_pins(check, design, block, um, layers):
             continue
         if edge == "west":
             west.append(((box[1] + box[3]) / 2, name))
-        if name == "core_clk":
-            middle = (die[0] + die[2]) / 2
-            if abs((box[0] + box[2]) / 2 - middle) > 0.05 * (die[2] - die[0]):
-                check.fail(f"pin core_clk: {abs((box[0] + box[2]) / 2 - middle) / um:.1f} um from the middle of the north edge")
+        if name == "core_clk" and 0 in macros["data"] and 0 in macros["side"]:
+            channel = (macros["data"][0].getBBox().xMax() + macros["side"][0].getBBox().xMin()) / 2
+            if abs((box[0] + box[2]) / 2 - channel) > CLOCK_PIN_CHANNEL_UM * um:
+                check.fail(f"pin core_clk: {abs((box[0] + box[2]) / 2 - channel) / um:.1f} um from the middle of the first channel")
 
     order = design.evalTclString(f"source {ROOT}/flow/pin_order.tcl; join [west_pin_order] \\n").split()
     placed = [name for _, name in sorted(west, reverse=True)]
@@ -405,7 +406,7 @@ def main():
     check_outline(check, block, um)
     check_macros(check, block, um, macros)
     check_keepouts(check, block, um, macros)
-    check_pins(check, design, block, um, layers)
+    check_pins(check, design, block, um, layers, macros)
     check_layers(check, block, layers)
     check_supplies(check, block)
     check_scan(check, block)
