@@ -29,7 +29,11 @@ Targets
    * - ``make route``
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``, from ``5_1_grt.odb``
    * - ``make route-eco``
-     - timing ECO on ``5_route.odb``, which routes the block again, keeping the routed database as ``5_route_pre_eco.odb``
+     - timing ECO on ``5_route.odb``, which routes again only the nets that it changed, keeping the routed database as ``5_route_pre_eco.odb``
+   * - ``make check-reroute``
+     - ``scripts/check_reroute.py``, the nets that the ECO routed again, from ``5_route_pre_eco.odb`` and ``5_route.odb``
+   * - ``make check-reroute-case``
+     - the same check on each case of ``tests/cases/reroute``, each of which must fail
    * - ``make pictures``
      - ``runs/final_placement.png`` and ``runs/final_clocks.png`` from the final report's pictures
    * - ``make final``
@@ -350,163 +354,61 @@ never times at the core period.
 Clock tree
 ----------
 
-``make cts`` builds the tree from SLVT buffers (``BUFx4``, ``BUFx8`` and
-``BUFx12f``). Clock wires are estimated on M5 (``set_wire_rc -clock -layer
-M5``), because the platform's default clock resistance is almost three times
-that of M5.
+``make cts`` builds the core clock in two parts: a trunk from the
+``core_clk`` pin to 18 taps, built by ``flow/clock_trunk.tcl`` in the tree
+step's first hook, and the builder's trees below the taps. Every clock cell
+is SLVT. Clock wires are estimated on M5 (``set_wire_rc -clock -layer M5``),
+because the platform's default clock resistance is almost three times that
+of M5, and are routed on M5 to M7.
 
-The RTL has 144 clock gates, and the largest clock up to 320 registers
-across a channel. Built from one gate, such a branch came up to 250 ps after
-the ungated registers in the first clock tree. ``flow/cts_prepare.tcl``
-therefore splits each gate's registers by location, halving the larger side
-of their bounding box until a group holds at most 24 within 15 um, and gives
-every group a copy of the gate (``ICGx4_ASAP7_75t_SL``, same enable and test
-enable) at its center, so that 1,485 gates sit at the tree's taps in place of
-the leaf buffers. The tree builder is given only the root nets
-(``-clk_nets``), so each gate drives its registers itself. It clusters the
-gates like macros, at most 8 within 20 um, and the ungated registers at most
-20 within 30 um, and both the root and the register clusters get
-``BUFx12f``.
+The RTL has 144 clock gates, and the largest clocks up to 320 registers
+across a channel. ``flow/cts_prepare.tcl`` splits each gate's registers by
+location, halving the larger side of their bounding box until a group holds
+at most 24 within 15 um, and gives every group a copy of the gate
+(``ICGx8DC_ASAP7_75t_SL``, same enable and test enable) at its center. The
+1,485 copies drive their registers directly.
 
-Trials on the placed database, each with the tree built and the scan chains
-ordered along it, gave these latest arrivals at SS (placement parasitics,
-the late derate included):
+The trunk is drawn from the floorplan, whose macro columns and middle row
+the script finds from the placed macros:
 
-.. list-table::
-   :header-rows: 1
+* a ``BUFx24`` root beside the pin, at the top of the first lane group's
+  channel, over which the pin stands
+* a drop down that channel to the middle row, where two ``BUFx24`` feed the
+  west and east halves
+* one hop west to a node in the middle of the front end, which feeds a node
+  in each half of the front end, each driving four taps (two columns of
+  four taps in all)
+* one hop east to the third channel and one more to the east strip, whose
+  node drives the strip's two taps
+* in each channel a branch buffer on the middle row driving a tap north
+  and a tap south of it. The second channel's branch hangs on the first's.
 
-   * - tree
-     - ungated registers (ps)
-     - gated registers (ps)
-     - hold TNS at FF (ns)
-   * - gates of the RTL, stock tree (first clock tree)
-     - 563
-     - 563
-     - 
-   * - 493 gates at the taps, gated branches buffered
-     - 457
-     - 460
-     - -27.9
-   * - 493 gates at the taps, root nets only
-     - 385
-     - 423
-     - -17.4
-   * - 1,485 gates within 15 um, root nets only
-     - 384
-     - 370
-     - -14.1
-   * - the same with ``BUFx12f`` at the root and the clusters
-     - 374
-     - 352
-     - -18.3
-   * - the same with the ungated registers on leaf buffers of their own
-     - 384
-     - 384
-     - -25.3
+Each register and gate copy is moved onto the nearest tap of its region.
+A sink over a macro column can only stand in the middle row, and is given
+to a channel's tap, which reaches it along the row. The builder is then run
+on the 18 tap nets and ``apb_clk`` (the hook appends ``-clk_nets``), so no
+builder net spans a macro column. It clusters the gate copies like macros,
+at most 4 within 20 um, and the ungated registers at most 20 within 30 um.
 
-The last row was not kept. The cap of 350 ps at SS is not met by any of
-them.
+``flow/clock_taps.tcl``, in the second hook, takes out the root buffer that
+the builder puts right behind each tap buffer, which cost a stage of about
+20 ps, and then delays the near taps. The mean arrival of each tap's
+registers is measured at SS, and each tap below the latest tap's mean gets
+a chain of ``BUFx4`` at its input, one for every 30 ps short, corrected
+once after a new timing. The channels nearest the drop came up to 100 ps
+before the front end without it.
 
-The tree builder pulls each branch point toward the centroid of its sinks.
-Most ungated registers sit in the front end, so in these trees the
-ungated registers in the east (the lane checkers' trace registers in lane
-group 3's channel, and the east strip) hung on a 110 um wire with two repair
-buffers and came about 60 ps after the mean. They set both the latest
-arrival and every late port register. ``flow/clock_balance.tcl``, sourced by
-the tree step's second hook before the macros are placed on the tree, mends
-this in two ways on ``core_clk``, and never moves a load onto a gated net:
-
-* a builder branch net with at least 8 clock-cell loads whose registers come
-  late gets a copy of its driver at the center of its farther half of loads,
-  fed from the driver's own input net
-* late leaf cells (more than 20 ps after the mean) are grouped by location,
-  at most 8 within 25 um, and each group gets a ``BUFx12f`` fed from the
-  ungated branch net within 45 um whose arrival brings its registers closest
-  to the mean, one group to a net; a second pass moves a group that is still
-  more than 10 ps off, and buffers left without loads are removed
-
-The macro buffers also take at most two to a tree net, since six on one west
-branch net slowed the gated registers behind it by 25 ps, and the builder
-clusters the gates by 4 rather than 8. Measured on the tree stage of the
-second layout's placement (variant ``clk4``, placement parasitics, one corner
-to a session) against the tree of that layout (variant ``fix``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - tree
-     - latest arrival SS / TT / FF (ps)
-     - port registers from the mean SS / TT / FF (ps)
-     - setup WNS at SS (ps)
-     - hold WNS at FF (ps)
-     - hold buffers
-     - clock buffers
-   * - second layout (``fix``)
-     - 378.1 / 307.8 / 272.9
-     - 64.2 / 57.4 / 54.3
-     - -13.2
-     - 8.9
-     - 2,201
-     - 495
-   * - clusters of 4 gates and late leaves regrouped
-     - 361.2 / 290.3 / 255.7
-     - 35.0 / 30.8 / 35.2
-     - -11.1
-     - 9.6
-     - 2,429
-     - 691
-   * - plus copies at wide branches
-     - 343.2 / 282.2 / 252.5
-     - 37.5 / 39.9 / 42.2
-     - -12.6
-     - 3.1
-     - 2,002
-     - 697
-   * - plus at most two macro buffers to a net (the flow)
-     - 343.2 / 282.2 / 252.5
-     - 37.9 / 40.3 / 42.7
-     - -1.5
-     - 9.6
-     - 2,009
-     - 697
-
-The limits are 350 ps and 46.9 ps, so both are met at the tree stage with
-7 ps and 4 ps to spare. Global routing of the same tree, before any repair
-and with global-route parasitics, gave these figures:
-
-.. list-table::
-   :header-rows: 1
-
-   * - clock layers
-     - latest arrival SS / TT / FF (ps)
-     - port registers from the mean SS / TT / FF (ps)
-     - overflow
-   * - M4 to M7 (platform default)
-     - 360.7 / 297.8 / 266.5
-     - 33.2 / 28.9 / 32.1
-     - 0
-   * - M5 to M7 (``MIN_CLK_ROUTING_LAYER = M5``, the flow)
-     - 346.9 / 279.3 / 248.8
-     - 33.4 / 35.6 / 37.6
-     - 0
-   * - M5 to M7, after the flow's repair at global route
-     - 356.1 / 293.2 / 262.9
-     - 41.4 / 43.2 / 45.1
-     - 0
-
-After that repair (1,421 hold buffers, setup +1.3 ps at SS and hold
-+15.6 ps at FF in the same measurement), the latest register and the worst
-port register are the same one, ``g_lane[6].u_checker.trace_par[4]``, 6 ps
-over the insertion cap at SS and 1.8 ps inside the port window at FF.
-
-These figures come from variant ``clk4``, the second layout's placement with
-the balanced tree, taken through the tree step and global routing only. The
-balancing and the clock layers came after the run recorded in
-``runs/clean_signoff.rst`` and have not been through detailed routing.
+The trials that led to this structure are recorded in
+``runs/clock_trunk.rst``. The stock builder on the root net, with
+clustering settings and a balancing pass after it, gave 343 ps at the tree
+stage on the second layout's placement, and its branch points followed the
+centroid of their sinks, so that branch nets driven from east of the ring
+column reached leaves in the front end over one long wire (390.2 ps at SS
+on the clean-checkout layout).
 
 ``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
 before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
-``BUFx8`` of its own beside its clock pin, fed from the ungated tree net
+``BUFx8`` of its own beside its clock pin, fed from the ungated tree net, other than the trunk's own nets,
 within 40 um whose arrival at the slow corner puts the macro pin 55 ps ahead
 of the registers that drive the macro, which is about 40 ps at the fast
 corner, where the macros' hold time of 50 ps binds. A macro clock pin loads 25 fF, as much
@@ -565,39 +467,114 @@ net that kept a port's name after losing the port. It does the same after
 the scan reorder, so in a clean run it finds nothing here.
 
 ``flow/route_eco.tcl`` (``make route-eco``, part of ``make layout``) is the
-timing ECO on the routed database. It extracts the routing, reads the
-parasitics back from a SPEF so that both corners are annotated, and repairs
-slew and capacitance with a 10% margin, then setup with 20 ps of margin,
-and then hold with 10 ps of margin. The hold cells are allowed for the hold
-repair alone. The routed database and the global route before the ECO are
-kept as ``5_route_pre_eco.odb`` and ``5_1_grt_pre_eco.odb``.
+timing ECO on the routed database. It runs in two sessions. The first keeps
+``5_route.odb`` as ``5_route_pre_eco.odb``, extracts the routing and writes
+the SPEF. Extraction rewrites every wire in the database and drops the
+router's patches, so the session that routes never extracts. The second
+session reads the SPEF back once for each corner, so that both corners are
+annotated, and repairs in this order:
 
-The router in this OpenROAD takes every net that has guides as open. In the
-first trial on the second layout, with guides for all nets and only the
-changed nets' wires destroyed, it routed every net again over its own wires
-and counted 1.25 million markers at 30% of the first iteration. With guides
-for the changed nets alone, it dropped the wires of the other nets and
-crashed. The ECO therefore destroys every signal wire and routes the whole
-block again from the global routes, which costs about as long as the first
-detailed route.
+.. list-table::
+   :header-rows: 1
 
-In the clean-checkout run the reroute ran inside the ECO's own session. The
-router counted no violation, but sign-off found 31,943 routing markers,
-23,711 DRC violations and 12 M2 shapes missing from the GDS on that layout,
-where the first layout, routed by the stock step in a session of its own,
-had 2 markers and passed DRC and LVS. The ECO now saves its repaired database
-as ``5_1_grt.odb`` and leaves detailed routing, fill and the routed database
-to the stock steps (``do-5_2_route``, ``do-5_3_fillcell``, ``do-5_route``).
-On the second layout (variant ``eco2``, whose floorplan still had the ring
-macros abutting) this form routed clean apart from the 2 known ring-macro
-markers, and sign-off's equivalence passed. Its timing did not improve: the
-repair met its margins against the old routes, but after the whole block
-was routed again setup at SS read -82.5 ps on 21 endpoints (from -35.6 ps on
-13), with 49 slew pins, because the new routes differ from the old ones
-everywhere. An ECO that keeps the routing, such as Vt swaps that keep each
-cell's footprint, has not been tried. The same run also showed the slew repair taking the
-hold cells as wire buffers when they were freed before it (21 of them, two
-in a row on the worst setup path).
+   * - repair
+     - margin
+     - moves
+   * - slew and capacitance
+     - 10%
+     - buffers and sizing
+   * - setup
+     - 20 ps
+     - swaps from LVT to SLVT, then every move where swaps fall short
+   * - hold
+     - 10 ps
+     - hold cells ``HB1xp67`` to ``HB4xp67``, allowed for this repair alone
+
+The margins are the ``LPC_ECO_*`` settings. A swap between the LVT and SLVT
+flavors of a cell changes only the implant layers, so it keeps every pin and
+needs no routing. The slew repair comes first, because after the swaps it
+could no longer build its buffer trees from the loaded global routes
+(RSZ-0074 on more than 60 nets). The session bars the cells of
+``DONT_USE_CELLS`` itself, as every stock stage does in its own script.
+Earlier ECO sessions did not, so their slew repair could take any cell,
+the hold cells included.
+
+``flow/eco_route.tcl`` then routes what the repair changed. It compares the
+block with the saved database and is meant for a functional ECO too:
+
+#. Every cell that kept its master, or took one of the same size, is locked
+   during detailed placement, so that only new and resized cells move.
+#. A net is touched when it gained or lost a pin or when one of its pins
+   moved or changed shape. The wires of the touched nets are destroyed, and
+   the incremental global route, started before the repair, is ended.
+#. The detailed router runs in the same session with the stock step's
+   arguments and keeps every other wire. If it stops on a pin without an
+   access point (DRT-1231), that net loses its wires too and it runs again.
+#. The fillers are placed again, the supplies connected and the rerouted
+   nets listed in ``5_route_eco_nets.txt``.
+
+The session writes ``5_route.odb`` and ``5_route.sdc``, so ``make final``
+and ``make gds`` follow as after ``make route``. ``scripts/check_reroute.py``
+(``make check-reroute``, run by ``make route-eco``) compares each net's
+segments, vias and patches in the two databases. The router also moves
+neighbors whose wires the new routes crowd, so the check fails only when
+more than 2% of the nets change without being on the list, or when a signal
+net has no wire. The case in ``tests/cases/reroute`` replaces every wire,
+and ``make check-reroute-case`` must see the check fail on it.
+
+On the second layout (variant ``ecoinc``, from the routed database of
+variant ``fix``) the repair swapped 56 cells to SLVT, which met setup by
+itself, added 46 slew buffers (2 cells resized) and 160 hold buffers. The
+ECO touched 200 nets and added 206, and the router moved 253 more, so
+66,082 of 66,535 nets kept their wires. Detailed routing took 50.5 minutes
+and 42.5 GB at its peak, against 66 minutes and 35.4 GB for the first
+routing of the same layout, because the router still visits the whole die
+in its first iterations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup WNS / TNS at SS (ps)
+     - hold at FF (ps)
+     - slew pins
+     - routing markers
+     - DRC
+     - nets routed again
+   * - routed (``fix``), sign-off
+     - -35.6 / -105.3
+     - -4.8
+     - 10
+     - 2
+     - ECOINC_DRC_FIX
+     - 
+   * - whole reroute (``eco2``), sign-off
+     - -82.5 / -365.9
+     - +7.4
+     - 49
+     - 2
+     - not run
+     - every net
+   * - incremental ECO (``ecoinc``), sign-off
+     - ECOINC_SETUP
+     - ECOINC_HOLD
+     - ECOINC_SLEW
+     - ECOINC_MARKERS
+     - ECOINC_DRC
+     - 453 and 206 new
+
+The 2 routing markers are the M4 spacing markers of the abutting ring
+macros, which the floorplan of these layouts still had.
+
+Earlier forms of the ECO routed the whole block again. Routed inside the
+ECO's session after its extraction, the clean-checkout layout had 31,943
+routing markers in sign-off (21,555 of them M2 minimum area), 23,711 DRC
+violations and 12 M2 shapes missing from the GDS, where the router had
+counted none. That session extracted the new routing before it wrote the
+database, and the extraction drops the router's patches. Routed by the stock
+steps in sessions of their own (variant ``eco2``), the layout was clean, but
+setup at SS fell from -35.6 to -82.5 ps on 21 endpoints, because every
+route had changed and the slew repair had taken hold cells as wire buffers.
 
 Floorplan check
 ---------------

@@ -309,16 +309,72 @@ uncertainty on the 937.5 ps core period, this leaves:
 Clock
 -----
 
-``core_clk`` enters at the middle of the north edge, which gives the
-shortest path to the farthest sink (about 348 um). At SS an LVT tree to a
-south-west input register comes to about 352 ps before a clock-gate level,
-against the cap of 350 ps that balances the block with the capture and
-timebase neighbors. The trunk, the H-tree buffers and the clock gates are
-therefore SLVT (about 1,000 cells, about 297 ps for the same tree), and the
-gates sit at the tree's taps in place of a buffer level. The macro clock
-pins hang one level above the leaves, about 40 ps before the registers that
-drive them, which covers the macros' 50 ps hold time without a few thousand
-hold buffers.
+``core_clk`` enters on the north edge over the first lane group's channel,
+where the clock trunk drops to the middle row. From there the front end,
+which holds about 8,200 of the 13,350 registers, is one hop west, and the
+east strip two hops east. At the middle of the edge, 40 um further east,
+the latest register came 20 ps later at SS, because the pin's own drive
+(a ``BUFx4`` in the constraints) then carries 46 um of wire.
+
+The trunk is SLVT ``BUFx24`` and ends in 18 taps: eight in the front end,
+two in each channel and two in the east strip. Each tap drives the
+registers and clock gate copies of its region through a tree of the
+builder's, and no clock net spans a macro column. The gate copies (each
+with at most 24 registers within 15 um) take the place of a buffer level.
+Taps nearer the pin are delayed to the mean of the latest, so that every
+region's registers arrive together. The macro clock pins hang one level
+above the leaves, about 40 ps before the registers that drive them, which
+covers the macros' 50 ps hold time.
+
+The cap of 350 ps at SS is shared out along the path to the latest front
+end register as follows. The trunk's stages are long (about 90 um), and
+each costs 40 to 50 ps, mostly in the wire. The built column is the tree
+stage of variant ``trk2`` (placement parasitics, clock wires on M5), for
+register ``u_qualifier.g_entry[29].entry_col[3]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - budget at SS (ps)
+     - built at SS (ps)
+   * - pin to root buffer
+     - 15
+     - 6.2
+   * - root to the foot of the drop (88 um)
+     - 50
+     - 43.2
+   * - foot to the front end node (94 um)
+     - 50
+     - 49.9
+   * - front end node to the node of its half (91 um)
+     - 40
+     - 40.5
+   * - node of the half to the tap (91 um)
+     - 40
+     - 40.3
+   * - tap to the builder's branch buffer
+     - 25
+     - 24.3
+   * - branch buffer to the leaf buffer
+     - 40
+     - 41.7
+   * - leaf buffer to the gate copy
+     - 35
+     - 33.8
+   * - gate copy to the register
+     - 30
+     - 14.4
+   * - total
+     - 325
+     - 294.3
+   * - routing and extraction
+     - 25
+     -
+
+The latest register of that tree stage (321.9 ps at SS, 263.7 ps at TT and
+233.7 ps at FF) sits behind the northern tap of the fourth channel, which
+the trunk reaches over the east half in three hops.
 
 Power
 -----

@@ -137,3 +137,57 @@ these steps, with the wire length taken as each net's bounding box:
 The latest register of ``tr12`` (343.8 ps) sits behind the northern tap of
 the fourth channel, whose builder tree took 127 ps from the tap to the
 register against about 115 ps elsewhere.
+
+In the flow
+-----------
+
+Variant ``trk`` took the second layout's placement through the flow's
+tree step (the trunk, the builder, the tap delays, the macro buffers and
+timing repair) and its global route with repair. It was measured as the
+trials were, with one corner to a session, against ``clk4`` on the same
+placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - tree
+     - latest SS / TT / FF (ps)
+     - earliest at SS (ps)
+     - port registers from the mean at SS (ps)
+     - hold buffers added
+   * - tree
+     - ``clk4``
+     - 343.2 / 282.2 / 252.5
+     - 178.9
+     - 37.9
+     - 2,009
+   * - tree
+     - ``trk``
+     - 345.5 / 279.2 / 244.4
+     - 234.1
+     - 31.0
+     - 1,561
+   * - global route
+     - ``clk4``
+     - 356.1 / 293.2 / 262.9
+     - 184.0
+     - 41.4
+     - 1,421
+   * - global route
+     - ``trk``
+     - 354.8 / 285.5 / 251.5
+     - 238.0
+     - 30.6
+     - 1,415
+
+The spread of the register arrivals at SS fell from 164 to 117 ps and the
+hold buffers from 3,430 to 2,976, while the latest register stayed at the
+level of the stock tree. The global-route repair met its setup margin of
+40 ps (``wns max 0.00`` in its report) and hold at FF with 15.3 ps.
+
+The core clock pin then moved over the first channel, above the root
+buffer. In trial ``tr14``, with the pin moved on the same placement, the
+latest register at SS came at 323.8 ps against 343.8 ps in ``tr12``,
+because the pin's driving cell (``BUFx4`` in the constraints) no longer
+carries 46 um of wire.

@@ -16,3 +16,6 @@ clean,route eco,-51.3,-81.6,6.6,0,31943,10757,repair then whole reroute inside t
 clk4,clock tree,-1.5,,9.6,,,10376,balanced tree on the second layout's placement; insertion 343.2 ps at SS; port registers within 37.9 ps (placement parasitics)
 clk4,global route,0.0,0.0,14.8,0,,10590,clock nets on M5 to M7; insertion 356.1 ps at SS; port registers within 45.1 ps
 eco2,route eco,-82.5,,,0,2,,mended ECO on the second layout (stock routing steps); sign-off setup at SS on 21 endpoints; hold met; 49 slew pins; equivalent (clean_signoff.rst)
+tr12,clock tree,,,,,,,trunk trials on the second layout's placement without repair; insertion 343.8 ps at SS; spread 114.2 ps; port registers within 28.7 ps (clock_trunk.rst)
+trk,clock tree,-14.1,-60.3,9.0,,,,clock trunk in the flow on the second layout's placement; insertion 345.5 ps at SS; spread 111.4 ps; port registers within 31.0 ps; 1561 hold buffers (clock_trunk.rst)
+trk,global route,0.0,0.0,15.3,0,,,insertion 354.8 / 285.5 / 251.5 ps at SS / TT / FF; port registers within 30.6 ps; 1415 more hold buffers; setup margin of 40 ps met
