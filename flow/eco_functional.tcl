@@ -5,6 +5,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set results $::env(RESULTS_DIR)
 
+# netlist for the patch
+# The patch is computed outside OpenROAD from this netlist, with the
+# Liberty files of the flow.
+if {$::env(LPC_ECO_STEP) eq "netlist"} {
+  write_verilog $results/5_eco_layout.v
+  set stream [open $results/5_eco_liberty.txt w]
+  puts $stream [join $::env(LIB_FILES) \n]
+  close $stream
+  exit
+}
+
 # start of the ECO
 # The database as it was routed stays as it is, for the count of changed
 # cells and for the routing of the changed nets.
@@ -15,15 +26,6 @@ set route [expr {[file exists $::env(LPC_FLOW)/eco_route.tcl] && $memory >= 30
 remove_fillers
 if {$route} {
   global_route -start_incremental
-}
-write_verilog $results/5_eco_layout.v
-
-# patch from the new synthesis
-set patch_command [list python3 $::env(LPC_FLOW)/eco_patch.py \
-  --layout $results/5_eco_layout.v --target $::env(LPC_ECO_SYNTH) \
-  --tcl $results/5_eco_edits.tcl --liberty {*}$::env(LIB_FILES)]
-if {[catch {exec {*}$patch_command >@ stdout 2>@ stderr}]} {
-  utl::error FLW 960 "eco: no patch from $::env(LPC_ECO_SYNTH)"
 }
 
 proc lpc_eco_net {name} {
@@ -103,12 +105,7 @@ foreach net [lsort -unique $::lpc_eco_touched] {
 }
 puts "eco: [llength $::lpc_eco_cells] cells added, $emptied nets emptied"
 
-# check against the new synthesis
 write_verilog $results/5_eco_patched.v
-if {[catch {exec python3 $::env(LPC_FLOW)/eco_patch.py --check \
-    --layout $results/5_eco_patched.v --target $::env(LPC_ECO_SYNTH) --liberty {*}$::env(LIB_FILES) >@ stdout 2>@ stderr}]} {
-  utl::error FLW 970 "eco: the patched database still differs from $::env(LPC_ECO_SYNTH)"
-}
 
 # placement
 # Each new cell starts at the middle of the cells that it connects to, the

@@ -2,32 +2,48 @@
 """Functional ECO patch of a routed lpc database.
 
     eco_patch.py --layout LAYOUT.v --target SYNTH.v --liberty LIB... --tcl EDITS.tcl
+    eco_patch.py --check --layout PATCHED.v --target SYNTH.v --liberty LIB...
 
 LAYOUT.v is the routed database's netlist and SYNTH.v the synthesis of the
-patched RTL. Both are simulated with the same random values on every
-register, macro output and input port, so that a net of one netlist matches
-a net of the other when their values agree on every pattern. A register, macro
-input or output port whose driving function differs is a change. Its cone is
-copied from SYNTH.v into the layout and cut at every net that the layout
-already has, and the gates that no longer drive anything are removed. New
-registers become scan flops on the clock net of a neighbour register, which
-is also where they join the scan chain.
+patched RTL. Registers match by name, and registers that one synthesis
+merged by their inputs. Both netlists are simulated with the same random
+values on every register, macro output and input port. A register input,
+macro input or clock gate enable whose values differ, or that reads a new
+register, is a changed point.
 
-The edits are written as a Tcl script for the database.
+Changed points are mended in two ways. First, a layout net that feeds
+several of them is fed from a net of SYNTH.v on the pins that lead to them,
+where simulation shows that this mends points and spoils none. Then the
+remaining points take their whole cone. Either way the cone of the new net is
+copied from SYNTH.v and cut wherever the layout already has the same
+function. Simulation only proposes: every cut and every point that a patch
+touches is proved with Yosys's SAT solver, and a refuted cut or rewiring is
+dropped and the patch built again. Gates that drive nothing afterwards are
+removed. New registers become scan flops on the leaf clock net of a
+neighbour register, after which they join its scan chain.
+
+The edits are written as a Tcl script for the database. --check only
+compares by simulation and fails on any difference.
 """
 
 import argparse
 import gzip
 import hashlib
+import os
 import random
 import re
-import sys
+import subprocess
+import tempfile
 from collections import defaultdict
 
-SEGMENT = 1024
-# leaf bias of each segment, so that wide AND and OR terms toggle too
+# In the first segments all leaves share one bias, so that wide AND and OR
+# terms toggle. In the others every leaf takes a bias of its own, so that
+# rare combinations (a reset with a command, a count at zero) occur too.
+SEGMENT = 128
+SHARED = 64
+SEGMENTS = 128
 BIASES = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (4, 0), (4, 1), (1, 0)]
-WIDTH = SEGMENT * len(BIASES)
+WIDTH = SEGMENT * SEGMENTS
 MASK = (1 << WIDTH) - 1
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -255,7 +271,11 @@ def register_keys(netlist):
 def leaf(key):
     generator = random.Random(hashlib.blake2b(key.encode(), digest_size=16).digest())
     value = 0
-    for segment, (terms, mode) in enumerate(BIASES):
+    for segment in range(SEGMENTS):
+        if segment < SHARED:
+            terms, mode = BIASES[segment * len(BIASES) // SHARED]
+        else:
+            terms, mode = generator.choice(BIASES)
         bits = generator.getrandbits(SEGMENT)
         for _ in range(terms - 1):
             other = generator.getrandbits(SEGMENT)
@@ -338,6 +358,171 @@ class Simulation:
         return self.values[net]
 
 
+# exact comparison
+
+class View:
+    """Cone description of a netlist, or of the layout with the patch applied."""
+
+    def __init__(self, netlist, simulation, cells, patch=None, foreign=None, moved=None):
+        self.netlist = netlist
+        self.simulation = simulation
+        self.cells = cells
+        self.patch = patch
+        self.foreign = foreign
+        self.new_drivers = {}
+        self.moved = dict(moved or {})
+        if patch is not None:
+            for name, master, connections, _ in patch.new_cells:
+                for pin in cells[master].outputs:
+                    if pin in connections:
+                        self.new_drivers[connections[pin]] = (name, master, pin, connections)
+            for instance, pin, bit, old, new in patch.reconnect:
+                self.moved[(instance, pin.split("[")[0], bit)] = new
+
+    def input_net(self, instance, pin, bit=0):
+        net = self.moved.get((instance, pin, bit))
+        if net is not None:
+            return net
+        nets = self.netlist.instances[instance].get(pin)
+        return nets[bit] if nets else None
+
+    def describe(self, net):
+        if net is not None and net.startswith("@"):
+            kind = self.foreign.describe(net[1:])
+            if kind[0] == "alias":
+                return ("alias", "@" + kind[1])
+            if kind[0] == "gate":
+                return kind[:3] + ([None if item is None else "@" + item for item in kind[3]],)
+            return kind
+        if net is None:
+            return ("const", 0)
+        if net.startswith("1'b"):
+            return ("const", 1 if net == "1'b1" else 0)
+        if net in self.new_drivers:
+            name, master, pin, connections = self.new_drivers[net]
+            if FLOP.match(master):
+                return ("leaf", f"register {register_name(name)}", pin == "QN")
+            return ("gate", master, pin, [connections.get(item) for item in self.cells[master].inputs])
+        netlist = self.netlist
+        if net in netlist.alias:
+            return ("alias", netlist.alias[net])
+        if net in netlist.inputs:
+            return ("leaf", f"port {net}", False)
+        driver = netlist.driver.get(net)
+        if driver is None:
+            return ("const", 0)
+        name, pin, index = driver
+        master = netlist.masters[name]
+        if netlist.is_macro(name):
+            return ("leaf", f"macro {name}/{pin}[{index}]", False)
+        cell = self.cells[master]
+        if cell.sequential:
+            if FLOP.match(master):
+                return ("leaf", f"register {self.simulation.keys[name]}", pin != "Q")
+            return ("leaf", f"cell {name}/{pin}", False)
+        if cell.outputs[pin] is None:
+            return ("leaf", f"cell {name}/{pin}", False)
+        return ("gate", master, pin, [self.input_net(name, item) for item in cell.inputs])
+
+
+class Prover:
+    """Proves pairs of nets equal with Yosys's SAT solver."""
+
+    def __init__(self, cells):
+        self.cells = cells
+        self.cache = {}
+
+    def prove(self, pairs):
+        """pairs: (view, net, view, net, inverted); returns a list of booleans."""
+        todo = [pair for pair in pairs if self.key(pair) not in self.cache]
+        for start in range(0, len(todo), 400):
+            self.run(todo[start:start + 400])
+        return [self.cache[self.key(pair)] for pair in pairs]
+
+    @staticmethod
+    def key(pair):
+        first, first_net, second, second_net, inverted = pair
+        return (id(first), first_net, id(second), second_net, inverted)
+
+    def run(self, pairs):
+        leaves = {}
+        lines = []
+        names = {}
+
+        def wire(view, net):
+            key = (id(view), net)
+            if key in names:
+                return names[key]
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if (id(view), current) in names:
+                    stack.pop()
+                    continue
+                kind = view.describe(current)
+                if kind[0] == "const":
+                    names[(id(view), current)] = "1'b1" if kind[1] else "1'b0"
+                    stack.pop()
+                elif kind[0] == "leaf":
+                    index = leaves.setdefault(kind[1], len(leaves))
+                    names[(id(view), current)] = f"~leaf[{index}]" if kind[2] else f"leaf[{index}]"
+                    stack.pop()
+                elif kind[0] == "alias":
+                    if (id(view), kind[1]) in names:
+                        names[(id(view), current)] = names[(id(view), kind[1])]
+                        stack.pop()
+                    else:
+                        stack.append(kind[1])
+                else:
+                    _, master, pin, inputs = kind
+                    missing = [item for item in inputs if item is not None and (id(view), item) not in names]
+                    if missing:
+                        stack.extend(missing)
+                        continue
+                    stack.pop()
+                    cell = self.cells[master]
+                    arguments = {input_pin: names[(id(view), item)] if item is not None else "1'b0"
+                                 for input_pin, item in zip(cell.inputs, inputs)}
+                    expression = cell.outputs[pin]
+                    expression = re.sub(r"[A-Za-z_]\w*", lambda match: f"({arguments[match.group(0)]})", expression)
+                    expression = expression.replace("!", "~").replace("*", "&").replace("+", "|")
+                    expression = re.sub(r"(?<![\w'])1(?![\w'])", "1'b1", re.sub(r"(?<![\w'])0(?![\w'])", "1'b0", expression))
+                    name = f"w{len(names)}"
+                    lines.append(f"  wire {name} = {expression};")
+                    names[(id(view), current)] = name
+            return names[key]
+
+        outputs = []
+        for index, (first, first_net, second, second_net, inverted) in enumerate(pairs):
+            left = wire(first, first_net)
+            right = wire(second, second_net)
+            outputs.append(f"  assign d{index} = ({left}) ^ ({right}){' ^ 1' + chr(39) + 'b1' if inverted else ''};")
+        with tempfile.TemporaryDirectory() as folder:
+            source = os.path.join(folder, "miter.v")
+            with open(source, "w") as handle:
+                handle.write(f"module miter(input [{max(len(leaves), 1) - 1}:0] leaf, "
+                             + ", ".join(f"output d{index}" for index in range(len(pairs))) + ");\n")
+                handle.write("\n".join(lines) + "\n" + "\n".join(outputs) + "\nendmodule\n")
+            script = [f"read_verilog {source}", "hierarchy -top miter"]
+            for index in range(len(pairs)):
+                script += [f"log CHECK {index}", f"sat -prove d{index} 0"]
+            result = subprocess.run(["yosys", "-p", "; ".join(script)], capture_output=True, text=True,
+                                    env=dict(os.environ, TMPDIR="/tmp"))
+            text = result.stdout
+        parts = re.split(r"^CHECK (\d+)$", text, flags=re.M)
+        verdicts = {}
+        for position in range(1, len(parts) - 1, 2):
+            segment = parts[position + 1]
+            if "SUCCESS!" in segment:
+                verdicts[int(parts[position])] = True
+            elif "FAIL!" in segment:
+                verdicts[int(parts[position])] = False
+        if len(verdicts) != len(pairs):
+            raise SystemExit(f"ECO FAIL the SAT proof gave {len(verdicts)} verdicts for {len(pairs)} pairs")
+        for index, pair in enumerate(pairs):
+            self.cache[self.key(pair)] = verdicts[index]
+
+
 # patch
 
 def scope(name):
@@ -379,6 +564,30 @@ class Patch:
         self.substitutions = []      # (layout net, [(instance, pin, bit)], target net)
         self.pin_values = {}
         self.frozen = set()
+        self.saved = {}
+        self.cuts = []
+        self.forbidden_cuts = set()
+        self.forbidden_substitutions = set()
+
+    def reset(self):
+        self.layout_sim.values.update(self.saved)
+        self.saved = {}
+        for point in self.points:
+            point.changed = point.was_changed
+        self.index = {}
+        self.substitutions = []
+        self.pin_values = {}
+        self.frozen = set()
+        self.reset_build()
+
+    def reset_build(self):
+        self.new_cells = []
+        self.new_nets = []
+        self.reconnect = []
+        self.copied = {}
+        self.realized = {}
+        self.counter = 0
+        self.cuts = []
 
     def fresh(self, kind):
         self.counter += 1
@@ -450,6 +659,9 @@ class Patch:
         for point in self.points:
             point.expected = self.target_sim.value(point.target_net)
             point.changed = point.expected != self.layout_sim.value(point.layout_net)
+            if register_name(point.name).replace("\\", "") in self.options.changed:
+                point.changed = True
+        self.mark_new_fanout()
         for port in sorted(self.target.outputs):
             if SCAN_PORTS.match(port):
                 continue
@@ -461,6 +673,35 @@ class Patch:
 
     def changed(self):
         return [point for point in self.points if point.changed]
+
+    def mark_new_fanout(self):
+        """Points that read a new register have changed, however rarely that shows."""
+        by_pin = {(point.name, point.pin, point.bit): point for point in self.points}
+        target = self.target
+        work = []
+        for name in self.new_registers:
+            for pin, nets in target.instances[name].items():
+                if pin in self.cells[target.masters[name]].outputs:
+                    work.extend(nets)
+        seen = set()
+        while work:
+            net = work.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for instance, pin, bit in target.loads.get(net, []):
+                if instance.startswith("<"):
+                    continue
+                point = by_pin.get((instance, pin, bit))
+                if point is not None:
+                    point.changed = True
+                    continue
+                master = target.masters[instance]
+                cell = self.cells.get(master)
+                if cell is None or cell.sequential or target.is_macro(instance):
+                    continue
+                for output in cell.outputs:
+                    work.extend(target.instances[instance].get(output, []))
 
     # rewiring
     def levels(self):
@@ -612,7 +853,7 @@ class Patch:
             groups = defaultdict(list)
             for point in changed:
                 groups[scope(point.name)].append(point)
-            best = None
+            options = []
             for group, points in sorted(groups.items()):
                 layout_nets = self.cone(layout, self.layout_sim, [point.layout_net for point in points], depth, True)
                 target_nets = self.cone(self.target, self.target_sim, [point.target_net for point in points], depth, False)
@@ -640,7 +881,7 @@ class Patch:
                     value = self.target_sim.value(target_net)
                     price = None
                     for net, useful, cells, reached in candidates:
-                        if self.layout_sim.value(net) == value:
+                        if self.layout_sim.value(net) == value or (net, target_net) in self.forbidden_substitutions:
                             continue
                         overrides = {(instance, pin): value for instance, pin, _ in useful}
                         values = self.resimulate(cells, overrides)
@@ -648,7 +889,7 @@ class Patch:
                         broken = 0
                         for point in reached:
                             good = self.point_value(point, values, overrides) == point.expected
-                            if point.changed and good:
+                            if point.changed and good and not self.hidden(point):
                                 fixed += 1
                             elif not point.changed and not good:
                                 broken += 1
@@ -657,23 +898,53 @@ class Patch:
                         if price is None:
                             price = self.cost(target_net, set())
                         key = (-fixed, price, len(useful), net, target_net)
-                        if best is None or key < best[0]:
-                            best = (key, net, useful, target_net, cells, overrides)
+                        options.append((key, net, useful, target_net, cells, overrides, reached))
+            # The best option that the proof confirms is taken. Options that
+            # it refutes are dropped for good.
+            best = None
+            for option in sorted(options, key=lambda item: item[0])[:40]:
+                key, net, useful, target_net, cells, overrides, reached = option
+                values = self.resimulate(cells, overrides)
+                good = [point for point in reached
+                        if self.point_value(point, values, overrides) == point.expected and not self.hidden(point)]
+                if self.prove_rewiring(net, useful, target_net, good):
+                    best = option
+                    break
+                print(f"eco patch: {net} -> {target_net} disproved")
+                self.forbidden_substitutions.add((net, target_net))
             if best is None:
                 return
-            key, net, useful, target_net, cells, overrides = best
-            values = self.resimulate(cells, overrides)
             for load in useful:
                 self.pin_values[load[:2]] = overrides[load[:2]]
             for (instance, output_pin), output in cells.items():
                 self.frozen.add(output)
             for (instance, output_pin), output in cells.items():
+                self.saved.setdefault(output, self.layout_sim.value(output))
                 self.layout_sim.values[output] = values[output]
-            for point in self.points:
-                if point.changed:
-                    point.changed = self.point_value(point, {}, {}) != point.expected
-            self.substitutions.append((net, useful, target_net))
+            for point in good:
+                point.changed = False
+            self.substitutions.append((net, useful, target_net, good))
             print(f"eco patch: {net} -> {target_net} on {len(useful)} pins mends {-key[0]} points for {key[1]} cells")
+
+    def hidden(self, point):
+        """A changed point that simulation cannot tell from the layout."""
+        return point.changed and self.point_value(point, {}, {}) == point.expected
+
+    def prove_rewiring(self, net, useful, target_net, reached):
+        """Proves the points that a rewiring reaches, with the rewirings before it."""
+        if not hasattr(self, "layout_view"):
+            self.layout_view = View(self.layout, self.layout_sim, self.cells)
+            self.target_view = View(self.target, self.target_sim, self.cells)
+        moved = {}
+        for old, pins, source, _ in self.substitutions:
+            for instance, pin, bit in pins:
+                moved[(instance, pin, bit)] = "@" + source
+        for instance, pin, bit in useful:
+            moved[(instance, pin, bit)] = "@" + target_net
+        mixed = View(self.layout, self.layout_sim, self.cells, foreign=self.target_view, moved=moved)
+        pairs = [(mixed, mixed.input_net(point.layout_name, point.pin, point.bit), self.target_view, point.target_net, False)
+                 for point in reached]
+        return all(self.prover.prove(pairs))
 
     def build_index(self):
         layout = self.layout
@@ -710,11 +981,13 @@ class Patch:
         value = self.target_sim.value(net)
         if value not in (0, MASK):
             match = self.index.get(value)
-            if match is not None:
+            if match is not None and (net, match, False) not in self.forbidden_cuts:
+                self.cuts.append((net, match, False))
                 self.realized[net] = match
                 return match
             match = self.index.get(~value & MASK)
-            if match is not None:
+            if match is not None and (net, match, True) not in self.forbidden_cuts:
+                self.cuts.append((net, match, True))
                 output = self.fresh("net")
                 self.new_nets.append(output)
                 self.new_cells.append((self.fresh("inv"), self.options.inverter, {"A": match, "Y": output}, [match]))
@@ -815,7 +1088,7 @@ class Patch:
             self.new_nets.append(self.new_register_nets[name])
 
         moved = set()
-        for net, useful, target_net in self.substitutions:
+        for net, useful, target_net, _ in self.substitutions:
             source = self.realize(target_net)
             for instance, pin, bit in useful:
                 self.reconnect.append((instance, self.pin_name(instance, pin, bit), bit, net, source))
@@ -842,6 +1115,44 @@ class Patch:
                 "D": data, "QN": output}, [neighbour]))
             self.reconnect.append((successor[0], self.pin_name(successor[0], successor[1], successor[2]), successor[2], previous, output))
             self.scan.append((name, neighbour, successor[0]))
+
+    # proof
+    def prove_cuts(self, prover):
+        if not hasattr(self, "layout_view"):
+            self.layout_view = View(self.layout, self.layout_sim, self.cells)
+            self.target_view = View(self.target, self.target_sim, self.cells)
+        layout_view, target_view = self.layout_view, self.target_view
+        cuts = list(dict.fromkeys(self.cuts))
+        verdicts = prover.prove([(target_view, net, layout_view, match, inverted) for net, match, inverted in cuts])
+        return {cut for cut, good in zip(cuts, verdicts) if not good}
+
+    def prove_points(self, prover):
+        """Proves every point that the patch touches."""
+        target_view = self.target_view
+        patched = View(self.layout, self.layout_sim, self.cells, self)
+        blame = {}
+        for net, useful, target_net, reached in self.substitutions:
+            for point in reached:
+                blame[id(point)] = (net, target_net)
+        checks = [point for point in self.points if point.was_changed or id(point) in blame]
+        pairs = [(patched, patched.input_net(point.layout_name, point.pin, point.bit), target_view, point.target_net, False)
+                 for point in checks]
+        for name, master, connections, _ in self.new_cells:
+            if name in self.new_registers:
+                pairs.append((patched, connections["D"], target_view, self.target.instances[name]["D"][0], False))
+        verdicts = prover.prove(pairs)
+        bad_substitutions = set()
+        others = []
+        for index, good in enumerate(verdicts):
+            if good:
+                continue
+            point = checks[index] if index < len(checks) else None
+            if point is not None and id(point) in blame:
+                bad_substitutions.add(blame[id(point)])
+            else:
+                others.append(point.name if point else "a new register")
+        self.proved = len(pairs)
+        return bad_substitutions, others
 
     # dead gates
     def sweep(self):
@@ -927,6 +1238,7 @@ def main():
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--depth", type=int, default=6)
     parser.add_argument("--check", action="store_true", help="only compare, and fail on any difference")
+    parser.add_argument("--changed", nargs="*", default=[], help="registers to patch whatever the simulation finds")
     options = parser.parse_args()
 
     cells = read_liberty(options.liberty)
@@ -955,10 +1267,33 @@ def main():
         raise SystemExit("ECO FAIL the synthesis and the layout do not differ")
     for point in patch.points:
         point.was_changed = point.changed
-    patch.build_index()
-    patch.rewire(options.depth)
-    patch.build_index()
-    patch.build()
+    prover = Prover(cells)
+    patch.prover = prover
+    for attempt in range(1, 9):
+        patch.reset()
+        patch.build_index()
+        patch.rewire(options.depth)
+        patch.build_index()
+        for _ in range(20):
+            patch.reset_build()
+            patch.build()
+            bad_cuts = patch.prove_cuts(prover)
+            if not bad_cuts:
+                break
+            print(f"eco patch: {len(bad_cuts)} cuts disproved")
+            patch.forbidden_cuts |= bad_cuts
+        else:
+            raise SystemExit("ECO FAIL cuts still disproved after 20 rounds")
+        bad_substitutions, others = patch.prove_points(prover)
+        print(f"eco patch: attempt {attempt}, {len(patch.new_cells)} cells, {len(bad_substitutions)} rewirings disproved")
+        if others:
+            raise SystemExit(f"ECO FAIL the patch is wrong at {', '.join(others[:5])}")
+        if not bad_substitutions:
+            print(f"eco patch: {len(set(patch.cuts))} cuts and {patch.proved} points proved")
+            break
+        patch.forbidden_substitutions |= bad_substitutions
+    else:
+        raise SystemExit("ECO FAIL no proved patch after 8 attempts")
     patch.sweep()
     patch.write_tcl(options.tcl)
     patch.report(changed)
