@@ -56,14 +56,14 @@ eco: $(LPC_ECO_SYNTH)
 	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
-	python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) --tcl $(LPC_ECO_RESULTS)/5_eco_edits.tcl \
 		| tee $(LPC_ECO_LOGS)/5_4_eco_patch.log
 	echo 500 > /proc/self/oom_score_adj; \
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=apply
 	grep -q "^eco: saved" $(LPC_ECO_LOGS)/5_4_eco_functional.log
-	python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_patched.v --target $(LPC_ECO_SYNTH) \
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_patched.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_4_eco_check.log
 	$(LPC_ECO_MAKE) eco-count
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \

@@ -2,7 +2,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_source.odb 5_eco_source.sdc
 set block [ord::get_db_block]
-set db [ord::get_db]
 set results $::env(RESULTS_DIR)
 
 # netlist for the patch
@@ -36,7 +35,7 @@ proc lpc_eco_net {name} {
   odb::dbNet_create $block $name
 }
 
-proc lpc_eco_cell {name master pins references} {
+proc lpc_eco_cell {name master pins} {
   set block [ord::get_db_block]
   set cell_master [[ord::get_db] findMaster $master]
   if {$cell_master eq "NULL"} {
@@ -169,7 +168,6 @@ foreach inst $::lpc_eco_cells {
   puts [format "eco: %-40s %-24s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
 }
-
 
 orfs_write_db $results/5_eco.odb
 if {$route} {

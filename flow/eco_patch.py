@@ -1202,9 +1202,9 @@ class Patch:
             lines.append(f"lpc_eco_net {quote(net)}")
         lines.append("")
         lines.append("# new cells")
-        for name, master, connections, references in self.new_cells:
+        for name, master, connections, _ in self.new_cells:
             pins = " ".join(f"{pin} {quote(net)}" for pin, net in connections.items())
-            lines.append(f"lpc_eco_cell {quote(name)} {master} {{{pins}}} {{{' '.join(quote(item) for item in references)}}}")
+            lines.append(f"lpc_eco_cell {quote(name)} {master} {{{pins}}}")
         lines.append("")
         lines.append("# moved pins")
         for instance, pin, bit, old, new in self.reconnect:
