@@ -63,7 +63,8 @@
       "+test=readback_live",
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5",
+      "+test=eco"
     ],
     "defines": {
       "LPC_REVISION": "2"
