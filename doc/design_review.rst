@@ -118,7 +118,7 @@ run planned to close it.
    * - C1
      - ``make check-insertion`` reads 390.2 ps at SS against 350 ps on the clean-checkout layout, with the registers' clock arrivals spread from 203.7 to 390.2 ps (186 ps of the 937.5 ps period). One branch net, with its driver east of the ring column and its leaves in the front end, carries 110 ps on one unbuffered wire. Port registers are up to 70.4 ps from the mean against 46.9 ps, the clock-pin slew is 134.6 ps at TT against 60 ps, and hold repair added 1,188 buffers after the tree and 1,432 more at global route. The trunk designed in R1 is not built.
      - serious
-     - Build the SLVT trunk and H-tree of R1, so that no branch net crosses the ring column. The clock balancing and M5 to M7 clock routing of variant ``clk4`` gave 356.1 ps at SS and port registers within 45.1 ps at global route, and have not been routed.
+     - Build the SLVT trunk of R1, so that no clock net spans a macro column, and move ``core_clk`` over the channel where the trunk drops (``runs/clock_trunk.rst``). On variant ``trk2`` (the flow from synthesis to global route, with its repair) the latest register came at 325.6 / 256.9 / 226.5 ps at SS / TT / FF at global route, port registers within 34.3 ps of the mean, clock-pin slew at most 40.2 ps. Not yet routed or extracted.
      - Open. The next routed layout, with ``make check-insertion`` at most 350 ps at SS, TT and FF on its final extraction, sign-off's ``clocks`` check passing, and fewer hold buffers than the clean-checkout run.
    * - C2
      - The routed-database ECO destroys every signal wire and routes the block again, which undoes its own repair. In variant ``eco2`` setup at SS went from -35.6 to -82.5 ps. Routed inside the ECO's own session on the clean-checkout layout, it left 21,555 M2 minimum-area markers and 12 M2 shapes missing from the GDS.
@@ -128,7 +128,7 @@ run planned to close it.
    * - C3
      - The clean-checkout run placed at -103.3 ps of setup, reached -25.7 ps after the global-route repair against its 40 ps margin, and -38.9 ps after detailed routing.
      - serious
-     - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The hold path left at -30.8 ps hangs on the 110 ps branch wire of C1.
+     - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The worst paths are grouped by cause in ``runs/setup_paths.rst``: most came from clock skew of 135 to 157 ps behind late broadcast sources, and from the placer's net weights, which moved placement slack by 90 ps on an unrelated change. With the trunk of C1, variant ``trk2`` met setup with +40.6 ps at global route and hold with +15.1 ps at FF, 4.9 ps short of its margin.
      - Open. The stage rows of the next layout in ``runs/runs.csv``, with both margins met at global route.
    * - C4
      - Sign-off read 165.6 mW at TT, 132.0 mW of it in the macros, against the plan's 115 mW. The plan took the specification's 72 mW as the macros' whole power, while sign-off adds it to the 60.0 mW of the macros' own Liberty views.

@@ -19,3 +19,6 @@ eco2,route eco,-82.5,,,0,2,,mended ECO on the second layout (stock routing steps
 tr12,clock tree,,,,,,,trunk trials on the second layout's placement without repair; insertion 343.8 ps at SS; spread 114.2 ps; port registers within 28.7 ps (clock_trunk.rst)
 trk,clock tree,-14.1,-60.3,9.0,,,,clock trunk in the flow on the second layout's placement; insertion 345.5 ps at SS; spread 111.4 ps; port registers within 31.0 ps; 1561 hold buffers (clock_trunk.rst)
 trk,global route,0.0,0.0,15.3,0,,,insertion 354.8 / 285.5 / 251.5 ps at SS / TT / FF; port registers within 30.6 ps; 1415 more hold buffers; setup margin of 40 ps met
+trk2,placement,-87.8,-251.4,,,,,the flow with core_clk over the first channel; same netlist as the second layout
+trk2,clock tree,0.0,0.0,9.1,,,,insertion 321.9 / 263.7 / 233.7 ps at SS / TT / FF (placement parasitics); port registers within 35.2 ps; 1629 hold buffers
+trk2,global route,0.0,0.0,15.1,0,,,insertion 325.6 / 256.9 / 226.5 ps at SS / TT / FF; port registers within 34.3 ps; clock-pin slew at most 40.2 ps; setup +40.6 ps at SS; 1413 more hold buffers
