@@ -3,11 +3,11 @@ SHELL := bash
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
 
-.PHONY: ci model-test function xcheck check-vt signoff layout scan-shift xcheck-final
+.PHONY: ci model-test function xcheck check-vt signoff signoff-eco layout scan-shift xcheck-final
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function function-eco xcheck flow-ci check-floorplan-cases check-vt
+ci: model-test function function-eco eco-rtl-case xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model
@@ -43,6 +43,17 @@ signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
 	$(MAKE) -k check-floorplan check-vt check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# the ECO revision on the base's final routed database, its sign-off and the
+# same layout checks on its netlist
+ECO_CONFIG_FILE = signoff/lpc_eco.toml
+signoff-eco:
+	status=0; \
+	$(MAKE) eco-synth eco || status=1; \
+	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) --out build/signoff/lpc_eco || status=1; \
+	$(MAKE) -k check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final netlist, and its bad cases

@@ -777,4 +777,9 @@ counted, and if its class is nonzero it is a logged error with a following
 burst of its own. When the count expires on a logged error (with
 ``POST_COUNT`` = 0, on the triggering burst), exactly one more burst of the
 lane is written, and ``STOPPED`` is set with that write. ``RESTART`` and a
-core reset clear a pending following burst.
+core reset clear a pending following burst, and a logged error written in
+the cycle in which ``RESTART`` takes effect has no following burst. A
+following burst in the cycle in which ``STOP`` takes effect is written, as
+a logged burst in that cycle is. A burst written only as a following burst
+can still trigger the trace, and with ``POST_COUNT`` = 0 the trace then
+stops after it.

@@ -39,7 +39,7 @@ eco-synth: eco-rtl
 # it from the new synthesis and routes the changed nets where
 # flow/eco_route.tcl is present, after which the stock steps fill the
 # block and write the GDS.
-LPC_ECO_SOURCE  ?= fix
+LPC_ECO_SOURCE  ?= $(LPC_VARIANT)
 LPC_ECO_VARIANT ?= ecofn
 LPC_ECO_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_ECO_VARIANT)
