@@ -15,40 +15,41 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 ![final placement of the clean-checkout layout](runs/final_placement.png)
 
 The block is not signed off. `make signoff` ran once from a clean checkout
-at the frozen RTL (`runs/clean_signoff.rst`): it built the layout to GDS,
-through the routed-database ECO, and the whole `signoff run
+at the frozen RTL (`runs/clean_signoff.rst`, commit 4f7a288): it built the
+layout to GDS, through the routed-database ECO, and the whole `signoff run
 signoff/lpc.toml` gave SIGNOFF FAIL with 17 checks passing. Equivalence,
-the bench on the final netlist, power and IR drop pass on this layout, so
-the scan reorder fault of the first layout is gone. What fails:
+the bench on the final netlist, power and IR drop passed on that layout.
+What failed there, and what the flow has changed since:
 
-* The ECO routed the whole block again inside its own session. The router
-  counted no violation there, but sign-off found 31,943 routing markers,
-  23,711 DRC violations and 12 M2 shapes missing from the GDS (routing, drc,
-  lvs). The first layout, routed by the stock steps, had 2 markers and passed
-  DRC and LVS. The ECO now hands its routing to the stock steps. Tried so on
-  the second layout, it routed clean, but the whole new routing moved setup
-  from -35.6 to -82.5 ps at SS, so the reroute undoes the repair.
-* The ECO's slew repair used hold cells as wire buffers, which left setup at
-  -51.3 ps on 3 endpoints at SS and 32 slew pins (slack, electrical). The
-  hold cells are now kept for hold repair.
-* Port registers are up to 70.4 ps from the mean clock arrival against
-  46.9 ps, and the clock-pin slew is 134.6 ps at TT against 60 (clocks).
-  Insertion is 390.2 ps at SS against 350 (`make check-insertion`). The
-  clock paths read so far run through tree branch nets whose driver stands
-  east of the ring column and whose leaves sit in the front end, with up to
-  110 ps on one wire. A clock balancing
-  step and M5 clock routing, added to the flow after this run, met the port
-  window at global route (45.1 ps) and left insertion at 356.1 ps; they have
-  not been routed.
+* The ECO routed the whole block again inside its own session, which left
+  31,943 routing markers, 23,711 DRC violations and 12 M2 shapes missing
+  from the GDS (routing, drc, lvs). The ECO now reroutes only the nets whose
+  pins changed or moved and keeps every other wire (`flow/eco_route.tcl`).
+  On the second layout it kept the wires of 66,012 of 66,535 nets, and its
+  extraction read the same slack as sign-off.
+* Setup at SS was -51.3 ps on 3 endpoints and 32 pins were over the slew
+  limit, from hold cells that the ECO's slew repair used as wire buffers
+  (slack, electrical). The hold cells are now kept for hold repair, and the
+  ECO closes setup by Vt swaps first.
+* Insertion was 390.2 ps at SS against 350 (`make check-insertion`), port
+  registers up to 70.4 ps from the mean against 46.9 ps, and the clock-pin
+  slew 134.6 ps at TT against 60 (clocks). The core clock now runs on a
+  trunk from a pin over the first lane group's channel to 18 taps
+  (`runs/clock_trunk.rst`). Taken from synthesis to global route (variant
+  `trk2`), it gave 325.6 / 256.9 / 226.5 ps at SS / TT / FF, port registers
+  within 34.3 ps and a clock-pin slew of at most 40.2 ps, with setup met at
+  its 40 ps margin. It has not been routed from a clean checkout.
 * `runs/signoff.csv` has not been recorded (record).
 
-The run took 4 h 35 min on 8 threads. The project's own checks in it:
-the floorplan, SLVT share, scan shift and four-state checks passed, and each
-failed on its bad cases; the insertion check failed at SS and passed at TT
-and FF. Every failing item stands in `signoff/pending` with its figure. The flow at
-the head of the repository differs from the run in the clock balancing, the
-clock layers, the ECO's routing and hold cells, and the SPEF that
-`make check-insertion` reads.
+The ECO revision (the clean burst after each logged error, in
+`eco/follow_burst.patch`) passes its testbench (12 runs, 546.1 Gb/s),
+coverage and mutants in CI. `make eco` copies the changed registers' cones
+into a routed database. On the second layout it added 291 cells (8
+registers), removed 134 and moved none, and sign-off's `rtl` check passed
+on the patched netlist. Sign-off's `equiv` left one register of an
+untouched lane undecided (`g_lane[5].u_checker.syndrome[2]`), which fails
+it. The changed nets have not been routed: that detailed route ran out of
+memory beside other runs. The ECO has not yet run on a signed-off base.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -81,8 +82,8 @@ core is 358.56 x 179.28 um and the die 362.88 x 183.60 um (66,624.8 um2).
 
 The test command is `make ci`, which `.ci/run` calls step by step after
 installing what it needs. It runs the reference model's tests, the sign-off
-checks `lock`, `design`, `bench`, `coverage` and `mutants`, the four-state
-reset check, the flow through placement with the early sign-off run, the
+checks `lock`, `design`, `bench`, `coverage` and `mutants` for the base and
+the ECO revision, the four-state reset check, the flow through placement with the early sign-off run, the
 floorplan check and its bad cases, and the SLVT share check. Each project
 check is also run on a bad input of its own under `tests/cases/`, which it
 must fail.
@@ -97,11 +98,16 @@ must fail.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make check-vt` | SLVT share of the synthesized netlist |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later ORFS stages, each from the database of the stage before |
-| `make route-eco` | timing ECO on the routed database, then the stock routing steps again |
+| `make route-eco` | timing ECO on the routed database, rerouting only the nets whose pins changed or moved |
+| `make check-reroute` | the nets that the ECO routed again, from the databases before and after it |
 | `make check-insertion` | clock insertion delay of the final layout at SS, TT and FF, macro clock pins included |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
 | `make xcheck-final` | the four-state check on the final netlist with the kit's cell models |
 | `make signoff` | the whole layout from a clean checkout, `signoff run signoff/lpc.toml` and the checks above |
+| `make function-eco` | the ECO revision's function checks on the patched copy of the RTL, and the ECO cases on the base RTL, where they must fail |
+| `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
+| `make eco` | the follow-burst ECO on the base's routed database, with its cell count (`make eco-count`) |
+| `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
 
 The project needs these tools, which the machine image provides: the
@@ -118,6 +124,7 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 | `doc/design_review.rst` | review findings and the test or run that covers each |
 | `doc/protocol_model.rst` | the tracker protocol models and what they found |
 | `doc/flow.rst` | the physical flow |
+| `doc/integration.rst` | pins, clock, resets, supplies, scan and port budgets for chip integration |
 | `doc/verification.rst` | the testbench runs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `signoff/pending` | every open sign-off item with its figure |
