@@ -523,13 +523,14 @@ net has no wire. The case in ``tests/cases/reroute`` replaces every wire,
 and ``make check-reroute-case`` must see the check fail on it.
 
 On the second layout (variant ``ecoinc``, from the routed database of
-variant ``fix``) the repair swapped 56 cells to SLVT, which met setup by
-itself, added 46 slew buffers (2 cells resized) and 160 hold buffers. The
-ECO touched 200 nets and added 206, and the router moved 253 more, so
-66,082 of 66,535 nets kept their wires. Detailed routing took 50.5 minutes
-and 42.5 GB at its peak, against 66 minutes and 35.4 GB for the first
-routing of the same layout, because the router still visits the whole die
-in its first iterations.
+variant ``fix``) the ECO's own extraction read the same setup, hold and
+slew figures as sign-off. The slew repair added 47 buffers and resized 2
+cells, 66 swaps to SLVT met setup with its margin, and hold repair added
+161 hold cells. The ECO touched 201 nets and added 208, and the router moved
+322 more, so 66,012 of 66,535 nets kept their wires. Detailed routing took
+46 minutes and 40.5 GB at its peak, against 66 minutes and 35.4 GB for the
+first routing of the same layout, because the router still visits the whole
+die in its first iterations. The whole of ``make route-eco`` took 54 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -546,8 +547,8 @@ in its first iterations.
      - -4.8
      - 10
      - 2
-     - ECOINC_DRC_FIX
-     - 
+     - passes
+     - none
    * - whole reroute (``eco2``), sign-off
      - -82.5 / -365.9
      - +7.4
@@ -556,15 +557,21 @@ in its first iterations.
      - not run
      - every net
    * - incremental ECO (``ecoinc``), sign-off
-     - ECOINC_SETUP
-     - ECOINC_HOLD
-     - ECOINC_SLEW
-     - ECOINC_MARKERS
-     - ECOINC_DRC
-     - 453 and 206 new
+     - +14.9 / 0
+     - +9.6
+     - 1
+     - 2
+     - passes
+     - 523, and 208 new
 
 The 2 routing markers are the M4 spacing markers of the abutting ring
-macros, which the floorplan of these layouts still had.
+macros, which the floorplan of these layouts still had. Sign-off's DRC ran
+on 141 of the die's 703 windows for each layout. LVS and equivalence pass
+on the ECO's layout. Against the ECO's own figures after its repair (setup
++20.5 ps, hold +10.0 ps), routing cost 5.6 ps of setup and 0.4 ps of hold.
+The one pin over the slew limit (340 ps at SS on a scan input) hangs on a
+net that the slew repair added, which the ECO could only estimate from
+wire-load models, since extraction is not run in its session.
 
 Earlier forms of the ECO routed the whole block again. Routed inside the
 ECO's session after its extraction, the clean-checkout layout had 31,943
