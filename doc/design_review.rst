@@ -145,3 +145,35 @@ run planned to close it.
      - minor
      - None in the design. The file is written by a whole run with ``--record``.
      - Open. The final whole run with ``--record``.
+
+ECO revision
+------------
+
+The follow-burst ECO was worked through the interface specification and
+the plan in the same way. E1 and E2 changed the specification and the
+plan. E3 is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - With errors on every burst of a lane, every burst after the first is a following burst. If following bursts are never counted, a trace that triggers there never stops.
+     - serious
+     - The specification counts a following burst that the qualifier logs by its own decision, and states ``RESTART``, ``STOP`` and a count that expires on the trigger.
+     - Testbench run ``+test=eco`` on the patched RTL (two and three errors in a row, ``POST_COUNT`` = 0 on a triggering error), which fails on the base RTL run as revision 2.
+   * - E2
+     - The plan allowed one flop and a few gates a lane. Copied into the second layout's routed database from the new synthesis, the change took 291 cells (8 flops) and removed 134, most of them the stop logic copied whole.
+     - moderate
+     - The cell limit of 400 holds, and ``make eco-count`` counts the change from the two databases and fails on a moved macro, a changed clock net and 401 cells.
+     - ``make eco-count`` and ``make eco-count-cases`` (``runs/eco_follow_burst.rst``).
+   * - E3
+     - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it.
+     - moderate
+     - None yet. The ECO stage's own SAT proof shows the lane's nine syndrome bits equal, but an undecided point fails the check.
+     - Open. The ECO on the next signed-off base, with sign-off's ``equiv``.
