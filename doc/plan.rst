@@ -525,8 +525,11 @@ ECO revision
 ------------
 
 The ECO keeps the clean burst after each logged error, as the interface
-specification's section ECO revision defines. It adds one flop and a few
-gates to each trace writer's write enable and stop logic, beside the macros.
+specification's section ECO revision defines. In the RTL it adds one flop
+and a few gates to each trace writer's write enable and stop logic. Copied
+into a routed database from the new synthesis, it took 291 cells (8 flops)
+and removed 134 on the second layout, within the limit of 400 added or
+moved cells.
 The base layout keeps the trace-writer channels at low density for it. The
 frozen design's RTL and scripts stay as they are, and the change is a patch
 applied to a copy, with its own sign-off configuration under the same
