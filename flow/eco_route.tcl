@@ -137,29 +137,36 @@ lappend route_args -verbose 1 -drc_report_iter_step 5 \
 set_propagated_clock [all_clocks]
 
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route {*}$route_args} message]} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt > 3 || ![string match "*DRT-1231*" $message]} {
+  if {$attempt > 3 || ![string match "*DRT-1231*" $message$output]} {
     error $message
   }
+
+  # The error names the pin or the net. Words of its lines that name a pin
+  # or a net of the block are taken.
   set blocked {}
-  foreach {match pin} [regexp -all -inline {(\S+/\S+)} $message] {
-    set iterm [$block findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      lappend blocked [$iterm getNet]
+  foreach line [split $output \n] {
+    if {![string match "*DRT-1231*" $line]} {
+      continue
     }
-  }
-  foreach {match name} [regexp -all -inline {net (\S+)} $message] {
-    set net [$block findNet $name]
-    if {$net ne "NULL"} {
-      lappend blocked $net
+    foreach word [regexp -all -inline {[^\s'"(),:;]+} $line] {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend blocked [$iterm getNet]
+      } elseif {[set net [$block findNet $word]] ne "NULL"} {
+        lappend blocked $net
+      }
     }
   }
   if {$blocked eq {}} {
-    error "eco route: no net found in: $message"
+    error "eco route: no net found after $message"
   }
-  foreach net $blocked {
+  foreach net [lsort -unique $blocked] {
     puts "eco route: [$net getName] has a pin without access, routed again"
     lappend rerouted [$net getName]
     if {[$net getWire] ne "NULL"} {
