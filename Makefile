@@ -42,7 +42,7 @@ layout:
 signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
+	$(MAKE) -k check-floorplan check-vt check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 

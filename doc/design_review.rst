@@ -123,8 +123,8 @@ run planned to close it.
    * - C2
      - The routed-database ECO destroys every signal wire and routes the block again, which undoes its own repair. In variant ``eco2`` setup at SS went from -35.6 to -82.5 ps. Routed inside the ECO's own session on the clean-checkout layout, it left 21,555 M2 minimum-area markers and 12 M2 shapes missing from the GDS.
      - serious
-     - Reroute only the nets that the repair touched and keep every other wire.
-     - Open. The ECO in that form on a routed layout, with sign-off's ``routing``, ``drc`` and ``lvs`` clean and slack changed only by what the repair did.
+     - Reroute only the nets that the repair touched and keep every other wire, extract in a session of its own, and write the database before any extraction (``flow/eco_route.tcl``, ``scripts/check_reroute.py``).
+     - Variant ``ecoinc`` on the second layout: setup at SS from -35.6 to +14.9 ps and hold at FF from -4.8 to +9.6 ps in sign-off, 523 of 66,535 nets rerouted (201 touched by the repair, 322 moved by the router), routing at the layout's 2 known ring-macro markers, ``drc``, ``lvs`` and ``equiv`` passing. Routing cost 5.6 ps of setup against the ECO's own estimate. To be repeated on the next clean-checkout layout.
    * - C3
      - The clean-checkout run placed at -103.3 ps of setup, reached -25.7 ps after the global-route repair against its 40 ps margin, and -38.9 ps after detailed routing.
      - serious
