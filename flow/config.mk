@@ -53,9 +53,16 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M5
 
 # placement
-export PLACE_DENSITY      = 0.45
+# With the placer's two default reweight points, a change that did not touch
+# timing (the 1 um ring gap) moved placement slack from -13 to -103 ps.
+# Six reweight points, stronger weights on a fifth of the nets and a
+# density of 0.60 placed the same netlist at 0 ps, and took 242 fewer hold
+# buffers to global route, with the same slack there.
+export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_reweight_overflow {79 64 49 29 21 15} \
+                              -timing_driven_nets_percentage 20 -timing_driven_net_weight_max 8
 # The pins are placed with the floorplan. Keeping the floorplan's settings
 # in later stages makes the IO placement step copy them instead of moving them.
 export KEEP_VARS          = 1

@@ -23,3 +23,6 @@ trk2,placement,-87.8,-251.4,,,,,the flow with core_clk over the first channel; s
 trk2,clock tree,0.0,0.0,9.1,,,,insertion 321.9 / 263.7 / 233.7 ps at SS / TT / FF (placement parasitics); port registers within 35.2 ps; 1629 hold buffers
 trk2,global route,0.0,0.0,15.1,0,,,insertion 325.6 / 256.9 / 226.5 ps at SS / TT / FF; port registers within 34.3 ps; clock-pin slew at most 40.2 ps; setup +40.6 ps at SS; 1413 more hold buffers
 ecoinc,route eco,14.9,0.0,9.6,0,2,,incremental ECO on the second layout (fix): 66 SLVT swaps; 47 slew and 161 hold buffers; 523 of 66535 nets rerouted (201 touched; 322 moved by the router) and 208 new; 1 slew pin; DRC; LVS and equivalence pass; route-eco 54 min and 41.5 GB
+trk3,placement,0.0,0.0,,,,,trk2 with six placer reweight points; stronger weights on 20% of nets and density 0.60 (setup_paths.rst)
+trk3,clock tree,-12.6,-53.6,9.3,,,,1422 hold buffers
+trk3,global route,0.0,0.0,15.5,0,,,insertion 326.0 / 262.7 / 232.6 ps at SS / TT / FF; port registers within 32.8 ps; setup +42.3 ps at SS; 1378 more hold buffers
