@@ -128,7 +128,7 @@ run planned to close it.
    * - C3
      - The clean-checkout run placed at -103.3 ps of setup, reached -25.7 ps after the global-route repair against its 40 ps margin, and -38.9 ps after detailed routing.
      - serious
-     - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The worst paths are grouped by cause in ``runs/setup_paths.rst``: most came from clock skew of 135 to 157 ps behind late broadcast sources, and from the placer's net weights, which moved placement slack by 90 ps on an unrelated change. With the trunk of C1, variant ``trk2`` met setup with +40.6 ps at global route and hold with +15.1 ps at FF, 4.9 ps short of its margin.
+     - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The worst paths are grouped by cause in ``runs/setup_paths.rst``: most came from clock skew of 135 to 157 ps behind late broadcast sources, and from the placer's net weights, which moved placement slack by 90 ps on an unrelated change. With the trunk of C1, variant ``trk2`` met setup with +40.6 ps at global route and hold with +15.1 ps at FF, 4.9 ps short of its margin. Six placer reweight points, stronger weights and a density of 0.60 (variant ``trk3``) then placed at 0 ps against -87.8 ps, with +42.3 ps of setup and +15.5 ps of hold at global route.
      - Open. The stage rows of the next layout in ``runs/runs.csv``, with both margins met at global route.
    * - C4
      - Sign-off read 165.6 mW at TT, 132.0 mW of it in the macros, against the plan's 115 mW. The plan took the specification's 72 mW as the macros' whole power, while sign-off adds it to the 60.0 mW of the macros' own Liberty views.

@@ -69,7 +69,12 @@ platform's own exclusions. Because the platform assigns ``DONT_USE_CELLS``
 unconditionally, the list is given on make's command line.
 
 Placement and repair use two corners, slow (SS, 0.63 V, 100 C) and fast
-(FF), with the fakeram views in both.
+(FF), with the fakeram views in both. Global placement is timing-driven
+with six net reweight points (at overflows of 0.79 down to 0.15), weights
+up to 8 on the worst fifth of the nets, and a target density of 0.60. With
+the two default reweight points the placer set its weights late, and a
+change that did not touch timing moved placement slack by 90 ps
+(``runs/setup_paths.rst``).
 
 Outline
 -------
