@@ -130,8 +130,11 @@ channel brings ``cap<c>_valid``, ``cap<c>_first``, ``cap<c>_dq[0]`` to
 ``[127]``, ``cap<c>_dmi[0]`` to ``[15]``, ``cap<c>_par[0]`` to ``[15]``,
 ``ca<c>_valid`` and ``ca<c>_bits[0]`` to ``[13]``, on M4 at 0.24 um. The
 north edge carries ``ts_value[0]`` to ``[47]`` and ``xtrig_out`` on M5 at
-1.2 um from the west, and ``core_clk`` at the middle of the edge with
-``core_rst_n`` 2.4 um east of it. The east edge carries the APB ports, then
+1.2 um from the west, and ``core_clk`` over the first lane group's channel
+(x = 141.6 um), where the block's clock trunk starts, with ``core_rst_n``
+2.4 um east of it. The table below was generated from the second layout,
+which still had the clock pin at the middle of the edge (x = 181.452 um),
+and is generated again from the next layout. The east edge carries the APB ports, then
 ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]`` and ``scan_out[0]``
 to ``[15]``, on M4 at 1.2 um from the north. The south edge has no pins. A
 side pin is 0.240 x 0.024 um and a north pin 0.024 x 0.240 um.
