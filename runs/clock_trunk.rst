@@ -191,3 +191,27 @@ buffer. In trial ``tr14``, with the pin moved on the same placement, the
 latest register at SS came at 323.8 ps against 343.8 ps in ``tr12``,
 because the pin's driving cell (``BUFx4`` in the constraints) no longer
 carries 46 um of wire.
+
+Routed
+------
+
+Variant ``trk2`` (the trunk with the pin over the first channel, the
+second layout's netlist, the flow's settings before the placement change
+of ``runs/setup_paths.rst``) was taken through the stock detailed route and
+the final report, without the routed-database ECO. ``make
+check-insertion`` with the final extraction, one corner to a session:
+
+.. code-block:: text
+
+   insertion SS core_clk: registers 214.6 to 331.7 ps, skew 117.1 ps, latest g_lane[1].u_trace.g_slot[0].first_q[19]$_DFF_P_/CLK
+   insertion TT core_clk: registers 172.0 to 270.9 ps, skew 98.8 ps, latest g_lane[1].u_trace.g_slot[0].first_q[19]$_DFF_P_/CLK
+   insertion FF core_clk: registers 149.6 to 240.4 ps, skew 90.8 ps, latest g_lane[1].u_trace.g_slot[0].first_q[19]$_DFF_P_/CLK
+   INSERTION PASS
+
+A partial sign-off run on that layout (slack, clocks, electrical,
+routing) passed slack (setup +11.9 ps at SS, hold +5.4 ps at FF, both
+modes) and routing with no marker. Electrical failed on 12 pins over the
+320 ps slew limit at SS (worst 403 ps at
+``g_lane[6].u_checker.trace_dmi[5]``), which the routed-database ECO's slew
+repair is there to mend. The layout was not built from a clean checkout,
+and drc, lvs, power and the rest were not run on it.

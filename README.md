@@ -38,7 +38,11 @@ What failed there, and what the flow has changed since:
   (`runs/clock_trunk.rst`). Taken from synthesis to global route (variant
   `trk2`), it gave 325.6 / 256.9 / 226.5 ps at SS / TT / FF, port registers
   within 34.3 ps and a clock-pin slew of at most 40.2 ps, with setup met at
-  its 40 ps margin. It has not been routed from a clean checkout.
+  its 40 ps margin. Routed by the stock steps and extracted, the same
+  variant passed `make check-insertion` at 331.7 / 270.9 / 240.4 ps, and a
+  partial sign-off run passed slack (setup +11.9 ps at SS, hold +5.4 ps at
+  FF) and routing, with 12 slew pins left for the ECO. It has not been
+  built from a clean checkout.
 * `runs/signoff.csv` has not been recorded (record).
 
 The ECO revision (the clean burst after each logged error, in
