@@ -118,7 +118,7 @@ run planned to close it.
    * - C1
      - ``make check-insertion`` reads 390.2 ps at SS against 350 ps on the clean-checkout layout, with the registers' clock arrivals spread from 203.7 to 390.2 ps (186 ps of the 937.5 ps period). One branch net, with its driver east of the ring column and its leaves in the front end, carries 110 ps on one unbuffered wire. Port registers are up to 70.4 ps from the mean against 46.9 ps, the clock-pin slew is 134.6 ps at TT against 60 ps, and hold repair added 1,188 buffers after the tree and 1,432 more at global route. The trunk designed in R1 is not built.
      - serious
-     - Build the SLVT trunk of R1, so that no clock net spans a macro column, and move ``core_clk`` over the channel where the trunk drops (``runs/clock_trunk.rst``). On variant ``trk2`` (the flow from synthesis to global route, with its repair) the latest register came at 325.6 / 256.9 / 226.5 ps at SS / TT / FF at global route, port registers within 34.3 ps of the mean, clock-pin slew at most 40.2 ps. Routed by the stock steps and extracted, the same variant passed ``make check-insertion`` at 331.7 / 270.9 / 240.4 ps. Not yet built from a clean checkout.
+     - Build the SLVT trunk of R1, so that no clock net spans a macro column, and move ``core_clk`` over the channel where the trunk drops (``runs/clock_trunk.rst``). On variant ``trk2`` (the flow from synthesis to global route, with its repair) the latest register came at 325.6 / 256.9 / 226.5 ps at SS / TT / FF at global route, port registers within 34.3 ps of the mean, clock-pin slew at most 40.2 ps. Routed by the stock steps and extracted, the same variant passed ``make check-insertion`` at 331.7 / 270.9 / 240.4 ps, and sign-off's ``clocks`` check. Not yet built from a clean checkout.
      - Open. The next routed layout, with ``make check-insertion`` at most 350 ps at SS, TT and FF on its final extraction, sign-off's ``clocks`` check passing, and fewer hold buffers than the clean-checkout run.
    * - C2
      - The routed-database ECO destroys every signal wire and routes the block again, which undoes its own repair. In variant ``eco2`` setup at SS went from -35.6 to -82.5 ps. Routed inside the ECO's own session on the clean-checkout layout, it left 21,555 M2 minimum-area markers and 12 M2 shapes missing from the GDS.

@@ -210,7 +210,8 @@ check-insertion`` with the final extraction, one corner to a session:
 
 A partial sign-off run on that layout (slack, clocks, electrical,
 routing) passed slack (setup +11.9 ps at SS, hold +5.4 ps at FF, both
-modes) and routing with no marker. Electrical failed on 12 pins over the
+modes), clocks (16 of 16 items, port registers and clock-pin slew
+included) and routing with no marker. Electrical failed on 12 pins over the
 320 ps slew limit at SS (worst 403 ps at
 ``g_lane[6].u_checker.trace_dmi[5]``), which the routed-database ECO's slew
 repair is there to mend. The layout was not built from a clean checkout,

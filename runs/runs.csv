@@ -26,4 +26,4 @@ ecoinc,route eco,14.9,0.0,9.6,0,2,,incremental ECO on the second layout (fix): 6
 trk3,placement,0.0,0.0,,,,,trk2 with six placer reweight points; stronger weights on 20% of nets and density 0.60 (setup_paths.rst)
 trk3,clock tree,-12.6,-53.6,9.3,,,,1422 hold buffers
 trk3,global route,0.0,0.0,15.5,0,,,insertion 326.0 / 262.7 / 232.6 ps at SS / TT / FF; port registers within 32.8 ps; setup +42.3 ps at SS; 1378 more hold buffers
-trk2,detailed route,11.9,0.0,5.4,0,0,,routed by the stock steps without the ECO; sign-off slack and routing pass (setup +11.9 ps at SS; hold +5.4 ps at FF); 12 slew pins at SS (worst 403 ps); make check-insertion passes with the final extraction at 331.7 / 270.9 / 240.4 ps
+trk2,detailed route,11.9,0.0,5.4,0,0,,routed by the stock steps without the ECO; sign-off slack, clocks and routing pass (setup +11.9 ps at SS; hold +5.4 ps at FF); 12 slew pins at SS (worst 403 ps); make check-insertion passes with the final extraction at 331.7 / 270.9 / 240.4 ps

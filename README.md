@@ -41,7 +41,7 @@ What failed there, and what the flow has changed since:
   its 40 ps margin. Routed by the stock steps and extracted, the same
   variant passed `make check-insertion` at 331.7 / 270.9 / 240.4 ps, and a
   partial sign-off run passed slack (setup +11.9 ps at SS, hold +5.4 ps at
-  FF) and routing, with 12 slew pins left for the ECO. It has not been
+  FF), clocks and routing, with 12 slew pins left for the ECO. It has not been
   built from a clean checkout.
 * `runs/signoff.csv` has not been recorded (record).
 
