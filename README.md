@@ -43,6 +43,11 @@ What failed there, and what the flow has changed since:
   partial sign-off run passed slack (setup +11.9 ps at SS, hold +5.4 ps at
   FF), clocks and routing, with 12 slew pins left for the ECO. It has not been
   built from a clean checkout.
+* Placement now uses six timing reweight points, stronger net weights and
+  a density of 0.60 (`runs/setup_paths.rst`). On the trunk flow's netlist
+  (variant `trk3`) this placed at 0 ps against -87.8 ps and reached global
+  route with the same insertion and 242 fewer hold buffers. It has not been
+  routed.
 * `runs/signoff.csv` has not been recorded (record).
 
 The ECO revision (the clean burst after each logged error, in
