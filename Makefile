@@ -2,6 +2,8 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
+# extra arguments of the base revision's whole sign-off run, e.g. --record
+SIGNOFF_RUN_ARGS ?=
 
 .PHONY: ci model-test function xcheck check-vt signoff signoff-eco layout scan-shift xcheck-final
 
@@ -41,7 +43,7 @@ layout:
 
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-vt check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
