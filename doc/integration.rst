@@ -91,7 +91,7 @@ the command line.
      - ``base``
      - revision, ``base`` or ``eco``, which names the output folder
    * - ``LPC_HANDOFF_VARIANT_base``, ``LPC_HANDOFF_VARIANT_eco``
-     - ``base``
+     - ``base``, and the ECO stage's variant (``ecofn``)
      - flow variant of each revision
    * - ``LPC_HANDOFF_VARIANT``
      - the variant of ``REV``
@@ -513,10 +513,10 @@ write enable and stop logic. Its ports, pins, clocks, resets and supplies
 are those of the base revision, so the pin map, the port budgets and the
 feed points above stand for both.
 
-Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco
-LPC_HANDOFF_VARIANT_eco=VARIANT`` once its layout is finished. The
-functional ECO stage (``make eco``) writes that layout as variant ``ecofn``
-unless told otherwise.
+Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
+once its layout is finished. The functional ECO stage (``make eco``) writes
+that layout as variant ``ecofn`` unless told otherwise, and the hand-off
+reads the same variant.
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # hand-off views of a finished layout
 REV ?= base
 LPC_HANDOFF_VARIANT_base ?= base
-LPC_HANDOFF_VARIANT_eco  ?= base
+LPC_HANDOFF_VARIANT_eco  ?= $(LPC_ECO_VARIANT)
 LPC_HANDOFF_VARIANT ?= $(LPC_HANDOFF_VARIANT_$(REV))
 LPC_HANDOFF_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_HANDOFF_VARIANT)
 LPC_HANDOFF_ODB     ?= $(or $(LPC_HANDOFF_ODB_$(REV)),$(LPC_HANDOFF_RESULTS)/6_final.odb)
