@@ -101,3 +101,29 @@ eco-count-cases:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$passed -gt 0 -a $$failed -eq 0
+
+# Own stand-in for sign-off's equiv where it leaves registers undecided:
+# scripts/check_points.py proves each register of the run's points.txt by a
+# BDD of the two cones, and its cases must fail.
+LPC_POINTS        ?= build/signoff/lpc_eco/equiv/points.txt
+LPC_POINTS_LAYOUT ?= $(LPC_ECO_RESULTS)/6_final.v
+LPC_POINTS_WORK    = build/check_points
+LPC_POINTS_CHECK   = python3 scripts/check_points.py --target $(LPC_ECO_SYNTH) \
+	--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt)
+
+.PHONY: check-points check-points-cases
+
+check-points:
+	mkdir -p $(LPC_POINTS_WORK)
+	$(LPC_POINTS_CHECK) --layout $(LPC_POINTS_LAYOUT) --points $(LPC_POINTS) | tee $(LPC_POINTS_WORK)/check_points.log
+	grep -q "^CHECK POINTS PASS" $(LPC_POINTS_WORK)/check_points.log
+
+check-points-cases:
+	mkdir -p $(LPC_POINTS_WORK)
+	python3 tests/cases/check_points/spoil_register_input.py $(LPC_POINTS) $(LPC_POINTS_LAYOUT) $(LPC_POINTS_WORK)/spoiled.v
+	! $(LPC_POINTS_CHECK) --layout $(LPC_POINTS_WORK)/spoiled.v --points $(LPC_POINTS) > $(LPC_POINTS_WORK)/spoiled.log 2>&1
+	grep -q "differs" $(LPC_POINTS_WORK)/spoiled.log
+	! $(LPC_POINTS_CHECK) --layout $(LPC_POINTS_LAYOUT) --points tests/cases/check_points/output_point.txt \
+		> $(LPC_POINTS_WORK)/output_point.log 2>&1
+	grep -q "CHECK POINTS FAIL: .* is not a register" $(LPC_POINTS_WORK)/output_point.log
+	echo "check-points cases: 2 of 2 failed as expected"
