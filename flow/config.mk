@@ -79,6 +79,8 @@ export HOLD_SLACK_MARGIN  = 10
 export LPC_GRT_SETUP_MARGIN = 40
 export LPC_GRT_HOLD_MARGIN  = 20
 export LPC_GRT_SLEW_MARGIN = 20
+# hold buffers that the global-route repair may add, in % of the instances
+export LPC_GRT_HOLD_BUFFER_PERCENT ?= 2
 export TNS_END_PERCENT    = 100
 export LPC_ECO_SETUP_MARGIN = 20
 export LPC_ECO_HOLD_MARGIN  = 10

@@ -5,6 +5,8 @@ LPC_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_VARIANT)
 LPC_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_VARIANT)
 LPC_PLACED   = $(LPC_RESULTS)/3_place.odb
 LPC_SIGNOFF ?= signoff/lpc.toml
+# threads of each ORFS stage; runs repeat exactly at a fixed count
+LPC_THREADS ?= 8
 
 # The platform sets DONT_USE_CELLS with a plain assignment, so the list is
 # given on make's command line. DFFHQx4 has no scan twin.
@@ -14,7 +16,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(LPC_WORK) \
 	FLOW_VARIANT=$(LPC_VARIANT) \
-	NUM_CORES=8 \
+	NUM_CORES=$(LPC_THREADS) \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
 .PHONY: synth floorplan place cts grt route route-eco final gds pictures early check-floorplan check-floorplan-cases flow-ci clean-flow
