@@ -29,3 +29,4 @@ trk3,global route,0.0,0.0,15.5,0,,,insertion 326.0 / 262.7 / 232.6 ps at SS / TT
 trk2,detailed route,11.9,0.0,5.4,0,0,,routed by the stock steps without the ECO; sign-off slack, clocks and routing pass (setup +11.9 ps at SS; hold +5.4 ps at FF); 12 slew pins at SS (worst 403 ps); make check-insertion passes with the final extraction at 331.7 / 270.9 / 240.4 ps
 ecofn_fb,functional eco,,,,,,,follow-burst ECO on the second layout placed but not routed: 291 cells added (8 flops); 134 removed; none moved; sign-off rtl passes; equiv 1 register undecided (eco_follow_burst.rst)
 ecofn_trk2,functional eco,,,,,,,follow-burst ECO on trk2 (trunk; stock routing; no route-eco): 294 cells added; 664 nets to route; detailed route at 4 threads ended with 4647 markers after its first pass and 2341 at 70% of the second (33 GB; 1 h 15 min) when the kernel stopped it for memory beside a whole-layout detailed route
+trk3h,global route,0.0,0.0,16.3,0,,,trk3 with a hold buffer budget of 4% at global route (4 threads): 2755 hold buffers against 1378 for +0.8 ps; 5920 endpoints stay under +20 ps at FF and 5676 of them are scan SI pins
