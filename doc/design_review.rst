@@ -173,7 +173,7 @@ plan. E3 is open.
      - The cell limit of 400 holds, and ``make eco-count`` counts the change from the two databases and fails on a moved macro, a changed clock net and 401 cells.
      - ``make eco-count`` and ``make eco-count-cases`` (``runs/eco_follow_burst.rst``).
    * - E3
-     - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it.
+     - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it. With ``patience = 4`` the same register stayed undecided: the limit that stops it is not a time-out.
      - moderate
-     - None yet. The ECO stage's own SAT proof shows the lane's nine syndrome bits equal, but an undecided point fails the check.
-     - Open. The ECO on the next signed-off base, with sign-off's ``equiv``.
+     - ``make check-points`` proves each register that ``equiv`` lists as undecided (its ``points.txt``) by a BDD of the two cones, cut at the registers, ports and macro outputs that both netlists name (``scripts/check_points.py``). A parity tree's BDD grows linearly with its inputs however the two syntheses grouped them. On the second layout's ECO it proved the register equal (40 leaves). ``make check-points-cases`` gives it a netlist whose register reads another register's input, and a list with an output point, and both must fail.
+     - Open. Sign-off's ``equiv`` on the ECO of the clean-checkout base; where it still leaves registers undecided, the item stays in ``signoff/pending`` with a reason that starts with 'tool:', and ``make check-points`` stands in.
