@@ -39,7 +39,9 @@ check-vt: $(LPC_SYNTH_NETLIST)
 # layout checks, which all run whatever sign-off's verdict is
 layout:
 	$(MAKE) synth floorplan place
-	$(MAKE) cts grt route route-eco final gds
+	$(MAKE) cts grt route route-eco
+	$(MAKE) route-eco LPC_ECO_ROUND=2 LPC_ECO_REROUTE_NETS=flow/eco_reroute_nets.txt
+	$(MAKE) final gds
 
 signoff: layout
 	status=0; \

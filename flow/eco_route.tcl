@@ -103,6 +103,25 @@ foreach net [$block getNets] {
 }
 odb::dbDatabase_destroy $snapshot
 
+# Nets named in LPC_ECO_REROUTE_NETS (a file of net names, '#' starts a
+# comment) are routed again although the repair did not touch them: nets at
+# a sign-off DRC marker of a rule that the router does not model.
+if {[info exists ::env(LPC_ECO_REROUTE_NETS)] && $::env(LPC_ECO_REROUTE_NETS) ne ""} {
+  set names_file [open $::env(LPC_ECO_REROUTE_NETS)]
+  foreach line [split [read $names_file] "\n"] {
+    set name [string trim [lindex [split $line "#"] 0]]
+    if {$name eq ""} {
+      continue
+    }
+    if {[$block findNet $name] eq "NULL"} {
+      error "eco route: net $name of $::env(LPC_ECO_REROUTE_NETS) is not in the block"
+    }
+    dict set touched $name 1
+    puts "eco route: $name routed again as $::env(LPC_ECO_REROUTE_NETS) asks"
+  }
+  close $names_file
+}
+
 set rerouted {}
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

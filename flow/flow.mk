@@ -47,12 +47,20 @@ route:
 # The extraction runs in a session of its own, because it rewrites the wires
 # that the ECO keeps. The ECO replaces 5_route.odb and 5_route.sdc, and the
 # comparison counts the nets that it routed again.
+# A second round (LPC_ECO_ROUND=2) starts from the first round's database
+# with a new extraction, which sees the nets that the first round routed,
+# and also routes again the nets that LPC_ECO_REROUTE_NETS lists.
+LPC_ECO_ROUND ?= 1
+LPC_ECO_ROUND_LOG = $(if $(filter-out 1,$(LPC_ECO_ROUND)),_round$(LPC_ECO_ROUND))
+LPC_ECO_REROUTE_NETS ?=
+
 route-eco:
-	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract \
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco_extract$(LPC_ECO_ROUND_LOG) \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=extract
-	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
-		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reroute
+	$(LPC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco$(LPC_ECO_ROUND_LOG) \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair \
+		LPC_ECO_REROUTE_NETS=$(if $(LPC_ECO_REROUTE_NETS),$(CURDIR)/$(LPC_ECO_REROUTE_NETS))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-reroute LPC_ECO_ROUND=$(LPC_ECO_ROUND)
 
 # nets that the ECO routed again, from each net's wires before and after
 LPC_REROUTE = $(LPC_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/check_reroute.py \
@@ -60,7 +68,7 @@ LPC_REROUTE = $(LPC_ORFS) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/check_rer
 	LPC_REROUTE_NETS=$(LPC_REPORTS)/5_route_eco_nets.txt
 
 check-reroute:
-	$(LPC_REROUTE) RUN_LOG_NAME_STEM=5_5_check_reroute
+	$(LPC_REROUTE) RUN_LOG_NAME_STEM=5_5_check_reroute$(LPC_ECO_ROUND_LOG)
 
 # Each case spoils the ECO's database in memory, and the check must fail
 # with the message that the case expects.
