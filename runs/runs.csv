@@ -30,3 +30,10 @@ trk2,detailed route,11.9,0.0,5.4,0,0,,routed by the stock steps without the ECO;
 ecofn_fb,functional eco,,,,,,,follow-burst ECO on the second layout placed but not routed: 291 cells added (8 flops); 134 removed; none moved; sign-off rtl passes; equiv 1 register undecided (eco_follow_burst.rst)
 ecofn_trk2,functional eco,,,,,,,follow-burst ECO on trk2 (trunk; stock routing; no route-eco): 294 cells added; 664 nets to route; detailed route at 4 threads ended with 4647 markers after its first pass and 2341 at 70% of the second (33 GB; 1 h 15 min) when the kernel stopped it for memory beside a whole-layout detailed route
 trk3h,global route,0.0,0.0,16.3,0,,,trk3 with a hold buffer budget of 4% at global route (4 threads): 2755 hold buffers against 1378 for +0.8 ps; 5920 endpoints stay under +20 ps at FF and 5676 of them are scan SI pins
+clean2,placement,0.0,0.0,,,,,make signoff from a clean checkout at 0252c7b (8 threads); same netlist and settings as trk3; placement 18 min (clean_signoff_2.rst)
+clean2,clock tree,-12.6,-53.6,9.3,,,,1422 hold buffers (as trk3)
+clean2,global route,0.0,0.0,15.5,0,,,setup +42.3 ps; 1378 hold buffers; hold repair stopped at its 2% budget (as trk3); 33 min
+clean2,detailed route,8.0,0.0,4.0,0,0,,router 0 violations after 76 min (34.6 GB); extracted in the ECO's own session
+clean2,route eco,22.1,0.0,10.2,0,0,,first round: 10 slew buffers in 9 nets; 15 Vt swaps; 16 hold buffers; 149 of 64293 nets rerouted (25 listed; 124 moved by the router); router 0 violations
+clean2,sign-off,22.5,0.0,-7.1,0,1,10735,whole signoff run after the first ECO round: setup +22.5 ps at SS; hold -7.1 ps at FF on 1 endpoint (a scan input that the first round's slew buffer left on a short stub); 1 V1.S.2 marker; insertion 319.5 / 259.5 / 229.3 ps at SS / TT / FF with the final extraction; 167.6 mW; IR 1.78%
+clean2,route eco round 2,22.5,0.0,10.6,0,,,second round from a new extraction: it read hold -7.15 ps as sign-off did; 1 hold buffer; the clock leaf net at the V1.S.2 marker routed again; 3 nets to route
