@@ -29,7 +29,7 @@ Targets
    * - ``make route``
      - ``5_2_route.odb``, ``5_3_fillcell.odb`` and ``5_route.odb``, from ``5_1_grt.odb``
    * - ``make route-eco``
-     - timing ECO on ``5_route.odb``, which routes again only the nets that it changed, keeping the routed database as ``5_route_pre_eco.odb``
+     - timing ECO on ``5_route.odb``, which routes again only the nets that it changed, keeping the routed database as ``5_route_pre_eco.odb``; ``LPC_ECO_ROUND=2`` for the second round
    * - ``make check-reroute``
      - ``scripts/check_reroute.py``, the nets that the ECO routed again, from ``5_route_pre_eco.odb`` and ``5_route.odb``
    * - ``make check-reroute-case``
@@ -577,6 +577,19 @@ on the ECO's layout. Against the ECO's own figures after its repair (setup
 The one pin over the slew limit (340 ps at SS on a scan input) hangs on a
 net that the slew repair added, which the ECO could only estimate from
 wire-load models, since extraction is not run in its session.
+
+``make layout`` runs the ECO twice. The second round
+(``LPC_ECO_ROUND=2``, logs ``*_round2``) starts from the first round's
+database with an extraction of its own, so it times the nets that the first
+round routed from their wires, where the first round could only estimate
+them. It also routes again the nets that ``flow/eco_reroute_nets.txt``
+lists (``LPC_ECO_REROUTE_NETS``): nets at a sign-off DRC marker of a rule
+that the router does not model. In the clean-checkout run at 0252c7b
+(``runs/clean_signoff_2.rst``) the first round's slew buffer on a flop's
+output left a scan input on a short stub at the driver; the first round's
+estimate gave +10.2 ps for the worst hold path, and the extraction and
+sign-off read -7.1 ps at FF on that input. The second round's extraction
+read -7.15 ps, and it added one hold buffer.
 
 Earlier forms of the ECO routed the whole block again. Routed inside the
 ECO's session after its extraction, the clean-checkout layout had 31,943
