@@ -19,7 +19,7 @@ LPC_ORFS = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(LPC_THREADS) \
 	DONT_USE_CELLS='$(LPC_DONT_USE)'
 
-.PHONY: synth floorplan place cts grt route route-eco final gds pictures early check-floorplan check-floorplan-cases flow-ci clean-flow
+.PHONY: synth floorplan place cts grt route route-eco final gds pictures excerpts early check-floorplan check-floorplan-cases flow-ci clean-flow
 .PHONY: check-insertion check-insertion-case check-reroute check-reroute-case
 
 synth:
@@ -99,6 +99,12 @@ LPC_REPORTS = $(LPC_WORK)/reports/asap7/lpc/$(LPC_VARIANT)
 pictures:
 	convert $(LPC_REPORTS)/final_placement.webp.png -resize 1000x -colors 128 runs/final_placement.png
 	convert $(LPC_REPORTS)/final_clocks.webp.png -resize 1000x -colors 128 runs/final_clocks.png
+
+# worst setup and hold paths of the whole sign-off run and the insertion
+# report, for runs/; LPC_EXCERPTS_RUN names the run in the file's header
+LPC_EXCERPTS_RUN ?= the layout of variant $(LPC_VARIANT)
+excerpts:
+	python3 scripts/excerpts.py build/signoff/lpc $(LPC_INSERTION_LOGS) runs/signoff_excerpts.txt "$(LPC_EXCERPTS_RUN)"
 
 early: $(LPC_PLACED)
 	signoff run $(LPC_SIGNOFF) --early $(LPC_PLACED)

@@ -14,67 +14,23 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 
 ![final placement of the clean-checkout layout](runs/final_placement.png)
 
-The block is not signed off. `make signoff` ran once from a clean checkout
-at the frozen RTL (`runs/clean_signoff.rst`, commit 4f7a288): it built the
-layout to GDS, through the routed-database ECO, and the whole `signoff run
-signoff/lpc.toml` gave SIGNOFF FAIL with 17 checks passing. Equivalence,
-the bench on the final netlist, power and IR drop passed on that layout.
-What failed there, and what the flow has changed since:
-
-* The ECO routed the whole block again inside its own session, which left
-  31,943 routing markers, 23,711 DRC violations and 12 M2 shapes missing
-  from the GDS (routing, drc, lvs). The ECO now reroutes only the nets whose
-  pins changed or moved and keeps every other wire (`flow/eco_route.tcl`).
-  On the second layout it kept the wires of 66,012 of 66,535 nets, and its
-  extraction read the same slack as sign-off.
-* Setup at SS was -51.3 ps on 3 endpoints and 32 pins were over the slew
-  limit, from hold cells that the ECO's slew repair used as wire buffers
-  (slack, electrical). The hold cells are now kept for hold repair, and the
-  ECO closes setup by Vt swaps first.
-* Insertion was 390.2 ps at SS against 350 (`make check-insertion`), port
-  registers up to 70.4 ps from the mean against 46.9 ps, and the clock-pin
-  slew 134.6 ps at TT against 60 (clocks). The core clock now runs on a
-  trunk from a pin over the first lane group's channel to 18 taps
-  (`runs/clock_trunk.rst`). Taken from synthesis to global route (variant
-  `trk2`), it gave 325.6 / 256.9 / 226.5 ps at SS / TT / FF, port registers
-  within 34.3 ps and a clock-pin slew of at most 40.2 ps, with setup met at
-  its 40 ps margin. Routed by the stock steps and extracted, the same
-  variant passed `make check-insertion` at 331.7 / 270.9 / 240.4 ps, and a
-  partial sign-off run passed slack (setup +11.9 ps at SS, hold +5.4 ps at
-  FF), clocks and routing, with 12 slew pins left for the ECO. It has not been
-  built from a clean checkout.
-* Placement now uses six timing reweight points, stronger net weights and
-  a density of 0.60 (`runs/setup_paths.rst`). On the trunk flow's netlist
-  (variant `trk3`) this placed at 0 ps against -87.8 ps and reached global
-  route with the same insertion and 242 fewer hold buffers. It has not been
-  routed.
-* `runs/signoff.csv` has not been recorded (record).
-
-The ECO revision (the clean burst after each logged error, in
-`eco/follow_burst.patch`) passes its testbench (12 runs, 546.1 Gb/s),
-coverage and mutants in CI. `make eco` copies the changed registers' cones
-into a routed database. On the second layout it added 291 cells (8
-registers), removed 134 and moved none, and sign-off's `rtl` check passed
-on the patched netlist. Sign-off's `equiv` left one register of an
-untouched lane undecided (`g_lane[5].u_checker.syndrome[2]`), which fails
-it. The changed nets have not been routed: that detailed route ran out of
-memory beside other runs. The ECO has not yet run on a signed-off base.
+@@STATUS@@
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS -51.3 ps, 3 endpoints: missed | clean-checkout layout, sign-off |
-| hold at FF | 8 ps uncertainty | +4.7 ps | clean-checkout layout, sign-off |
-| clock insertion delay | at most 350 ps at every corner | 390.2 ps at SS: missed; 332.9 ps at TT, 306.1 ps at FF | clean-checkout layout, `make check-insertion` with its final extraction |
-| port register skew | within 5% of the period of the mean | 70.4 ps at SS: missed | clean-checkout layout, sign-off `clocks` |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | @@SETUP@@ | @@RUN@@, sign-off |
+| hold at FF | 8 ps uncertainty | @@HOLD@@ | @@RUN@@, sign-off |
+| clock insertion delay | at most 350 ps at every corner | @@INS@@ | @@RUN@@, `make check-insertion` with the final extraction |
+| port register skew | within 5% of the period of the mean | @@PORT@@ | @@RUN@@, sign-off `clocks` |
 | SLVT share | at most 28% of cells | 9.7% | synthesis of the frozen RTL, `make check-vt` |
-| power | about 115 mW (plan) | 165.6 mW, 132.0 mW of it in the macros (estimate) | clean-checkout layout, sign-off `power` |
-| static IR drop | at most 3% per rail | 2.11% | clean-checkout layout, sign-off `ir` |
-| DRC, LVS | none | 23,711 DRC violations, 12 shapes missing from the GDS: missed | clean-checkout layout, sign-off |
-| routing | no violation | 31,943 markers: missed | clean-checkout layout, sign-off |
-| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | clean-checkout layout, `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | clean-checkout layout, `make xcheck-final` |
+| power | about 166 mW (plan, section Power) | @@POWER@@ | @@RUN@@, sign-off `power` |
+| static IR drop | at most 3% per rail | @@IR@@ | @@RUN@@, sign-off `ir` |
+| DRC, LVS | none | @@DRC@@ | @@RUN@@, sign-off |
+| routing | no violation | @@ROUTING@@ | @@RUN@@, sign-off |
+| scan | 16 chains shift | @@SCAN@@ | @@RUN@@, `make scan-shift` |
+| control outputs after reset | never unknown | @@XCHECK@@ | @@RUN@@, `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
