@@ -113,3 +113,78 @@ LPC_ECO_REROUTE_NETS=flow/eco_reroute_nets.txt``, ``make final gds`` and
 
 The second round's extraction read setup +22.47 ps and hold -7.15 ps, as
 sign-off did. It added 1 hold buffer (estimate +10.6 ps) and routed 3 nets.
+The router ended without violations; ``make check-reroute`` counted 32 of
+64,319 nets routed again (2 listed by the ECO, 30 moved by the router) and 1
+new net. The second round took 47 minutes, the final report and GDS 9.
+
+Sign-off after the second round
+-------------------------------
+
+``signoff run signoff/lpc.toml --record`` on the finished layout gave
+SIGNOFF PASS: 28 checks passed, and frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge (record wrote its 14 figures to
+``runs/signoff.csv``). The pending list then held only the ECO revision's
+own row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS (func)
+     - +22.5 ps, worst path from ``u_regfile.readback_source[1]`` to ``u_readback.readback_word[24]``
+   * - hold (worst of all corners and modes)
+     - +7.9 ps; +8.5 ps at FF, func mode
+   * - DRC, routing, LVS
+     - no violation, no marker, equal
+   * - electrical
+     - no pin over its slew, capacitance or fanout limit at SS, TT or FF
+   * - clocks
+     - 16 of 16 items; port registers within 31.4 ps of the mean at SS (bar 46.9 ps), mean clock arrival 273.5 ps at SS
+   * - power
+     - 167.6 mW at TT from the workload's activity, 132.0 mW of it in the macros (an estimate)
+   * - IR drop
+     - 1.78%
+   * - cells
+     - 61,279 placed, 10,735 um2 of cells, 56.4% of the core with the macros, 969,950 um of wire
+
+The worst setup path at SS, the worst hold path at FF and the insertion
+report are in ``runs/signoff_excerpts.txt`` (written by ``make
+excerpts``).
+
+Project checks
+--------------
+
+Run in the same clone on the finished layout, beside the sign-off run, with
+``make -k check-floorplan check-vt check-reroute check-reroute-case
+check-insertion check-insertion-case scan-shift xcheck-final``: all passed,
+and each failed on its bad cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-insertion`` (final extraction)
+     - SS 215.0 to 319.7 ps, TT 175.9 to 259.6 ps, FF 153.7 to 229.7 ps (limit 350 ps); macro clock pins 212.1 to 267.3 ps at SS; 3 bad cases fail
+   * - ``make scan-shift``
+     - 16 chains shift (889 or 890 flops on ``core_clk``, 81 on ``apb_clk``); 4 bad cases fail
+   * - ``make xcheck-final``
+     - no control output unknown after reset; the bad case fails
+   * - ``make check-floorplan``, ``make check-vt``
+     - pass; SLVT 9.7% of 54,721 cells
+   * - ``make check-reroute``
+     - pass (second round); its bad case fails
+
+The clock tree spreads the registers' arrivals over 104.7 ps at SS (215.0
+to 319.7 ps), against 186.5 ps in the previous clean run. Hold repair added
+1,422 buffers after the tree, 1,378 at global route and 17 in the two ECO
+rounds: 2,817 against 2,721 in the previous clean run. The count did not
+fall, but the global-route repair now ends at +15.5 ps of hold where the
+previous run's ended at -30.8 ps with the same 2% budget spent. Of the
+5,920 endpoints still under +20 ps after a 4% budget (variant ``trk3h``),
+5,676 are scan inputs.
+
+The whole ``make signoff`` at 0252c7b took 4 h 14 min up to its stopped
+``signoff-eco``; the second round, final report, GDS and sign-off run took
+1 h 26 min more.

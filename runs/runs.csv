@@ -37,3 +37,4 @@ clean2,detailed route,8.0,0.0,4.0,0,0,,router 0 violations after 76 min (34.6 GB
 clean2,route eco,22.1,0.0,10.2,0,0,,first round: 10 slew buffers in 9 nets; 15 Vt swaps; 16 hold buffers; 149 of 64293 nets rerouted (25 listed; 124 moved by the router); router 0 violations
 clean2,sign-off,22.5,0.0,-7.1,0,1,10735,whole signoff run after the first ECO round: setup +22.5 ps at SS; hold -7.1 ps at FF on 1 endpoint (a scan input that the first round's slew buffer left on a short stub); 1 V1.S.2 marker; insertion 319.5 / 259.5 / 229.3 ps at SS / TT / FF with the final extraction; 167.6 mW; IR 1.78%
 clean2,route eco round 2,22.5,0.0,10.6,0,,,second round from a new extraction: it read hold -7.15 ps as sign-off did; 1 hold buffer; the clock leaf net at the V1.S.2 marker routed again; 3 nets to route
+clean2,sign-off,22.5,0.0,7.9,0,0,10735,after the second ECO round (2c47ebd): 32 of 64319 nets rerouted; SIGNOFF PASS (28 checks; signoff.csv recorded); hold +8.5 ps at FF func; insertion 319.7 / 259.6 / 229.7 ps at SS / TT / FF with the final extraction; port registers within 31.4 ps; 167.6 mW; IR 1.78%; own checks pass (clean_signoff_2.rst)
