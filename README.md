@@ -12,25 +12,69 @@ recent commands in its own macro. An APB slave on its own clock configures
 the block and reads the traces back. The block is closed flat in ASAP7 at
 1066.7 MHz.
 
-![final placement of the clean-checkout layout](runs/final_placement.png)
+![final placement of the signed-off layout](runs/final_placement.png)
 
-@@STATUS@@
+![clock tree of the signed-off layout](runs/final_clocks.png)
+
+The base revision is signed off: `signoff run signoff/lpc.toml --record`
+gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
+faults and record had nothing to judge) on the layout that `make signoff`
+built from a clean checkout of commit 0252c7b on 8 threads, finished with
+the second round of the routed-database ECO that commit 2c47ebd adds to
+`make layout` (`runs/clean_signoff_2.rst`). Every stage before that round
+is the same in both commits. The figures are in `runs/signoff.csv`, the
+worst paths and the insertion report in `runs/signoff_excerpts.txt`.
+
+The run's first sign-off, after one ECO round, missed hold by 7.1 ps at FF
+on one scan input, which the ECO's slew buffer had left on a short stub
+while its estimate read +10.2 ps, and had one V1.S.2 DRC marker at a clock
+leaf net's via. The second round extracts the first round's routing before
+it repairs, and routes again the nets that `flow/eco_reroute_nets.txt`
+lists for such markers: it added one hold buffer and routed 32 of 64,319
+nets again. The project's own checks passed on the final layout and failed
+on their bad cases: insertion 319.7 / 259.6 / 229.7 ps at SS / TT / FF with
+the final extraction, scan shift through all 16 chains, the four-state
+check, the floorplan, the SLVT share and the reroute comparison.
+
+Still open:
+
+* The ECO revision (the clean burst after each logged error, in
+  `eco/follow_burst.patch`) passes its testbench (12 runs, 546.1 Gb/s),
+  coverage and mutants in CI, and `make eco` copies its changed registers'
+  cones into the base's routed database (294 cells added, 8 of them
+  registers, and 134 removed on the trunk layout `trk2`). Its changed nets
+  have not been routed to the end: on `trk2` the kernel stopped the
+  detailed route for memory in its second pass beside a whole-layout route,
+  and in the clean-checkout run it was stopped when the base needed its
+  second ECO round. So it has no fill, GDS, timing, DRC, LVS or sign-off
+  run yet (`signoff/pending`, row `eco-revision`). On the second layout,
+  sign-off's `equiv` left one register undecided, which `make check-points`
+  (a BDD proof of the two cones) showed equal.
+* The hand-off views (`make handoff`) exist only for the second layout, so
+  the pin table of the integration guide still shows the clock pin at the
+  middle of the north edge; release 1.0 is not made.
+* Hold at global route reaches +15.5 ps against the flow's 20 ps margin,
+  limited by thousands of scan inputs (`runs/runs.csv`, variant `trk3h`);
+  sign-off hold passes.
+* The hold-buffer count (2,817) did not fall against the previous clean run
+  (2,721), though the repair at global route now ends at +15.5 ps where it
+  ended at -30.8 ps.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | @@SETUP@@ | @@RUN@@, sign-off |
-| hold at FF | 8 ps uncertainty | @@HOLD@@ | @@RUN@@, sign-off |
-| clock insertion delay | at most 350 ps at every corner | @@INS@@ | @@RUN@@, `make check-insertion` with the final extraction |
-| port register skew | within 5% of the period of the mean | @@PORT@@ | @@RUN@@, sign-off `clocks` |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | clean checkout, 2c47ebd, sign-off |
+| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | clean checkout, 2c47ebd, sign-off |
+| clock insertion delay | at most 350 ps at every corner | 319.7 ps at SS, 259.6 ps at TT, 229.7 ps at FF | clean checkout, 2c47ebd, `make check-insertion` with the final extraction |
+| port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | clean checkout, 2c47ebd, sign-off `clocks` |
 | SLVT share | at most 28% of cells | 9.7% | synthesis of the frozen RTL, `make check-vt` |
-| power | about 166 mW (plan, section Power) | @@POWER@@ | @@RUN@@, sign-off `power` |
-| static IR drop | at most 3% per rail | @@IR@@ | @@RUN@@, sign-off `ir` |
-| DRC, LVS | none | @@DRC@@ | @@RUN@@, sign-off |
-| routing | no violation | @@ROUTING@@ | @@RUN@@, sign-off |
-| scan | 16 chains shift | @@SCAN@@ | @@RUN@@, `make scan-shift` |
-| control outputs after reset | never unknown | @@XCHECK@@ | @@RUN@@, `make xcheck-final` |
+| power | about 166 mW (plan, section Power) | 167.6 mW at TT, 132.0 mW of it in the macros (estimate) | clean checkout, 2c47ebd, sign-off `power` |
+| static IR drop | at most 3% per rail | 1.78% | clean checkout, 2c47ebd, sign-off `ir` |
+| DRC, LVS | none | none; LVS equal | clean checkout, 2c47ebd, sign-off |
+| routing | no violation | no marker | clean checkout, 2c47ebd, sign-off |
+| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | clean checkout, 2c47ebd, `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | clean checkout, 2c47ebd, `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
@@ -63,15 +107,17 @@ must fail.
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make check-vt` | SLVT share of the synthesized netlist |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later ORFS stages, each from the database of the stage before |
-| `make route-eco` | timing ECO on the routed database, rerouting only the nets whose pins changed or moved |
+| `make route-eco` | timing ECO on the routed database, rerouting only the nets whose pins changed or moved; `make layout` runs it twice, the second time with `LPC_ECO_ROUND=2` from a new extraction |
 | `make check-reroute` | the nets that the ECO routed again, from the databases before and after it |
 | `make check-insertion` | clock insertion delay of the final layout at SS, TT and FF, macro clock pins included |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
 | `make xcheck-final` | the four-state check on the final netlist with the kit's cell models |
-| `make signoff` | the whole layout from a clean checkout, `signoff run signoff/lpc.toml` and the checks above |
+| `make signoff` | the whole layout from a clean checkout, `signoff run signoff/lpc.toml` and the checks above (`SIGNOFF_RUN_ARGS=--record` records the figures) |
+| `make pictures`, `make excerpts` | the final layout's placement and clock pictures, and the worst paths and insertion report of the sign-off run, for `runs/` |
 | `make function-eco` | the ECO revision's function checks on the patched copy of the RTL, and the ECO cases on the base RTL, where they must fail |
 | `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
 | `make eco` | the follow-burst ECO on the base's routed database, with its cell count (`make eco-count`) |
+| `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
 
