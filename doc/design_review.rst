@@ -102,9 +102,11 @@ Closure findings
 ----------------
 
 The clean-checkout layout (``runs/clean_signoff.rst``) and the trials after
-it (``runs/runs.csv``) added C1 to C6. C4 is closed by the corrected power
-budget of the implementation plan. The others are open, and each names the
-run planned to close it.
+it (``runs/runs.csv``) added C1 to C6. The second clean-checkout run
+(``runs/clean_signoff_2.rst``: ``make signoff`` at 0252c7b, finished with
+the second ECO round of 2c47ebd) gave SIGNOFF PASS and closes C2, C5 and
+C6, and C1 apart from the hold-buffer count. C4 is closed by the corrected
+power budget of the implementation plan. C3 stays open on its hold margin.
 
 .. list-table::
    :header-rows: 1
@@ -119,17 +121,17 @@ run planned to close it.
      - ``make check-insertion`` reads 390.2 ps at SS against 350 ps on the clean-checkout layout, with the registers' clock arrivals spread from 203.7 to 390.2 ps (186 ps of the 937.5 ps period). One branch net, with its driver east of the ring column and its leaves in the front end, carries 110 ps on one unbuffered wire. Port registers are up to 70.4 ps from the mean against 46.9 ps, the clock-pin slew is 134.6 ps at TT against 60 ps, and hold repair added 1,188 buffers after the tree and 1,432 more at global route. The trunk designed in R1 is not built.
      - serious
      - Build the SLVT trunk of R1, so that no clock net spans a macro column, and move ``core_clk`` over the channel where the trunk drops (``runs/clock_trunk.rst``). On variant ``trk2`` (the flow from synthesis to global route, with its repair) the latest register came at 325.6 / 256.9 / 226.5 ps at SS / TT / FF at global route, port registers within 34.3 ps of the mean, clock-pin slew at most 40.2 ps. Routed by the stock steps and extracted, the same variant passed ``make check-insertion`` at 331.7 / 270.9 / 240.4 ps, and sign-off's ``clocks`` check. Not yet built from a clean checkout.
-     - Open. The next routed layout, with ``make check-insertion`` at most 350 ps at SS, TT and FF on its final extraction, sign-off's ``clocks`` check passing, and fewer hold buffers than the clean-checkout run.
+     - Closed for insertion and clocks, open on the hold-buffer count. The second clean-checkout run passed ``make check-insertion`` on the routed layout with its final extraction at 319.7 / 259.6 / 229.7 ps at SS / TT / FF (registers spread over 104.7 ps at SS, against 186.5 ps), and sign-off's ``clocks`` check (port registers within 31.4 ps of the mean). Hold buffers came to 2,817 against 2,721: the count did not fall, though the global-route repair now ends at +15.5 ps of hold where the first run's ended at -30.8 ps with the same budget.
    * - C2
      - The routed-database ECO destroys every signal wire and routes the block again, which undoes its own repair. In variant ``eco2`` setup at SS went from -35.6 to -82.5 ps. Routed inside the ECO's own session on the clean-checkout layout, it left 21,555 M2 minimum-area markers and 12 M2 shapes missing from the GDS.
      - serious
      - Reroute only the nets that the repair touched and keep every other wire, extract in a session of its own, and write the database before any extraction (``flow/eco_route.tcl``, ``scripts/check_reroute.py``).
-     - Variant ``ecoinc`` on the second layout: setup at SS from -35.6 to +14.9 ps and hold at FF from -4.8 to +9.6 ps in sign-off, 523 of 66,535 nets rerouted (201 touched by the repair, 322 moved by the router), routing at the layout's 2 known ring-macro markers, ``drc``, ``lvs`` and ``equiv`` passing. Routing cost 5.6 ps of setup against the ECO's own estimate. To be repeated on the next clean-checkout layout.
+     - Closed by the second clean-checkout run. Its first round rerouted 149 of 64,293 nets (25 listed, 124 moved by the router) with no router violation; sign-off then read setup +22.5 ps against the ECO's +22.1 ps, but hold -7.1 ps on one scan input that its slew buffer had left on a short stub, against its estimate of +10.2 ps, and one V1.S.2 marker. The second round (``LPC_ECO_ROUND=2``, from a new extraction, with the marker's net routed again) added one hold buffer and rerouted 32 nets, after which routing, ``drc``, ``lvs`` and ``equiv`` pass and the slack (setup +22.5 ps, hold +7.9 ps) agrees with the repair.
    * - C3
      - The clean-checkout run placed at -103.3 ps of setup, reached -25.7 ps after the global-route repair against its 40 ps margin, and -38.9 ps after detailed routing.
      - serious
      - Reach the global-route margins (setup +40 ps, hold +20 ps) before detailed routing starts. The worst paths are grouped by cause in ``runs/setup_paths.rst``: most came from clock skew of 135 to 157 ps behind late broadcast sources, and from the placer's net weights, which moved placement slack by 90 ps on an unrelated change. With the trunk of C1, variant ``trk2`` met setup with +40.6 ps at global route and hold with +15.1 ps at FF, 4.9 ps short of its margin. Six placer reweight points, stronger weights and a density of 0.60 (variant ``trk3``) then placed at 0 ps against -87.8 ps, with +42.3 ps of setup and +15.5 ps of hold at global route.
-     - Open. The stage rows of the next layout in ``runs/runs.csv``, with both margins met at global route.
+     - Setup closed, hold open. The second clean-checkout run placed at 0 ps and reached +42.3 ps of setup at global route, and +15.5 ps of hold against the 20 ps margin, where the repair stops at its 2% budget. Doubling the budget (variant ``trk3h``) gave +16.3 ps with 2,755 buffers: 5,920 endpoints stay under +20 ps, 5,676 of them scan inputs. Sign-off's hold passes (+7.9 ps). A margin of its own for the scan inputs is the next attempt.
    * - C4
      - Sign-off read 165.6 mW at TT, 132.0 mW of it in the macros, against the plan's 115 mW. The plan took the specification's 72 mW as the macros' whole power, while sign-off adds it to the 60.0 mW of the macros' own Liberty views.
      - moderate
@@ -139,12 +141,12 @@ run planned to close it.
      - 32 pins over the slew limit (worst 613 ps) and 7 over the capacitance limit at SS on the clean-checkout layout, leaf buffer inputs on long clock wires among them.
      - moderate
      - The ECO keeps the hold cells for hold repair, and the leaf buffers leave the long clock wires with C1.
-     - Open. The final whole sign-off run, with no pin over its limit at SS, TT or FF.
+     - Closed by the second clean-checkout run: sign-off's ``electrical`` check passes with no pin over its limit at SS, TT or FF.
    * - C6
      - ``runs/signoff.csv`` is not written, so sign-off's ``record`` check fails.
      - minor
      - None in the design. The file is written by a whole run with ``--record``.
-     - Open. The final whole run with ``--record``.
+     - Closed: the second clean-checkout run's sign-off wrote ``runs/signoff.csv`` with ``--record``.
 
 ECO revision
 ------------
