@@ -374,7 +374,11 @@ register ``u_qualifier.g_entry[29].entry_col[3]``.
 
 The latest register of that tree stage (321.9 ps at SS, 263.7 ps at TT and
 233.7 ps at FF) sits behind the northern tap of the fourth channel, which
-the trunk reaches over the east half in three hops.
+the trunk reaches over the east half in three hops. On the signed-off
+layout, timed with its final extraction, the registers arrive from 215.0 to
+319.7 ps at SS, 175.9 to 259.6 ps at TT and 153.7 to 229.7 ps at FF, the
+latest behind a tap of the fourth and the third lane group
+(``runs/clean_signoff_2.rst``).
 
 Power
 -----
