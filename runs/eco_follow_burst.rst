@@ -44,3 +44,21 @@ for lack of memory. So there is no fill, GDS, timing, DRC or LVS result for
 the ECO yet. The new flops sit at x 17 to 39 um and y 117 to 131 um, beside
 the lanes' control logic, and a few new gates were placed far east (x over
 320 um), which the timing of the routed ECO has to show.
+
+Mutants
+-------
+
+``make function-eco`` (in CI) draws the ECO revision's mutants in the trace
+writers, the register file and the top. In the CI run from a clean clone at
+commit f5b3fa2 the draw passed its bars (29 of 30 and 19 of 20 caught) with
+two survivors, which no test answers yet:
+
+* ``lpc_trace_writer.sv:271``: ``~rb_done`` stuck at 1 in
+  ``rb_req & ~write_cycle & ~rb_done``, in the logic of
+  ``g_lane[2].u_trace.read_go``;
+* ``lpc_trace_writer.sv:229``: ``~post_done`` stuck at 1, in the logic of
+  ``g_lane[6].u_trace.post_step``.
+
+Each needs a test that sees the effect: a readback that would start again
+after its last word, and a post-trigger count that would step after it has
+ended.

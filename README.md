@@ -50,6 +50,11 @@ Still open:
   run yet (`signoff/pending`, row `eco-revision`). On the second layout,
   sign-off's `equiv` left one register undecided, which `make check-points`
   (a BDD proof of the two cones) showed equal.
+* The ECO revision's mutant draw passes its bars with two survivors in the
+  patched trace writer, which no test answers yet: `~rb_done` stuck at 1 in
+  `rb_req & ~write_cycle & ~rb_done` (`read_go`, line 271 of the patched
+  `lpc_trace_writer.sv`) and `~post_done` stuck at 1 in `post_step` (line
+  229). The base revision's draw has none.
 * The hand-off views (`make handoff`) exist only for the second layout, so
   the pin table of the integration guide still shows the clock pin at the
   middle of the north edge; release 1.0 is not made.
