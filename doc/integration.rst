@@ -11,11 +11,16 @@ whole block. The behaviour at the ports is defined in the Starnberg-LPC
 interface specification, and the budgets and the floorplan are derived in
 the Starnberg-LPC implementation plan.
 
-The views and figures in this guide were built by ``make handoff REV=base
-LPC_HANDOFF_VARIANT=fix`` from the second layout (flow variant ``fix``),
-which stands in for the final base layout until that is rebuilt. This run
-is called the hand-off run below. The second layout has not been signed
-off, so every view carries its open items (see Open items).
+The views were last built by ``make handoff REV=base`` from the signed-off
+base layout (``runs/clean_signoff_2.rst``; hand-off at commit dbaaa74, 17
+minutes), which is called the hand-off run below. The pin table and the
+clock insertion figures come from that layout. The mean clock arrivals, the
+section Timing of the second layout, the IR figures and the open items of
+the views still give an earlier hand-off run on the second layout (flow
+variant ``fix``), and are not yet brought to the signed-off layout. On the
+signed-off layout the hand-off reports read setup +22.5 ps at SS and hold
++8.2 ps at FF in the functional mode, and a static drop of 2.98% on VDD
+with the input activity of 0.1.
 
 Hand-off views
 --------------
@@ -132,9 +137,8 @@ channel brings ``cap<c>_valid``, ``cap<c>_first``, ``cap<c>_dq[0]`` to
 north edge carries ``ts_value[0]`` to ``[47]`` and ``xtrig_out`` on M5 at
 1.2 um from the west, and ``core_clk`` over the first lane group's channel
 (x = 141.6 um), where the block's clock trunk starts, with ``core_rst_n``
-2.4 um east of it. The table below was generated from the second layout,
-which still had the clock pin at the middle of the edge (x = 181.452 um),
-and is generated again from the next layout. The east edge carries the APB ports, then
+2.4 um east of it. The table below was generated from the signed-off
+layout. The east edge carries the APB ports, then
 ``scan_en``, ``test_mode``, ``scan_in[0]`` to ``[15]`` and ``scan_out[0]``
 to ``[15]``, on M4 at 1.2 um from the north. The south edge has no pins. A
 side pin is 0.240 x 0.024 um and a north pin 0.024 x 0.240 um.
@@ -151,8 +155,8 @@ integration-pins``), and should not be edited by hand.
 
    "``ts_value[0]`` to ``ts_value[47]``", "input", "north", "M5", "48", "x = 8.172", "x = 64.572", "1.200"
    "``xtrig_out``", "output", "north", "M5", "1", "x = 65.772", "", ""
-   "``core_clk``", "input", "north", "M5", "1", "x = 181.452", "", ""
-   "``core_rst_n``", "input", "north", "M5", "1", "x = 183.852", "", ""
+   "``core_clk``", "input", "north", "M5", "1", "x = 141.612", "", ""
+   "``core_rst_n``", "input", "north", "M5", "1", "x = 144.012", "", ""
    "``cap0_valid``", "input", "west", "M4", "1", "y = 176.652", "", ""
    "``cap0_first``", "input", "west", "M4", "1", "y = 176.412", "", ""
    "``cap0_dq[0]`` to ``cap0_dq[127]``", "input", "west", "M4", "128", "y = 176.172", "y = 145.692", "0.240"
@@ -229,10 +233,9 @@ core period without clock latency and has no hold check.
 The clock insertion delay of the block is capped at 350 ps at every corner,
 so that the block balances with the capture and timebase neighbors. The
 figures below are the earliest and the latest arrival at the register clock
-pins and at the macro clock pins of the clean-checkout layout, from ``make check-insertion`` with
-that layout's final extraction (the clean-checkout run). The cap is missed
-at SS by 40.2 ps, so the insertion delay is open. The second layout, from
-which the views were built, has not been measured so.
+pins and at the macro clock pins of the signed-off layout, from ``make check-insertion`` with that
+layout's final extraction (``runs/clean_signoff_2.rst``). The cap is met at
+every corner.
 
 .. list-table::
    :header-rows: 1
@@ -242,17 +245,17 @@ which the views were built, has not been measured so.
      - ``core_clk`` macro clock pins (ps)
      - ``apb_clk`` registers (ps)
    * - SS
-     - 203.7 to 390.2
-     - 194.8 to 312.3
-     - 67.1 to 85.5
+     - 215.0 to 319.7
+     - 212.1 to 266.9
+     - 60.4 to 76.4
    * - TT
-     - 161.1 to 332.9
-     - 153.1 to 253.1
-     - 52.4 to 66.6
+     - 175.9 to 259.6
+     - 173.4 to 220.0
+     - 46.4 to 59.2
    * - FF
-     - 138.5 to 306.1
-     - 131.1 to 224.0
-     - 44.4 to 56.5
+     - 153.7 to 229.7
+     - 152.6 to 195.2
+     - 39.0 to 50.4
 
 The port delays count from the mean clock arrival at the registers, so the
 neighbors must launch and capture against that arrival. In the SDC each

@@ -55,9 +55,11 @@ Still open:
   `rb_req & ~write_cycle & ~rb_done` (`read_go`, line 271 of the patched
   `lpc_trace_writer.sv`) and `~post_done` stuck at 1 in `post_step` (line
   229). The base revision's draw has none.
-* The hand-off views (`make handoff`) exist only for the second layout, so
-  the pin table of the integration guide still shows the clock pin at the
-  middle of the north edge; release 1.0 is not made.
+* `make handoff REV=base` ran on the signed-off layout (its 7 bad cases
+  fail as expected), and the integration guide's pin table and insertion
+  figures come from it; the guide's mean arrivals, timing and IR sections
+  still show the second layout. The ECO revision has no views. Release 1.0
+  is not made.
 * Hold at global route reaches +15.5 ps against the flow's 20 ps margin,
   limited by thousands of scan inputs (`runs/runs.csv`, variant `trk3h`);
   sign-off hold passes.
