@@ -9,7 +9,7 @@ SIGNOFF_RUN_ARGS ?=
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function function-eco eco-rtl-case xcheck flow-ci check-floorplan-cases check-vt
+ci: model-test function function-eco eco-rtl-case eco-mutant-proofs xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model

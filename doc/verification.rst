@@ -237,13 +237,16 @@ list of ``eco/design.json``.
 The mutants are drawn by module, not by line. ``signoff/lpc_eco.toml`` keeps
 every module that the revision leaves unchanged, so that the draw falls in the
 trace writers, the register file and the top. The base revision's sign-off
-draws the others with the same testbench. Two mutants survive. One holds the
-readback request of lane 2 after its read is done. The other lets the
-post-trigger count of lane 6 step after it has expired. Once the count has
-expired, the stop is decided and ``POST_COUNT`` is sampled again at the next
-trigger, so no case of the specification shows that count, and the mutant
-also passed six more seeds of the workload, trace, qualifier, sync, regs,
-core reset and live readback runs.
+draws the others with the same testbench. Two mutants survive, and neither
+can change an output of the block. One reads the macros of lane 2 a second
+time in the cycle after a readback's read, at the same address with no write
+between, and the readback engine drops its request at that edge, so no entry
+register takes the second word. The other lets the post-trigger count of
+lane 6 step past zero on the following burst that stops the trace, and the
+next trigger reloads the count before it is used. ``make eco-mutant-proofs``
+proves each of them equal to the patched RTL by ABC's PDR on a miter within
+the neighbouring RTL, from a start of zeros, and finds a difference in one
+bad mutant for each miter.
 
 The ECO cases fail on the base RTL built with ``LPC_REVISION`` = 2, which is
 the case that shows that they can fail. ``make function-eco-cases`` builds the

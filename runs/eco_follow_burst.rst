@@ -51,7 +51,7 @@ Mutants
 ``make function-eco`` (in CI) draws the ECO revision's mutants in the trace
 writers, the register file and the top. In the CI run from a clean clone at
 commit f5b3fa2 the draw passed its bars (29 of 30 and 19 of 20 caught) with
-two survivors, which no test answers yet:
+two survivors:
 
 * ``lpc_trace_writer.sv:271``: ``~rb_done`` stuck at 1 in
   ``rb_req & ~write_cycle & ~rb_done``, in the logic of
@@ -59,6 +59,18 @@ two survivors, which no test answers yet:
 * ``lpc_trace_writer.sv:229``: ``~post_done`` stuck at 1, in the logic of
   ``g_lane[6].u_trace.post_step``.
 
-Each needs a test that sees the effect: a readback that would start again
-after its last word, and a post-trigger count that would step after it has
-ended.
+Neither survivor can change an output of the block, so no test can see it,
+and ``make eco-mutant-proofs`` (in CI) proves both instead. The first reads
+the macros a second time in the cycle after the read, at the same address
+with no write in between, and the readback engine drops its request at that
+cycle's ``rb_done``, so no entry register is loaded from the second read. The
+second steps the post-trigger count past zero only on the following burst
+that stops the trace, and the next trigger reloads the count. Each proof runs
+ABC's PDR on a miter of the patched trace writer and the mutant within the
+real lane checker and, for the first, the register file and readback engine,
+from a start of zeros. Each also has a case that it must find different (a
+readback in a write cycle, found after 6 cycles, and a following burst that
+always stops the trace, found after 17). The target took 53 s. A testbench
+check on the macro enables would reach inside the design, which sign-off's
+bench check does not allow, and no document states the number of macro
+reads of a readback. Sign-off's own draw still lists both as survivors.

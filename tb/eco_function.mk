@@ -29,3 +29,34 @@ function-eco-cases: $(ECO_TB_WORK)/base_rev1/bench $(ECO_TB_WORK)/base_rev2/benc
 	grep -q "ID reads revision 1, the testbench expects 2" $(ECO_TB_WORK)/base_rev2.eco.log
 	grep -q "read 020c: expected 00000402, seen 00000401" $(ECO_TB_WORK)/base_rev2.eco.log
 	@echo "ECO cases: pass on the base RTL as revision 1, fail on it as revision 2"
+
+# Proofs that two of the ECO draw's mutants in the trace writer change
+# nothing that leaves the writer and its neighbours, each on a miter of the
+# patched writer and the mutant in the real neighbouring RTL, and a case for
+# each miter with a mutant that the proof must find.
+ECO_PROOF_RTL  ?= build/eco
+ECO_PROOF_WORK ?= build/eco_proofs
+ECO_PROVE = python3 scripts/prove_mutant.py --rtl $(ECO_PROOF_RTL)/rtl --file lpc_trace_writer.sv
+ECO_PROVE_READBACK = $(ECO_PROVE) --miter tests/proofs/lpc_readback_miter.sv \
+	--modules lpc_sync,lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer,lpc_regfile,lpc_readback
+ECO_PROVE_LANE = $(ECO_PROVE) --miter tests/proofs/lpc_lane_miter.sv \
+	--modules lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer
+
+.PHONY: eco-mutant-proofs
+
+eco-mutant-proofs:
+	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl LPC_ECO_WORK=$(ECO_PROOF_RTL)
+	mkdir -p $(ECO_PROOF_WORK)
+	$(ECO_PROVE_READBACK) --line 271 --old '~rb_done' --new "1'b1" --work $(ECO_PROOF_WORK)/read_go \
+		| tee $(ECO_PROOF_WORK)/read_go.log
+	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/read_go.log
+	$(ECO_PROVE_LANE) --line 229 --old '~post_done' --new "1'b1" --work $(ECO_PROOF_WORK)/post_step \
+		| tee $(ECO_PROOF_WORK)/post_step.log
+	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/post_step.log
+	! $(ECO_PROVE_READBACK) --line 271 --old '~write_cycle' --new "1'b1" --work $(ECO_PROOF_WORK)/write_cycle \
+		> $(ECO_PROOF_WORK)/write_cycle.log
+	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/write_cycle.log
+	! $(ECO_PROVE_LANE) --line 232 --old '(follow_write & post_done)' --new "(follow_write & 1'b1)" \
+		--work $(ECO_PROOF_WORK)/follow_stop > $(ECO_PROOF_WORK)/follow_stop.log
+	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/follow_stop.log
+	@echo "mutant proofs: 2 proved, 2 cases found different"
