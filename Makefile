@@ -2,7 +2,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 CONFIG := signoff/lpc.toml
 JOBS ?= 8
-# extra arguments of the base revision's whole sign-off run, e.g. --record
+# extra arguments of both revisions' whole sign-off runs, e.g. --record
 SIGNOFF_RUN_ARGS ?=
 
 .PHONY: ci model-test function xcheck check-vt signoff signoff-eco layout scan-shift xcheck-final
@@ -56,7 +56,8 @@ ECO_CONFIG_FILE = signoff/lpc_eco.toml
 signoff-eco:
 	status=0; \
 	$(MAKE) eco-synth eco || status=1; \
-	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) --out build/signoff/lpc_eco || status=1; \
+	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) $(SIGNOFF_RUN_ARGS) --out build/signoff/lpc_eco || status=1; \
+	if [ -s $(LPC_POINTS) ]; then $(MAKE) -k check-points check-points-cases || status=1; fi; \
 	$(MAKE) -k check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
 	exit $$status
 

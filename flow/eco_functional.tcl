@@ -104,8 +104,6 @@ foreach net [lsort -unique $::lpc_eco_touched] {
 }
 puts "eco: [llength $::lpc_eco_cells] cells added, $emptied nets emptied"
 
-write_verilog $results/5_eco_patched.v
-
 # placement
 # Each new cell starts at the middle of the cells that it connects to, the
 # ones placed before it included, and legalization moves only new cells,
@@ -139,6 +137,107 @@ foreach inst $::lpc_eco_cells {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
 }
+
+# timing of the patch
+# The patch comes from synthesis without wires, and a cone copied whole can
+# span the die: on the signed-off base, lane 7's new stop logic ran from the
+# trace writer at the east edge to its flop in the west, unbuffered, and
+# missed setup by 599.6 ps at SS. The repair may buffer and size only the
+# patch, so every other cell and every net without a patch pin is held, and
+# so are the leaf clock nets that the new flops joined.
+set_dont_use $::env(DONT_USE_CELLS)
+set patch [dict create]
+foreach inst $::lpc_eco_cells {
+  dict set patch [$inst getName] 1
+}
+set held {}
+set free_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial]} {
+    continue
+  }
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]]} {
+      set free [expr {[[$iterm getMTerm] getName] eq "CLK" ? -1 : max($free, 1)}]
+      if {$free < 0} {
+        break
+      }
+    }
+  }
+  if {$free == 1} {
+    lappend free_nets $net
+  } else {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+
+# A held cell's pins cannot take a buffer, so the old cells on free nets
+# stay free. Each keeps its master, which is put back after the repair.
+set neighbours [dict create]
+foreach net $free_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $patch [$inst getName]]} {
+      dict set neighbours [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $patch $name] && ![dict exists $neighbours $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "eco: [dict size $patch] patch cells, [llength $free_nets] nets and [dict size $neighbours] neighbour cells free for the repair"
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_design -verbose
+
+# Pin swaps and cloning stop the session on a held net (ODB-0372), so the
+# setup repair only swaps flavors, sizes and buffers.
+repair_timing -setup -setup_margin $::env(LPC_ECO_SETUP_MARGIN) -repair_tns 100 -sequence "vt_swap,sizeup,buffer" -skip_pin_swap -skip_gate_cloning -verbose
+
+# The hold cells are freed for hold repair alone.
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(LPC_ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
+report_worst_slack -max
+report_worst_slack -min
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set restored 0
+dict for {name master} $neighbours {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco: $restored neighbour cells given back their masters"
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set snapshot [odb::dbDatabase_create]
+odb::read_db $snapshot $eco_snapshot
+set old_block [[$snapshot getChip] getBlock]
+foreach inst [$block getInsts] {
+  if {![dict exists $patch [$inst getName]] && [$old_block findInst [$inst getName]] eq "NULL"} {
+    lappend ::lpc_eco_cells $inst
+  }
+}
+odb::dbDatabase_destroy $snapshot
+puts "eco: [expr {[llength $::lpc_eco_cells] - [dict size $patch]}] cells added by the repair"
+
+write_verilog $results/5_eco_patched.v
 
 # routing
 # Without flow/eco_route.tcl, or with less than 30 GB free, the new cells
