@@ -105,37 +105,75 @@ foreach net [lsort -unique $::lpc_eco_touched] {
 puts "eco: [llength $::lpc_eco_cells] cells added, $emptied nets emptied"
 
 # placement
-# Each new cell starts at the middle of the cells that it connects to, the
-# ones placed before it included, and legalization moves only new cells,
-# since every other cell is locked.
-foreach inst $::lpc_eco_cells {
+# A new cell goes three quarters of the way from its drivers to its loads,
+# taken in reverse order from the registers back, so that a cone copied
+# whole gathers at the register that it feeds. Placed at the mean of all its
+# neighbours, lane 7's stop logic zig-zagged across the die and still missed
+# setup by 116 ps after the repair, and placed on its loads alone, it needed
+# 107 repair buffers. Legalization later moves only new cells, since every
+# other cell is locked.
+proc lpc_pin_mean {inst outputs} {
   set xs {}
   set ys {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-      continue
-    }
-    if {[llength [$net getITerms]] > 32} {
+    if {$net eq "NULL" || [$iterm isOutputSignal] != $outputs || [$net getSigType] in {POWER GROUND CLOCK}} {
       continue
     }
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
-      if {$other_inst eq $inst || ![$other_inst isPlaced]} {
+      if {$other_inst eq $inst || ![$other_inst isPlaced] || (!$outputs && ![$other isOutputSignal])} {
         continue
       }
       lassign [$other_inst getLocation] x y
       lappend xs $x
       lappend ys $y
     }
+    if {$outputs} {
+      foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        if {$found} {
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
   }
   if {[llength $xs] == 0} {
-    utl::error FLW 969 "eco: no placed neighbour of [$inst getName]"
+    return {}
   }
-  set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
-  set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
-  $inst setLocation $x $y
+  return [list [expr {double([tcl::mathop::+ {*}$xs]) / [llength $xs]}] \
+    [expr {double([tcl::mathop::+ {*}$ys]) / [llength $ys]}]]
+}
+
+proc lpc_eco_place {inst} {
+  set loads [lpc_pin_mean $inst 1]
+  if {$loads eq {}} {
+    return 0
+  }
+  lassign $loads x y
+  set drivers [lpc_pin_mean $inst 0]
+  if {$drivers ne {}} {
+    set x [expr {0.75 * $x + 0.25 * [lindex $drivers 0]}]
+    set y [expr {0.75 * $y + 0.25 * [lindex $drivers 1]}]
+  }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  return 1
+}
+
+set unplaced [lreverse $::lpc_eco_cells]
+while {[llength $unplaced]} {
+  set waiting {}
+  foreach inst $unplaced {
+    if {![lpc_eco_place $inst]} {
+      lappend waiting $inst
+    }
+  }
+  if {[llength $waiting] == [llength $unplaced]} {
+    utl::error FLW 969 "eco: no placed load for [llength $waiting] cells, first [[lindex $waiting 0] getName]"
+  }
+  set unplaced $waiting
 }
 
 # timing of the patch
