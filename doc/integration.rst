@@ -11,16 +11,10 @@ whole block. The behaviour at the ports is defined in the Starnberg-LPC
 interface specification, and the budgets and the floorplan are derived in
 the Starnberg-LPC implementation plan.
 
-The views were last built by ``make handoff REV=base`` from the signed-off
-base layout (``runs/clean_signoff_2.rst``; hand-off at commit dbaaa74, 17
-minutes), which is called the hand-off run below. The pin table and the
-clock insertion figures come from that layout. The mean clock arrivals, the
-section Timing of the second layout, the IR figures and the open items of
-the views still give an earlier hand-off run on the second layout (flow
-variant ``fix``), and are not yet brought to the signed-off layout. On the
-signed-off layout the hand-off reports read setup +22.5 ps at SS and hold
-+8.2 ps at FF in the functional mode, and a static drop of 2.98% on VDD
-with the input activity of 0.1.
+The views of the base revision were built by ``make handoff REV=base``
+from the signed-off base layout (``runs/clean_signoff_2.rst``) at commit
+dbaaa74, which is called the hand-off run below. Every figure of the base
+revision in this guide comes from that run or from that layout's sign-off.
 
 Hand-off views
 --------------
@@ -119,12 +113,12 @@ sessions' input readers a bad file (a sequential library without the ICG's
 condition, a feed point off the M9 straps, a limits file without macro
 power), and each must stop its reader.
 
-The hand-off run took 19 min (1,140 s) on a shared machine under a load of
-about 19 on 15 cores. Extraction took 171 s for the three corners, the two
-SDC sessions with three corners each 333 s, the four timing reports 167 s,
-the IR analysis of both rails 261 s, and the abstract, the pin map and the
-three models 189 s. A second run of the same target took 21 min and wrote
-the same views byte for byte, apart from the date line of each SPEF.
+The hand-off run took 17 min on 15 cores with no other run beside it.
+Extraction took 128 s for the three corners, the two SDC sessions with three
+corners each 294 s, the four timing reports 122 s, the IR analysis of both
+rails 300 s, and the abstract, the pin map and the three models 129 s. An
+earlier layout's views, built twice by the same target, were equal byte for
+byte apart from the date line of each SPEF.
 
 Pins
 ----
@@ -260,8 +254,8 @@ every corner.
 The port delays count from the mean clock arrival at the registers, so the
 neighbors must launch and capture against that arrival. In the SDC each
 port delay names, as ``-reference_pin``, the register clock pin nearest the
-mean at every corner. The mean arrivals of the second layout are the same
-in both modes. From the hand-off run:
+mean at every corner. The mean arrivals are the same in both modes. From
+the hand-off run:
 
 .. list-table::
    :header-rows: 1
@@ -272,15 +266,15 @@ in both modes. From the hand-off run:
      - FF (ps)
      - reference pin
    * - ``core_clk``
-     - 272.5
-     - 218.2
-     - 191.4
-     - ``u_readback.g_group[0].entry[27]$_DFF_P_/CLK``
+     - 273.5
+     - 221.6
+     - 194.3
+     - ``u_qualifier.g_entry[28].entry_lane_mask[5]$_SDFFE_PN0P_/CLK``
    * - ``apb_clk``
-     - 74.3
-     - 57.7
-     - 48.8
-     - ``u_apb.req_wdata[6]$_DFFE_PP_/CLK``
+     - 68.6
+     - 53.0
+     - 44.9
+     - ``u_apb.req_wdata[17]$_DFFE_PP_/CLK``
 
 Resets
 ------
@@ -359,11 +353,11 @@ follows from them.
 The shares are the implementation plan's, section Timing budgets, at the
 937.5 ps period with 28 ps of setup uncertainty.
 
-Timing of the second layout
----------------------------
+Timing
+------
 
 The hand-off run's reports, each from its own corner with that corner's
-SPEF and the mode's SDC, give these figures for the second layout:
+SPEF and the mode's SDC, give these figures for the signed-off base layout:
 
 .. list-table::
    :header-rows: 1
@@ -372,43 +366,38 @@ SPEF and the mode's SDC, give these figures for the second layout:
      - check
      - corner
      - worst slack (ps)
-     - TNS (ps)
      - failing endpoints
      - worst endpoint
    * - func
      - setup
      - SS
-     - -35.6
-     - -105.3
-     - 13
-     - ``u_regfile.table_rdata[19]$_DFFE_PP_/D``
+     - +22.5
+     - 0
+     - ``u_readback.readback_word[24]$_SDFF_PN0_/D``
    * - func
      - hold
      - FF
-     - -4.8
-     - -37.1
-     - 14
-     - ``g_lane[4].u_trace.u_data_ram.u_macro/wd_in[68]``
+     - +8.2
+     - 0
+     - ``g_lane[1].u_checker.trace_data[3]$_DFF_P_/D``
    * - shift
      - setup
      - SS
-     - +5,414.5
+     - +5,415.3
      - 0
-     - 0
-     - ``u_apb.req_addr[7]$_DFFE_PP_/D``
+     - ``u_apb.req_addr[2]$_DFFE_PP_/D``
    * - shift
      - hold
      - FF
-     - -4.8
-     - -37.1
-     - 14
-     - ``g_lane[4].u_trace.u_data_ram.u_macro/wd_in[68]``
+     - +8.2
+     - 0
+     - ``g_lane[1].u_checker.trace_data[3]$_DFF_P_/D``
 
-These are the figures of sign-off's partial run on the same layout (setup
--35.6 ps on 13 endpoints, hold -4.8 ps on 14 in either mode), so the
-standalone SDC times the block as the project's constraints do. The second
-layout also has 10 pins over the 320 ps slew limit at SS in that run, which
-the hand-off reports do not cover.
+Sign-off of the same layout reads setup +22.5 ps at SS on the same path and
+hold +7.9 ps (+8.5 ps at FF in the functional mode), so the standalone SDC
+times the block as the project's constraints do. The hand-off reports give
+slack alone, and the slew and capacitance limits rest on sign-off, which
+found no pin over them.
 
 Supplies and feed points
 ------------------------
@@ -450,9 +439,9 @@ and the layer and via resistances of the database, with M8 and M9 from the
 extraction rules and V9 at V8's 6.3 ohm, since the platform's RC settings
 stop at V8. No workload
 is read there: every input toggles in a tenth of its clock's cycles, which
-gives 164.0 mW for the cells and the macros' Liberty views, and the
+gives 164.1 mW for the cells and the macros' Liberty views, and the
 specification's 72 mW of macro write power is added on the macros. Sign-off
-analyzed the clean-checkout layout with the bench's workload at 165.6 mW.
+analyzed the same layout with the bench's workload at 167.6 mW.
 
 .. list-table::
    :header-rows: 1
@@ -461,16 +450,18 @@ analyzed the clean-checkout layout with the bench's workload at 165.6 mW.
      - power (mW)
      - ``VDD`` worst drop
      - ``VSS`` worst rise
-   * - hand-off run, second layout
+   * - hand-off run, signed-off base layout
      - 236
-     - 20.1 mV (2.87%), 8.4 mV on average
-     - 19.6 mV (2.80%), 7.2 mV on average
-   * - sign-off, clean-checkout layout
-     - 165.6
-     - 2.11%, one figure for both rails
+     - 20.8 mV (2.98%), 8.1 mV on average
+     - 20.3 mV (2.90%), 7.1 mV on average
+   * - sign-off, signed-off base layout
+     - 167.6
+     - 1.78%, one figure for both rails
      -
 
-Both rails stay inside 21 mV in the hand-off run, by 0.9 and 1.4 mV.
+Both rails stay inside 21 mV in the hand-off run, by 0.2 and 0.7 mV. That
+run charges every macro with the full write power and every input with an
+activity of 0.1, so it bounds the workload's drop from above.
 
 Scan
 ----
@@ -543,40 +534,14 @@ finished and its views built.
 Open items
 ----------
 
-The block is not signed off. These items stand open against the
-clean-checkout layout, each with its figure from that layout's sign-off run
-or ``make check-insertion``:
+The base revision is signed off (SIGNOFF PASS, ``runs/clean_signoff_2.rst``).
+Its views leave these points open:
 
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - state
-   * - setup slack
-     - -51.3 ps at SS on 3 of 30,802 endpoints, readback entry registers behind two hold cells used as wire buffers, with hold met (+4.7 ps at FF)
-   * - clocks
-     - port registers up to 70.4 ps from the mean arrival at SS against 46.9 ps, and clock-pin slew 134.6 ps at TT against 60 ps
-   * - clock insertion delay
-     - 390.2 ps at SS against 350 ps (332.9 ps at TT, 306.1 ps at FF)
-   * - electrical
-     - 32 pins over the 320 ps slew limit at SS and 7 over the capacitance limit
-   * - routing, DRC and LVS
-     - 31,943 router markers, 23,711 DRC violations and 12 M2 shapes missing from the GDS, all from the routed-database ECO's route inside its own session
-   * - record
-     - no whole sign-off run has been recorded
-
-The views themselves leave these points open:
-
-* They come from the second layout, which has 2 M4 spacing markers where
-  its stacked ring macros abut. It predates the 1 um gap between those
-  macros, the clock balancing and the M5 clock routing of the current flow.
-* The IR reports use an input activity of 0.1, not the bench's workload,
-  so their power and drop are above sign-off's (see Supplies and feed
-  points).
+* The IR reports use an input activity of 0.1 and the full macro write
+  power, not the bench's workload, so their power and drop are above
+  sign-off's (see Supplies and feed points).
 * The Liberty models cover the functional mode only, and their macro timing
   rests on the fakeram's typical view.
-* The second layout misses setup by 35.6 ps at SS and hold by 4.8 ps at FF
-  (see Timing of the second layout), and sign-off's partial run found 10
-  pins over the slew limit at SS. The hand-off reports give slack alone.
+* The hand-off reports give slack alone. The slew and capacitance limits
+  rest on sign-off.
 * The netlist has no supply connections.
-* The ECO revision's views have not been built.

@@ -45,6 +45,84 @@ the ECO yet. The new flops sit at x 17 to 39 um and y 117 to 131 um, beside
 the lanes' control logic, and a few new gates were placed far east (x over
 320 um), which the timing of the routed ECO has to show.
 
+ECO on the signed-off base
+--------------------------
+
+``make signoff-eco`` ran in the clean clone of the signed-off base
+(``clean_signoff_2.rst``) on its final routed database. The patch was the
+same as on the second layout apart from its size: 296 cells added (8
+flops) and 137 removed, 21 nets rewired, 29 points copied whole, and
+``make eco-count`` passed at 296 of 400. Alone on the machine, the
+incremental detailed route of the 665 touched nets took 4 threads and 33 GB
+and ended without a marker after five iterations (4,069 markers after the
+first, 29 minutes for each full pass).
+
+Its sign-off (without ``--record``) passed 26 checks, LVS, routing,
+``frozen`` and ``rtl`` among them, and failed ``slack``, ``electrical``,
+``equiv`` and ``record``:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.59961 ns (at least 0), g_lane[7].u_trace.write_slot[2]$_DFF_P_/QN
+        to g_lane[7].u_trace.stopped$_SDFFE_PN0P_/D; 523 of 30648 endpoints miss, by 32.3 ns in all
+   fail slew/func/SS: 93 pins over; worst eco_fn_cell400/C 0.7397 ns (at most 0.32)
+   error registers: 1 of 13442 registers' next states are undecided: g_lane[5].u_checker.syndrome[2]
+
+The stage had no timing repair. Each new cell sat at the mean of the cells
+that it connects to, so that a cone copied whole spread between its
+sources and its register. Lane 7's stop logic ran from the trace writer's
+slot registers at the east edge to a gate at x = 76 um, back to x = 188 um
+and then to its flop in the west, unbuffered, with 514 to 628 ps of slew.
+The register file's read mux and write decode, which the patch also copies,
+gave 330 of the 523 failing endpoints from ``u_regfile.access_addr``.
+
+The stage now repairs the patch alone before it routes: every cell of the
+routed database and every net without a patch pin is held (dont_touch),
+and so are the leaf clock nets that the new flops joined; old cells on the
+patch's nets stay free, since a held pin takes no buffer (RSZ-3006), and
+get their masters back afterwards. ``repair_design`` fixes slew and
+capacitance, ``repair_timing`` swaps flavors, sizes and buffers (pin swaps
+and cloning stopped the session on a held net, ODB-0372), and a hold repair
+follows. Placement trials with the router left out, on the same patch and
+with parasitics estimated from placement, decided where new cells go:
+
+.. list-table::
+   :header-rows: 1
+
+   * - placement of a new cell
+     - setup at SS before repair (ps)
+     - after repair (ps)
+     - cells added by the repair
+   * - mean of its neighbours, once
+     - -605.4
+     - -116.4
+     - 83
+   * - median of its neighbours, 8 passes
+     - -1,238.8
+     - not finished (ODB-0372)
+     - 143 buffers by ``repair_design``
+   * - mean of its neighbours, 20 passes
+     - -518.8
+     - -101.5
+     - 70
+   * - mean of its loads, from the registers back
+     - -467.1
+     - -1.1
+     - 107
+   * - 3/4 loads and 1/4 drivers, from the registers back
+     - -407.8
+     - -1.1
+     - 52
+   * - 1/2 loads and 1/2 drivers, from the registers back
+     - -349.4
+     - -32.6
+     - 33
+
+Each figure after repair is the one after the old cells got their masters
+back. With 296 patch cells the limit of 400 leaves 104 for the repair, so
+placing on the loads alone would have broken it. The stage places each new
+cell three quarters of the way from its drivers to its loads.
+
 Mutants
 -------
 
