@@ -153,7 +153,7 @@ ECO revision
 
 The follow-burst ECO was worked through the interface specification and
 the plan in the same way. E1 and E2 changed the specification and the
-plan. E3 is open.
+plan. E3 and E4 are open.
 
 .. list-table::
    :header-rows: 1
@@ -178,4 +178,9 @@ plan. E3 is open.
      - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it. With ``patience = 4`` the same register stayed undecided: the limit that stops it is not a time-out.
      - moderate
      - ``make check-points`` proves each register that ``equiv`` lists as undecided (its ``points.txt``) by a BDD of the two cones, cut at the registers, ports and macro outputs that both netlists name (``scripts/check_points.py``). A parity tree's BDD grows linearly with its inputs however the two syntheses grouped them. On the second layout's ECO it proved the register equal (40 leaves). ``make check-points-cases`` gives it a netlist whose register reads another register's input, and a list with an output point, and both must fail.
-     - Open. Sign-off's ``equiv`` on the ECO of the clean-checkout base; where it still leaves registers undecided, the item stays in ``signoff/pending`` with a reason that starts with 'tool:', and ``make check-points`` stands in.
+     - Open. On the ECO of the signed-off base, sign-off's ``equiv`` left the same register undecided, and ``make check-points`` proved it equal. The item stays in ``signoff/pending`` (``lpc_eco:equiv``) with a reason that starts with 'tool:', and ``make check-points`` stands in.
+   * - E4
+     - Copied into the signed-off base without a timing repair, each new cell at the mean of its neighbours, the patch missed setup by 599.6 ps at SS on 523 endpoints and put 93 pins over the slew limit. Lane 7's stop logic zig-zagged between the trace writer at the east edge and its flop in the west, and the register file's copied read mux and decode took 330 of the endpoints.
+     - serious
+     - The ECO stage places each new cell three quarters of the way from its drivers to its loads, from the registers back, and repairs the patch alone before routing, with every other cell and net held. In placed trials this gave -1.1 ps (estimated) with 52 repair cells, against -116.4 ps with 83 for the mean placement and 107 cells (over the limit) for placement on the loads alone.
+     - Open. The routed ECO (348 of 400 cells) misses setup by 42.0 ps at SS on 8 endpoints and slew on 2 pins at SS (``lpc_eco:slack`` and ``lpc_eco:electrical`` in ``signoff/pending``), since the repair saw placement estimates and the routed wires are longer. A repair round on the routed ECO database is the next step.

@@ -508,28 +508,44 @@ are those of the base revision, so the pin map, the port budgets and the
 feed points above stand for both.
 
 Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
-once its layout is finished. The functional ECO stage (``make eco``) writes
-that layout as variant ``ecofn`` unless told otherwise, and the hand-off
-reads the same variant.
+from the functional ECO stage's layout (``make eco``, variant ``ecofn``).
+They were built from the ECO of the signed-off base at commit fdd5f02 in 20
+minutes, and all seven bad cases failed as expected. The ECO revision is not
+signed off (see Open items).
 
 .. list-table::
    :header-rows: 1
 
    * - item
+     - base revision
      - ECO revision
-   * - layout, netlist and parasitics
-     - not yet built
-   * - setup at SS and hold at FF
-     - not yet built
-   * - clock insertion delay and mean arrival
-     - not yet built
-   * - IR drop
-     - not yet built
-   * - abstract and timing models
-     - not yet built
+   * - cells added and removed by the ECO
+     -
+     - 348 added (8 flops), 137 removed, none moved
+   * - setup at SS, functional mode
+     - +22.5 ps
+     - -42.0 ps on 8 endpoints, TNS -142.5 ps
+   * - hold at FF, both modes
+     - +8.2 ps
+     - +6.8 ps
+   * - ``core_clk`` mean arrival at SS / TT / FF
+     - 273.5 / 221.6 / 194.3 ps
+     - 275.9 / 223.6 / 196.2 ps
+   * - ``core_clk`` register insertion at SS / TT / FF
+     - 215.0 to 319.7 / 175.9 to 259.6 / 153.7 to 229.7 ps
+     - 218.5 to 324.6 / 176.3 to 265.7 / 154.1 to 235.3 ps
+   * - IR drop of the hand-off reports, ``VDD`` / ``VSS``
+     - 2.98% / 2.90%
+     - 3.04% / 2.94%
+   * - power of the hand-off reports (cells and Liberty macro power)
+     - 164.1 mW
+     - 165.2 mW
 
-These figures will be added when the ECO revision's layout has been
-finished and its views built.
+The ECO routed 1,128 nets again, some of them clock nets beside the patch,
+so the ECO revision's clock arrivals differ from the base's by up to 6 ps.
+Its SDC names another reference register for ``core_clk``
+(``u_qualifier.g_entry[31].entry_class_mask[1]$_SDFFE_PN0P_/CLK``), and the
+chip must use each revision's own SDC and Liberty models.
 
 Open items
 ----------
@@ -545,3 +561,14 @@ Its views leave these points open:
 * The hand-off reports give slack alone. The slew and capacitance limits
   rest on sign-off.
 * The netlist has no supply connections.
+
+The ECO revision leaves these open:
+
+* Setup misses by 42.0 ps at SS on 8 endpoints, on paths through the patch
+  (lane 4's slot registers to its ``follow`` flop), and 2 pins of the patch
+  are over the 320 ps slew limit at SS.
+* Its hand-off IR report reads 3.04% on ``VDD``, over the 3% limit, with the
+  input activity of 0.1 and the full macro write power. Sign-off reads
+  1.79% with the workload.
+* Sign-off's equivalence check leaves one register undecided, which the
+  project's own BDD proof shows equal.

@@ -123,6 +123,55 @@ back. With 296 patch cells the limit of 400 leaves 104 for the repair, so
 placing on the loads alone would have broken it. The stage places each new
 cell three quarters of the way from its drivers to its loads.
 
+With the new placement and the repair (commit fdd5f02), the stage ran
+again on the same source database. Its steps after the patch were run one
+by one, with the patch file that ``make eco`` had written at commit 899150f
+from the same database and synthesis (``flow/eco_patch.py`` is the same in
+both commits). The repair added 52 cells, and the route of 717 nets took 80
+minutes (4,894 markers after the first pass, none after the fifth).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - ``make eco-count``
+     - pass, 348 of 400 (296 patch cells, 52 repair cells), 137 removed, none moved or resized
+   * - flow's final report (slow corner)
+     - setup -42.0 ps, TNS -142.5 ps
+   * - sign-off (``--record``)
+     - 26 checks passed, ``slack``, ``electrical`` and ``equiv`` failed
+   * - setup at SS / TT / FF
+     - -42.0 ps on 8 endpoints / +165.7 ps / +229.6 ps
+   * - hold at FF
+     - +6.8 ps
+   * - slew
+     - 2 pins over 320 ps at SS (``eco_fn_cell374/C`` 386 ps), 1 at TT
+   * - equiv
+     - 1 of 13,442 registers undecided (``g_lane[5].u_checker.syndrome[2]``), proved equal by ``make check-points``
+   * - ``make check-insertion``
+     - 324.6 / 265.7 / 235.3 ps at SS / TT / FF
+   * - ``make scan-shift``, ``make xcheck-final``
+     - pass, 13,438 flops in 16 chains; no control output unknown
+   * - power, IR
+     - 167.7 mW, 1.79%
+   * - ``make handoff REV=eco``
+     - 20 min, 7 bad cases fail as expected; IR report 3.04% on VDD
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.04204 ns (at least 0), g_lane[4].u_trace.write_slot[1]$_DFF_P_/QN
+        to g_lane[4].u_trace.follow$_SDFFE_PP0P_/D; 8 of 30648 endpoints miss, by 0.1425 ns in all
+   fail slew/func/SS: 2 pins over; worst eco_fn_cell374/C 0.3861 ns (at most 0.32),
+        eco_fn_cell130/C 0.3374 ns (at most 0.32)
+
+The worst path runs through six gates of the patch with slews of 100 to
+130 ps on LVT cells, which the repair had judged at -1.1 ps from placement
+estimates. The remaining misses need a repair round on the routed ECO
+database, from its extraction, restricted to the patch as before. It was
+not run: each full pass of the incremental detailed route over this die
+takes 30 to 40 minutes at 4 threads and 33 GB.
+
 Mutants
 -------
 

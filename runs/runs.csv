@@ -38,3 +38,7 @@ clean2,route eco,22.1,0.0,10.2,0,0,,first round: 10 slew buffers in 9 nets; 15 V
 clean2,sign-off,22.5,0.0,-7.1,0,1,10735,whole signoff run after the first ECO round: setup +22.5 ps at SS; hold -7.1 ps at FF on 1 endpoint (a scan input that the first round's slew buffer left on a short stub); 1 V1.S.2 marker; insertion 319.5 / 259.5 / 229.3 ps at SS / TT / FF with the final extraction; 167.6 mW; IR 1.78%
 clean2,route eco round 2,22.5,0.0,10.6,0,,,second round from a new extraction: it read hold -7.15 ps as sign-off did; 1 hold buffer; the clock leaf net at the V1.S.2 marker routed again; 3 nets to route
 clean2,sign-off,22.5,0.0,7.9,0,0,10735,after the second ECO round (2c47ebd): 32 of 64319 nets rerouted; SIGNOFF PASS (28 checks; signoff.csv recorded); hold +8.5 ps at FF func; insertion 319.7 / 259.6 / 229.7 ps at SS / TT / FF with the final extraction; port registers within 31.4 ps; 167.6 mW; IR 1.78%; own checks pass (clean_signoff_2.rst)
+ecofn,sign-off,-599.6,-32300.0,,0,0,,follow-burst ECO on the signed-off base without a patch repair (flow at 54bc3e9): 296 cells added; 523 endpoints miss; 93 slew pins at SS; equiv 1 register undecided (eco_follow_burst.rst)
+ecofn_t,eco placement,-116.4,,-23.7,,,,patch repair with the mean placement; placement estimate; 83 repair cells
+ecofn_y,eco placement,-1.1,,-23.7,,,,patch repair with new cells 3/4 of the way from drivers to loads; placement estimate; 52 repair cells
+ecofn,sign-off,-42.0,-142.5,6.8,0,0,10761,ECO on the signed-off base with the patch repair (fdd5f02): 348 of 400 cells; 2 slew pins at SS; equiv 1 register undecided and proved by check-points; insertion 324.6 / 265.7 / 235.3 ps; 167.7 mW; IR 1.79%

@@ -36,55 +36,62 @@ on their bad cases: insertion 319.7 / 259.6 / 229.7 ps at SS / TT / FF with
 the final extraction, scan shift through all 16 chains, the four-state
 check, the floorplan, the SLVT share and the reroute comparison.
 
-Still open:
+The ECO revision (the clean burst after each logged error, in
+`eco/follow_burst.patch`) is laid out but not signed off. `make eco` ran on
+the signed-off base's routed database in the same clone at commit fdd5f02
+(`runs/eco_follow_burst.rst`): 348 cells added (8 of them registers) and
+137 removed, none moved, with the clock network unchanged but for the 8 new
+sinks. `signoff run signoff/lpc_eco.toml --record` passed 26 checks (LVS,
+DRC, routing, frozen, clocks, IR, rtl, gatesim, bench, coverage and mutants
+among them) and failed three, each now a row of `signoff/pending`:
 
-* The ECO revision (the clean burst after each logged error, in
-  `eco/follow_burst.patch`) passes its testbench (12 runs, 546.1 Gb/s),
-  coverage and mutants in CI, and `make eco` copies its changed registers'
-  cones into the base's routed database (294 cells added, 8 of them
-  registers, and 134 removed on the trunk layout `trk2`). Its changed nets
-  have not been routed to the end: on `trk2` the kernel stopped the
-  detailed route for memory in its second pass beside a whole-layout route,
-  and in the clean-checkout run it was stopped when the base needed its
-  second ECO round. So it has no fill, GDS, timing, DRC, LVS or sign-off
-  run yet (`signoff/pending`, row `eco-revision`). On the second layout,
-  sign-off's `equiv` left one register undecided, which `make check-points`
-  (a BDD proof of the two cones) showed equal.
-* The ECO revision's mutant draw passes its bars with two survivors in the
-  patched trace writer, which no test answers yet: `~rb_done` stuck at 1 in
-  `rb_req & ~write_cycle & ~rb_done` (`read_go`, line 271 of the patched
-  `lpc_trace_writer.sv`) and `~post_done` stuck at 1 in `post_step` (line
-  229). The base revision's draw has none.
-* `make handoff REV=base` ran on the signed-off layout (its 7 bad cases
-  fail as expected), and the integration guide's pin table and insertion
-  figures come from it; the guide's mean arrivals, timing and IR sections
-  still show the second layout. The ECO revision has no views. Release 1.0
-  is not made.
-* Hold at global route reaches +15.5 ps against the flow's 20 ps margin,
-  limited by thousands of scan inputs (`runs/runs.csv`, variant `trk3h`);
-  sign-off hold passes.
+* `slack`: setup -42.0 ps at SS on 8 of 30,648 endpoints, on paths through
+  the patch (lane 4's slot registers to its new `follow` flop). The stage's
+  repair of the patch read -1.1 ps with parasitics estimated from placement.
+* `electrical`: 2 pins of the patch over the 320 ps slew limit at SS (386
+  ps at most) and 1 at TT.
+* `equiv` (a 'tool:' row): one register of an unchanged lane stays
+  undecided, as on the earlier ECO trial; `make check-points`, the project's
+  BDD proof, stands in and proved it equal.
+
+Still open besides:
+
+* Release 1.0 is not made, since the ECO revision is open.
 * The hold-buffer count (2,817) did not fall against the previous clean run
-  (2,721), though the repair at global route now ends at +15.5 ps where it
-  ended at -30.8 ps.
+  (2,721), and hold at global route reaches +15.5 ps against the flow's
+  20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
+  variant `trk3h`); sign-off hold passes.
+* The ECO revision's hand-off IR report, with an input activity of 0.1 and
+  the full macro write power, reads 3.04% on VDD, over the 3% limit; sign-off's
+  IR with the workload reads 1.79%.
+* The ECO revision's mutant draw leaves two survivors in the patched trace
+  writer (`~rb_done` and `~post_done` stuck at 1). Neither can change an
+  output, and `make eco-mutant-proofs` (in CI) proves both equivalent by
+  PDR; sign-off's draw still counts them as survivors.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
-| cross-trigger latency | at most 7 core cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | clean checkout, 2c47ebd, sign-off |
-| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | clean checkout, 2c47ebd, sign-off |
-| clock insertion delay | at most 350 ps at every corner | 319.7 ps at SS, 259.6 ps at TT, 229.7 ps at FF | clean checkout, 2c47ebd, `make check-insertion` with the final extraction |
-| port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | clean checkout, 2c47ebd, sign-off `clocks` |
-| SLVT share | at most 28% of cells | 9.7% | synthesis of the frozen RTL, `make check-vt` |
-| power | about 166 mW (plan, section Power) | 167.6 mW at TT, 132.0 mW of it in the macros (estimate) | clean checkout, 2c47ebd, sign-off `power` |
-| static IR drop | at most 3% per rail | 1.78% | clean checkout, 2c47ebd, sign-off `ir` |
-| DRC, LVS | none | none; LVS equal | clean checkout, 2c47ebd, sign-off |
-| routing | no violation | no marker | clean checkout, 2c47ebd, sign-off |
-| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | clean checkout, 2c47ebd, `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | clean checkout, 2c47ebd, `make xcheck-final` |
-| cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | synthesis, variant `q35` |
-| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | `signoff run --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | `signoff run --only mutants` |
+Base figures come from the clean checkout at 2c47ebd, ECO figures from the
+ECO run at fdd5f02 on that layout.
+
+| target | limit | base revision | ECO revision | run |
+|---|---|---|---|---|
+| throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
+| cross-trigger latency | at most 7 core cycles | 6 cycles | 6 cycles | bench, every run |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | WNS -42.0 ps, 8 endpoints (open) | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | +6.8 ps | sign-off `slack` |
+| clock insertion delay | at most 350 ps at every corner | 319.7 / 259.6 / 229.7 ps at SS / TT / FF | 324.6 / 265.7 / 235.3 ps | `make check-insertion` with the final extraction |
+| port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 9.7% | 10.1% | `make check-vt` (ECO: `scripts/check_vt.py` on the patched synthesis) |
+| power | about 166 mW (plan, section Power) | 167.6 mW at TT, 132.0 mW of it in the macros (estimate) | 167.7 mW, 132.1 mW in the macros | sign-off `power` |
+| static IR drop | at most 3% per rail | 1.78% | 1.79% | sign-off `ir` |
+| DRC, LVS | none | none; LVS equal | none; LVS equal | sign-off |
+| routing | no violation | no marker | no marker | sign-off |
+| ECO size | at most 400 cells added or moved | | 348 added, 0 moved | `make eco-count`, sign-off `goals` |
+| slew | at most 320 ps | no pin over | 2 pins at SS, 1 at TT (open) | sign-off `electrical` |
+| scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | all 16 shift, 13,438 flops | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
+| cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | 50,169 logic cells | synthesis, variant `q35`; sign-off `size` |
+| coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
+| mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
 are estimates. The block is flat, so no timing across levels needs joining,
@@ -125,6 +132,7 @@ must fail.
 | `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
 | `make eco` | the follow-burst ECO on the base's routed database, with its cell count (`make eco-count`) |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
+| `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
 
@@ -146,3 +154,9 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 | `doc/verification.rst` | the testbench runs |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `signoff/pending` | every open sign-off item with its figure |
+
+## Release
+
+Release 1.0 is not made. It waits for the ECO revision's three open items
+in `signoff/pending`; its run is `make signoff` for both revisions from a
+clean checkout, followed by `signoff run --release` on each.
