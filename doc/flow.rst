@@ -601,6 +601,34 @@ steps in sessions of their own (variant ``eco2``), the layout was clean, but
 setup at SS fell from -35.6 to -82.5 ps on 21 endpoints, because every
 route had changed and the slew repair had taken hold cells as wire buffers.
 
+Functional ECO
+--------------
+
+``make eco`` applies the ECO revision to a copy of the base's routed
+database (variant ``ecofn``). ``flow/eco_patch.py`` compares the layout's
+netlist with the synthesis of the patched RTL, copies or rewires the cones
+of the changed registers and proves every cut and point with Yosys SAT.
+``flow/eco_functional.tcl`` then makes the edits and places, repairs and
+routes the patch:
+
+#. Each new cell is placed three quarters of the way from the mean of its
+   drivers to the mean of its loads, working back from the registers, so
+   that a cone copied whole gathers at the register that it feeds.
+#. The patch alone is repaired with parasitics estimated from placement.
+   Every other cell, every net without a patch pin and the leaf clock nets
+   of the new flops are held. The old cells on the patch's nets stay free,
+   because a held pin takes no buffer, and get their masters back after the
+   repair. ``repair_design`` is followed by a setup repair that swaps
+   flavors, sizes and buffers, without pin swaps or cloning (both stopped
+   the session with ODB-0372 on a held net), and by a hold repair.
+#. ``flow/eco_route.tcl`` legalizes the new cells with every other cell
+   locked and routes the touched nets, as for the timing ECO.
+
+``make eco-count`` then counts the added, removed, moved and resized cells
+and the clock network against the source database, and fails above 400
+cells or on any change to the clock network but new sinks on existing leaf
+nets. The steps after routing are the stock ``do-finish`` and ``do-gds``.
+
 Floorplan check
 ---------------
 
