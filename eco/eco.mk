@@ -47,13 +47,14 @@ LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4
 LPC_ECO_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	$(if $(shell grep -s eco/eco.mk $(firstword $(MAKEFILE_LIST))),,-f $(LPC_ECO_MK))
 
-.PHONY: eco eco-finish eco-count eco-count-cases
+.PHONY: eco eco-timing eco-finish eco-count eco-count-cases
 
 eco: $(LPC_ECO_SYNTH)
 	mkdir -p $(LPC_ECO_RESULTS)
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_source.odb
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.sdc $(LPC_ECO_RESULTS)/5_eco_source.sdc
-	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc
+	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc \
+		$(LPC_ECO_RESULTS)/5_eco_round1.odb $(LPC_ECO_RESULTS)/5_eco_timing.spef $(LPC_ECO_RESULTS)/5_eco_timed.v
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
@@ -65,10 +66,26 @@ eco: $(LPC_ECO_SYNTH)
 	grep -q "^eco: saved" $(LPC_ECO_LOGS)/5_4_eco_functional.log
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_patched.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_4_eco_check.log
+	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
+		$(LPC_ECO_MAKE) eco-timing; \
+	fi
 	$(LPC_ECO_MAKE) eco-count
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
 		$(LPC_ECO_MAKE) eco-finish; \
 	else echo "eco: the changed nets are not routed, so fill and GDS are left out"; fi
+
+# timing round on the routed ECO: the patch alone is repaired again from the
+# routed database's own extraction, and the nets that it changed are routed
+# (flow/eco_timing.tcl); the patch's function is checked again after it
+eco-timing:
+	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_extract \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=extract
+	echo 500 > /proc/self/oom_score_adj; \
+	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair
+	grep -q "^eco timing: saved" $(LPC_ECO_LOGS)/5_6_eco_timing.log
+	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_timed.v --target $(LPC_ECO_SYNTH) \
+		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_6_eco_timing_check.log
 
 eco-finish:
 	$(LPC_ECO_RUN) do-finish

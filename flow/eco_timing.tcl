@@ -1,0 +1,154 @@
+# timing round of the functional ECO, on its routed database
+# The functional ECO repairs its patch with parasitics estimated from
+# placement. Routed, the copied cones' wires are longer: on the signed-off
+# base, sign-off then read setup -42.0 ps at SS on 8 endpoints and 2 slew
+# pins over the limit, all on paths through the patch. This round reads the
+# routed ECO's own extraction and repairs the patch alone again, with every
+# other cell and net held as in the first round, then routes the nets that
+# it changed.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set spef $results/5_eco_timing.spef
+set eco_snapshot $results/5_eco_round1.odb
+
+# extraction
+# Extraction rewrites the wires, so it runs in a session of its own, and the
+# routed database is kept as it is for the comparison after routing.
+if {$::env(LPC_ECO_STEP) eq "extract"} {
+  file copy -force $results/5_route.odb $eco_snapshot
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
+
+# timing
+# Read back from the SPEF for each corner, as the timing ECO of the base
+# does. Nets that the repair changes lose their extracted parasitics and
+# are estimated by the repairs; a session that estimated every net from
+# placement first stopped at the first repair (EST-0104, inconsistent
+# parasitics state).
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+proc report_eco_timing {stage} {
+  puts "eco timing: $stage"
+  report_tns
+  report_wns
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_eco_timing "routed, extracted"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
+report_check_types -max_slew -violators
+
+# the patch
+# Every cell that the start database of the ECO lacks belongs to the patch:
+# the copied cones and the first round's repair cells.
+set source_db [odb::dbDatabase_create]
+odb::read_db $source_db $results/5_eco_source.odb
+set source_block [[$source_db getChip] getBlock]
+remove_fillers
+set patch [dict create]
+foreach inst [$block getInsts] {
+  if {[$source_block findInst [$inst getName]] eq "NULL"} {
+    dict set patch [$inst getName] 1
+  }
+}
+odb::dbDatabase_destroy $source_db
+puts "eco timing: [dict size $patch] patch cells"
+global_route -start_incremental
+
+# held cells and nets, as in the first round
+# Only nets with a pin of the patch are free, except the leaf clock nets
+# that the new flops joined. The old cells on free nets stay free, since a
+# held cell's pins cannot take a buffer, and get their masters back after
+# the repair.
+set_dont_use $::env(DONT_USE_CELLS)
+set held {}
+set free_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch] || [$net isSpecial]} {
+    continue
+  }
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $patch [[$iterm getInst] getName]]} {
+      set free [expr {[[$iterm getMTerm] getName] eq "CLK" ? -1 : max($free, 1)}]
+      if {$free < 0} {
+        break
+      }
+    }
+  }
+  if {$free == 1} {
+    lappend free_nets $net
+  } else {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set neighbours [dict create]
+foreach net $free_nets {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $patch [$inst getName]]} {
+      dict set neighbours [$inst getName] [[$inst getMaster] getName]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $patch $name] && ![dict exists $neighbours $name] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+puts "eco timing: [llength $free_nets] nets and [dict size $neighbours] neighbour cells free for the repair"
+
+# repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_design -slew_margin $::env(LPC_ECO_SLEW_MARGIN) -cap_margin $::env(LPC_ECO_SLEW_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(LPC_ECO_SETUP_MARGIN) -repair_tns 100 \
+  -sequence "vt_swap,sizeup,buffer" -skip_pin_swap -skip_gate_cloning -verbose
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $::env(LPC_ECO_HOLD_MARGIN) -verbose
+set_dont_use $hold_cells
+
+foreach object $held {
+  $object setDoNotTouch 0
+}
+set restored 0
+dict for {name master} $neighbours {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $master} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr restored
+  }
+}
+puts "eco timing: $restored neighbour cells given back their masters"
+report_eco_timing "after repair, changed nets estimated"
+
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco timing: $added cells added by the repair"
+write_verilog $results/5_eco_timed.v
+
+# routing of the changed nets, against the first round's routed database
+set eco_nets_file $::env(REPORTS_DIR)/5_eco_timing_nets.txt
+source $::env(LPC_FLOW)/eco_route.tcl
+
+orfs_write_db $results/5_eco.odb
+orfs_write_db $results/5_route.odb
+puts "eco timing: saved routed database"
