@@ -41,6 +41,9 @@ eco-synth: eco-rtl
 # block and write the GDS.
 LPC_ECO_SOURCE  ?= $(LPC_VARIANT)
 LPC_ECO_VARIANT ?= ecofn
+LPC_ECO_ROUND   ?= route
+# setup margin of the flavor-swap round (ps): the paths within it are sped up
+export LPC_ECO_SWAP_MARGIN ?= 10
 LPC_ECO_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4
@@ -54,7 +57,7 @@ eco: $(LPC_ECO_SYNTH)
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_source.odb
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.sdc $(LPC_ECO_RESULTS)/5_eco_source.sdc
 	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc \
-		$(LPC_ECO_RESULTS)/5_eco_round1.odb $(LPC_ECO_RESULTS)/5_eco_timing.spef $(LPC_ECO_RESULTS)/5_eco_timed.v
+		$(LPC_ECO_RESULTS)/5_eco_before_*.odb $(LPC_ECO_RESULTS)/5_eco_*.spef $(LPC_ECO_RESULTS)/5_eco_timed.v
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
@@ -67,25 +70,27 @@ eco: $(LPC_ECO_SYNTH)
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_patched.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_4_eco_check.log
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
-		$(LPC_ECO_MAKE) eco-timing; \
+		$(LPC_ECO_MAKE) eco-timing LPC_ECO_ROUND=route; \
+		$(LPC_ECO_MAKE) eco-timing LPC_ECO_ROUND=swap; \
 	fi
 	$(LPC_ECO_MAKE) eco-count
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
 		$(LPC_ECO_MAKE) eco-finish; \
 	else echo "eco: the changed nets are not routed, so fill and GDS are left out"; fi
 
-# timing round on the routed ECO: the patch alone is repaired again from the
-# routed database's own extraction, and the nets that it changed are routed
-# (flow/eco_timing.tcl); the patch's function is checked again after it
+# timing rounds on the routed ECO (flow/eco_timing.tcl), each from the
+# routed database's own extraction: LPC_ECO_ROUND=route repairs the patch
+# alone and routes the nets that it changed, LPC_ECO_ROUND=swap only swaps
+# flavors; the patch's function is checked again after each
 eco-timing:
-	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing_extract \
-		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=extract
+	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_$(LPC_ECO_ROUND)_extract \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=extract LPC_ECO_ROUND=$(LPC_ECO_ROUND)
 	echo 500 > /proc/self/oom_score_adj; \
-	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_timing \
-		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair
-	grep -q "^eco timing: saved" $(LPC_ECO_LOGS)/5_6_eco_timing.log
+	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_$(LPC_ECO_ROUND) \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair LPC_ECO_ROUND=$(LPC_ECO_ROUND)
+	grep -q "^eco timing: saved" $(LPC_ECO_LOGS)/5_6_eco_$(LPC_ECO_ROUND).log
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_timed.v --target $(LPC_ECO_SYNTH) \
-		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_6_eco_timing_check.log
+		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_6_eco_$(LPC_ECO_ROUND)_check.log
 
 eco-finish:
 	$(LPC_ECO_RUN) do-finish

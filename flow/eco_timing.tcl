@@ -1,21 +1,28 @@
-# timing round of the functional ECO, on its routed database
+# timing rounds of the functional ECO, on its routed database
 # The functional ECO repairs its patch with parasitics estimated from
 # placement. Routed, the copied cones' wires are longer: on the signed-off
 # base, sign-off then read setup -42.0 ps at SS on 8 endpoints and 2 slew
-# pins over the limit, all on paths through the patch. This round reads the
-# routed ECO's own extraction and repairs the patch alone again, with every
-# other cell and net held as in the first round, then routes the nets that
-# it changed.
+# pins over the limit, all on paths through the patch. Two rounds follow,
+# each from the routed database's own extraction (LPC_ECO_ROUND):
+#   route  repairs the patch alone again, with every other cell and net held
+#          as in the first repair, and routes the nets that it changed;
+#   swap   only swaps flavors (LVT to SLVT) on the paths still short, old
+#          cells included, which keeps every cell where it is and every pin
+#          shape, so that nothing is routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
 set results $::env(RESULTS_DIR)
-set spef $results/5_eco_timing.spef
-set eco_snapshot $results/5_eco_round1.odb
+set round $::env(LPC_ECO_ROUND)
+if {$round ni {route swap}} {
+  utl::error FLW 971 "eco timing: LPC_ECO_ROUND is '$round', not route or swap"
+}
+set spef $results/5_eco_$round.spef
+set eco_snapshot $results/5_eco_before_$round.odb
 
 # extraction
 # Extraction rewrites the wires, so it runs in a session of its own, and the
-# routed database is kept as it is for the comparison after routing.
+# routed database is kept as it is for the comparison after the round.
 if {$::env(LPC_ECO_STEP) eq "extract"} {
   file copy -force $results/5_route.odb $eco_snapshot
   define_process_corner -ext_model_index 0 X
@@ -45,6 +52,66 @@ proc report_eco_timing {stage} {
 report_eco_timing "routed, extracted"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -format full_clock_expanded
 report_check_types -max_slew -violators
+
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [$mterm getName] [expr {$layer eq "NULL" ? "" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+
+# flavor swaps
+# After the route round on the signed-off base, 2 endpoints of the register
+# file's read path still missed by up to 5.8 ps at SS: the copied read mux
+# adds three loads to an inverter of the old address decode. Flavor swaps
+# change no cell's place or pins, so the routed wires stay valid.
+if {$round eq "swap"} {
+  set_dont_use $::env(DONT_USE_CELLS)
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  repair_timing -setup -setup_margin $::env(LPC_ECO_SWAP_MARGIN) -repair_tns 100 -sequence vt_swap \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
+    -match_cell_footprint -verbose
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+      utl::error FLW 972 "eco timing: the swap round added $name"
+    }
+    lassign [dict get $before $name] master location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      utl::error FLW 973 "eco timing: the swap round moved $name"
+    }
+    set new_master [$inst getMaster]
+    if {[$new_master getName] ne $master} {
+      set old_master [[ord::get_db] findMaster $master]
+      if {[$new_master getWidth] != [$old_master getWidth] || [pin_shapes $new_master] ne [pin_shapes $old_master]} {
+        utl::error FLW 974 "eco timing: $name went from $master to [$new_master getName], whose pins differ"
+      }
+      puts "eco timing: $name $master -> [$new_master getName]"
+      incr swapped
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $before]} {
+    utl::error FLW 975 "eco timing: the swap round removed cells"
+  }
+  puts "eco timing: $swapped cells swapped"
+  report_eco_timing "after the flavor swaps"
+  write_verilog $results/5_eco_timed.v
+  orfs_write_db $results/5_eco.odb
+  orfs_write_db $results/5_route.odb
+  puts "eco timing: saved routed database"
+  exit
+}
 
 # the patch
 # Every cell that the start database of the ECO lacks belongs to the patch:
@@ -146,7 +213,7 @@ puts "eco timing: $added cells added by the repair"
 write_verilog $results/5_eco_timed.v
 
 # routing of the changed nets, against the first round's routed database
-set eco_nets_file $::env(REPORTS_DIR)/5_eco_timing_nets.txt
+set eco_nets_file $::env(REPORTS_DIR)/5_eco_route_nets.txt
 source $::env(LPC_FLOW)/eco_route.tcl
 
 orfs_write_db $results/5_eco.odb
