@@ -623,6 +623,22 @@ routes the patch:
    the session with ODB-0372 on a held net), and by a hold repair.
 #. ``flow/eco_route.tcl`` legalizes the new cells with every other cell
    locked and routes the touched nets, as for the timing ECO.
+#. ``make eco-timing LPC_ECO_ROUND=route`` (``flow/eco_timing.tcl``)
+   extracts the routed ECO in a session of its own, reads the extraction
+   for each corner and repairs the patch alone again, with the same cells
+   and nets held, then routes the nets that it changed. The routed copies
+   of the cones have longer wires than placement estimates.
+#. ``make eco-timing LPC_ECO_ROUND=swap`` extracts again and only swaps
+   flavors on the endpoints within ``LPC_ECO_SWAP_MARGIN`` (10 ps) of a
+   setup miss, old cells included. A swap keeps the cell's place and every
+   pin shape, so nothing is routed again; the step fails if a cell was
+   added, moved or removed, or took a master with other pins. The
+   router's incremental mode is started without being ended, since a swap
+   without it stopped the session (signal 11 in the global router's dirty
+   net callback).
+
+After each round ``flow/eco_patch.py --check`` compares the patch with the
+new synthesis again.
 
 ``make eco-count`` then counts the added, removed, moved and resized cells
 and the clock network against the source database, and fails above 400

@@ -78,6 +78,10 @@ if {$round eq "swap"} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
   }
+  # A swap marks the cell's nets for the global router, which crashed the
+  # first trial (signal 11 in GlobalRouter::addDirtyNet) until the router's
+  # incremental mode was started. Nothing is routed: the pins don't change.
+  global_route -start_incremental
   repair_timing -setup -setup_margin $::env(LPC_ECO_SWAP_MARGIN) -repair_tns 100 -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
     -match_cell_footprint -verbose
