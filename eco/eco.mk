@@ -50,7 +50,7 @@ LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4
 LPC_ECO_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	$(if $(shell grep -s eco/eco.mk $(firstword $(MAKEFILE_LIST))),,-f $(LPC_ECO_MK))
 
-.PHONY: eco eco-timing eco-finish eco-count eco-count-cases
+.PHONY: eco eco-timing eco-timing-case eco-finish eco-count eco-count-cases
 
 eco: $(LPC_ECO_SYNTH)
 	mkdir -p $(LPC_ECO_RESULTS)
@@ -91,6 +91,13 @@ eco-timing:
 	grep -q "^eco timing: saved" $(LPC_ECO_LOGS)/5_6_eco_$(LPC_ECO_ROUND).log
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_timed.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_6_eco_$(LPC_ECO_ROUND)_check.log
+
+# The swap round's wire check must fail when a net loses its wires; the case
+# runs the round's second session on its own result and saves nothing.
+eco-timing-case:
+	! $(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_6_eco_swap_case \
+		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=repair LPC_ECO_ROUND=swap LPC_ECO_SWAP_SPOIL=_00312_ > /dev/null 2>&1
+	grep -q "FLW-0977.*net _00312_ lost or changed its wires" $(LPC_ECO_LOGS)/5_6_eco_swap_case.log
 
 eco-finish:
 	$(LPC_ECO_RUN) do-finish

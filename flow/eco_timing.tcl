@@ -80,12 +80,12 @@ if {$round eq "swap"} {
   }
   # A swap marks the cell's nets for the global router, which crashed the
   # first trial (signal 11 in GlobalRouter::addDirtyNet) until the router's
-  # incremental mode was started. Nothing is routed: the pins don't change.
+  # incremental mode was started; this session's wires are not saved.
   global_route -start_incremental
   repair_timing -setup -setup_margin $::env(LPC_ECO_SWAP_MARGIN) -repair_tns 100 -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
     -match_cell_footprint -verbose
-  set swapped 0
+  set swaps {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} {
@@ -102,17 +102,50 @@ if {$round eq "swap"} {
         utl::error FLW 974 "eco timing: $name went from $master to [$new_master getName], whose pins differ"
       }
       puts "eco timing: $name $master -> [$new_master getName]"
-      incr swapped
+      lappend swaps $name [$new_master getName]
     }
   }
   if {[llength [$block getInsts]] != [dict size $before]} {
     utl::error FLW 975 "eco timing: the swap round removed cells"
   }
-  puts "eco timing: $swapped cells swapped"
+  puts "eco timing: [expr {[llength $swaps] / 2}] cells swapped"
   report_eco_timing "after the flavor swaps"
   write_verilog $results/5_eco_timed.v
-  orfs_write_db $results/5_eco.odb
-  orfs_write_db $results/5_route.odb
+
+  # The router's incremental mode destroys the wires of every net that a
+  # swap marks: in the first run, sign-off found 102 nets without
+  # parasitics. The swaps are therefore made again on a copy of the routed
+  # database that no router watches, and that copy is saved, after a check
+  # that every net kept its wires.
+  set copy [odb::dbDatabase_create]
+  odb::read_db $copy $eco_snapshot
+  set copy_block [[$copy getChip] getBlock]
+  set lengths [dict create]
+  foreach net [$copy_block getNets] {
+    set wire [$net getWire]
+    dict set lengths [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+  }
+  foreach {name master} $swaps {
+    set inst [$copy_block findInst $name]
+    if {$inst eq "NULL" || ![$inst swapMaster [$copy findMaster $master]]} {
+      utl::error FLW 976 "eco timing: $name could not take $master in the routed copy"
+    }
+  }
+  # LPC_ECO_SWAP_SPOIL names a net whose wires are destroyed here, as the
+  # bad case of the check below (make eco-timing-case).
+  if {[info exists ::env(LPC_ECO_SWAP_SPOIL)] && $::env(LPC_ECO_SWAP_SPOIL) ne ""} {
+    odb::dbWire_destroy [[$copy_block findNet $::env(LPC_ECO_SWAP_SPOIL)] getWire]
+  }
+  foreach net [$copy_block getNets] {
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+    if {![dict exists $lengths [$net getName]] || [dict get $lengths [$net getName]] != $length} {
+      utl::error FLW 977 "eco timing: net [$net getName] lost or changed its wires in the routed copy"
+    }
+  }
+  odb::write_db $copy $results/5_eco.odb
+  odb::write_db $copy $results/5_route.odb
+  puts "eco timing: [dict size $lengths] nets keep their wires"
   puts "eco timing: saved routed database"
   exit
 }
