@@ -116,14 +116,15 @@ if {$round eq "swap"} {
   # swap marks: in the first run, sign-off found 102 nets without
   # parasitics. The swaps are therefore made again on a copy of the routed
   # database that no router watches, and that copy is saved, after a check
-  # that every net kept its wires.
+  # that every net kept its wires (the size of each wire's encoding; in Tcl,
+  # getLength gives a pointer).
   set copy [odb::dbDatabase_create]
   odb::read_db $copy $eco_snapshot
   set copy_block [[$copy getChip] getBlock]
   set lengths [dict create]
   foreach net [$copy_block getNets] {
     set wire [$net getWire]
-    dict set lengths [$net getName] [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+    dict set lengths [$net getName] [expr {$wire eq "NULL" ? "none" : [list [$wire length] [$wire count]]}]
   }
   foreach {name master} $swaps {
     set inst [$copy_block findInst $name]
@@ -138,8 +139,8 @@ if {$round eq "swap"} {
   }
   foreach net [$copy_block getNets] {
     set wire [$net getWire]
-    set length [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
-    if {![dict exists $lengths [$net getName]] || [dict get $lengths [$net getName]] != $length} {
+    set length [expr {$wire eq "NULL" ? "none" : [list [$wire length] [$wire count]]}]
+    if {![dict exists $lengths [$net getName]] || [dict get $lengths [$net getName]] ne $length} {
       utl::error FLW 977 "eco timing: net [$net getName] lost or changed its wires in the routed copy"
     }
   }

@@ -165,12 +165,60 @@ minutes (4,894 markers after the first pass, none after the fifth).
    fail slew/func/SS: 2 pins over; worst eco_fn_cell374/C 0.3861 ns (at most 0.32),
         eco_fn_cell130/C 0.3374 ns (at most 0.32)
 
-The worst path runs through six gates of the patch with slews of 100 to
+The worst path ran through six gates of the patch with slews of 100 to
 130 ps on LVT cells, which the repair had judged at -1.1 ps from placement
-estimates. The remaining misses need a repair round on the routed ECO
-database, from its extraction, restricted to the patch as before. It was
-not run: each full pass of the incremental detailed route over this die
-takes 30 to 40 minutes at 4 threads and 33 GB.
+estimates.
+
+Timing rounds on the routed ECO
+-------------------------------
+
+Two rounds now follow the route in ``make eco`` (``flow/eco_timing.tcl``),
+each from an extraction of the routed ECO in a session of its own. They ran
+on the routed database above in the same clone: the route round at commit
+37bd04a, the swap round at 6b31896 (the route round's code is the same in
+both), each step by its make target or the same command.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at SS before (ps)
+     - what it did
+     - setup at SS after (ps)
+   * - route: the patch alone repaired again, as before routing, then the
+       changed nets routed
+     - -42.0 (TNS -142.5), 2 slew pins
+     - 8 buffers on 4 nets for slew, 26 flavor swaps and 5 sizes in the
+       patch, 18 old cells given back their masters; 21 nets routed again,
+       67 minutes at 4 threads (1,500 markers after the first pass, none
+       after the seventh)
+     - -4.6 estimated, -5.8 in the flow's final report (TNS -11.3), no slew pin over
+   * - swap: flavor swaps within 10 ps of a miss, old cells included
+     - -5.8 (7 endpoints within the margin)
+     - 31 old cells from LVT to SLVT on the register file's read paths,
+       no cell added, moved or re-pinned, nothing routed
+     - +11.5 with the same extraction; flow's final report: no violation
+
+The route round's repair saw the changed nets without their parasitics
+(EST-0027; the extraction had been read for every other net), which is why
+it read -4.6 ps where the routed result gave -5.8 ps. A session that first
+estimated every net from placement and then read the extraction stopped at
+the first repair (EST-0104). The paths left after it were the register
+file's read mux from ``u_regfile.access_addr[3]`` to ``table_rdata[19]``:
+old cells only, slower because the patch's copied read mux hangs three
+loads on the old decode inverter ``_49232_``. The patch-only repair could
+not buffer those nets (RSZ-0075 on each driver) and may not touch old
+cells, so the second round swaps flavors, which keeps every cell's place
+and pins and so needs no routing. The first swap trial stopped with signal
+11 in the global router's dirty-net callback; with the router's incremental
+mode started (and never ended), the session took under three minutes.
+
+After both rounds ``flow/eco_patch.py --check`` found all 16,090 points of
+the patch equal to the new synthesis, and ``make eco-count`` passed at 356 of
+400: 356 added (8 registers), 137 removed, none moved and 31 resized (the
+flavor swaps), with the clock network unchanged but for the 8 new sinks.
+
+SIGNOFF_RESULTS
 
 Mutants
 -------
