@@ -4,8 +4,10 @@ CONFIG := signoff/lpc.toml
 JOBS ?= 8
 # extra arguments of both revisions' whole sign-off runs, e.g. --record
 SIGNOFF_RUN_ARGS ?=
+SIGNOFF_BASE_ARGS ?= $(SIGNOFF_RUN_ARGS)
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_RUN_ARGS)
 
-.PHONY: ci model-test function xcheck check-vt signoff signoff-eco layout scan-shift xcheck-final
+.PHONY: ci model-test function xcheck check-vt signoff signoff-eco release layout scan-shift xcheck-final
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
@@ -19,6 +21,7 @@ function:
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include flow/stages.mk
 -include tb/eco_function.mk
 -include flow/handoff.mk
 -include model/murphi/model.mk
@@ -37,17 +40,31 @@ check-vt: $(LPC_SYNTH_NETLIST)
 
 # the whole layout from a clean checkout, then sign-off and the project's own
 # layout checks, which all run whatever sign-off's verdict is
+# Each stage runs only when what it reads changed (flow/stages.mk), so that a
+# run that a stop interrupted goes on where it was.
 layout:
-	$(MAKE) synth floorplan place
-	$(MAKE) cts grt route route-eco
-	$(MAKE) route-eco LPC_ECO_ROUND=2 LPC_ECO_REROUTE_NETS=flow/eco_reroute_nets.txt
-	$(MAKE) final gds
+	$(MAKE) $(addprefix stage-,$(LPC_BASE_STAGES))
 
 signoff: layout
 	status=0; \
-	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_RUN_ARGS) || status=1; \
+	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_BASE_ARGS) || status=1; \
 	$(MAKE) -k check-floorplan check-vt check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
+	exit $$status
+
+# release run: both revisions from the layout to sign-off with its release
+# bars, and the hand-off views of both; every step runs whatever the one
+# before gave, and the target fails if any failed
+# A revision with a row in signoff/pending is run without the release bars,
+# since an open item fails them; its rows say why it is open.
+release:
+	status=0; \
+	base=$$(grep -q '^lpc:' signoff/pending || echo --release); \
+	eco=$$(grep -q '^lpc_eco:' signoff/pending || echo --release); \
+	echo "release: base revision $${base:-without the release bars}, ECO revision $${eco:-without the release bars}"; \
+	$(MAKE) signoff SIGNOFF_BASE_ARGS="$$base $(SIGNOFF_RUN_ARGS)" SIGNOFF_ECO_ARGS="$$eco $(SIGNOFF_RUN_ARGS)" || status=1; \
+	$(MAKE) handoff REV=base || status=1; \
+	$(MAKE) handoff REV=eco || status=1; \
 	exit $$status
 
 # the ECO revision on the base's final routed database, its sign-off and the
@@ -55,8 +72,8 @@ signoff: layout
 ECO_CONFIG_FILE = signoff/lpc_eco.toml
 signoff-eco:
 	status=0; \
-	$(MAKE) eco-synth eco || status=1; \
-	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) $(SIGNOFF_RUN_ARGS) --out build/signoff/lpc_eco || status=1; \
+	$(MAKE) eco-rtl stage-eco-synth stage-eco || status=1; \
+	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) $(SIGNOFF_ECO_ARGS) --out build/signoff/lpc_eco || status=1; \
 	if [ -s $(LPC_POINTS) ]; then $(MAKE) -k check-points check-points-cases || status=1; fi; \
 	$(MAKE) -k check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
 	exit $$status

@@ -56,6 +56,31 @@ Targets
 ORFS runs on 8 threads (``NUM_CORES``). ``LPC_VARIANT`` selects the ORFS
 flow variant and ``LPC_WORK`` the work folder.
 
+Stages of a whole run
+---------------------
+
+``make layout`` (and so ``make signoff``) runs the stages through
+``flow/stages.mk``: ``stage-synth``, ``stage-floorplan``, ``stage-place``,
+``stage-cts``, ``stage-grt``, ``stage-route``, ``stage-route-eco-1``,
+``stage-route-eco-2``, ``stage-final`` and ``stage-gds``, and for the ECO
+revision ``stage-eco-synth`` and ``stage-eco``. Each stage keeps a key under
+``build/lpc/stamps/VARIANT`` and is kept when its key is unchanged and its
+result exists. ``scripts/stage_key.sh`` makes the key from the content of
+what the stage reads: the design list, the Makefile, the RTL, the
+constraints and the flow (for the ECO stages also ``eco/`` and the count
+script), the threads and cell exclusions, the tools' versions, the ORFS
+Makefile and platform configuration, and the key of the stage before. A
+fresh checkout has new file dates, after which ORFS's own chase would redo
+every stage, so the stages call ORFS's ``do-`` targets, and synthesis
+clears its results first. A run that a stop interrupted therefore goes on
+from the stage that it had not finished, when ``build/`` is kept. The timing
+ECO rounds rewrite ``5_route.odb``, so the route stage and each round save
+their result under a name of their own (``5_route_routed.odb``,
+``5_route_eco1.odb``, ``5_route_eco2.odb``) and the next stage starts from
+that copy. A stage that runs removes the keys of all later stages, and
+``make -n`` writes no key. The single-stage targets above keep their
+behaviour and write no key.
+
 Synthesis
 ---------
 

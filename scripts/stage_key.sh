@@ -1,0 +1,44 @@
+#!/usr/bin/env bash
+# Key of a layout stage, from the content of what it reads.
+#
+#     scripts/stage_key.sh STAGE SOURCES PREVIOUS [SETTING...]
+#
+# SOURCES is 'base' (the design, RTL, constraints and flow, without the
+# functional ECO's and the hand-off's own scripts) or 'eco' (all of those
+# and the ECO's patch and scripts). PREVIOUS is the key file of the stage
+# before, or '-' for the first stage. The key is the SHA-256 of the stage's
+# name, the settings, the tools' versions, the platform's configuration,
+# the sources' content and the previous key, so that it follows content and
+# not file dates. It fails when a file or a tool is missing.
+set -eo pipefail
+stage=$1
+sources=$2
+previous=$3
+shift 3
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+
+case "$sources" in
+    base) exclude='^flow/(eco_functional\.tcl|eco_timing\.tcl|eco_patch\.py|handoff/|handoff\.mk)' ;;
+    eco) exclude='^$' ;;
+    *) echo "stage key: sources are '$sources', not base or eco" >&2; exit 1 ;;
+esac
+dirs=(design.json Makefile rtl constraints flow)
+if [ "$sources" = eco ]; then
+    dirs+=(eco scripts/eco_count.py)
+fi
+
+{
+    echo "stage $stage"
+    echo "sources $sources"
+    echo "settings $*"
+    echo "openroad $(openroad -version 2>/dev/null | head -n 1)"
+    echo "yosys $(yosys -V | head -n 1)"
+    sha256sum "$flow_home/Makefile" "$flow_home/platforms/asap7/config.mk" | cut -d' ' -f1
+    find "${dirs[@]}" -type f -print | LC_ALL=C sort | grep -Ev "$exclude" | while read -r file; do
+        sha256sum "$file"
+    done
+    if [ "$previous" != - ]; then
+        echo "previous"
+        cat "$previous"
+    fi
+} | sha256sum | cut -d' ' -f1
