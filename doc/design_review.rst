@@ -153,7 +153,7 @@ ECO revision
 
 The follow-burst ECO was worked through the interface specification and
 the plan in the same way. E1 and E2 changed the specification and the
-plan. E3 and E4 are open.
+plan. E3 is open.
 
 .. list-table::
    :header-rows: 1
@@ -182,5 +182,5 @@ plan. E3 and E4 are open.
    * - E4
      - Copied into the signed-off base without a timing repair, each new cell at the mean of its neighbours, the patch missed setup by 599.6 ps at SS on 523 endpoints and put 93 pins over the slew limit. Lane 7's stop logic zig-zagged between the trace writer at the east edge and its flop in the west, and the register file's copied read mux and decode took 330 of the endpoints.
      - serious
-     - The ECO stage places each new cell three quarters of the way from its drivers to its loads, from the registers back, and repairs the patch alone before routing, with every other cell and net held. In placed trials this gave -1.1 ps (estimated) with 52 repair cells, against -116.4 ps with 83 for the mean placement and 107 cells (over the limit) for placement on the loads alone.
-     - Open. The routed ECO (348 of 400 cells) misses setup by 42.0 ps at SS on 8 endpoints and slew on 2 pins at SS (``lpc_eco:slack`` and ``lpc_eco:electrical`` in ``signoff/pending``), since the repair saw placement estimates and the routed wires are longer. A repair round on the routed ECO database is the next step.
+     - The ECO stage places each new cell three quarters of the way from its drivers to its loads, from the registers back, and repairs the patch alone before routing, with every other cell and net held. In placed trials this gave -1.1 ps (estimated) with 52 repair cells, against -116.4 ps with 83 for the mean placement and 107 cells (over the limit) for placement on the loads alone. After routing, ``make eco`` runs two timing rounds from the routed database's own extraction: the patch alone repaired again with its changed nets routed, then flavor swaps that keep every cell's place and pins.
+     - Closed by the ECO's two timing rounds on its routed database (``runs/eco_follow_burst.rst``): the routed patch first missed setup by 42.0 ps at SS on 8 endpoints and slew on 2 pins; a round that repairs the patch alone from the routed extraction and routes what it changed left -5.8 ps on the register file's read path, and a flavor-swap round on 31 old cells brought it to +11.5 ps. Sign-off's ``slack`` and ``electrical`` pass (356 of 400 cells, none moved).

@@ -175,8 +175,9 @@ Timing rounds on the routed ECO
 Two rounds now follow the route in ``make eco`` (``flow/eco_timing.tcl``),
 each from an extraction of the routed ECO in a session of its own. They ran
 on the routed database above in the same clone: the route round at commit
-37bd04a, the swap round at 6b31896 (the route round's code is the same in
-both), each step by its make target or the same command.
+37bd04a, the swap round in its final form at 58acfe7 (the route round's
+code is the same in both), each step by its make target or the same
+command.
 
 .. list-table::
    :header-rows: 1
@@ -189,36 +190,95 @@ both), each step by its make target or the same command.
        changed nets routed
      - -42.0 (TNS -142.5), 2 slew pins
      - 8 buffers on 4 nets for slew, 26 flavor swaps and 5 sizes in the
-       patch, 18 old cells given back their masters; 21 nets routed again,
-       67 minutes at 4 threads (1,500 markers after the first pass, none
+       patch, 18 old cells given back their masters; detailed route 67
+       minutes at 4 threads (1,500 markers after the first pass, none
        after the seventh)
      - -4.6 estimated, -5.8 in the flow's final report (TNS -11.3), no slew pin over
    * - swap: flavor swaps within 10 ps of a miss, old cells included
      - -5.8 (7 endpoints within the margin)
      - 31 old cells from LVT to SLVT on the register file's read paths,
        no cell added, moved or re-pinned, nothing routed
-     - +11.5 with the same extraction; flow's final report: no violation
+     - +11.5 with the same extraction
 
 The route round's repair saw the changed nets without their parasitics
 (EST-0027; the extraction had been read for every other net), which is why
 it read -4.6 ps where the routed result gave -5.8 ps. A session that first
 estimated every net from placement and then read the extraction stopped at
-the first repair (EST-0104). The paths left after it were the register
-file's read mux from ``u_regfile.access_addr[3]`` to ``table_rdata[19]``:
-old cells only, slower because the patch's copied read mux hangs three
-loads on the old decode inverter ``_49232_``. The patch-only repair could
-not buffer those nets (RSZ-0075 on each driver) and may not touch old
-cells, so the second round swaps flavors, which keeps every cell's place
-and pins and so needs no routing. The first swap trial stopped with signal
-11 in the global router's dirty-net callback; with the router's incremental
-mode started (and never ended), the session took under three minutes.
+the first repair (EST-0104). ``flow/eco_route.tcl`` listed 21 nets to route,
+but a comparison of the wires before and after the round finds 145 nets
+changed (8 of them new): the router's incremental mode destroys the wires of
+every net of a cell whose master changes, flavor swaps included, and the
+detailed route routed those nets again. The routing stayed clean.
+
+The paths left after the route round were the register file's read mux
+from ``u_regfile.access_addr[3]`` to ``table_rdata[19]``: old cells only,
+slower because the patch's copied read mux hangs three loads on the old
+decode inverter ``_49232_``. The patch-only repair could not buffer those
+nets (RSZ-0075 on each driver) and may not touch old cells, so the second
+round swaps flavors, which keeps every cell's place and pins and so needs no
+routing. Three runs of it failed before the fourth:
+
+#. Without the router, the first swap stopped the session (signal 11 in the
+   global router's dirty-net callback).
+#. With the router's incremental mode started and never ended, the round
+   passed and the flow's final report read no violation, but sign-off
+   found 102 nets without parasitics: the swapped cells' nets had lost
+   their wires, as above. Sign-off was stopped there.
+#. The round now makes the swaps again on a copy of the routed database
+   that no router watches, and checks that every net kept its wires before
+   it saves the copy. Its first version compared ``getLength``, which in
+   Tcl gives a pointer, and failed on every net; it compares the size of
+   each wire's encoding now.
 
 After both rounds ``flow/eco_patch.py --check`` found all 16,090 points of
 the patch equal to the new synthesis, and ``make eco-count`` passed at 356 of
 400: 356 added (8 registers), 137 removed, none moved and 31 resized (the
 flavor swaps), with the clock network unchanged but for the 8 new sinks.
 
-SIGNOFF_RESULTS
+Sign-off of the ECO revision
+----------------------------
+
+``signoff run signoff/lpc_eco.toml --record`` ran at commit 3c20022 on the
+database after both rounds (8 threads, 31 minutes) and gave SIGNOFF OPEN:
+28 checks passed, ``equiv`` stays open under its 'tool:' row, and antenna,
+rebuilt, levels, faults and record had nothing to judge. The first run
+after the rounds also asked for the ``slack`` and ``electrical`` rows of
+``signoff/pending`` to go, since nothing failed under them; they were
+removed and the run repeated. The figures are in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup at SS / TT / FF (func)
+     - +11.5 ps (``u_regfile.readback_source[1]`` to ``u_readback.readback_word[24]``) / +202.6 ps / +287.1 ps
+   * - hold at SS / TT / FF (func)
+     - +8.6 / +13.7 / +6.8 ps; shift mode the same
+   * - slew and capacitance
+     - no pin over at any corner; worst slew 290 ps at SS on ``eco_fn_cell426/A2``
+   * - port register skew (core_clk)
+     - 31.4 / 27.8 / 26.0 ps at SS / TT / FF (bar 46.9 ps)
+   * - IR drop
+     - 1.79% on VDD, 1.40% on VSS
+   * - power
+     - 167.7 mW at TT on the workload
+   * - goals
+     - 356 of 400 cells added or moved, none moved; throughput 546.1 Gb/s
+   * - frozen
+     - clock tree, ports, pins, pin order and outline unchanged
+   * - equiv
+     - open ('tool:'): 1 of 13,442 registers undecided, ``g_lane[5].u_checker.syndrome[2]``, as before
+   * - ``make check-points``, ``make check-points-cases``
+     - the register proved equal (40 leaves, 124 gates in the miter); both bad cases fail
+   * - ``make check-insertion``
+     - 324.7 / 265.8 / 235.7 ps at SS / TT / FF, pass
+   * - ``make scan-shift``, ``make xcheck-final``
+     - pass: 13,438 flops in 16 chains; no control output unknown after reset
+   * - ``make eco-timing-case``
+     - the swap round's wire check fails on a net whose wires were destroyed (FLW-0977), as it must
+   * - SLVT share
+     - 10.1% of the patched synthesis; 6.2% of the final netlist's 61,498 cells (``scripts/check_vt.py``)
 
 Mutants
 -------

@@ -42,3 +42,6 @@ ecofn,sign-off,-599.6,-32300.0,,0,0,,follow-burst ECO on the signed-off base wit
 ecofn_t,eco placement,-116.4,,-23.7,,,,patch repair with the mean placement; placement estimate; 83 repair cells
 ecofn_y,eco placement,-1.1,,-23.7,,,,patch repair with new cells 3/4 of the way from drivers to loads; placement estimate; 52 repair cells
 ecofn,sign-off,-42.0,-142.5,6.8,0,0,10761,ECO on the signed-off base with the patch repair (fdd5f02): 348 of 400 cells; 2 slew pins at SS; equiv 1 register undecided and proved by check-points; insertion 324.6 / 265.7 / 235.3 ps; 167.7 mW; IR 1.79%
+ecofn,eco route round,-5.8,-11.3,6.8,0,0,,first timing round on the routed ECO (37bd04a): patch repaired again from the ECO's extraction; 8 cells added (356 of 400); 145 nets' wires changed; flow's final report at the slow corner
+ecofn,eco swap round,11.5,0.0,6.8,,,,flavor-swap round (58acfe7): 31 old cells LVT to SLVT; the same extraction; nothing routed; an earlier version lost the wires of 102 nets and its sign-off was stopped
+ecofn,sign-off,11.5,0.0,6.8,0,0,10762,ECO after both timing rounds (sign-off at 3c20022): SIGNOFF OPEN, 28 checks pass, equiv open (tool row; check-points proves the register); insertion 324.7 / 265.8 / 235.7 ps; 167.7 mW; IR 1.79%

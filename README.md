@@ -14,8 +14,6 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 
 ![final placement of the signed-off layout](runs/final_placement.png)
 
-![clock tree of the signed-off layout](runs/final_clocks.png)
-
 The base revision is signed off: `signoff run signoff/lpc.toml --record`
 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge) on the layout that `make signoff`
@@ -37,56 +35,59 @@ the final extraction, scan shift through all 16 chains, the four-state
 check, the floorplan, the SLVT share and the reroute comparison.
 
 The ECO revision (the clean burst after each logged error, in
-`eco/follow_burst.patch`) is laid out but not signed off. `make eco` ran on
-the signed-off base's routed database in the same clone at commit fdd5f02
-(`runs/eco_follow_burst.rst`): 348 cells added (8 of them registers) and
-137 removed, none moved, with the clock network unchanged but for the 8 new
-sinks. `signoff run signoff/lpc_eco.toml --record` passed 26 checks (LVS,
-DRC, routing, frozen, clocks, IR, rtl, gatesim, bench, coverage and mutants
-among them) and failed three, each now a row of `signoff/pending`:
+`eco/follow_burst.patch`) passes every check but one that sign-off can
+decide. `make eco` ran on the signed-off base's routed database in the same
+clone (`runs/eco_follow_burst.rst`): the patch at commit fdd5f02, then its
+two timing rounds, the route round at 37bd04a and the flavor-swap round at
+58acfe7. It added 356 cells (8 of them registers) and removed 137, moved
+none, and swapped 31 old cells from LVT to SLVT; the clock network is
+unchanged but for the 8 new sinks. `signoff run signoff/lpc_eco.toml
+--record` at 3c20022 gave SIGNOFF OPEN: 28 checks passed (slack,
+electrical, LVS, DRC, routing, frozen, clocks, IR, power, rtl, gatesim,
+bench, coverage and mutants among them) and one is open:
 
-* `slack`: setup -42.0 ps at SS on 8 of 30,648 endpoints, on paths through
-  the patch (lane 4's slot registers to its new `follow` flop). The stage's
-  repair of the patch read -1.1 ps with parasitics estimated from placement.
-* `electrical`: 2 pins of the patch over the 320 ps slew limit at SS (386
-  ps at most) and 1 at TT.
-* `equiv` (a 'tool:' row): one register of an unchanged lane stays
-  undecided, as on the earlier ECO trial; `make check-points`, the project's
-  BDD proof, stands in and proved it equal.
+* `equiv` (a 'tool:' row of `signoff/pending`): one register of an
+  unchanged lane (`g_lane[5].u_checker.syndrome[2]`, 1 of 13,442) stays
+  undecided, as on every run of the ECO and again with signoff 1.6d;
+  `make check-points`, the project's BDD proof, stands in and proved it
+  equal on this layout, and fails on its two bad cases.
 
 Still open besides:
 
-* Release 1.0 is not made, since the ECO revision is open.
+* Release 1.0 is not made: its run, `make release` from a clean checkout,
+  takes about nine and a half hours of this machine (5 h 40 min for the
+  base layout in the last clean run, about 3 h 45 min for the ECO and its
+  sign-off), more than one working session. `make layout` now keeps each
+  finished stage by a key of its inputs' content, so that the run can go
+  on across sessions; that path has been run only through placement.
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
   variant `trk3h`); sign-off hold passes.
-* The ECO revision's hand-off IR report, with an input activity of 0.1 and
-  the full macro write power, reads 3.04% on VDD, over the 3% limit; sign-off's
-  IR with the workload reads 1.79%.
 * The ECO revision's mutant draw leaves two survivors in the patched trace
   writer (`~rb_done` and `~post_done` stuck at 1). Neither can change an
   output, and `make eco-mutant-proofs` (in CI) proves both equivalent by
   PDR; sign-off's draw still counts them as survivors.
 
 Base figures come from the clean checkout at 2c47ebd, ECO figures from the
-ECO run at fdd5f02 on that layout.
+ECO run on that layout (patch at fdd5f02, timing rounds at 37bd04a and
+58acfe7, sign-off at 3c20022).
 
 | target | limit | base revision | ECO revision | run |
 |---|---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | WNS -42.0 ps, 8 endpoints (open) | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | +6.8 ps | sign-off `slack` |
-| clock insertion delay | at most 350 ps at every corner | 319.7 / 259.6 / 229.7 ps at SS / TT / FF | 324.6 / 265.7 / 235.3 ps | `make check-insertion` with the final extraction |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | WNS +11.5 ps | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | +6.8 ps (worst of all corners) | sign-off `slack` |
+| clock insertion delay | at most 350 ps at every corner | 319.7 / 259.6 / 229.7 ps at SS / TT / FF | 324.7 / 265.8 / 235.7 ps | `make check-insertion` with the final extraction |
 | port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 9.7% | 10.1% | `make check-vt` (ECO: `scripts/check_vt.py` on the patched synthesis) |
+| SLVT share | at most 28% of cells | 9.7% | 10.1% (6.2% of the layout's cells) | `make check-vt` (ECO: `scripts/check_vt.py` on the patched synthesis and the final netlist) |
 | power | about 166 mW (plan, section Power) | 167.6 mW at TT, 132.0 mW of it in the macros (estimate) | 167.7 mW, 132.1 mW in the macros | sign-off `power` |
-| static IR drop | at most 3% per rail | 1.78% | 1.79% | sign-off `ir` |
+| static IR drop | at most 3% per rail | 1.78% | 1.79% (VDD), 1.40% (VSS) | sign-off `ir` |
 | DRC, LVS | none | none; LVS equal | none; LVS equal | sign-off |
 | routing | no violation | no marker | no marker | sign-off |
-| ECO size | at most 400 cells added or moved | | 348 added, 0 moved | `make eco-count`, sign-off `goals` |
-| slew | at most 320 ps | no pin over | 2 pins at SS, 1 at TT (open) | sign-off `electrical` |
+| ECO size | at most 400 cells added or moved | | 356 added, 0 moved (31 resized by flavor) | `make eco-count`, sign-off `goals` |
+| slew | at most 320 ps | no pin over | no pin over (worst 290 ps at SS) | sign-off `electrical` |
 | scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | all 16 shift, 13,438 flops | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | 50,169 logic cells | synthesis, variant `q35`; sign-off `size` |
@@ -130,7 +131,8 @@ must fail.
 | `make pictures`, `make excerpts` | the final layout's placement and clock pictures, and the worst paths and insertion report of the sign-off run, for `runs/` |
 | `make function-eco` | the ECO revision's function checks on the patched copy of the RTL, and the ECO cases on the base RTL, where they must fail |
 | `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
-| `make eco` | the follow-burst ECO on the base's routed database, with its cell count (`make eco-count`) |
+| `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`) and its cell count (`make eco-count`) |
+| `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
 | `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
@@ -157,6 +159,10 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 
 ## Release
 
-Release 1.0 is not made. It waits for the ECO revision's three open items
-in `signoff/pending`; its run is `make signoff` for both revisions from a
-clean checkout, followed by `signoff run --release` on each.
+Release 1.0 is not made. Its run is `make release` from a clean checkout:
+the whole layout and sign-off of both revisions, with sign-off's release
+bars for each revision that has no row in `signoff/pending`, and the
+hand-off views of both. The ECO revision keeps its `equiv` 'tool:' row, so
+its sign-off runs without the release bars, and `make check-points` stands
+in for that item. The run did not fit into this stage of the work (see
+above).
