@@ -509,9 +509,11 @@ feed points above stand for both.
 
 Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
 from the functional ECO stage's layout (``make eco``, variant ``ecofn``).
-They were built from the ECO of the signed-off base at commit fdd5f02 in 20
-minutes, and all seven bad cases failed as expected. The ECO revision is not
-signed off (see Open items).
+They were built from the ECO of the signed-off base after its two timing
+rounds (patch at fdd5f02, rounds at 37bd04a and 58acfe7), with the hand-off
+scripts at 3c20022, in 25 minutes, and all seven bad cases failed as
+expected. Sign-off passes every check of the ECO revision but ``equiv``,
+which stays open under a 'tool:' row (see Open items).
 
 .. list-table::
    :header-rows: 1
@@ -521,10 +523,10 @@ signed off (see Open items).
      - ECO revision
    * - cells added and removed by the ECO
      -
-     - 348 added (8 flops), 137 removed, none moved
+     - 356 added (8 flops), 137 removed, none moved; 31 old cells swapped from LVT to SLVT in place
    * - setup at SS, functional mode
      - +22.5 ps
-     - -42.0 ps on 8 endpoints, TNS -142.5 ps
+     - +11.5 ps
    * - hold at FF, both modes
      - +8.2 ps
      - +6.8 ps
@@ -533,19 +535,20 @@ signed off (see Open items).
      - 275.9 / 223.6 / 196.2 ps
    * - ``core_clk`` register insertion at SS / TT / FF
      - 215.0 to 319.7 / 175.9 to 259.6 / 153.7 to 229.7 ps
-     - 218.5 to 324.6 / 176.3 to 265.7 / 154.1 to 235.3 ps
+     - 218.5 to 324.7 / 176.4 to 265.8 / 154.1 to 235.7 ps
    * - IR drop of the hand-off reports, ``VDD`` / ``VSS``
      - 2.98% / 2.90%
-     - 3.04% / 2.94%
+     - 3.05% / 2.94%
    * - power of the hand-off reports (cells and Liberty macro power)
      - 164.1 mW
      - 165.2 mW
 
-The ECO routed 1,128 nets again, some of them clock nets beside the patch,
+The ECO routed 1,128 nets again (its first timing round 145 more), some of
+them clock nets beside the patch,
 so the ECO revision's clock arrivals differ from the base's by up to 6 ps.
 Its SDC names another reference register for ``core_clk``
-(``u_qualifier.g_entry[31].entry_class_mask[1]$_SDFFE_PN0P_/CLK``), and the
-chip must use each revision's own SDC and Liberty models.
+(``g_lane[1].u_trace.g_slot[0].first_q[67]$_DFF_P_/CLK``), and the chip
+must use each revision's own SDC and Liberty models.
 
 Open items
 ----------
@@ -564,10 +567,7 @@ Its views leave these points open:
 
 The ECO revision leaves these open:
 
-* Setup misses by 42.0 ps at SS on 8 endpoints, on paths through the patch
-  (lane 4's slot registers to its ``follow`` flop), and 2 pins of the patch
-  are over the 320 ps slew limit at SS.
-* Its hand-off IR report reads 3.04% on ``VDD``, over the 3% limit, with the
+* Its hand-off IR report reads 3.05% on ``VDD``, over the 3% limit, with the
   input activity of 0.1 and the full macro write power. Sign-off reads
   1.79% with the workload.
 * Sign-off's equivalence check leaves one register undecided, which the

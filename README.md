@@ -64,6 +64,9 @@ Still open besides:
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
   variant `trk3h`); sign-off hold passes.
+* The ECO revision's hand-off IR report, with an input activity of 0.1 and
+  the full macro write power, reads 3.05% on VDD, over the 3% limit;
+  sign-off's IR with the workload reads 1.79%.
 * The ECO revision's mutant draw leaves two survivors in the patched trace
   writer (`~rb_done` and `~post_done` stuck at 1). Neither can change an
   output, and `make eco-mutant-proofs` (in CI) proves both equivalent by
