@@ -75,7 +75,7 @@ signoff-eco:
 	$(MAKE) eco-rtl stage-eco-synth stage-eco || status=1; \
 	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) $(SIGNOFF_ECO_ARGS) --out build/signoff/lpc_eco || status=1; \
 	if [ -s $(LPC_POINTS) ]; then $(MAKE) -k check-points check-points-cases || status=1; fi; \
-	$(MAKE) -k check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
+	$(MAKE) -k eco-timing-case check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final netlist, and its bad cases

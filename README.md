@@ -134,7 +134,7 @@ must fail.
 | `make pictures`, `make excerpts` | the final layout's placement and clock pictures, and the worst paths and insertion report of the sign-off run, for `runs/` |
 | `make function-eco` | the ECO revision's function checks on the patched copy of the RTL, and the ECO cases on the base RTL, where they must fail |
 | `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
-| `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`) and its cell count (`make eco-count`) |
+| `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
 | `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
 | `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
