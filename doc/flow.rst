@@ -66,7 +66,7 @@ Stages of a whole run
 revision ``stage-eco-synth`` and ``stage-eco``. Each stage keeps a key under
 ``build/lpc/stamps/VARIANT`` and is kept when its key is unchanged and its
 result exists. ``scripts/stage_key.sh`` makes the key from the content of
-what the stage reads: the design list, the Makefile, the RTL, the
+what the stage reads: the design list, the RTL, the
 constraints and the flow (for the ECO stages also ``eco/`` and the count
 script), the threads and cell exclusions, the tools' versions, the ORFS
 Makefile and platform configuration, and the key of the stage before. A

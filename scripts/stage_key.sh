@@ -22,7 +22,7 @@ case "$sources" in
     eco) exclude='^$' ;;
     *) echo "stage key: sources are '$sources', not base or eco" >&2; exit 1 ;;
 esac
-dirs=(design.json Makefile rtl constraints flow)
+dirs=(design.json rtl constraints flow)
 if [ "$sources" = eco ]; then
     dirs+=(eco scripts/eco_count.py)
 fi
