@@ -167,5 +167,10 @@ the whole layout and sign-off of both revisions, with sign-off's release
 bars for each revision that has no row in `signoff/pending`, and the
 hand-off views of both. The ECO revision keeps its `equiv` 'tool:' row, so
 its sign-off runs without the release bars, and `make check-points` stands
-in for that item. The run did not fit into this stage of the work (see
-above).
+in for that item. The run takes longer than one working session (see
+above), so it relies on the keyed stages: a `make release` from a clean
+clone of commit 5b81d2c was started last and is cut short; its synthesis
+equals the signed-off run's netlist byte for byte. Started again from a
+checkout whose design, RTL, constraints and flow have the same content, it
+keeps the stages that finished. The commit of release 1.0 will be named here
+once the run ends.
