@@ -35,8 +35,8 @@ the final extraction, scan shift through all 16 chains, the four-state
 check, the floorplan, the SLVT share and the reroute comparison.
 
 The ECO revision (the clean burst after each logged error, in
-`eco/follow_burst.patch`) passes every check but one that sign-off can
-decide. `make eco` ran on the signed-off base's routed database in the same
+`eco/follow_burst.patch`) passes every sign-off check but `equiv`, which
+leaves one register undecided. `make eco` ran on the signed-off base's routed database in the same
 clone (`runs/eco_follow_burst.rst`): the patch at commit fdd5f02, then its
 two timing rounds, the route round at 37bd04a and the flavor-swap round at
 58acfe7. It added 356 cells (8 of them registers) and removed 137, moved
