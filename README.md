@@ -59,7 +59,10 @@ Still open besides:
   base layout in the last clean run, about 3 h 45 min for the ECO and its
   sign-off), more than one working session. `make layout` now keeps each
   finished stage by a key of its inputs' content, so that the run can go
-  on across sessions; that path has been run only through placement.
+  on across sessions. The release run from a clean clone of 5b81d2c ran
+  synthesis, floorplan, placement, clock tree and global route, each kept
+  by its key, and its clock-tree and global-route databases are byte for
+  byte those of the signed-off run; the stop cut it in detailed routing.
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
@@ -169,8 +172,8 @@ hand-off views of both. The ECO revision keeps its `equiv` 'tool:' row, so
 its sign-off runs without the release bars, and `make check-points` stands
 in for that item. The run takes longer than one working session (see
 above), so it relies on the keyed stages: a `make release` from a clean
-clone of commit 5b81d2c was started last and is cut short; its synthesis
-equals the signed-off run's netlist byte for byte. Started again from a
+clone of commit 5b81d2c was started last and is cut short in detailed
+routing, with its stages through global route kept. Started again from a
 checkout whose design, RTL, constraints and flow have the same content, it
 keeps the stages that finished. The commit of release 1.0 will be named here
 once the run ends.
