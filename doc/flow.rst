@@ -81,6 +81,17 @@ that copy. A stage that runs removes the keys of all later stages, and
 ``make -n`` writes no key. The single-stage targets above keep their
 behaviour and write no key.
 
+The ECO stage, which takes close to four hours, is itself made of three
+keyed stages in ``eco/eco.mk``: ``stage-eco-apply`` (the patch, placed and
+routed, saved as ``5_eco_applied.odb``), ``stage-eco-route-round`` and
+``stage-eco-swap-round`` (``5_eco_round_route.odb`` and
+``5_eco_round_swap.odb``). Each round starts from the saved database of the
+stage before, and the cell count, fill and GDS follow the last round every
+time. ``make eco`` runs them in that order, so a stop during a timing round
+costs only that round. Their keys chain from the ECO synthesis and so from
+the base variant's stages, and an ECO from another source database needs
+an ``LPC_ECO_VARIANT`` of its own.
+
 Synthesis
 ---------
 

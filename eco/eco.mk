@@ -52,12 +52,46 @@ LPC_ECO_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 .PHONY: eco eco-timing eco-timing-case eco-finish eco-count eco-count-cases
 
+# The ECO and its two timing rounds are keyed stages (flow/stages.mk), each
+# saving its database under a name of its own, so that a run that a stop
+# cut goes on from the round that it had not finished. Their keys follow
+# the base variant's stages, so an ECO from another source database needs
+# an LPC_ECO_VARIANT of its own.
 eco: $(LPC_ECO_SYNTH)
+	$(LPC_ECO_MAKE) stage-eco-apply
+	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
+		$(LPC_ECO_MAKE) stage-eco-route-round stage-eco-swap-round; \
+		cp $(LPC_ECO_RESULTS)/5_eco_round_swap.odb $(LPC_ECO_RESULTS)/5_eco.odb; \
+		cp $(LPC_ECO_RESULTS)/5_eco_round_swap.odb $(LPC_ECO_RESULTS)/5_route.odb; \
+	fi
+	$(LPC_ECO_MAKE) eco-count
+	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
+		$(LPC_ECO_MAKE) eco-finish; \
+	else echo "eco: the changed nets are not routed, so fill and GDS are left out"; fi
+
+.PHONY: eco-apply eco-round stage-eco-apply stage-eco-route-round stage-eco-swap-round
+
+stage-eco-apply:
+	$(call lpc_stage,eco-apply,$(LPC_ECO_VARIANT),eco,$(LPC_ECO_SYNTH_VARIANT)/eco-synth,$(LPC_ECO_RESULTS)/5_eco_applied.odb,\
+		$(LPC_ECO_MAKE) eco-apply,$(LPC_ECO_VARIANT)/eco-route-round $(LPC_ECO_VARIANT)/eco-swap-round)
+
+stage-eco-route-round:
+	$(call lpc_stage,eco-route-round,$(LPC_ECO_VARIANT),eco,$(LPC_ECO_VARIANT)/eco-apply,$(LPC_ECO_RESULTS)/5_eco_round_route.odb,\
+		$(LPC_ECO_MAKE) eco-round LPC_ECO_ROUND=route LPC_ECO_ROUND_FROM=5_eco_applied.odb,$(LPC_ECO_VARIANT)/eco-swap-round)
+
+stage-eco-swap-round:
+	$(call lpc_stage,eco-swap-round,$(LPC_ECO_VARIANT),eco,$(LPC_ECO_VARIANT)/eco-route-round,$(LPC_ECO_RESULTS)/5_eco_round_swap.odb,\
+		$(LPC_ECO_MAKE) eco-round LPC_ECO_ROUND=swap LPC_ECO_ROUND_FROM=5_eco_round_route.odb,)
+
+# the patch from the new synthesis, placed and routed on a copy of the
+# source database
+eco-apply: $(LPC_ECO_SYNTH)
 	mkdir -p $(LPC_ECO_RESULTS)
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_source.odb
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.sdc $(LPC_ECO_RESULTS)/5_eco_source.sdc
 	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc \
-		$(LPC_ECO_RESULTS)/5_eco_before_*.odb $(LPC_ECO_RESULTS)/5_eco_*.spef $(LPC_ECO_RESULTS)/5_eco_timed.v
+		$(LPC_ECO_RESULTS)/5_eco_before_*.odb $(LPC_ECO_RESULTS)/5_eco_*.spef $(LPC_ECO_RESULTS)/5_eco_timed.v \
+		$(LPC_ECO_RESULTS)/5_eco_applied.odb $(LPC_ECO_RESULTS)/5_eco_round_*.odb
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
@@ -70,13 +104,14 @@ eco: $(LPC_ECO_SYNTH)
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --check --layout $(LPC_ECO_RESULTS)/5_eco_patched.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_4_eco_check.log
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
-		$(LPC_ECO_MAKE) eco-timing LPC_ECO_ROUND=route; \
-		$(LPC_ECO_MAKE) eco-timing LPC_ECO_ROUND=swap; \
-	fi
-	$(LPC_ECO_MAKE) eco-count
-	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
-		$(LPC_ECO_MAKE) eco-finish; \
-	else echo "eco: the changed nets are not routed, so fill and GDS are left out"; fi
+		cp $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_applied.odb; \
+	else cp $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_applied.odb; fi
+
+# one timing round from the saved database of the stage before
+eco-round:
+	cp $(LPC_ECO_RESULTS)/$(LPC_ECO_ROUND_FROM) $(LPC_ECO_RESULTS)/5_route.odb
+	$(LPC_ECO_MAKE) eco-timing
+	cp $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_round_$(LPC_ECO_ROUND).odb
 
 # timing rounds on the routed ECO (flow/eco_timing.tcl), each from the
 # routed database's own extraction: LPC_ECO_ROUND=route repairs the patch
