@@ -45,3 +45,4 @@ ecofn,sign-off,-42.0,-142.5,6.8,0,0,10761,ECO on the signed-off base with the pa
 ecofn,eco route round,-5.8,-11.3,6.8,0,0,,first timing round on the routed ECO (37bd04a): patch repaired again from the ECO's extraction; 8 cells added (356 of 400); 145 nets' wires changed; flow's final report at the slow corner
 ecofn,eco swap round,11.5,0.0,6.8,,,,flavor-swap round (58acfe7): 31 old cells LVT to SLVT; the same extraction; nothing routed; an earlier version lost the wires of 102 nets and its sign-off was stopped
 ecofn,sign-off,11.5,0.0,6.8,0,0,10762,ECO after both timing rounds (sign-off at 3c20022): SIGNOFF OPEN, 28 checks pass, equiv open (tool row; check-points proves the register); insertion 324.7 / 265.8 / 235.7 ps; 167.7 mW; IR 1.79%
+release,sign-off,22.5,0.0,7.9,0,0,10735,release run in a clean clone of 5b81d2c (pulled to e2175d1) on the keyed stages: layout byte for byte the signed-off one; signoff run --release SIGNOFF PASS (29 checks); own checks pass; make handoff REV=base built every view (release_1_0.rst)

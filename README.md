@@ -54,15 +54,15 @@ bench, coverage and mutants among them) and one is open:
 
 Still open besides:
 
-* Release 1.0 is not made: its run, `make release` from a clean checkout,
-  takes about nine and a half hours of this machine (5 h 40 min for the
-  base layout in the last clean run, about 3 h 45 min for the ECO and its
-  sign-off), more than one working session. `make layout` now keeps each
-  finished stage by a key of its inputs' content, so that the run can go
-  on across sessions. The release run from a clean clone of 5b81d2c ran
-  synthesis, floorplan, placement, clock tree and global route, each kept
-  by its key, and its clock-tree and global-route databases are byte for
-  byte those of the signed-off run; the stop cut it in detailed routing.
+* Release 1.0 is not made. Its run, `make release` from a clean checkout,
+  takes about nine and a half hours of this machine, more than one working
+  session, so it goes on across sessions on keyed stages. In the release
+  run's clean clone (`runs/release_1_0.rst`) the base revision is done: its
+  layout is byte for byte the signed-off one, `signoff run
+  signoff/lpc.toml --release` gave SIGNOFF PASS (29 checks), the own checks
+  passed and `make handoff REV=base` built every view. The ECO revision's
+  stage was started again there on its new keyed sub-stages and has not
+  finished.
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
@@ -170,10 +170,9 @@ the whole layout and sign-off of both revisions, with sign-off's release
 bars for each revision that has no row in `signoff/pending`, and the
 hand-off views of both. The ECO revision keeps its `equiv` 'tool:' row, so
 its sign-off runs without the release bars, and `make check-points` stands
-in for that item. The run takes longer than one working session (see
-above), so it relies on the keyed stages: a `make release` from a clean
-clone of commit 5b81d2c was started last and is cut short in detailed
-routing, with its stages through global route kept. Started again from a
-checkout whose design, RTL, constraints and flow have the same content, it
-keeps the stages that finished. The commit of release 1.0 will be named here
-once the run ends.
+in for that item. The run takes longer than one working session, so it
+relies on the keyed stages, the ECO's three among them. In the release
+run's clone, first made at 5b81d2c, every base stage is kept by its key,
+and the base revision's sign-off with `--release` passed
+(`runs/release_1_0.rst`). The commit of release 1.0 will be named here once
+the run ends.
