@@ -83,3 +83,20 @@ patch, the route round and the swap round), and it was started again in
 the same clone at ef0356c, which changes only ``eco/eco.mk`` and the flow
 document. The ECO's keys include ``eco/``, so its synthesis ran again. The
 base stages' keys leave ``eco/`` out, so they still hold.
+
+The ECO synthesis gave the same netlist as the signed-off ECO's, apart from
+the source paths in its attributes. The patch stage took 73 minutes and
+made the same edits: 296 cells copied from the new synthesis, 52 repair
+cells, no cell placed again and 717 nets routed, after which the router
+ended without violations and ``flow/eco_patch.py --check`` found all 16,090
+points equal. Its key was written, and the stop cut the route round that
+followed.
+
+Its detailed route is not the signed-off ECO's, though. The placement and
+the repair are the same, but the global route of the patch gave 705,656
+guides against 705,712, and the router's first iteration 4,912 violations
+against 4,894 (and 4,872 in the first start of this run). The routed
+database of the base and its timing rounds, which route through the same
+script, did repeat exactly, so the difference lies in the global route
+that the patch starts from. The ECO revision of the release is therefore a
+new layout, and its sign-off decides it.

@@ -61,8 +61,11 @@ Still open besides:
   layout is byte for byte the signed-off one, `signoff run
   signoff/lpc.toml --release` gave SIGNOFF PASS (29 checks), the own checks
   passed and `make handoff REV=base` built every view. The ECO revision's
-  stage was started again there on its new keyed sub-stages and has not
-  finished.
+  stage, now three keyed stages, finished its patch there with the same
+  edits as the signed-off ECO, and a stop cut its route round. Its
+  detailed route does not repeat the signed-off ECO's exactly (the patch's
+  global route differs run to run), so the release's ECO layout needs its
+  own sign-off.
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
