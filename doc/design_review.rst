@@ -178,9 +178,9 @@ plan. E3 is open.
      - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it. With ``patience = 4`` the same register stayed undecided: the limit that stops it is not a time-out.
      - moderate
      - ``make check-points`` proves each register that ``equiv`` lists as undecided (its ``points.txt``) by a BDD of the two cones, cut at the registers, ports and macro outputs that both netlists name (``scripts/check_points.py``). A parity tree's BDD grows linearly with its inputs however the two syntheses grouped them. On the second layout's ECO it proved the register equal (40 leaves). ``make check-points-cases`` gives it a netlist whose register reads another register's input, and a list with an output point, and both must fail.
-     - Open. On the ECO of the signed-off base, sign-off's ``equiv`` left the same register undecided, and ``make check-points`` proved it equal. The item stays in ``signoff/pending`` (``lpc_eco:equiv``) with a reason that starts with 'tool:', and ``make check-points`` stands in.
+     - Open. On the ECO of the signed-off base, sign-off's ``equiv`` left the same register undecided, and ``make check-points`` proved it equal. The release run's ECO (``runs/release_1_0.rst``) gave the same: one register undecided with signoff 1.6d, and ``make check-points`` proved it equal and failed on its two bad cases. The item stays in ``signoff/pending`` (``lpc_eco:equiv``) with a reason that starts with 'tool:', and ``make check-points`` stands in.
    * - E4
      - Copied into the signed-off base without a timing repair, each new cell at the mean of its neighbours, the patch missed setup by 599.6 ps at SS on 523 endpoints and put 93 pins over the slew limit. Lane 7's stop logic zig-zagged between the trace writer at the east edge and its flop in the west, and the register file's copied read mux and decode took 330 of the endpoints.
      - serious
      - The ECO stage places each new cell three quarters of the way from its drivers to its loads, from the registers back, and repairs the patch alone before routing, with every other cell and net held. In placed trials this gave -1.1 ps (estimated) with 52 repair cells, against -116.4 ps with 83 for the mean placement and 107 cells (over the limit) for placement on the loads alone. After routing, ``make eco`` runs two timing rounds from the routed database's own extraction: the patch alone repaired again with its changed nets routed, then flavor swaps that keep every cell's place and pins.
-     - Closed by the ECO's two timing rounds on its routed database (``runs/eco_follow_burst.rst``): the routed patch first missed setup by 42.0 ps at SS on 8 endpoints and slew on 2 pins; a round that repairs the patch alone from the routed extraction and routes what it changed left -5.8 ps on the register file's read path, and a flavor-swap round on 31 old cells brought it to +11.5 ps. Sign-off's ``slack`` and ``electrical`` pass (356 of 400 cells, none moved).
+     - Closed by the ECO's two timing rounds on its routed database (``runs/eco_follow_burst.rst``): the routed patch first missed setup by 42.0 ps at SS on 8 endpoints and slew on 2 pins; a round that repairs the patch alone from the routed extraction and routes what it changed left -5.8 ps on the register file's read path, and a flavor-swap round on 31 old cells brought it to +11.5 ps. Sign-off's ``slack`` and ``electrical`` pass (356 of 400 cells, none moved). In the release run of release 1.0 (``runs/release_1_0.rst``) the same stage routed the patch a little differently, its swap round changed 28 old cells, and sign-off read +10.6 ps at SS and hold +7.6 ps, with ``slack`` and ``electrical`` passing (356 of 400 cells, none moved).

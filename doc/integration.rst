@@ -509,11 +509,12 @@ feed points above stand for both.
 
 Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
 from the functional ECO stage's layout (``make eco``, variant ``ecofn``).
-They were built from the ECO of the signed-off base after its two timing
-rounds (patch at fdd5f02, rounds at 37bd04a and 58acfe7), with the hand-off
-scripts at 3c20022, in 25 minutes, and all seven bad cases failed as
-expected. Sign-off passes every check of the ECO revision but ``equiv``,
-which stays open under a 'tool:' row (see Open items).
+The figures below come from release 1.0: ``make release`` at commit 05a5571
+built both revisions' views, each in 14 minutes, from the signed-off base
+and from the ECO that the same run made on it (its patch, route round and
+flavor-swap round), and all seven bad cases failed as expected for each.
+Sign-off passes every check of the ECO revision but ``equiv``, which stays
+open under a 'tool:' row (see Open items).
 
 .. list-table::
    :header-rows: 1
@@ -523,19 +524,19 @@ which stays open under a 'tool:' row (see Open items).
      - ECO revision
    * - cells added and removed by the ECO
      -
-     - 356 added (8 flops), 137 removed, none moved; 31 old cells swapped from LVT to SLVT in place
+     - 356 added (8 flops), 137 removed, none moved; 28 old cells swapped from LVT to SLVT in place
    * - setup at SS, functional mode
      - +22.5 ps
-     - +11.5 ps
+     - +10.6 ps
    * - hold at FF, both modes
      - +8.2 ps
-     - +6.8 ps
+     - +7.6 ps
    * - ``core_clk`` mean arrival at SS / TT / FF
      - 273.5 / 221.6 / 194.3 ps
-     - 275.9 / 223.6 / 196.2 ps
+     - 274.5 / 222.3 / 195.0 ps
    * - ``core_clk`` register insertion at SS / TT / FF
      - 215.0 to 319.7 / 175.9 to 259.6 / 153.7 to 229.7 ps
-     - 218.5 to 324.7 / 176.4 to 265.8 / 154.1 to 235.7 ps
+     - 215.3 to 320.6 / 176.5 to 260.1 / 154.1 to 230.3 ps
    * - IR drop of the hand-off reports, ``VDD`` / ``VSS``
      - 2.98% / 2.90%
      - 3.05% / 2.94%
@@ -543,17 +544,21 @@ which stays open under a 'tool:' row (see Open items).
      - 164.1 mW
      - 165.2 mW
 
-The ECO routed 1,128 nets again (its first timing round 145 more), some of
-them clock nets beside the patch,
-so the ECO revision's clock arrivals differ from the base's by up to 6 ps.
-Its SDC names another reference register for ``core_clk``
-(``g_lane[1].u_trace.g_slot[0].first_q[67]$_DFF_P_/CLK``), and the chip
-must use each revision's own SDC and Liberty models.
+The ECO changed the wires of 683 of the base's 64,183 nets and added 356
+(``runs/release_1_0.rst``), some of them clock nets beside the patch, so
+the ECO revision's clock arrivals differ from the base's: its mean arrival
+is up to 1.0 ps later and its latest register 0.9 ps later. Its SDC names
+another reference register for ``core_clk``
+(``u_qualifier.g_entry[29].entry_lane_mask[3]$_SDFFE_PN0P_/CLK``, against
+``u_qualifier.g_entry[28].entry_lane_mask[5]$_SDFFE_PN0P_/CLK`` in the
+base's), and the chip must use each revision's own SDC and Liberty models.
+The LEF abstract and the pin table are byte for byte the base's.
 
 Open items
 ----------
 
-The base revision is signed off (SIGNOFF PASS, ``runs/clean_signoff_2.rst``).
+The base revision is signed off (SIGNOFF PASS, ``runs/clean_signoff_2.rst``,
+and again with the release bars in the release run, ``runs/release_1_0.rst``).
 Its views leave these points open:
 
 * The IR reports use an input activity of 0.1 and the full macro write
@@ -567,8 +572,8 @@ Its views leave these points open:
 
 The ECO revision leaves these open:
 
-* Its hand-off IR report reads 3.05% on ``VDD``, over the 3% limit, with the
-  input activity of 0.1 and the full macro write power. Sign-off reads
-  1.79% with the workload.
+* Its hand-off IR report reads 3.05% on ``VDD`` (``VSS`` 2.94%), over the 3%
+  limit, with the input activity of 0.1 and the full macro write power.
+  Sign-off reads 1.79% with the workload.
 * Sign-off's equivalence check leaves one register undecided, which the
   project's own BDD proof shows equal.

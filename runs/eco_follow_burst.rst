@@ -309,3 +309,15 @@ always stops the trace, found after 17). The target took 53 s. A testbench
 check on the macro enables would reach inside the design, which sign-off's
 bench check does not allow, and no document states the number of macro
 reads of a readback. Sign-off's own draw still lists both as survivors.
+
+Release run
+-----------
+
+The release run of release 1.0 (``make release`` at 05a5571,
+``runs/release_1_0.rst``) made the ECO again on the same signed-off base.
+The patch made the same edits; its route and the timing rounds that follow
+did not repeat this run's exactly (its swap round changed 28 old cells
+against 31 here). Its sign-off gave SIGNOFF OPEN on the same ``equiv``
+register, with setup +10.6 ps at SS, hold +7.6 ps, 356 cells added and
+none moved, and the same two mutant survivors. Its worst paths and
+insertion report are in ``runs/eco_release_excerpts.txt``.

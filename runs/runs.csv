@@ -46,3 +46,4 @@ ecofn,eco route round,-5.8,-11.3,6.8,0,0,,first timing round on the routed ECO (
 ecofn,eco swap round,11.5,0.0,6.8,,,,flavor-swap round (58acfe7): 31 old cells LVT to SLVT; the same extraction; nothing routed; an earlier version lost the wires of 102 nets and its sign-off was stopped
 ecofn,sign-off,11.5,0.0,6.8,0,0,10762,ECO after both timing rounds (sign-off at 3c20022): SIGNOFF OPEN, 28 checks pass, equiv open (tool row; check-points proves the register); insertion 324.7 / 265.8 / 235.7 ps; 167.7 mW; IR 1.79%
 release,sign-off,22.5,0.0,7.9,0,0,10735,release run in a clean clone of 5b81d2c (pulled to e2175d1) on the keyed stages: layout byte for byte the signed-off one; signoff run --release SIGNOFF PASS (29 checks); own checks pass; make handoff REV=base built every view (release_1_0.rst)
+release-eco,sign-off,10.6,0.0,7.6,0,0,10762,ECO revision of the release run (make release at 05a5571; release 1.0): SIGNOFF OPEN, 29 checks pass, equiv open (tool row; check-points proves the register); 356 added 0 moved 28 swapped; insertion 320.6 / 260.1 / 230.3 ps; 167.7 mW; IR 1.79%; make handoff REV=base and REV=eco built (release_1_0.rst)

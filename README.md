@@ -36,67 +36,61 @@ check, the floorplan, the SLVT share and the reroute comparison.
 
 The ECO revision (the clean burst after each logged error, in
 `eco/follow_burst.patch`) passes every sign-off check but `equiv`, which
-leaves one register undecided. `make eco` ran on the signed-off base's routed database in the same
-clone (`runs/eco_follow_burst.rst`): the patch at commit fdd5f02, then its
-two timing rounds, the route round at 37bd04a and the flavor-swap round at
-58acfe7. It added 356 cells (8 of them registers) and removed 137, moved
-none, and swapped 31 old cells from LVT to SLVT; the clock network is
-unchanged but for the 8 new sinks. `signoff run signoff/lpc_eco.toml
---record` at 3c20022 gave SIGNOFF OPEN: 28 checks passed (slack,
+leaves one register undecided. Release 1.0 is commit 05a5571: `make
+release` ran there to its end in the release run's clean clone
+(`runs/release_1_0.rst`), and the ECO revision's figures below come from
+it. `make eco` ran on the signed-off base's routed database: the patch, its
+route round and its flavor-swap round. It added 356 cells (8 of them
+registers) and removed 137, moved none, and swapped 28 old cells from LVT to
+SLVT; the clock network is unchanged but for the 8 new sinks. `signoff run
+signoff/lpc_eco.toml` gave SIGNOFF OPEN: 29 checks passed (slack,
 electrical, LVS, DRC, routing, frozen, clocks, IR, power, rtl, gatesim,
-bench, coverage and mutants among them) and one is open:
+bench, coverage, mutants and record among them) and one is open:
 
 * `equiv` (a 'tool:' row of `signoff/pending`): one register of an
   unchanged lane (`g_lane[5].u_checker.syndrome[2]`, 1 of 13,442) stays
-  undecided, as on every run of the ECO and again with signoff 1.6d;
-  `make check-points`, the project's BDD proof, stands in and proved it
-  equal on this layout, and fails on its two bad cases.
+  undecided, as on every run of the ECO, again with signoff 1.6d in the
+  release run; `make check-points`, the project's BDD proof, stands in and
+  proved it equal on the release layout, and fails on its two bad cases.
+  So the ECO revision is not signed off, and its sign-off ran without the
+  release bars.
 
 Still open besides:
 
-* Release 1.0 is not made. Its run, `make release` from a clean checkout,
-  takes about nine and a half hours of this machine, more than one working
-  session, so it goes on across sessions on keyed stages. In the release
-  run's clean clone (`runs/release_1_0.rst`) the base revision is done: its
-  layout is byte for byte the signed-off one, `signoff run
-  signoff/lpc.toml --release` gave SIGNOFF PASS (29 checks), the own checks
-  passed and `make handoff REV=base` built every view. The ECO revision's
-  stage, now three keyed stages, finished its patch there with the same
-  edits as the signed-off ECO, and a stop cut its route round. Its
-  detailed route does not repeat the signed-off ECO's exactly (the patch's
-  global route differs run to run), so the release's ECO layout needs its
-  own sign-off.
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
   20 ps margin, limited by thousands of scan inputs (`runs/runs.csv`,
   variant `trk3h`); sign-off hold passes.
 * The ECO revision's hand-off IR report, with an input activity of 0.1 and
-  the full macro write power, reads 3.05% on VDD, over the 3% limit;
-  sign-off's IR with the workload reads 1.79%.
+  the full macro write power, reads 3.05% on VDD, over the 3% limit, in the
+  release run as before; sign-off's IR with the workload reads 1.79%.
 * The ECO revision's mutant draw leaves two survivors in the patched trace
   writer (`~rb_done` and `~post_done` stuck at 1). Neither can change an
   output, and `make eco-mutant-proofs` (in CI) proves both equivalent by
   PDR; sign-off's draw still counts them as survivors.
 
-Base figures come from the clean checkout at 2c47ebd, ECO figures from the
-ECO run on that layout (patch at fdd5f02, timing rounds at 37bd04a and
-58acfe7, sign-off at 3c20022).
+Base figures come from the clean checkout at 2c47ebd; the release run at
+05a5571 rebuilt that layout byte for byte and repeated them. ECO figures
+come from the release run at 05a5571 (`runs/release_1_0.rst`); the earlier
+ECO run on the same base (sign-off at 3c20022, `runs/eco_follow_burst.rst`)
+routed the same patch a little differently and gave setup +11.5 ps and hold
++6.8 ps.
 
 | target | limit | base revision | ECO revision | run |
 |---|---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | 6 cycles | bench, every run |
-| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | WNS +11.5 ps | sign-off `slack` |
-| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | +6.8 ps (worst of all corners) | sign-off `slack` |
-| clock insertion delay | at most 350 ps at every corner | 319.7 / 259.6 / 229.7 ps at SS / TT / FF | 324.7 / 265.8 / 235.7 ps | `make check-insertion` with the final extraction |
-| port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
+| core clock at SS, setup | 937.5 ps with 28 ps uncertainty and 5% OCV | WNS +22.5 ps | WNS +10.6 ps | sign-off `slack` |
+| hold at FF | 8 ps uncertainty | +8.5 ps (+7.9 ps worst of all corners) | +8.1 ps (+7.6 ps worst of all corners) | sign-off `slack` |
+| clock insertion delay | at most 350 ps at every corner | 319.7 / 259.6 / 229.7 ps at SS / TT / FF | 320.6 / 260.1 / 230.3 ps | `make check-insertion` with the final extraction |
+| port register skew | within 5% of the period of the mean | 31.4 ps at SS (bar 46.9 ps) | 32.0 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 9.7% | 10.1% (6.2% of the layout's cells) | `make check-vt` (ECO: `scripts/check_vt.py` on the patched synthesis and the final netlist) |
 | power | about 166 mW (plan, section Power) | 167.6 mW at TT, 132.0 mW of it in the macros (estimate) | 167.7 mW, 132.1 mW in the macros | sign-off `power` |
 | static IR drop | at most 3% per rail | 1.78% | 1.79% (VDD), 1.40% (VSS) | sign-off `ir` |
 | DRC, LVS | none | none; LVS equal | none; LVS equal | sign-off |
 | routing | no violation | no marker | no marker | sign-off |
-| ECO size | at most 400 cells added or moved | | 356 added, 0 moved (31 resized by flavor) | `make eco-count`, sign-off `goals` |
-| slew | at most 320 ps | no pin over | no pin over (worst 290 ps at SS) | sign-off `electrical` |
+| ECO size | at most 400 cells added or moved | | 356 added, 0 moved (28 resized by flavor) | `make eco-count`, sign-off `goals` |
+| slew | at most 320 ps | no pin over | no pin over (worst 287 ps at SS) | sign-off `electrical` |
 | scan | 16 chains shift | all 16 shift (889 or 890 flops, 81 on `apb_clk`) | all 16 shift, 13,438 flops | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | 50,169 logic cells | synthesis, variant `q35`; sign-off `size` |
@@ -168,14 +162,22 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 
 ## Release
 
-Release 1.0 is not made. Its run is `make release` from a clean checkout:
-the whole layout and sign-off of both revisions, with sign-off's release
-bars for each revision that has no row in `signoff/pending`, and the
-hand-off views of both. The ECO revision keeps its `equiv` 'tool:' row, so
-its sign-off runs without the release bars, and `make check-points` stands
-in for that item. The run takes longer than one working session, so it
-relies on the keyed stages, the ECO's three among them. In the release
-run's clone, first made at 5b81d2c, every base stage is kept by its key,
-and the base revision's sign-off with `--release` passed
-(`runs/release_1_0.rst`). The commit of release 1.0 will be named here once
-the run ends.
+Release 1.0 is commit 05a5571. Its run is `make release` from a clean
+checkout: the whole layout and sign-off of both revisions, with sign-off's
+release bars for each revision that has no row in `signoff/pending`, and
+the hand-off views of both. It takes longer than one working session, so
+it relies on the keyed stages, the ECO's three among them. The release
+run's clone was first made at 5b81d2c and pulled forward over commits that
+left every stage key unchanged; its last part ran `make release` at
+05a5571 to exit 0 (`runs/release_1_0.rst`):
+
+* base revision: layout byte for byte the signed-off one, `signoff run
+  signoff/lpc.toml --release` SIGNOFF PASS (29 checks), own checks pass,
+  `make handoff REV=base` built every view;
+* ECO revision: `signoff run signoff/lpc_eco.toml` SIGNOFF OPEN, only
+  `equiv` open on its 'tool:' row, run without the release bars;
+  `make check-points` and the ECO's own checks pass, `make handoff
+  REV=eco` built every view, with the IR report over 3% as listed above.
+
+The commits after 05a5571 record the run and change no source, script or
+limit.
