@@ -155,6 +155,7 @@ module lpc_cmd_ring (
 
   lpc_sram_256x64 u_ram (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (ram_ce),
     .we    (write),
     .addr  (ram_addr),

@@ -257,6 +257,7 @@ module lpc_trace_writer (
 
   lpc_sram_256x128 u_data_ram (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (macro_ce),
     .we    (write_en),
     .addr  (macro_addr),
@@ -266,6 +267,7 @@ module lpc_trace_writer (
 
   lpc_sram_256x128 u_side_ram (
     .clk   (clk),
+    .test_mode (test_mode),
     .ce    (macro_ce),
     .we    (write_en),
     .addr  (macro_addr),

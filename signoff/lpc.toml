@@ -60,3 +60,8 @@ reason = "registers are word-aligned, so the byte address bits are not decoded"
 what = "unread_input"
 names = ["apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]", "apb_pstrb[3]"]
 reason = "no writable register field reaches above bit 21, so these write data bits and the top byte's strobe are not decoded"
+
+# power at TT with the workload, with the macro clocks gated by their enables
+[[goal]]
+figure = "power_mw"
+max = 115.0
