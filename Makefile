@@ -7,11 +7,11 @@ SIGNOFF_RUN_ARGS ?=
 SIGNOFF_BASE_ARGS ?= $(SIGNOFF_RUN_ARGS)
 SIGNOFF_ECO_ARGS ?= $(SIGNOFF_RUN_ARGS)
 
-.PHONY: ci model-test function xcheck check-vt signoff signoff-eco release layout scan-shift xcheck-final
+.PHONY: ci model-test function xcheck check-vt check-vt-final signoff signoff-eco release layout scan-shift xcheck-final
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function function-eco eco-rtl-case eco-mutant-proofs xcheck flow-ci check-floorplan-cases check-vt
+ci: model-test function mutant-proofs gate-activity function-eco eco-rtl-case eco-mutant-proofs xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model
@@ -19,15 +19,36 @@ model-test:
 function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(JOBS)
 
+# The bench's surviving mutant of the base RTL repeats a readback read, a
+# macro enable, and is proved to change nothing that leaves the trace writer
+# and the readback engine. A change that does reach them must be found.
+MUTANT_PROOF_WORK = build/mutant_proofs
+MUTANT_PROVE = python3 scripts/prove_mutant.py --rtl rtl --file lpc_trace_writer.sv \
+	--miter tests/proofs/lpc_readback_miter.sv \
+	--modules lpc_sync,lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer,lpc_regfile,lpc_readback
+.PHONY: mutant-proofs
+
+mutant-proofs:
+	mkdir -p $(MUTANT_PROOF_WORK)
+	$(MUTANT_PROVE) --line 249 --old '~rb_done' --new "1'b1" --work $(MUTANT_PROOF_WORK)/read_go \
+		| tee $(MUTANT_PROOF_WORK)/read_go.log
+	grep -q "^PROOF PASS" $(MUTANT_PROOF_WORK)/read_go.log
+	! $(MUTANT_PROVE) --line 249 --old '~write_cycle' --new "1'b1" --work $(MUTANT_PROOF_WORK)/write_cycle \
+		> $(MUTANT_PROOF_WORK)/write_cycle.log
+	grep -q "^PROOF FAIL: the mutant differs" $(MUTANT_PROOF_WORK)/write_cycle.log
+	@echo "mutant proofs: 1 proved, 1 case found different"
+
 -include flow/flow.mk
 -include eco/eco.mk
 -include flow/stages.mk
 -include tb/eco_function.mk
 -include flow/handoff.mk
 -include model/murphi/model.mk
+-include tests/gate_activity/gate_activity.mk
 
 # four-state check of the control outputs after reset, and its bad case
 xcheck:
+	mkdir -p build
 	scripts/xcheck.sh
 	! scripts/xcheck.sh tests/cases/xcheck_unreset_output.v > build/xcheck-bad.log
 	grep -q "XCHECK FAIL" build/xcheck-bad.log
@@ -37,6 +58,20 @@ LPC_SYNTH_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/1_2_yosys.v
 check-vt: $(LPC_SYNTH_NETLIST)
 	python3 scripts/check_vt.py $(LPC_SYNTH_NETLIST)
 	! python3 scripts/check_vt.py tests/cases/vt_slvt_heavy.v
+
+# SLVT share of the final netlist after that of its synthesis, and its bad case
+# The ECO variant has no synthesis of its own, so its final netlist is shown
+# beside the patched synthesis.
+LPC_FINAL_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/6_final.v
+LPC_VT_SYNTH = $(if $(filter $(LPC_ECO_VARIANT),$(LPC_VARIANT)),$(LPC_ECO_SYNTH),$(LPC_SYNTH_NETLIST))
+LPC_VT_WORK = build/check_vt
+check-vt-final: $(LPC_VT_SYNTH) $(LPC_FINAL_NETLIST)
+	mkdir -p $(LPC_VT_WORK)
+	python3 scripts/check_vt.py $(LPC_VT_SYNTH) | tee $(LPC_VT_WORK)/$(LPC_VARIANT).log
+	python3 scripts/check_vt.py --final $(LPC_FINAL_NETLIST) | tee -a $(LPC_VT_WORK)/$(LPC_VARIANT).log
+	! python3 scripts/check_vt.py --final tests/cases/vt_final_slvt_heavy.v > $(LPC_VT_WORK)/final_case.log
+	grep -q "^FAIL SLVT 28.6% of 7 cells of the final netlist" $(LPC_VT_WORK)/final_case.log
+	grep -q "left out: macro 1, fill 2, tap 2, decap 1$$" $(LPC_VT_WORK)/final_case.log
 
 # the whole layout from a clean checkout, then sign-off and the project's own
 # layout checks, which all run whatever sign-off's verdict is
@@ -48,7 +83,7 @@ layout:
 signoff: layout
 	status=0; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_BASE_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
+	$(MAKE) -k check-floorplan check-vt check-vt-final check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
@@ -75,11 +110,10 @@ signoff-eco:
 	$(MAKE) eco-rtl stage-eco-synth stage-eco || status=1; \
 	signoff run $(ECO_CONFIG_FILE) -j $(JOBS) $(SIGNOFF_ECO_ARGS) --out build/signoff/lpc_eco || status=1; \
 	if [ -s $(LPC_POINTS) ]; then $(MAKE) -k check-points check-points-cases || status=1; fi; \
-	$(MAKE) -k eco-timing-case check-insertion scan-shift xcheck-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
+	$(MAKE) -k eco-timing-case check-insertion scan-shift xcheck-final check-vt-final LPC_VARIANT=$(LPC_ECO_VARIANT) || status=1; \
 	exit $$status
 
 # scan shift through every chain of the final netlist, and its bad cases
-LPC_FINAL_NETLIST = build/lpc/results/asap7/lpc/$(LPC_VARIANT)/6_final.v
 scan-shift: $(LPC_FINAL_NETLIST)
 	scripts/scan_shift.sh $(LPC_FINAL_NETLIST)
 	python3 tests/cases/scan_broken_chain.py $(LPC_FINAL_NETLIST) build/netsim/cases

@@ -31,7 +31,7 @@ their clock. ``c`` is the channel number, 0 to 3.
      - in
      - 1
      -
-     - core clock, 1066.7 MHz (0.9375 ns)
+     - core clock, 1066.7 MHz (0.9375 ns), gated at each macro by the macro's enable (see Power)
    * - ``core_rst_n``
      - in
      - 1
@@ -136,7 +136,7 @@ their clock. ``c`` is the channel number, 0 to 3.
      - in
      - 1
      -
-     - test mode, 0 in functional mode
+     - test mode, 0 in functional mode, opens every clock gate when 1
    * - ``scan_in``
      - in
      - 16
@@ -436,6 +436,10 @@ whose log decision is 1 is written at ``WPTR`` while the trace runs, and
 ``WPTR`` then advances. When it passes 255 it wraps to 0 and ``WRAP`` is set.
 A logged burst is in its macro no later than the end of cycle N + 8.
 
+The clock of a lane's two macros is gated by their enable. It runs only in
+a cycle in which the pair is written or read for readback, and stays low in
+every other cycle.
+
 .. list-table:: Sideband word
    :header-rows: 1
 
@@ -517,7 +521,9 @@ of either lane of its channel for a burst with cycle N. ``RING_POST`` counts
 the words whose slot 1 is at the pins in cycle N + 5 or later. With
 ``RING_POST`` = 0 no such word is written. Words with an earlier slot 1 are
 written while the ring runs but not counted. ``RESTART`` and ``STOP`` in ``RING_CMD`` act
-as for a trace.
+as for a trace. The clock of the ring macro is gated like that of a trace
+macro and runs only in a cycle in which a word is written or read for
+readback.
 
 Readback
 --------
@@ -749,11 +755,32 @@ waits until the request has been seen low once. So an aborted write is never
 performed later. An APB reset during a transfer makes the slave wait until
 the core has dropped its acknowledge before it accepts the next transfer.
 
+Power
+-----
+
+With the power workload at TT and the 0.9375 ns period, the block draws at
+most 115 mW. The power workload is the testbench's run ``workload``: four
+channels at full rate with their commands paired, 3% injected errors, and
+qualifier entries that log and trigger (the Starnberg-LPC verification
+plan, section Runs). In this figure every trace macro is charged 4 mW and
+every ring macro 2 mW for its writes, the power of a macro written at full
+rate (a write every second cycle), whatever the workload writes. These
+figures are added to the clock and leakage power of the macro's own model.
+The static drop on each rail must stay within 3% of the 0.7 V supply at the
+same condition, with the chip grid's feed points (the Starnberg-LPC
+integration guide, section Supplies and feed points).
+
+In functional mode the clock of a macro runs only in a cycle with a write
+to the macro or a readback read of it. Clock gating changes nothing that
+is seen at the ports and registers.
+
 Test mode
 ---------
 
 With ``test_mode`` = 1 the reset synchronizers pass their reset input
-directly and every clock gate is open. ``scan_en`` selects shift. Scan
+directly and every clock gate is open, the gates of the macro clocks
+included. A macro then sees every clock edge, and its own enable still
+decides whether it is written or read. ``scan_en`` selects shift. Scan
 chains are inserted after synthesis, so ``scan_out`` is 0 in the RTL.
 
 ECO revision

@@ -7,6 +7,12 @@ interface specification. This document gives the units, their timing, the
 floorplan, the clock and power structure, and the sizes and margins that
 follow from them.
 
+Release 1.1 keeps the function, ports, pins, outline, macro placement,
+power grid and pipeline of release 1.0. It gates the clock of every macro
+by the macro's enable, to bring the power at TT with the workload to at
+most 115 mW, and sets the hold margins at global route for each class of
+path.
+
 Units
 -----
 
@@ -43,9 +49,12 @@ Units
    * - ``u_readback``
      - ``lpc_readback``
      - readback sequencing and the entry registers
+   * - ``u_data_ram``, ``u_side_ram`` in each trace writer, ``u_ram`` in each ring
+     - ``lpc_sram_256x128``, ``lpc_sram_256x64``
+     - the macro and the clock gate of its clock, whose enable is the macro's ``ce`` (a write or a readback read) and whose test enable is ``test_mode``
    * - wrappers
-     - ``lpc_sram_256x128``, ``lpc_sram_256x64``, ``lpc_clock_gate``, ``lpc_sync``, ``lpc_reset_sync``
-     - macros, ICG with test enable, two-flop synchronizer, reset synchronizer
+     - ``lpc_clock_gate``, ``lpc_sync``, ``lpc_reset_sync``
+     - ICG with test enable, two-flop synchronizer, reset synchronizer
 
 Cycle notation
 --------------
@@ -306,6 +315,27 @@ uncertainty on the 937.5 ps core period, this leaves:
      - 909
      - about 270 um of M6 with repeaters
 
+Hold margins
+~~~~~~~~~~~~
+
+The release 1.0 layout holds 2,817 hold buffers: 1,422 added after the
+tree, 1,378 at global route and 17 in the two rounds of the routed-database
+ECO (``runs/clean_signoff_2.rst``). The global-route repair raised every
+path to the flow's own hold margin of 20 ps, and most of its buffers went on
+scan inputs whose neighbouring flops share a clock leaf.
+
+In release 1.1 the global-route hold margin is set for each class of path
+from the change in its hold slack that was measured between global route
+and the routed extraction. The classes are:
+
+* scan inputs between neighbouring flops on one leaf
+* macro inputs
+* ports
+* every other path
+
+Sign-off's hold check at FF stays the bar, and the layout should hold at
+most 2,000 hold buffers.
+
 Clock
 -----
 
@@ -322,15 +352,14 @@ registers and clock gate copies of its region through a tree of the
 builder's, and no clock net spans a macro column. The gate copies (each
 with at most 24 registers within 15 um) take the place of a buffer level.
 Taps nearer the pin are delayed to the mean of the latest, so that every
-region's registers arrive together. The macro clock pins hang one level
-above the leaves, about 40 ps before the registers that drive them, which
-covers the macros' 50 ps hold time.
+region's registers arrive together. The macro clocks hang on the same tree
+through a clock gate each (see Macro clocks below).
 
 The cap of 350 ps at SS is shared out along the path to the latest front
 end register as follows. The trunk's stages are long (about 90 um), and
 each costs 40 to 50 ps, mostly in the wire. The built column is the tree
-stage of variant ``trk2`` (placement parasitics, clock wires on M5), for
-register ``u_qualifier.g_entry[29].entry_col[3]``.
+stage of variant ``trk2`` of release 1.0 (placement parasitics, clock wires
+on M5), for register ``u_qualifier.g_entry[29].entry_col[3]``.
 
 .. list-table::
    :header-rows: 1
@@ -375,19 +404,71 @@ register ``u_qualifier.g_entry[29].entry_col[3]``.
 The latest register of that tree stage (321.9 ps at SS, 263.7 ps at TT and
 233.7 ps at FF) sits behind the northern tap of the fourth channel, which
 the trunk reaches over the east half in three hops. On the signed-off
-layout, timed with its final extraction, the registers arrive from 215.0 to
-319.7 ps at SS, 175.9 to 259.6 ps at TT and 153.7 to 229.7 ps at FF, the
-latest behind a tap of the fourth and the third lane group
-(``runs/clean_signoff_2.rst``).
+layout of release 1.0, timed with its final extraction, the registers
+arrive from 215.0 to 319.7 ps at SS, 175.9 to 259.6 ps at TT and 153.7 to
+229.7 ps at FF, the latest behind a tap of the fourth and the third lane
+group (``runs/clean_signoff_2.rst``).
+
+Macro clocks
+~~~~~~~~~~~~
+
+Each macro clock pin is driven by the clock gate of its SRAM wrapper, an
+SLVT ``ICGx4`` whose enable is the macro's ``ce`` and whose test enable is
+``test_mode``. The macro's own ``ce_in`` still takes ``ce``, so an open gate
+changes nothing but power. The gate takes the place of the ``BUFx8`` that
+fed each macro clock pin in release 1.0 and is sized like it for the pin's
+25 fF, about as much as forty register clock pins. The macro gates are not
+split into copies like the gates of the registers.
+
+The flow takes each gate's clock pin off the clock net before the tree is
+built. Once the tree stands, the gate is placed just outside the macro edge
+that carries the clock pin and is hung on the ungated tree net within 40
+um, other than the trunk's, whose arrival puts the macro pin about 55 ps
+ahead of the registers that drive the macro at SS (about 40 ps at FF). A
+tree net feeds at most two macro gates. The first choice assumes a gate
+delay. The delay of each gate is then measured and its feed chosen again
+once.
+
+The gate's clock pin therefore leads the registers that launch its enable
+by about 80 ps, one tree level and the gate. The enable (``macro_ce`` =
+``write_en | read_go`` in a trace writer, ``ram_ce`` = ``write | read_go``
+in a ring) must meet the gate's setup at that earlier edge, which leaves
+it this budget at SS (design review, finding P1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps at SS
+   * - core period
+     - 937.5
+   * - lead of the gate's clock pin over the launching registers
+     - -80
+   * - setup uncertainty
+     - -28
+   * - OCV on the clock levels that the two paths do not share
+     - about -4
+   * - left for the enable path and the gate's setup
+     - about 825
+
+The enables are a few gates after registers. Sign-off's setup check at SS
+covers them, and the run record names the worst enable path.
+
+In release 1.0 the macro pin's lead of about 40 ps at FF covered the
+macros' 50 ps hold time and the 8 ps hold uncertainty (design review,
+finding R9). The gate moves the common point of the clock paths of a macro
+input's hold check up one tree level, which costs about 4 ps of common-path
+credit at FF (design review, finding P3). R9 is therefore judged as hold
+slack at FF with OCV once the tree is built, and the gate's size or its tap
+is chosen to keep it. The hold buffers that the repair adds on macro inputs
+after the tree and at global route show what it costs.
 
 Power
 -----
 
-The block is estimated at 166 mW at TT, of which 132 mW is the macros. On
-the 0.0643 mm2 core this is 2.58 W/mm2. The figures are sign-off's power
-analysis of the clean-checkout layout (``runs/clean_signoff.rst``), with the
-bench's workload on the final netlist at the 0.9375 ns period and the
-extracted parasitics.
+The goal of release 1.1 is at most 115 mW at TT with the workload, as
+sign-off's power analysis measures it: the bench's workload on the final
+netlist at the 0.9375 ns period, with the extracted parasitics.
 
 Sign-off counts two parts for each macro and adds them. The first is the
 macro's own Liberty power at the workload's activity. The fakeram view
@@ -396,10 +477,55 @@ or not, and leaks 128.9 uW, the same for both sizes. Its data pins carry
 0.013 pJ a transition with or without a write, so the view holds no write
 energy of note. The second part is the power that the specification states
 for each macro at full write rate, 4 mW for a trace macro and 2 mW for a
-ring macro. Sign-off adds it to every instance whatever the workload
-writes. The workload enables the trace macros in 0.5 to 0.75% of its cycles
-and the ring macros in 1.6 to 5.5%, where full rate is a write every second
-cycle.
+ring macro (the interface specification, section Power). Sign-off adds it
+to every instance whatever the workload writes. The workload enables the
+trace macros in 0.5 to 0.75% of its cycles and the ring macros in 1.6 to
+5.5%, where full rate is a write every second cycle.
+
+Release 1.1 estimate
+~~~~~~~~~~~~~~~~~~~~
+
+With its clock gated, a macro's clock pin is charged only in the cycles in
+which the macro is enabled. Clocked in every cycle it draws 2.87 mW (two
+edges of 1.345 pJ every 0.9375 ns), so the 20 clock pins draw at most about
+1.2 mW when every trace macro is taken at 1% of the cycles and every ring
+macro at 6%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - macros, specification's figure at full write rate (16 x 4 + 4 x 2)
+     - 72.0
+   * - macros, leakage (20 x 128.9 uW)
+     - 2.6
+   * - macros, gated clock pins
+     - about 1.2
+   * - cells (clock network, registers, logic), as in release 1.0
+     - 33.6
+   * - signed-off release 1.0 layout above the release 1.0 breakdown
+     - 2.0
+   * - block
+     - about 111
+
+The macros come to 75.8 mW. The cells are taken from the release 1.0
+breakdown below, because the 20 macro gates take the place of the 20 macro
+clock buffers and the logic is unchanged. That breakdown (165.6 mW) comes
+from the first clean-checkout layout, while the signed-off layout read
+167.6 mW (``runs/clean_signoff_2.rst``), so the estimate carries the
+difference (design review, finding P2). This leaves about 4 mW of the goal.
+The measured table of release 1.1 will come from sign-off's power analysis
+of the release 1.1 layout.
+
+Release 1.0 figures
+~~~~~~~~~~~~~~~~~~~
+
+The figures in this part are release 1.0's, from sign-off's power analysis
+of the first clean-checkout layout (``runs/clean_signoff.rst``). The block
+drew 165.6 mW at TT, of which 132.0 mW is the macros. On the 0.0643 mm2
+core this is 2.58 W/mm2. With the clock of every macro running in every
+cycle, each macro was counted as follows.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +550,8 @@ cycle.
      - 5.00
 
 So the 16 trace macros at 7.00 mW and the 4 ring macros at 5.00 mW come to
-132.0 mW, of which 60.0 mW is Liberty's and 72.0 mW the specification's.
+132.0 mW, of which 60.0 mW is Liberty's (57.4 mW of it the clock pins) and
+72.0 mW the specification's.
 
 .. list-table::
    :header-rows: 1
@@ -442,13 +569,14 @@ So the 16 trace macros at 7.00 mW and the 4 ring macros at 5.00 mW come to
    * - block
      - 165.6
 
-The earlier estimate of 115 mW took the specification's 72 mW as the whole
-power of the macros and allowed 43 mW for the cells. The cells draw 33.6
-mW, and sign-off adds the views' 60.0 mW on top of the 72 mW. The
-specification does not say whether its figures include the clock and
-leakage power that the views already carry. If they do, 60.0 mW is counted
-twice and the block draws 105.6 mW. The estimate and the drop budget follow
-sign-off's figure, because the drop is judged at it.
+An estimate of 115 mW made before that run took the specification's 72 mW
+as the whole power of the macros and allowed 43 mW for the cells. The cells
+drew 33.6 mW, and sign-off added the views' 60.0 mW on top of the 72 mW
+(design review, finding C4). Release 1.0's estimate (166 mW) and its drop
+budget followed sign-off's figure, because the drop is judged at it.
+
+Supply grid and drop
+~~~~~~~~~~~~~~~~~~~~
 
 M1 and M2 rails, M5 and M6 straps, a macro grid from M4 to M5 and a mesh on
 M7 to M9 carry the current. The M9 straps are the block's supply pins. The
@@ -458,7 +586,8 @@ those feed points and never with whole straps.
 
 At 0.7 V the specification's limit of 3% is 21 mV on each rail. A static
 drop scales with the current, so with the same spread of current each rail
-reaches the limit at the power given below.
+reaches the limit at the power given below. The figures are release 1.0's,
+from the first clean-checkout layout (``runs/clean_signoff.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -480,9 +609,12 @@ reaches the limit at the power given below.
      - 263
 
 VDD binds and keeps 6.2 mV of its 21 mV. The macros' 132.0 mW does not
-depend on the layout, so the cells can grow by about 70 mW, to about 104
-mW, before the drop reaches the limit, as long as the added current spreads
-like the present one.
+depend on the layout, so in release 1.0 the cells could grow by about 70
+mW, to about 104 mW, before the drop reached the limit, as long as the
+added current spread like the present one. Release 1.1 keeps the grid and
+the feed points and is estimated at about 56 mW less than the signed-off
+release 1.0 layout, almost all of it in the macro clock pins. Its drop is
+judged by sign-off's IR analysis of the release 1.1 layout.
 
 Size
 ----
@@ -530,14 +662,20 @@ ECO revision
 
 The ECO keeps the clean burst after each logged error, as the interface
 specification's section ECO revision defines. In the RTL it adds one flop
-and a few gates to each trace writer's write enable and stop logic. Copied
-into a routed database from the new synthesis, it took 291 cells (8 flops)
-and removed 134 on the second layout, within the limit of 400 added or
-moved cells.
+and a few gates to each trace writer's write enable and stop logic. In
+release 1.0, copied into a routed database from the new synthesis, it took
+291 cells (8 flops) and removed 134 on the second layout, within the limit
+of 400 added or moved cells.
 The base layout keeps the trace-writer channels at low density for it. The
 frozen design's RTL and scripts stay as they are, and the change is a patch
 applied to a copy, with its own sign-off configuration under the same
 limits.
+
+In release 1.1 the ECO is made again on the release 1.1 base. Its new write
+enable for the following burst is part of ``write_en`` and so reaches
+``macro_ce``, which opens the clock gates of the lane's two macros for the
+following burst as for any other write. It adds a path to the gate enables,
+which must meet the enable budget of section Clock.
 
 The ECO's testbench run covers these cases, each against the base
 revision's behaviour:

@@ -92,8 +92,10 @@ Runs
      - pass
 
 The eleven runs take about 12 s together on the RTL when six run at once
-(the link run about 2.5 s, each qualifier run about 2 s). They were last
-run on the RTL of the current checkout with 35 qualifier entries.
+(the link run about 2.5 s, each qualifier run about 2 s). The results are
+those of the release 1.0 RTL with 35 qualifier entries. Release 1.1 gates
+the macro clocks and changes no behaviour at the ports, so the testbench
+and its model stay as they are and the eleven runs must pass unchanged.
 
 Readings of the specification
 -----------------------------
@@ -216,7 +218,7 @@ how many stops on a triggering error waited for a follower.
 
 The runs on the patched RTL are those of ``signoff run signoff/lpc_eco.toml
 --only lock,design,bench,coverage,mutants`` with ``+test=eco`` added to the run
-list of ``eco/design.json``.
+list of ``eco/design.json``. The results below are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -255,6 +257,52 @@ base RTL with the four-state check's macro and clock-gate models, runs
 fail with ``ID`` at revision 1 and a follower missing. That run ends with 979
 mismatches. After the two reads of ``ID``, the first is in lane 0, whose
 ``TRACE_STATUS`` reads ``WPTR`` 1 where the follower makes it 2.
+
+Macro clock gates
+-----------------
+
+Each SRAM wrapper gates its macro's clock with an ``lpc_clock_gate`` whose
+enable is the macro's ``ce`` and whose test enable is ``test_mode``. The
+macro still takes ``ce`` on its own enable pin, so a gate that opens too
+often costs power and changes nothing at the ports. The testbench cannot
+see such a fault, and two checks outside it cover the gates.
+
+Gate activity
+~~~~~~~~~~~~~
+
+``make gate-activity`` builds the testbench with a monitor bound into each
+of the two SRAM wrappers (``tests/gate_activity/``) and runs
+``+test=workload``, the power workload. The macro and clock-gate models are
+those of the four-state check. Each monitor samples ``ce`` and
+``test_mode`` at the falling edge of the wrapper's clock, which is what the
+gate holds for the next rising edge, and checks every rising edge of the
+macro's own clock pin against them. The run passes when all of these hold:
+
+* the testbench ends with ``BENCH PASS``
+* all 20 macros report
+* every macro clock pin pulses at least once
+* no pulse comes in a cycle whose ``ce`` is 0
+* ``test_mode`` stays 0
+
+The bad case builds the same testbench with copies of the wrappers whose
+gate is always open. It must fail on pulses without ``ce`` while the
+testbench itself still passes, which shows that the gate check alone finds
+the fault. Each line of the report gives a macro's cycles, the cycles with
+``ce``, its enable rate and its pulses, so the run also gives the enable
+rates that the power estimate of the implementation plan, section Power,
+assumes.
+
+Gate mutants
+~~~~~~~~~~~~
+
+A mutant that holds a macro gate's enable or test enable high changes only
+power, so the locked testbench cannot kill it (design review, finding P4).
+Such a survivor of sign-off's mutant draw is accepted only when it is
+listed here with its module and line and is proved equal to the RTL at the
+block's ports, by ABC's PDR on a miter as for the ECO's survivors
+(``make eco-mutant-proofs``). The fault that such a mutant makes, an open
+gate, is the bad case of ``make gate-activity``. Every other survivor is a
+gap in the testbench.
 
 Layout netlist
 --------------
@@ -374,4 +422,6 @@ tell the edge at which a register write takes effect. The testbench does
 not exercise test mode, scan or the ECO revision, and it does not compare
 ``scan_out``, which is not 0 after scan insertion. Shifting through the
 chains is tested on the layout netlist instead (see the layout netlist
-section), and capture in test mode is not tested.
+section), and capture in test mode is not tested. That the macro gates open
+in test mode is not simulated either, because every run holds
+``test_mode`` at 0.

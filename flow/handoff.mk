@@ -110,6 +110,7 @@ handoff:
 # Each Tcl case gives one of the input readers of the sessions (library
 # copy, feed points, macro power) a bad file, which must stop it.
 handoff-cases:
+	@mkdir -p $(LPC_HANDOFF_WORK)/cases
 	@passed=0; failed=0; \
 	for case in tests/cases/handoff/*.sh; do \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
