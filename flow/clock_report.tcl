@@ -10,7 +10,12 @@ foreach cell [get_cells -filter "ref_name =~ fakeram*"] {
   set name [get_full_name $cell]
   set arrival [get_property [get_pins $name/clk] arrival_max_rise]
   set latest [expr {max($latest, $arrival)}]
-  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin lib_pin_name] ne "clk"} {
+      lappend inputs $pin
+    }
+  }
   set total 0.0
   set count 0
   foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {

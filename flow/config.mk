@@ -77,7 +77,13 @@ export POST_DETAIL_PLACE_TCL = $(LPC_FLOW)/connect_supplies.tcl
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export LPC_GRT_SETUP_MARGIN = 40
-export LPC_GRT_HOLD_MARGIN  = 20
+# Each class of path keeps at global route the most hold slack that routing
+# took from any of its endpoints within 30 ps in the release 1.0 layout,
+# between the global route and the routed extraction at FF (make
+# hold-classes). A uniform 20 ps put 1,038 of the 1,378 buffers of that stage
+# on shift paths, from which routing took at most 6 ps between neighbors on
+# one leaf and 10 ps elsewhere.
+export LPC_GRT_HOLD_MARGINS = scan_leaf 6 scan 10 macro 16 port 18 other 21
 export LPC_GRT_SLEW_MARGIN = 20
 # hold buffers that the global-route repair may add, in % of the instances
 export LPC_GRT_HOLD_BUFFER_PERCENT ?= 2
@@ -94,6 +100,9 @@ export POST_GLOBAL_PLACE_TCL = $(LPC_FLOW)/scan_stitch.tcl
 # Timing is repaired in the tree step's own hook, once the constraints have
 # been read again against the built tree.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each macro's clock gate takes the place of the buffer that fed its clock
+# pin, so it is sized like that buffer for the macro pin's 25 fF.
+export LPC_MACRO_GATE = ICGx4_ASAP7_75t_SL
 export PRE_CTS_TCL  = $(LPC_FLOW)/cts_prepare.tcl
 export POST_CTS_TCL = $(LPC_FLOW)/cts_repair.tcl
 # The tree step's first hook builds the trunk from core_clk to 18 taps and

@@ -2,9 +2,11 @@
 set_wire_rc -clock -layer M5
 
 # The tree builder would put the macros on a tree of their own, balanced
-# apart from the registers that drive them. Their clock pins are taken off
-# the net here and hung on the register tree once it is built.
+# apart from the registers that drive them. Each macro clock pin is behind
+# its own clock gate, whose clock pin is taken off the net here and hung on
+# the register tree once it is built, in place of the level above the macro.
 set ::lpc_macro_clocks {}
+set macro_gates {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -14,10 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {$net eq "NULL"} {
     continue
   }
-  lappend ::lpc_macro_clocks [list [$inst getName] [$net getName]]
-  $pin disconnect
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    utl::error FLW 932 "the clock pin of [$inst getName] is not driven by a clock gate"
+  }
+  set gate [$driver getInst]
+  set gate_clock [$gate findITerm CLK]
+  lappend ::lpc_macro_clocks [list [$inst getName] [[$gate_clock getNet] getName] [$gate getName]]
+  dict set macro_gates [$gate getName] 1
+  $gate_clock disconnect
 }
-puts "macro clocks: [llength $::lpc_macro_clocks] clock pins taken off the tree"
+puts "macro clocks: [llength $::lpc_macro_clocks] macro clock gates taken off the tree"
 
 # clock gates at the taps
 # A gate of the RTL can clock up to 320 registers across a channel. Built
@@ -56,7 +65,7 @@ proc lpc_split_sinks {sinks limit span} {
 
 set gates {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]} {
     lappend gates $inst
   }
 }

@@ -73,6 +73,7 @@ check-reroute:
 # Each case spoils the ECO's database in memory, and the check must fail
 # with the message that the case expects.
 check-reroute-case:
+	@mkdir -p $(LPC_LOGS)
 	@passed=0; failed=0; \
 	for case in tests/cases/reroute/*.py; do \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -115,6 +116,7 @@ check-floorplan: $(LPC_PLACED)
 # Each case spoils the placed database in one way, and the check must fail
 # with the message that the case expects.
 check-floorplan-cases: $(LPC_PLACED)
+	@mkdir -p $(LPC_LOGS)
 	@passed=0; failed=0; \
 	for case in tests/cases/floorplan/*.tcl; do \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -203,3 +205,21 @@ flow-ci:
 
 clean-flow:
 	rm -rf $(LPC_WORK)
+
+# hold slack at FF by class of path after the tree, at global route and
+# after routing (extracted), and the change between the last two
+LPC_HOLD_WORK = $(LPC_WORK)/hold_classes/$(LPC_VARIANT)
+LPC_HOLD_STAGES = cts:4_cts.odb:placement grt:5_1_grt.odb:grt route:5_route_routed.odb:extract
+.PHONY: hold-classes
+
+hold-classes:
+	@mkdir -p $(LPC_HOLD_WORK)
+	@for entry in $(LPC_HOLD_STAGES); do \
+		IFS=: read -r stage odb parasitics <<< "$$entry"; \
+		$(LPC_ORFS) NUM_CORES=4 WORK_HOME=$(LPC_HOLD_WORK)/orfs run RUN_SCRIPT=$(CURDIR)/scripts/hold_classes.tcl \
+			RUN_LOG_NAME_STEM=hold_classes_$$stage LPC_FLOW=$(CURDIR)/flow LPC_HOLD_CORNER=FF \
+			LPC_HOLD_ODB=$(LPC_RESULTS)/$$odb LPC_HOLD_PARASITICS=$$parasitics \
+			LPC_HOLD_OUT=$(LPC_HOLD_WORK)/$$stage > $(LPC_HOLD_WORK)/$$stage.log 2>&1 || { tail -n 20 $(LPC_HOLD_WORK)/$$stage.log; exit 1; }; \
+		grep -q "^hold classes: done" $(LPC_HOLD_WORK)/$$stage.log || { echo "hold classes: $$stage did not finish"; exit 1; }; \
+	done
+	python3 scripts/hold_classes.py $(LPC_HOLD_WORK)/grt $(LPC_HOLD_WORK)/route $(LPC_HOLD_WORK)/cts | tee $(LPC_HOLD_WORK)/summary.txt
