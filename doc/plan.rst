@@ -320,21 +320,39 @@ Hold margins
 
 The release 1.0 layout holds 2,817 hold buffers: 1,422 added after the
 tree, 1,378 at global route and 17 in the two rounds of the routed-database
-ECO (``runs/clean_signoff_2.rst``). The global-route repair raised every
-path to the flow's own hold margin of 20 ps, and most of its buffers went on
-scan inputs whose neighbouring flops share a clock leaf.
+ECO. The global-route repair raised every path to the flow's own hold
+margin of 20 ps, and 1,058 of its buffers went on scan inputs.
 
-In release 1.1 the global-route hold margin is set for each class of path
-from the change in its hold slack that was measured between global route
-and the routed extraction. The classes are:
+In release 1.1 each class of path keeps at global route the most hold
+slack that routing took from any of its endpoints within 30 ps, between
+the global route and the routed extraction of release 1.0 at FF
+(``runs/hold_recovery.rst``):
 
-* scan inputs between neighbouring flops on one leaf
-* macro inputs
-* ports
-* every other path
+.. list-table::
+   :header-rows: 1
 
-Sign-off's hold check at FF stays the bar, and the layout should hold at
-most 2,000 hold buffers.
+   * - class of the endpoint's worst hold path
+     - most taken by routing (ps)
+     - margin at global route (ps)
+   * - shift path between neighbours on one leaf net
+     - 6.0
+     - 6
+   * - other shift path
+     - 9.6
+     - 10
+   * - macro input
+     - 15.2
+     - 16
+   * - from or to a port
+     - 17.7
+     - 18
+   * - any other path
+     - 20.5
+     - 21
+
+The scan chains run from the latest clock leaf to the earliest, so that a
+change of leaf never goes to a later clock. Sign-off's hold check at FF
+stays the bar, and the layout should hold at most 2,000 hold buffers.
 
 Clock
 -----
@@ -422,15 +440,19 @@ split into copies like the gates of the registers.
 
 The flow takes each gate's clock pin off the clock net before the tree is
 built. Once the tree stands, the gate is placed just outside the macro edge
-that carries the clock pin and is hung on the ungated tree net within 40
-um, other than the trunk's, whose arrival puts the macro pin about 55 ps
-ahead of the registers that drive the macro at SS (about 40 ps at FF). A
-tree net feeds at most two macro gates. The first choice assumes a gate
-delay. The delay of each gate is then measured and its feed chosen again
-once.
+that carries the clock pin and is hung on the ungated tree net, trunk
+included, within 40 um of the box of the net's pins, whose arrival puts the
+macro pin about 75 ps ahead of the registers that drive the macro at SS. A
+tree net feeds at most three macro gates. The first choice assumes a gate
+delay. The delay of each gate (about 52 ps at SS) is then measured and its
+feed chosen again once. On the tap nets, with the 55 ps lead of release
+1.0, the gates came about 13 ps later than the buffers had, and hold repair
+put 316 buffers on macro inputs after the tree instead of 143. With the
+trunk, 17 of the 20 gates hang one or two levels above the taps, and the
+macro inputs took 40 (``runs/hold_recovery.rst``).
 
 The gate's clock pin therefore leads the registers that launch its enable
-by about 80 ps, one tree level and the gate. The enable (``macro_ce`` =
+by 80 ps or more, one or two tree levels and the gate. The enable (``macro_ce`` =
 ``write_en | read_go`` in a trace writer, ``ram_ce`` = ``write | read_go``
 in a ring) must meet the gate's setup at that earlier edge, which leaves
 it this budget at SS (design review, finding P1):
@@ -451,8 +473,12 @@ it this budget at SS (design review, finding P1):
    * - left for the enable path and the gate's setup
      - about 825
 
-The enables are a few gates after registers. Sign-off's setup check at SS
-covers them, and the run record names the worst enable path.
+The enables are a few gates after registers. A gate on the trunk leads by
+up to about 150 ps, which leaves about 755 ps. At global route of the first
+release 1.1 layout the worst enable kept +141.5 ps at SS
+(``g_lane[6].u_trace.u_side_ram``, ``runs/hold_recovery.rst``). Sign-off's
+setup check at SS covers them, and the run record names the worst enable
+path.
 
 In release 1.0 the macro pin's lead of about 40 ps at FF covered the
 macros' 50 ps hold time and the 8 ps hold uncertainty (design review,

@@ -1,0 +1,194 @@
+Release 1.1: macro clock gates and hold-buffer recovery
+=======================================================
+
+Release 1.0 holds 2,817 hold buffers: 1,422 added after the tree, 1,378 at
+global route and 17 in the routed-database ECO. Release 1.1 also gates the
+20 macro clocks, which puts a clock gate where each macro's clock buffer
+was. This record covers the tree and global-route trials that set both.
+
+Release 1.0, read by class
+--------------------------
+
+The base stages of release 1.0 were run again from a clean clone of
+608bfc5 on 8 threads, up to detailed routing. They repeated the recorded
+counts exactly (1,422 hold buffers after the tree, 1,378 at global route),
+and ``make hold-classes`` read them at FF with the flow's constraints. It
+classes each endpoint under 60 ps by its worst hold path: a shift path
+(``scan``) or another register path (``data``) between flops on one leaf
+net (``leaf``), on two leaves of one tap (``tap``) or of two taps
+(``cross``), a macro input, or a path from or to a port. Each buffer is
+counted under the class of the worst endpoint in its fan-out.
+
+.. list-table:: Release 1.0 hold buffers by class (classes at global route)
+   :header-rows: 1
+
+   * - class
+     - after the tree
+     - at global route
+   * - port
+     - 739
+     - 73
+   * - scan, two leaves of one tap
+     - 420
+     - 633
+   * - scan, one leaf
+     - 0
+     - 408
+   * - macro
+     - 142
+     - 149
+   * - scan, two taps
+     - 60
+     - 17
+   * - data
+     - 51
+     - 71
+   * - no endpoint under 60 ps
+     - 10
+     - 27
+   * - total
+     - 1,422
+     - 1,378
+
+So 1,058 of the global-route buffers sit on shift paths. The margin of
+20 ps that the stage repaired to is twice what routing took from those
+paths. Between the global route and the routed extraction, for the
+endpoints that were within 30 ps at global route:
+
+.. list-table:: Hold slack that routing took, release 1.0 (ps)
+   :header-rows: 1
+
+   * - class
+     - endpoints
+     - median
+     - 99th percentile
+     - largest
+   * - scan, one leaf
+     - 9,160
+     - 0.5
+     - 2.7
+     - 6.0
+   * - scan, other
+     - 743
+     - 0.3
+     - 5.6
+     - 9.6
+   * - macro
+     - 1,041
+     - 1.9
+     - 13.0
+     - 15.2
+   * - port
+     - 135
+     - -2.5
+     - 10.6
+     - 17.7
+   * - other
+     - 738
+     - 0.9
+     - 16.9
+     - 20.5
+
+The shift paths between two leaves took 480 buffers after the tree and 650
+at global route. They come from the spread of the register clocks: the
+chains followed the serpentine of their leaves' centers, whatever the
+leaves' clock arrivals, so a change of leaf could go to a later clock. The
+port buffers come from the ports' minimum input delay of 0 ps at the mean
+register arrival, against which every port register clocked after that
+mean needs delay on its input.
+
+Changes
+-------
+
+* The scan chains are ordered from the latest leaf to the earliest
+  (``flow/scan_reorder.tcl``), so every change of leaf goes to a flop that
+  is clocked no later.
+* The global-route repair runs once a class with the other classes set
+  aside, to the largest change that routing made in that class, rounded up:
+  6 ps on one leaf, 10 ps on other shift paths, 16 ps on macro inputs,
+  18 ps on ports and 21 ps elsewhere (``LPC_GRT_HOLD_MARGINS``).
+* The macro clock gates take the place of the macro clock buffers. Hung on
+  the tap nets with the 55 ps lead of release 1.0, an ``ICGx4`` (53 ps at
+  SS) came about 13 ps later than the ``BUFx8`` had, and the macro inputs
+  took 316 buffers after the tree instead of 143. With the trunk nets
+  allowed, a lead of 75 ps, three gates a net and the reach measured to the
+  box of a net's pins, 17 of the 20 gates hang on the trunk and the macro
+  inputs took 40 (finding P3).
+
+The port buffers were left as they are, and no earlier clock for the port
+registers was tried. It would also launch their data earlier into the
+registers that follow them, which then need the delay instead.
+
+Trials
+------
+
+Each trial ran the tree stage from the same placement of the release 1.1
+RTL in the working build (8 threads). Each is classed with its own
+analysis after the tree.
+
+.. list-table:: Hold buffers after the tree
+   :header-rows: 1
+
+   * - trial
+     - macro
+     - port
+     - scan, tap and cross
+     - other
+     - total
+   * - release 1.0
+     - 144
+     - 711
+     - 477
+     - 90
+     - 1,422
+   * - gates on tap nets, lead 55 ps, serpentine chains
+     - 316
+     - 783
+     - 476
+     - 82
+     - 1,657
+   * - trunk allowed, chains from the latest leaf
+     - 213
+     - 730
+     - 88
+     - 141
+     - 1,172
+   * - lead 75 ps, three gates a net
+     - 181
+     - 777
+     - 84
+     - 75
+     - 1,117
+   * - reach to the box of the net's pins
+     - 40
+     - 785
+     - 85
+     - 94
+     - 1,004
+   * - the same, chains to the nearest leaf within 15 ps
+     - 44
+     - 785
+     - 259
+     - 96
+     - 1,184
+
+The last trial kept the shift wires shorter but gave back 174 buffers, so
+the chains follow the clock alone. Ordered by the clock, the chains' wires
+are longer: the global-route slew repair put 217 buffers on shift nets
+(release 1.0: 17).
+
+At global route with the class margins, hold repair added 395 buffers,
+against 1,378. By the classes that the repair itself read when it began,
+45 went on shift paths within a leaf, 37 on other shift paths, 152 on macro
+inputs, 161 on ports and none elsewhere. The stage had no overflow and ended
+at 0 ps of setup violation with the 40 ps margin, and at +10.05 ps of hold.
+The layout then held 1,399 hold buffers.
+
+Macro gate enables
+------------------
+
+At global route (SS, flow constraints), the worst enable of a macro gate
+is ``g_lane[6].u_trace.u_side_ram.u_gate.u_icg/ENA`` at +141.5 ps, from
+``g_lane[6].u_trace.log_q``. The gates that hang on the trunk lead their
+launching registers by up to about 150 ps instead of the 80 ps of the
+plan, and the enables still keep at least 141.5 ps (finding P1).
