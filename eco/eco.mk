@@ -22,6 +22,7 @@ eco-rtl:
 	cat $(LPC_ECO_WORK)/patch.log
 
 eco-rtl-case:
+	mkdir -p build
 	! $(MAKE) --no-print-directory -f $(LPC_ECO_MK) eco-rtl \
 		LPC_ECO_WORK=$(LPC_ECO_WORK) LPC_ECO_PATCH=tests/cases/eco/stale_context.patch > build/eco-rtl-case.log 2>&1
 	grep -q "ECO RTL FAIL: tests/cases/eco/stale_context.patch does not apply" build/eco-rtl-case.log
@@ -85,13 +86,19 @@ stage-eco-swap-round:
 
 # the patch from the new synthesis, placed and routed on a copy of the
 # source database
+# An unrouted patch is not saved as 5_eco_applied.odb, since the stage's
+# key would then keep it for every later make eco. The files that one step
+# hands to the next are removed first, so that none is left from a run
+# before.
 eco-apply: $(LPC_ECO_SYNTH)
-	mkdir -p $(LPC_ECO_RESULTS)
+	mkdir -p $(LPC_ECO_RESULTS) $(LPC_ECO_LOGS)
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_source.odb
 	cp $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SOURCE)/5_route.sdc $(LPC_ECO_RESULTS)/5_eco_source.sdc
 	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc \
 		$(LPC_ECO_RESULTS)/5_eco_before_*.odb $(LPC_ECO_RESULTS)/5_eco_*.spef $(LPC_ECO_RESULTS)/5_eco_timed.v \
-		$(LPC_ECO_RESULTS)/5_eco_applied.odb $(LPC_ECO_RESULTS)/5_eco_round_*.odb
+		$(LPC_ECO_RESULTS)/5_eco_applied.odb $(LPC_ECO_RESULTS)/5_eco_round_*.odb \
+		$(LPC_ECO_RESULTS)/5_eco_layout.v $(LPC_ECO_RESULTS)/5_eco_liberty.txt $(LPC_ECO_RESULTS)/5_eco_edits.tcl \
+		$(LPC_ECO_RESULTS)/5_eco_patched.v
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
@@ -105,7 +112,7 @@ eco-apply: $(LPC_ECO_SYNTH)
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) | tee $(LPC_ECO_LOGS)/5_4_eco_check.log
 	if [ -f $(LPC_ECO_RESULTS)/5_eco_routed ]; then \
 		cp $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_eco_applied.odb; \
-	else cp $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_applied.odb; fi
+	else echo "eco-apply: the patch is not routed, so the stage keeps no result and runs again"; fi
 
 # one timing round from the saved database of the stage before
 eco-round:
@@ -149,6 +156,7 @@ eco-count:
 # Each case spoils the start database in memory, and the count against the
 # start itself must fail with the message that the case expects.
 eco-count-cases:
+	@mkdir -p $(LPC_ECO_LOGS)
 	@passed=0; failed=0; \
 	for case in tests/cases/eco_count/*.py; do \
 		expect=$$(sed -n 's/^# expect: //p' $$case); \
@@ -191,3 +199,23 @@ check-points-cases:
 		> $(LPC_POINTS_WORK)/output_point.log 2>&1
 	grep -q "CHECK POINTS FAIL: .* is not a register" $(LPC_POINTS_WORK)/output_point.log
 	echo "check-points cases: 2 of 2 failed as expected"
+
+# Two runs of the whole ECO from the same base database must give the same
+# files, the GDS apart from its dates. The case spoils one byte of a copy of
+# the first run's DEF, which the comparison must find.
+LPC_ECO_REPEAT = $(LPC_WORK)/results/asap7/lpc
+.PHONY: eco-repeat eco-repeat-case
+
+eco-repeat:
+	$(MAKE) --no-print-directory eco LPC_ECO_VARIANT=ecofn_r1
+	$(MAKE) --no-print-directory eco LPC_ECO_VARIANT=ecofn_r2
+	mkdir -p $(LPC_ECO_LOGS)
+	scripts/compare_eco.sh $(LPC_ECO_REPEAT)/ecofn_r1 $(LPC_ECO_REPEAT)/ecofn_r2 | tee $(LPC_ECO_LOGS)/eco_repeat.log
+
+eco-repeat-case:
+	rm -rf $(LPC_ECO_REPEAT)/ecofn_case
+	mkdir -p $(LPC_ECO_REPEAT)/ecofn_case
+	cp $(LPC_ECO_REPEAT)/ecofn_r1/6_final.def $(LPC_ECO_REPEAT)/ecofn_case/
+	printf 'X' | dd of=$(LPC_ECO_REPEAT)/ecofn_case/6_final.def bs=1 seek=100 conv=notrunc status=none
+	! scripts/compare_eco.sh $(LPC_ECO_REPEAT)/ecofn_r1 $(LPC_ECO_REPEAT)/ecofn_case 6_final.def > $(LPC_ECO_REPEAT)/ecofn_case/compare.log
+	grep -q "^differs  6_final.def" $(LPC_ECO_REPEAT)/ecofn_case/compare.log

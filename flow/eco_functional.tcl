@@ -68,7 +68,7 @@ proc lpc_eco_reconnect {inst_name pin old_name new_name} {
   }
   $iterm disconnect
   $iterm connect [$block findNet $new_name]
-  lappend ::lpc_eco_touched $net
+  lappend ::lpc_eco_touched $old_name
 }
 
 proc lpc_eco_remove {inst_name} {
@@ -85,7 +85,7 @@ proc lpc_eco_remove {inst_name} {
     if {[$iterm isOutputSignal] && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
       utl::error FLW 968 "eco: $inst_name still drives [$net getName]"
     }
-    lappend ::lpc_eco_touched $net
+    lappend ::lpc_eco_touched [$net getName]
   }
   odb::dbInst_destroy $inst
 }
@@ -95,8 +95,14 @@ set ::lpc_eco_cells {}
 set ::lpc_eco_touched {}
 source $results/5_eco_edits.tcl
 
+# Emptied nets are destroyed in the order of their names. Their IDs go back
+# to the database's free list, last first, to the nets that the repair
+# creates, and so set the order in which the routers take those nets.
+# Sorted as Tcl handles, which spell the address from its low byte up, the
+# order changed from run to run.
 set emptied 0
-foreach net [lsort -unique $::lpc_eco_touched] {
+foreach name [lsort -unique $::lpc_eco_touched] {
+  set net [$block findNet $name]
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
     incr emptied

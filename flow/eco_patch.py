@@ -29,6 +29,7 @@ compares by simulation and fails on any difference.
 import argparse
 import gzip
 import hashlib
+import itertools
 import os
 import random
 import re
@@ -363,7 +364,10 @@ class Simulation:
 class View:
     """Cone description of a netlist, or of the layout with the patch applied."""
 
+    serials = itertools.count()
+
     def __init__(self, netlist, simulation, cells, patch=None, foreign=None, moved=None):
+        self.serial = next(View.serials)
         self.netlist = netlist
         self.simulation = simulation
         self.cells = cells
@@ -439,10 +443,14 @@ class Prover:
             self.run(todo[start:start + 400])
         return [self.cache[self.key(pair)] for pair in pairs]
 
+    # Verdicts are kept by the views' serial numbers. A view made for one
+    # proof is freed after it and the next one can take its address, so keys
+    # by id() returned verdicts of freed views, and the patch depended on the
+    # memory layout of the process.
     @staticmethod
     def key(pair):
         first, first_net, second, second_net, inverted = pair
-        return (id(first), first_net, id(second), second_net, inverted)
+        return (first.serial, first_net, second.serial, second_net, inverted)
 
     def run(self, pairs):
         leaves = {}
@@ -739,7 +747,7 @@ class Patch:
         """Cells and comparison points that a set of load pins reaches."""
         layout = self.layout
         cells = {}
-        points = set()
+        points = {}
         ports = False
         work = list(loads)
         seen = set()
@@ -753,7 +761,7 @@ class Patch:
                 continue
             point = self.sinks.get((instance, pin, bit))
             if point is not None:
-                points.add(point)
+                points[point] = True
                 continue
             master = layout.masters[instance]
             cell = self.cells.get(master)
@@ -765,7 +773,7 @@ class Patch:
                     continue
                 cells[(instance, output_pin)] = nets[0]
                 work.extend(layout.loads.get(nets[0], []))
-        return cells, points, ports
+        return cells, list(points), ports
 
     def resimulate(self, cells, overrides):
         """Values of the fanout cells with some input pins forced."""

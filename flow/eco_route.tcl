@@ -176,18 +176,19 @@ for {set attempt 1} {1} {incr attempt} {
     foreach word [regexp -all -inline {[^\s'"(),:;]+} $line] {
       set iterm [$block findITerm $word]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend blocked [$iterm getNet]
-      } elseif {[set net [$block findNet $word]] ne "NULL"} {
-        lappend blocked $net
+        lappend blocked [[$iterm getNet] getName]
+      } elseif {[$block findNet $word] ne "NULL"} {
+        lappend blocked $word
       }
     }
   }
   if {$blocked eq {}} {
     error "eco route: no net found after $message"
   }
-  foreach net [lsort -unique $blocked] {
-    puts "eco route: [$net getName] has a pin without access, routed again"
-    lappend rerouted [$net getName]
+  foreach name [lsort -unique $blocked] {
+    set net [$block findNet $name]
+    puts "eco route: $name has a pin without access, routed again"
+    lappend rerouted $name
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
