@@ -331,10 +331,14 @@ such a flop swaps places with the one before it.
 
 After the clock tree is built, ``flow/scan_reorder.tcl`` orders each chain
 again without changing its flops: the flops of one leaf net follow each
-other, and the leaf groups follow the serpentine of their centers. Neighbors
-in a chain then share a clock driver, so shift paths need hold buffers only
-where a chain moves to the next leaf net. The same rule for the last flop
-applies.
+other in a serpentine, and the leaf groups follow each other from the
+latest clock arrival to the earliest. Neighbors in a chain then share a
+clock driver, and where a chain moves to the next leaf net the capturing
+flop is clocked no later than the launching one. Ordered by the serpentine
+of the leaves' centers instead, the shift paths between leaves took 480
+hold buffers after the tree of release 1.0 and 650 at global route. The
+chains' wires are longer for it (``runs/hold_recovery.rst``). The same rule
+for the last flop applies.
 
 Constraints
 -----------
@@ -447,14 +451,21 @@ centroid of their sinks, so that branch nets driven from east of the ring
 column reached leaves in the front end over one long wire (390.2 ps at SS
 on the clean-checkout layout).
 
-``flow/cts_prepare.tcl`` takes the 20 macro clock pins off the clock net
-before the tree is built. ``flow/cts_repair.tcl`` then gives each macro a
-``BUFx8`` of its own beside its clock pin, fed from the ungated tree net, other than the trunk's own nets,
-within 40 um whose arrival at the slow corner puts the macro pin 55 ps ahead
-of the registers that drive the macro, which is about 40 ps at the fast
-corner, where the macros' hold time of 50 ps binds. A macro clock pin loads 25 fF, as much
-as about forty register clock pins, so it is never hung on a tree net
-directly.
+Each macro clock pin is driven by the clock gate of its SRAM wrapper.
+``flow/cts_prepare.tcl`` takes the 20 gates' clock pins off the clock net
+before the tree is built, and keeps them out of the split of the register
+gates into copies. ``flow/cts_repair.tcl`` then swaps each gate to
+``LPC_MACRO_GATE`` (``ICGx4``), places it just outside the macro edge that
+carries the clock pin, and hangs it on the ungated tree net, trunk
+included, within 40 um of the box of the net's pins, whose arrival at the
+slow corner puts the macro pin 75 ps ahead of the registers that drive the
+macro. A net feeds at most three gates. The gate's delay is measured once
+it is placed, and its feed is chosen again with it. A macro clock pin loads
+25 fF, as much as about forty register clock pins, so it is never hung on a
+tree net directly. Release 1.0 had a ``BUFx8`` in the gate's place, fed
+from the tap nets with a lead of 55 ps, which is about 40 ps at the fast
+corner, where the macros' hold time of 50 ps binds. A gate on those nets
+came about 13 ps later than the buffer.
 
 The same hook marks the tree as built, reads ``constraints/lpc.sdc`` again
 (its path is kept in ``LPC_SDC``, since ORFS clears ``SDC_FILE`` by then),
@@ -499,10 +510,17 @@ does not read these settings, so placement is unchanged.
 
 After global routing, ``flow/grt_repair.tcl`` runs the stock repairs
 (``SKIP_INCREMENTAL_REPAIR = 1``) with margins for what detailed routing
-takes: 20% of the slew limit, 40 ps of setup and 20 ps of hold. The first
-routed layout lost 54 ps of setup and 19 ps of hold between the global-route
-estimate and extraction, and 60 pins exceeded the slew limit. Hold repair may
-use the hold cells and at most 2% more instances. Before detailed routing,
+takes: 20% of the slew limit and 40 ps of setup. The first routed layout
+lost 54 ps of setup between the global-route estimate and extraction, and
+60 pins exceeded the slew limit. Hold is repaired once for each class of
+path, by the worst hold path of each endpoint under the largest margin:
+shift paths between neighbors on one leaf net, other shift paths, macro
+inputs, paths from or to a port, and the rest. Each pass sets the other
+classes' endpoints aside with a false path for hold, which it removes after
+the repair. The margins (``LPC_GRT_HOLD_MARGINS``) are the most hold slack
+that routing took in each class in release 1.0, and ``make hold-classes``
+reads the change again on any layout. Hold repair may use the hold cells
+and at most 2% more instances in each pass. Before detailed routing,
 ``flow/dead_buffers.tcl`` removes buffers that drive nothing and renames a
 net that kept a port's name after losing the port. It does the same after
 the scan reorder, so in a clean run it finds nothing here.
