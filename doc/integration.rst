@@ -40,7 +40,9 @@ OpenROAD session that loads only its own corner.
    * - ``timing_func_setup_SS.rpt``, ``timing_func_hold_FF.rpt``, ``timing_shift_setup_SS.rpt``, ``timing_shift_hold_FF.rpt``
      - worst slack, WNS and TNS, the 50 worst endpoints of each path group and the 5 worst paths of each group in full
    * - ``ir_VDD.rpt``, ``ir_VSS.rpt``
-     - power at TT and the static IR drop of each rail with the chip's feed points
+     - power at TT with the workload of the revision's sign-off, and the static IR drop of each rail with the chip's feed points
+   * - ``ir_VDD_input_0.1.rpt``, ``ir_VSS_input_0.1.rpt``
+     - the same analysis with an input activity of 0.1 in place of the workload
    * - ``lpc.lef``
      - abstract written by ``write_abstract_lef -bloat_occupied_layers``
    * - ``lpc_SS.lib``, ``lpc_TT.lib``, ``lpc_FF.lib``
@@ -107,11 +109,14 @@ clock, the case analysis of the mode, a slack summary or a path, an IR
 summary, a LEF pin, a setup, hold or clock-to-output arc). At the end
 ``make handoff-cases`` spoils a linked copy of the views in each way of
 ``tests/cases/handoff`` (a SPEF corner removed, an SDC that sources a file,
-a timing report without paths, an empty model), and the check must fail on
-each with the message that the case names. Three more cases give the
-sessions' input readers a bad file (a sequential library without the ICG's
-condition, a feed point off the M9 straps, a limits file without macro
-power), and each must stop its reader.
+a timing report without paths, an IR report whose header does not name the
+workload, an empty model), and the check must fail on each with the message
+that the case names. Three more cases give the sessions' input readers a bad
+file (a sequential library without the ICG's condition, a feed point off the
+M9 straps, a limits file without macro power), and each must stop its
+reader. Two cases run the IR session on a missing activity file and on one
+that gives half of the pins their activity, and it must stop before the
+grid is analyzed.
 
 The hand-off run took 17 min on 15 cores with no other run beside it.
 Extraction took 128 s for the three corners, the two SDC sessions with three
@@ -434,34 +439,100 @@ straps into ``signoff/lpc.power.toml`` as five points 4 um apart across each
 
 The limit is 3% of the supply on each rail, 21 mV at 0.7 V.
 
-The hand-off run's reports analyze each rail at TT with these feed points
-and the layer and via resistances of the database, with M8 and M9 from the
-extraction rules and V9 at V8's 6.3 ohm, since the platform's RC settings
-stop at V8. No workload
-is read there: every input toggles in a tenth of its clock's cycles, which
-gives 164.1 mW for the cells and the macros' Liberty views, and the
-specification's 72 mW of macro write power is added on the macros. Sign-off
-analyzed the same layout with the bench's workload at 167.6 mW.
+Static IR drop
+~~~~~~~~~~~~~~
+
+The hand-off analyzes each rail at TT in the functional mode with PDNSim
+(``analyze_power_grid``), fed at the feed points above. The cells draw their
+power at the bench workload's activity, which the revision's sign-off run
+writes for every pin of its final netlist into ``activity/activity.tcl`` of
+its output folder (``build/signoff/lpc`` for the base revision and
+``build/signoff/lpc_eco`` for the ECO revision, or ``LPC_HANDOFF_ACTIVITY``).
+Sign-off must therefore run before the hand-off, as it does in ``make
+release``. The IR step stops when the file is missing or when fewer than 95%
+of the design's pins and ports get an activity from it, the share that
+sign-off requires of its own power analysis. The report header names the
+file and the share. Each macro draws its Liberty power at that activity
+plus the specification's power at full write rate, 4 mW for a 256x128 macro
+and 2 mW for a 256x64 macro. The grid has the database's layer and via
+resistances, with V9 at V8's 6.3 ohm, and M8 and M9 at the extraction rules'
+8.4 and 8.9 ohm/um (0.336 and 0.356 ohm per square at their 40 nm width),
+because the platform's RC settings stop at V8. The same session repeats the
+analysis with every input toggling in a tenth of its clock's cycles in
+place of the workload.
+
+Sign-off's ``ir`` check uses the same solver, activity and macro power. The
+two differ in the points below.
 
 .. list-table::
    :header-rows: 1
 
-   * - run
+   * - item
+     - hand-off
+     - sign-off
+   * - cell power
+     - OpenSTA with the workload on the hand-off's TT SPEF and functional SDC, read by PDNSim
+     - sign-off's power run with the same workload on its own extraction and SDC, given to PDNSim for each instance
+   * - feed points
+     - the points of ``signoff/lpc.power.toml`` (180 on ``VDD``, 225 on ``VSS``), given to PDNSim as 1.6 um sources
+     - the same points, made 1.6 um pin shapes on the straps in place of the block pins
+   * - M8 and M9
+     - 0.336 and 0.356 ohm per square
+     - 0.401 ohm per square (M7's), since the kit gives none
+   * - vias
+     - V1 to V8 from the platform's RC settings, V9 at 6.3 ohm
+     - the same
+
+The release 1.1 hand-off will give these figures for the final layouts of
+both revisions, and its figures will replace the ones below. These come from
+a trial of the IR step on release 1.0's routed base database, before its
+final ECO and finishing stage, whose supply pins were connected by
+``global_connect`` first. The trial's TT SPEF and functional SDC were written
+by the hand-off's own scripts. Its activity and the sign-off figures come
+from sign-off runs of the ``power`` and ``ir`` checks alone on the same
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial analysis
      - power (mW)
      - ``VDD`` worst drop
      - ``VSS`` worst rise
-   * - hand-off run, signed-off base layout
-     - 236
-     - 20.8 mV (2.98%), 8.1 mV on average
-     - 20.3 mV (2.90%), 7.1 mV on average
-   * - sign-off, signed-off base layout
+   * - hand-off, workload
+     - 167.5
+     - 13.7 mV (1.96%)
+     - 11.7 mV (1.67%)
+   * - hand-off, input activity of 0.1
+     - 236.1
+     - 20.8 mV (2.98%)
+     - 20.3 mV (2.90%)
+   * - hand-off, workload, M8 and M9 at sign-off's 0.401 ohm per square
+     - 167.5
+     - 14.5 mV (2.07%)
+     - 12.5 mV (1.79%)
+   * - sign-off
      - 167.6
-     - 1.78%, one figure for both rails
-     -
+     - 12.5 mV (1.78%)
+     - 9.8 mV (1.39%)
 
-Both rails stay inside 21 mV in the hand-off run, by 0.2 and 0.7 mV. That
-run charges every macro with the full write power and every input with an
-activity of 0.1, so it bounds the workload's drop from above.
+The workload lowers the power of the cells and the macros' Liberty views
+from 164.1 to 95.5 mW, to which the 72 mW of write power is added in both
+analyses. It lowers the worst drop by 7.1 mV on ``VDD`` and 8.6 mV on
+``VSS``. The hand-off's power of each instance agrees with sign-off's within
+0.08 mW over the whole block, and the worst ``VDD`` drop of both lies at the
+same clock buffer (``clkbuf_leaf_0_lpc_tap_7_net`` at 306.99, 12.15 um). The
+hand-off's workload report still reads 1.2 mV above sign-off on ``VDD`` and
+2.0 mV on ``VSS``. Sign-off's higher M8 and M9 resistance would add 0.8 mV
+on each rail to the hand-off's figure, so the way each analysis gives the
+solver its feed points and grid puts the hand-off about 2.0 mV (``VDD``) and
+2.8 mV (``VSS``) above sign-off. The trial did not separate these further.
+The hand-off run of the signed-off base layout read the same 20.8 and
+20.3 mV with the input activity of 0.1, and sign-off of that layout read
+1.78% on ``VDD``.
+
+In the trial, the IR session took 400 s on 4 threads with both analyses,
+against 269 s with the input activity of 0.1 alone.
 
 Scan
 ----
@@ -537,10 +608,10 @@ open under a 'tool:' row (see Open items).
    * - ``core_clk`` register insertion at SS / TT / FF
      - 215.0 to 319.7 / 175.9 to 259.6 / 153.7 to 229.7 ps
      - 215.3 to 320.6 / 176.5 to 260.1 / 154.1 to 230.3 ps
-   * - IR drop of the hand-off reports, ``VDD`` / ``VSS``
+   * - IR drop of the hand-off reports at an input activity of 0.1, ``VDD`` / ``VSS``
      - 2.98% / 2.90%
      - 3.05% / 2.94%
-   * - power of the hand-off reports (cells and Liberty macro power)
+   * - power of those reports (cells and Liberty macro power)
      - 164.1 mW
      - 165.2 mW
 
@@ -561,9 +632,9 @@ The base revision is signed off (SIGNOFF PASS, ``runs/clean_signoff_2.rst``,
 and again with the release bars in the release run, ``runs/release_1_0.rst``).
 Its views leave these points open:
 
-* The IR reports use an input activity of 0.1 and the full macro write
-  power, not the bench's workload, so their power and drop are above
-  sign-off's (see Supplies and feed points).
+* The release 1.0 views hold IR reports at an input activity of 0.1 only,
+  whose power and drop are above sign-off's. The workload's reports will
+  come with the release 1.1 hand-off (see Static IR drop).
 * The Liberty models cover the functional mode only, and their macro timing
   rests on the fakeram's typical view.
 * The hand-off reports give slack alone. The slew and capacitance limits
@@ -572,8 +643,9 @@ Its views leave these points open:
 
 The ECO revision leaves these open:
 
-* Its hand-off IR report reads 3.05% on ``VDD`` (``VSS`` 2.94%), over the 3%
-  limit, with the input activity of 0.1 and the full macro write power.
-  Sign-off reads 1.79% with the workload.
+* Its release 1.0 hand-off IR report reads 3.05% on ``VDD`` (``VSS``
+  2.94%) at an input activity of 0.1, over the 3% limit. Sign-off reads
+  1.79% with the workload. The release 1.1 hand-off will give the
+  workload's report in its place.
 * Sign-off's equivalence check leaves one register undecided, which the
   project's own BDD proof shows equal.

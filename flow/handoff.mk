@@ -7,6 +7,9 @@ LPC_HANDOFF_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_HANDOFF_VARIANT)
 LPC_HANDOFF_ODB     ?= $(or $(LPC_HANDOFF_ODB_$(REV)),$(LPC_HANDOFF_RESULTS)/6_final.odb)
 LPC_HANDOFF_NETLIST ?= $(or $(LPC_HANDOFF_NETLIST_$(REV)),$(LPC_HANDOFF_RESULTS)/6_final.v)
 LPC_HANDOFF_GDS     ?= $(or $(LPC_HANDOFF_GDS_$(REV)),$(LPC_HANDOFF_RESULTS)/6_final.gds)
+LPC_HANDOFF_ACTIVITY_base ?= $(CURDIR)/build/signoff/lpc/activity/activity.tcl
+LPC_HANDOFF_ACTIVITY_eco  ?= $(CURDIR)/build/signoff/lpc_eco/activity/activity.tcl
+LPC_HANDOFF_ACTIVITY ?= $(LPC_HANDOFF_ACTIVITY_$(REV))
 LPC_HANDOFF_DIR      = $(CURDIR)/build/handoff/$(REV)
 LPC_HANDOFF_WORK     = $(CURDIR)/build/handoff_work/$(REV)
 LPC_HANDOFF_LOGS     = $(LPC_HANDOFF_WORK)/logs/asap7/lpc/$(LPC_HANDOFF_VARIANT)
@@ -21,6 +24,10 @@ lpc_handoff_run = echo 500 > /proc/self/oom_score_adj; timeout 3600 env $(LPC_OR
 	LPC_HANDOFF_ODB=$(LPC_HANDOFF_ODB) LPC_HANDOFF_DIR=$(LPC_HANDOFF_DIR) LPC_HANDOFF_WORK=$(LPC_HANDOFF_WORK) $(3) \
 	> /dev/null || { tail -n 20 $(LPC_HANDOFF_LOGS)/$(2).log; echo "handoff FAIL $(2): see $(LPC_HANDOFF_LOGS)/$(2).log"; exit 1; }
 lpc_handoff_time = echo "handoff $(REV): $(1) after $$(( $$(date +%s) - $$(cat $(LPC_HANDOFF_WORK)/start) )) s"
+
+# inputs of the IR sessions
+LPC_HANDOFF_IR_INPUTS = LPC_HANDOFF_SPEF=$(LPC_HANDOFF_DIR)/lpc_TT.spef LPC_HANDOFF_SDC=$(LPC_HANDOFF_DIR)/lpc_func.sdc \
+	LPC_HANDOFF_LIMITS=$(CURDIR)/signoff/lpc.limits.toml LPC_HANDOFF_SOURCES=$(CURDIR)/signoff/lpc.power.toml
 
 # Each view is checked as soon as it is written, so a failed or empty
 # step stops the target.
@@ -67,8 +74,7 @@ handoff:
 	@$(call lpc_handoff_time,timing)
 
 	# static IR drop
-	$(call lpc_handoff_run,ir,ir,LPC_HANDOFF_SPEF=$(LPC_HANDOFF_DIR)/lpc_TT.spef LPC_HANDOFF_SDC=$(LPC_HANDOFF_DIR)/lpc_func.sdc \
-		LPC_HANDOFF_LIMITS=$(CURDIR)/signoff/lpc.limits.toml LPC_HANDOFF_SOURCES=$(CURDIR)/signoff/lpc.power.toml)
+	$(call lpc_handoff_run,ir,ir,$(LPC_HANDOFF_IR_INPUTS) LPC_HANDOFF_ACTIVITY=$(LPC_HANDOFF_ACTIVITY))
 	$(LPC_HANDOFF_CHECK) ir
 	@$(call lpc_handoff_time,ir)
 
@@ -108,7 +114,9 @@ handoff:
 # Each shell case spoils a linked copy of the views by replacing or removing
 # a file, and the check must fail with the message that the case expects.
 # Each Tcl case gives one of the input readers of the sessions (library
-# copy, feed points, macro power) a bad file, which must stop it.
+# copy, feed points, macro power) a bad file, which must stop it. Each
+# activity case writes a bad copy of the workload activity, or none, and the
+# IR session must stop on it before the grid is analyzed.
 handoff-cases:
 	@mkdir -p $(LPC_HANDOFF_WORK)/cases
 	@passed=0; failed=0; \
@@ -135,6 +143,22 @@ handoff-cases:
 			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
 		else \
 			echo "$$case: failed without '$$expect', see $$log"; failed=$$((failed + 1)); \
+		fi; \
+	done; \
+	for case in tests/cases/handoff/activity/*.sh; do \
+		expect=$$(sed -n 's/^# expect: //p' $$case); \
+		work=$(LPC_HANDOFF_WORK)/cases/activity_$$(basename $$case .sh); \
+		rm -rf $$work; mkdir -p $$work; \
+		bash $$case $(LPC_HANDOFF_ACTIVITY) $$work/activity.tcl; \
+		if timeout 1800 env $(LPC_ORFS) WORK_HOME=$$work FLOW_VARIANT=$(LPC_HANDOFF_VARIANT) NUM_CORES=4 run \
+			RUN_SCRIPT=$(CURDIR)/flow/handoff/ir.tcl RUN_LOG_NAME_STEM=ir LPC_FLOW=$(CURDIR)/flow LPC_HANDOFF_ODB=$(LPC_HANDOFF_ODB) \
+			LPC_HANDOFF_DIR=$$work LPC_HANDOFF_WORK=$$work $(LPC_HANDOFF_IR_INPUTS) LPC_HANDOFF_ACTIVITY=$$work/activity.tcl \
+			> $$work.log 2>&1; then \
+			echo "$$case: the IR session passed a bad activity"; failed=$$((failed + 1)); \
+		elif grep -qF -- "$$expect" $$work.log; then \
+			echo "$$case: failed as expected ($$expect)"; passed=$$((passed + 1)); \
+		else \
+			echo "$$case: failed without '$$expect', see $$work.log"; failed=$$((failed + 1)); \
 		fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -9,6 +9,10 @@ CORNERS = ("SS", "TT", "FF")
 MODES = {"func": "0", "shift": "1"}
 REPORTS = [("func", "setup", "SS"), ("func", "hold", "FF"), ("shift", "setup", "SS"), ("shift", "hold", "FF")]
 RAILS = ("VDD", "VSS")
+IR_ACTIVITIES = [
+    ("", "workload", r"^activity workload of \S+, on \d+ of \d+ pins and ports \(([0-9.]+)%\)$"),
+    ("_input_0.1", "input 0.1", r"^activity 0\.1 at the inputs, not the workload$"),
+]
 
 
 class Miss(Exception):
@@ -111,19 +115,25 @@ def timing(folder):
 
 
 def ir(folder):
-    drops = []
-    for rail in RAILS:
-        name = f"ir_{rail}.rpt"
-        text = read(folder, name).read_text()
-        need(text, name, [
-            ("power report", r"^Total\s+[0-9.e+-]+"),
-            ("IR report", rf"^Net\s+: {rail}$"),
-            ("worst-case drop", r"^Worstcase IR drop: [0-9.e+-]+ V"),
-            ("percentage drop", r"^Percentage drop\s*: [0-9.]+ %"),
-        ])
-        drop = re.search(r"^Percentage drop\s*: ([0-9.]+) %", text, re.MULTILINE).group(1)
-        drops.append(f"{rail} {drop}%")
-    return ", ".join(drops)
+    drops = {}
+    for suffix, label, header in IR_ACTIVITIES:
+        for rail in RAILS:
+            name = f"ir_{rail}{suffix}.rpt"
+            text = read(folder, name).read_text()
+            need(text, name, [
+                (f"header naming the {label} activity", header),
+                ("power report", r"^Total\s+[0-9.e+-]+"),
+                ("IR report", rf"^Net\s+: {rail}$"),
+                ("worst-case drop", r"^Worstcase IR drop: [0-9.e+-]+ V"),
+                ("percentage drop", r"^Percentage drop\s*: [0-9.]+ %"),
+            ])
+            if suffix == "":
+                share = float(re.search(header, text, re.MULTILINE).group(1))
+                if share < 95.0:
+                    raise Miss(f"{name} has a workload activity on {share}% of the pins and ports, under 95%")
+            drop = re.search(r"^Percentage drop\s*: ([0-9.]+) %", text, re.MULTILINE).group(1)
+            drops.setdefault(label, []).append(f"{rail} {drop}%")
+    return "; ".join(f"{label} {', '.join(values)}" for label, values in drops.items())
 
 
 def lef(folder):
