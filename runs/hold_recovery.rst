@@ -192,3 +192,83 @@ is ``g_lane[6].u_trace.u_side_ram.u_gate.u_icg/ENA`` at +141.5 ps, from
 ``g_lane[6].u_trace.log_q``. The gates that hang on the trunk lead their
 launching registers by up to about 150 ps instead of the 80 ps of the
 plan, and the enables still keep at least 141.5 ps (finding P1).
+
+Detailed route
+--------------
+
+The trial went on to detailed routing in the working build (8 threads):
+69.7 minutes, 34.1 GB at its peak, no violation after the last iteration.
+``make hold-classes`` on the routed database (extracted, FF, flow
+constraints) found no endpoint under 0 ps of hold, the worst at +6.23 ps
+on a shift input (``g_lane[6].u_trace.g_slot[2].check_q[11]``). Routing
+took from each class about what it had taken in release 1.0:
+
+.. list-table:: Hold slack that routing took, release 1.1 trial (ps)
+   :header-rows: 1
+
+   * - class
+     - 99th percentile
+     - largest
+   * - scan, one leaf
+     - 3.5
+     - 12.7
+   * - scan, two leaves of one tap
+     - 7.1
+     - 12.9
+   * - scan, two taps
+     - 15.6
+     - 18.4
+   * - macro
+     - 12.5
+     - 17.1
+   * - port
+     - 12.9
+     - 15.6
+   * - data
+     - 4.0 to 17.4
+     - 19.1
+
+These figures are of all endpoints under 60 ps, not only those near their
+margin, so the largest values come from endpoints that kept slack.
+
+Power
+-----
+
+``signoff run --only power`` on the routed database of the trial (before
+the routed-database ECO, which adds few cells) read 110.9 mW at TT with
+the workload, against 167.6 mW for release 1.0 and the goal of 115 mW:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - release 1.0 (mW)
+     - release 1.1 trial (mW)
+   * - macros
+     - 132.0
+     - 75.3
+   * - clock network
+     - 13.0
+     - 15.7
+   * - registers
+     - 8.6
+     - 8.6
+   * - combinational logic
+     - 12.0
+     - 11.2
+   * - block
+     - 167.6
+     - 110.9
+
+Of the macros' 75.3 mW, 72.0 mW is the specification's full-write-rate
+figure and 3.3 mW their Liberty power (leakage and the gated clock pins).
+The release 1.0 parts are the first clean layout's breakdown, whose sum
+(165.6 mW) is 2.0 mW under its signed-off figure.
+
+Not run in this record
+----------------------
+
+The routed-database ECO rounds, the final stage, the GDS, sign-off and the
+project's layout checks were not run on the trial. Its figures are a
+trial's: the release run of release 1.1 builds the layout again from a
+clean checkout.
