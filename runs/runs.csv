@@ -48,6 +48,6 @@ ecofn,sign-off,11.5,0.0,6.8,0,0,10762,ECO after both timing rounds (sign-off at 
 release,sign-off,22.5,0.0,7.9,0,0,10735,release run in a clean clone of 5b81d2c (pulled to e2175d1) on the keyed stages: layout byte for byte the signed-off one; signoff run --release SIGNOFF PASS (29 checks); own checks pass; make handoff REV=base built every view (release_1_0.rst)
 release-eco,sign-off,10.6,0.0,7.6,0,0,10762,ECO revision of the release run (make release at 05a5571; release 1.0): SIGNOFF OPEN, 29 checks pass, equiv open (tool row; check-points proves the register); 356 added 0 moved 28 swapped; insertion 320.6 / 260.1 / 230.3 ps; 167.7 mW; IR 1.79%; make handoff REV=base and REV=eco built (release_1_0.rst)
 r10-rerun,global route,,,,0,,,release 1.0 base stages again from a clean clone of 608bfc5 to detailed route: 1422 hold buffers after the tree and 1378 at global route as recorded; make hold-classes read by class (hold_recovery.rst)
-r11-trial,clock tree,0.0,0.0,9.5,,,,release 1.1 RTL; macro gates on the trunk (lead 75 ps); chains from the latest leaf; 1004 hold buffers (hold_recovery.rst)
-r11-trial,global route,0.0,0.0,10.1,0,,,hold margins by class (6/10/16/18/21 ps); 395 hold buffers; 1399 in all; worst macro-gate enable +141.5 ps at SS (hold_recovery.rst)
+r11-trial,clock tree,,,9.5,,,,release 1.1 RTL; macro gates on the trunk (lead 75 ps); chains from the latest leaf; 1004 hold buffers (hold_recovery.rst)
+r11-trial,global route,,,10.1,0,,,hold margins by class (6/10/16/18/21 ps); 395 hold buffers; 1399 in all; worst macro-gate enable +141.5 ps at SS (hold_recovery.rst)
 r11-trial,detailed route,,,6.2,,0,,no violation; extracted hold at FF +6.23 ps (flow constraints); signoff --only power 110.9 mW (hold_recovery.rst)
