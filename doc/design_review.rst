@@ -195,8 +195,9 @@ plan, sections Timing budgets, Clock and Power). The change was worked
 through the requirements and the plan in the same way, across ordinary
 operation, limits and mode changes, and budgets, which gave P1 to P4. No
 serious fault was found. V1 to V4 come from the review of release 1.0 and
-are to be closed in release 1.1. Every row is open, and the last column
-names the check or run that will close it.
+are to be closed in release 1.1. The last column names the check or run
+that closes each row and what has run so far. Every row stays open until
+the release run of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -211,39 +212,39 @@ names the check or run that will close it.
      - Budgeted as the period less the macro pin's lead and the gate's setup, the enable of a macro's clock gate is given too much. The gate's clock pin leads the registers that launch the enable by about 80 ps (one tree level and the gate), and the 28 ps setup uncertainty and about 4 ps of OCV on the clock levels that the two paths do not share come off as well, which leaves about 825 ps less the gate's setup.
      - moderate
      - The enable budget is restated in the implementation plan, section Clock.
-     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path.
+     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``).
    * - P2
      - The release 1.0 breakdown (132.0 + 13.0 + 8.6 + 12.0 = 165.6 mW) comes from the first clean-checkout layout, while the signed-off layout read 167.6 mW, so an estimate built from the parts loses 2.0 mW.
      - moderate
      - The estimate carries the 2.0 mW and comes to about 111 mW against the 115 mW goal.
-     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run.
+     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``).
    * - P3
      - With a gate between the tree and the macro clock pin, the common point of a macro input's hold path moves up one tree level, which loses about 4 ps of common-path credit at FF. The release 1.0 cover of these paths (R9) was a lead of about 40 ps against the 50 ps hold time and 8 ps of uncertainty.
      - moderate
      - R9 is judged as hold slack at FF with OCV once the tree is built, and the gate's size or its tap is chosen to keep it.
-     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record.
+     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``).
    * - P4
      - A mutant that holds a macro gate's enable or test enable high changes only power. The macro still takes its own enable, so the locked testbench sees no difference and cannot kill it.
      - moderate
      - Such survivors are listed and proved equal at the ports. A project test outside the testbench checks, on the bench's workload, that each of the 20 macro clock pins pulses only in cycles with ``ce``.
-     - The mutant report with its list of gate survivors and their proofs, and ``make gate-activity`` with its bad case, an always-open gate, which must fail.
+     - The mutant report with its list of gate survivors and their proofs, and ``make gate-activity`` with its bad case, an always-open gate, which must fail. Both run in CI. The base draw's one survivor (``~rb_done`` stuck at 1, a repeated readback read that opens the macro gates once more) is proved by ``make mutant-proofs``. No mutant of a gate's enable or test enable came up in the draw.
    * - V1
      - The ECO layout does not repeat. Three runs of the ECO stages from the same base gave 705,656, 705,712 and 705,622 global-route guides and 4,912, 4,894 and 4,286 violations in the router's first iteration, and two of them gave 356 and 357 cells, 28 and 41 flavor swaps and setup of +10.6 and +11.9 ps. The runs part at the global route of the patch, while the base's routed database and its timing rounds repeat exactly, so the release run could not rebuild the signed-off ECO revision (``runs/release_1_0.rst``).
      - moderate
      - The ECO stages must give the same layout from the same base database.
-     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps.
+     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps (``make eco-repeat``). The cause was found: emptied nets were destroyed in the order of their Tcl handles, and the freed IDs went to the repair's new nets, which set the routers' order. Three runs of the fixed patch up to its global route from the release 1.0 base gave the same edits, database and guides. The whole test has not run.
    * - V2
      - The hand-off IR reports are not made at the specification's condition. They charge every macro with the 72 mW of stated write power and every input with an activity of 0.1, 236 mW in all on the base, and read 2.98% on ``VDD`` for the base and 3.05% for the ECO revision, the latter over the 3% limit. Sign-off judges the same base layout with the workload at 167.6 mW and 1.78%.
      - moderate
      - The hand-off IR reports are made at the specification's condition, the workload at TT with the stated macro write power, as sign-off's analysis is (the interface specification, section Power).
-     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout.
+     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout. The IR step now reads the revision's sign-off activity. On release 1.0's routed base it read 167.5 mW and 1.96% against sign-off's 167.56 mW and 1.78% (the integration guide, section Static IR drop).
    * - V3
      - ``make eco-rtl-case`` fails in a clone without ``build/``, because it writes its log there without creating the folder. CI creates ``build/`` first and does not see it.
      - minor
      - Every make target creates the folders that it writes.
-     - ``make ci`` in a fresh clone with no ``build/``.
+     - ``make ci`` in a fresh clone with no ``build/``. ``make eco-rtl-case``, ``make xcheck`` and the other targets that run without a layout passed in a fresh clone without ``build/``.
    * - V4
      - ``make check-vt`` reads the synthesized netlist alone, while the SLVT bar counts the cells as built. The clock tree, the repairs and the ECO's flavor swaps change the share after synthesis.
      - minor
      - ``make check-vt`` is also run on each revision's final netlist.
-     - ``make check-vt`` on the final netlist of the base and the ECO revision in the release 1.1 run.
+     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. No final netlist of release 1.1 exists yet.
