@@ -541,8 +541,28 @@ clock buffers and the logic is unchanged. That breakdown (165.6 mW) comes
 from the first clean-checkout layout, while the signed-off layout read
 167.6 mW (``runs/clean_signoff_2.rst``), so the estimate carries the
 difference (design review, finding P2). This leaves about 4 mW of the goal.
-The measured table of release 1.1 will come from sign-off's power analysis
-of the release 1.1 layout.
+On the routed database of the first release 1.1 layout, before its
+routed-database ECO, sign-off's power analysis read 110.9 mW
+(``runs/hold_recovery.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+   * - macros (72.0 stated, 3.3 Liberty)
+     - 75.3
+   * - clock network
+     - 15.7
+   * - registers
+     - 8.6
+   * - combinational logic
+     - 11.2
+   * - block
+     - 110.9
+
+The clock network draws 2.7 mW more than in the release 1.0 breakdown. The
+table of the released layout will come from its sign-off run.
 
 Release 1.0 figures
 ~~~~~~~~~~~~~~~~~~~
