@@ -14,6 +14,35 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 
 ![final placement of the signed-off layout](runs/final_placement.png)
 
+Release 1.0 (commit 05a5571) is the signed-off release; the figures and
+the picture above are its own. Release 1.1 is in work on `main`: it gates
+the clock of every macro by its enable, to bring the power at TT with the
+workload to at most 115 mW, and recovers hold buffers (at most 2,000). What
+stands for it:
+
+* RTL: each SRAM wrapper contains an `lpc_clock_gate` (enable `ce`, test
+  enable `test_mode`). The bench passes unchanged (15 of 15 runs, 546.1
+  Gb/s), coverage and mutants pass, `make gate-activity` shows every macro
+  clock pin pulsing only in cycles with `ce` and fails on an always-open
+  gate, and `make mutant-proofs` proves the draw's one survivor.
+* Flow: the macro gates take the place of the macro clock buffers, hung on
+  the trunk with a 75 ps lead; scan chains run from the latest clock leaf
+  to the earliest; the global-route hold margin is set by class of path from
+  what routing took in release 1.0 (`runs/hold_recovery.rst`).
+* A trial layout in the working build, not yet the release run, routed
+  without violation with 1,399 hold buffers before its routed-database ECO
+  (release 1.0: 2,800 at the same point), extracted hold at FF +6.23 ps and
+  setup -7.1 ps at SS before that ECO, and 110.9 mW from `signoff run --only
+  power` on its routed database. Its ECO rounds, sign-off and layout checks
+  have not run, and neither has any of release 1.1's ECO revision.
+* Findings V1 to V4 of release 1.0's review: the ECO's order dependence is
+  found and fixed up to the patch's global route (`make eco-repeat` runs
+  the whole test), the hand-off IR step reads each revision's sign-off
+  workload, every make target creates its folders, and `make
+  check-vt-final` counts the SLVT share of each final netlist in `make
+  signoff` (`doc/design_review.rst`, section Release 1.1).
+
+
 The base revision is signed off: `signoff run signoff/lpc.toml --record`
 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge) on the layout that `make signoff`
@@ -76,7 +105,7 @@ ECO run on the same base (sign-off at 3c20022, `runs/eco_follow_burst.rst`)
 routed the same patch a little differently and gave setup +11.5 ps and hold
 +6.8 ps.
 
-| target | limit | base revision | ECO revision | run |
+| target | limit | base revision (release 1.0) | ECO revision (release 1.0) | run |
 |---|---|---|---|---|
 | throughput | at least 546 Gb/s, no drops | 546.1 Gb/s | 546.1 Gb/s | `signoff run`, bench run `test=workload` on the RTL |
 | cross-trigger latency | at most 7 core cycles | 6 cycles | 6 cycles | bench, every run |
@@ -96,6 +125,20 @@ routed the same patch a little differently and gave setup +11.5 ps and hold
 | cells before scan | about 50,000 | 50,206 logic cells (35 qualifier entries) | 50,169 logic cells | synthesis, variant `q35`; sign-off `size` |
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
+
+Release 1.1 so far, from the trial layout in the working build (flow of
+commit d30ef5c, RTL of a12f026; `runs/hold_recovery.rst`). None of these
+is a sign-off figure yet:
+
+| target | limit | release 1.1 trial, base revision | release 1.0, base revision | run |
+|---|---|---|---|---|
+| power at TT with the workload | at most 115 mW | 110.9 mW (routed, before the routed-database ECO) | 167.6 mW | `signoff run --only power` |
+| hold buffers | at most 2,000 | 1,399 after global route, before the routed-database ECO | 2,800 at that point, 2,817 in the layout | flow logs, `make hold-classes` |
+| hold at FF | 8 ps uncertainty | +6.23 ps after routing (flow constraints) | +8.5 ps (sign-off) | `make hold-classes` |
+| setup at SS | WNS >= 0 | -7.1 ps after routing, before the ECO rounds; the first round's repair estimate +21.0 ps | +22.5 ps (sign-off) | flow's extraction in `make route-eco` |
+| macro gate enables | setup at SS | +141.5 ps worst at global route | | flow, global route |
+| bench, coverage, mutants | as release 1.0 | pass, 546.1 Gb/s, one survivor proved | pass | `make function`, `make mutant-proofs` |
+| macro clock pins | pulse only with `ce` | all 20, on the workload | | `make gate-activity` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
 are estimates. The block is flat, so no timing across levels needs joining,
@@ -161,6 +204,11 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 | `signoff/pending` | every open sign-off item with its figure |
 
 ## Release
+
+Release 1.1 is not made yet. Release 1.0 stays buildable from its commit:
+`git checkout 05a5571` in a clean clone, then `make release` (its layout,
+sign-off of both revisions and hand-off views, with `build/` empty or kept
+from an earlier run of the same commit).
 
 Release 1.0 is commit 05a5571. Its run is `make release` from a clean
 checkout: the whole layout and sign-off of both revisions, with sign-off's
