@@ -153,7 +153,8 @@ core is 358.56 x 179.28 um and the die 362.88 x 183.60 um (66,624.8 um2).
 The test command is `make ci`, which `.ci/run` calls step by step after
 installing what it needs. It runs the reference model's tests, the sign-off
 checks `lock`, `design`, `bench`, `coverage` and `mutants` for the base and
-the ECO revision, the four-state reset check, the flow through placement with the early sign-off run, the
+the ECO revision, the proofs of their surviving mutants, the macro
+gate-activity test, the four-state reset check, the flow through placement with the early sign-off run, the
 floorplan check and its bad cases, and the SLVT share check. Each project
 check is also run on a bad input of its own under `tests/cases/`, which it
 must fail.
@@ -167,6 +168,10 @@ must fail.
 | `make check-floorplan` | placed design against the floorplan and scan targets |
 | `make xcheck` | four-state simulation: no control output unknown after reset |
 | `make check-vt` | SLVT share of the synthesized netlist |
+| `make check-vt-final` | SLVT share of the final netlist beside that of its synthesis (part of `make signoff` for both revisions) |
+| `make mutant-proofs` | PDR proof that the base draw's surviving mutant changes nothing that leaves the trace writer, and a bad mutant it must find |
+| `make gate-activity` | on the bench's workload, every macro clock pin pulses only in cycles with its `ce`; an always-open gate must fail |
+| `make hold-classes` | hold slack at FF by class of path after the tree, at global route and after routing, and the change that routing made |
 | `make cts`, `make grt`, `make route`, `make final`, `make gds` | the later ORFS stages, each from the database of the stage before |
 | `make route-eco` | timing ECO on the routed database, rerouting only the nets whose pins changed or moved; `make layout` runs it twice, the second time with `LPC_ECO_ROUND=2` from a new extraction |
 | `make check-reroute` | the nets that the ECO routed again, from the databases before and after it |
@@ -180,6 +185,7 @@ must fail.
 | `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
 | `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
+| `make eco-repeat` | two whole runs of `make eco` from the same base database, compared file by file (GDS without its dates); `make eco-repeat-case` must find a spoiled DEF |
 | `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
