@@ -265,6 +265,20 @@ figure and 3.3 mW their Liberty power (leakage and the gated clock pins).
 The release 1.0 parts are the first clean layout's breakdown, whose sum
 (165.6 mW) is 2.0 mW under its signed-off figure.
 
+Insertion
+---------
+
+``make check-insertion`` on the routed database with the routed-database
+ECO's own extraction (before its repair) passed at every corner. The
+registers arrive from 220.6 to 333.6 ps at SS (release 1.0 signed off:
+215.0 to 319.7 ps), 183.5 to 272.7 ps at TT and 160.2 to 241.3 ps at FF,
+and the macro clock pins from 149.9 to 279.3 ps at SS. The latest register
+sits behind ``lpc_tap_6``, whose feed ``lpc_trunk_branch_6`` also carries
+three macro gates. On the tree stage that trunk stage took 46.3 ps early,
+against 32.5 ps for ``lpc_trunk_branch_4`` with two, because the gates are
+hung after the taps have been balanced. Hanging them before the balance,
+or two to a trunk net, is the next step for the insertion and the spread.
+
 Not run in this record
 ----------------------
 
