@@ -289,6 +289,9 @@ router violation in 52 minutes. The second round's new extraction then read
 setup +21.03 ps, hold +9.97 ps and 4 slew violations of the flow's own
 limit, with 1,414 hold buffers in the layout.
 
+``runs/trial_1_1_layout.png`` shows M1 to M7 of the trial after the first
+round (written by ``scripts/layout_png.py`` from the round's database).
+
 Not run in this record
 ----------------------
 
