@@ -287,7 +287,11 @@ Before the first round, the flow's extraction read setup -7.13 ps at SS
 slew buffers and 15 hold buffers, routed 61 nets again and ended without a
 router violation in 52 minutes. The second round's new extraction then read
 setup +21.03 ps, hold +9.97 ps and 4 slew violations of the flow's own
-limit, with 1,414 hold buffers in the layout.
+limit, with 1,414 hold buffers in the layout. The second round added one
+slew buffer and one hold buffer, routed 5 nets again and ended without a
+router violation (estimate afterwards: setup +21.03 ps, hold +10.05 ps, the
+same 4 slew violations of the flow's limit, which sign-off's 320 ps limit
+has not judged). The trial's layout holds 1,415 hold buffers.
 
 ``runs/trial_1_1_layout.png`` shows M1 to M7 of the trial after the first
 round (written by ``scripts/layout_png.py`` from the round's database).
@@ -295,8 +299,7 @@ round (written by ``scripts/layout_png.py`` from the round's database).
 Not run in this record
 ----------------------
 
-The second round of the routed-database ECO was started but its result is
-not recorded here. The final stage, the GDS, sign-off and the project's
-layout checks were not run on the trial. Its figures are a
+Sign-off and the project's layout checks were not run on the trial, and
+its extracted figures after the second round were not read. Its figures are a
 trial's: the release run of release 1.1 builds the layout again from a
 clean checkout.

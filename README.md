@@ -34,7 +34,7 @@ stands for it:
   (release 1.0: 2,800 at the same point), extracted hold at FF +6.23 ps and
   setup -7.1 ps at SS before that ECO (+21.0 ps and hold +9.97 ps after its
   first round), and 110.9 mW from `signoff run --only power` on its routed
-  database. Its second ECO round, sign-off and layout checks have not run, and neither has any of release 1.1's ECO revision.
+  database. Its sign-off and layout checks have not run, and neither has any of release 1.1's ECO revision.
 * Findings V1 to V4 of release 1.0's review: the ECO's order dependence is
   found and fixed up to the patch's global route (`make eco-repeat` runs
   the whole test), the hand-off IR step reads each revision's sign-off
@@ -133,7 +133,7 @@ is a sign-off figure yet:
 | target | limit | release 1.1 trial, base revision | release 1.0, base revision | run |
 |---|---|---|---|---|
 | power at TT with the workload | at most 115 mW | 110.9 mW (routed, before the routed-database ECO) | 167.6 mW | `signoff run --only power` |
-| hold buffers | at most 2,000 | 1,399 after global route, 1,414 after the first ECO round | 2,800 and 2,816 at those points, 2,817 in the layout | flow logs, `make hold-classes` |
+| hold buffers | at most 2,000 | 1,399 after global route, 1,415 after both ECO rounds | 2,800 and 2,816 at those points, 2,817 in the layout | flow logs, `make hold-classes` |
 | hold at FF | 8 ps uncertainty | +9.97 ps after the first ECO round (+6.23 ps before it), flow constraints | +8.5 ps (sign-off) | flow's extraction, `make hold-classes` |
 | setup at SS | WNS >= 0 | +21.0 ps after the first routed-database ECO round (-7.1 ps before it) | +22.5 ps (sign-off) | flow's extraction in `make route-eco` |
 | macro gate enables | setup at SS | +141.5 ps worst at global route | | flow, global route |
