@@ -133,7 +133,7 @@ is a sign-off figure yet:
 | target | limit | release 1.1 trial, base revision | release 1.0, base revision | run |
 |---|---|---|---|---|
 | power at TT with the workload | at most 115 mW | 110.9 mW (routed, before the routed-database ECO) | 167.6 mW | `signoff run --only power` |
-| hold buffers | at most 2,000 | 1,399 after global route, 1,415 after both ECO rounds | 2,800 and 2,816 at those points, 2,817 in the layout | flow logs, `make hold-classes` |
+| hold buffers | at most 2,000 | 1,399 after global route, 1,415 after both ECO rounds | 2,800 and 2,817 at those points | flow logs, `make hold-classes` |
 | hold at FF | 8 ps uncertainty | +9.97 ps after the first ECO round (+6.23 ps before it), flow constraints | +8.5 ps (sign-off) | flow's extraction, `make hold-classes` |
 | setup at SS | WNS >= 0 | +21.0 ps after the first routed-database ECO round (-7.1 ps before it) | +22.5 ps (sign-off) | flow's extraction in `make route-eco` |
 | macro gate enables | setup at SS | +141.5 ps worst at global route | | flow, global route |
