@@ -299,7 +299,10 @@ round (written by ``scripts/layout_png.py`` from the round's database).
 Not run in this record
 ----------------------
 
-Sign-off and the project's layout checks were not run on the trial, and
-its extracted figures after the second round were not read. Its figures are a
+The final stage and the GDS of the trial then ran (``6_final.odb``,
+``6_final.gds``). The flow's own final report, at its default activity and
+not the workload, read 124 mW and a drop of 1.90% and 2.07%. Sign-off and
+the project's layout checks were not run on the trial, and its extracted
+figures after the second round were not read. Its figures are a
 trial's: the release run of release 1.1 builds the layout again from a
 clean checkout.
