@@ -69,7 +69,11 @@ result exists. ``scripts/stage_key.sh`` makes the key from the content of
 what the stage reads: the design list, the RTL, the
 constraints and the flow (for the ECO stages also ``eco/`` and the count
 script), the threads and cell exclusions, the tools' versions, the ORFS
-Makefile and platform configuration, and the key of the stage before. A
+Makefile and platform configuration, and the key of the stage before. The
+scripts that only the routed-database ECO rounds read
+(``flow/route_eco.tcl``, ``flow/eco_route.tcl``, ``flow/slew_mend.tcl`` and
+``flow/eco_reroute_nets.txt``) enter the keys from ``stage-route-eco-1`` on,
+so that a change to them runs the layout again from that round. A
 fresh checkout has new file dates, after which ORFS's own chase would redo
 every stage, so the stages call ORFS's ``do-`` targets, and synthesis
 clears its results first. A run that a stop interrupted therefore goes on
@@ -557,6 +561,18 @@ could no longer build its buffer trees from the loaded global routes
 ``DONT_USE_CELLS`` itself, as every stock stage does in its own script.
 Earlier ECO sessions did not, so their slew repair could take any cell,
 the hold cells included.
+
+In this session ``repair_design`` judges every net without parasitics
+(EST-0027), so a routed net whose wire alone is slow stays over the limit.
+In the release 1.1 trial one net did, after both rounds: a ``BUFx10`` drove
+19 parity-tree inputs over about 55 um of low metal, 15 ps at the driver and
+up to 326 ps at the far inputs at FF against the limit of 320 ps, and
+sign-off's ``electrical`` check failed on four of them
+(``runs/hold_recovery.rst``). After ``repair_design`` the round now runs the
+slew mend (``flow/slew_mend.tcl``): on each net with an input over 320 ps at
+any corner by the loaded extraction, the inputs within 10 ps of the limit
+move to a ``BUFx4`` placed halfway from the driver to their centroid, and
+the routing step places it and routes the touched nets.
 
 ``flow/eco_route.tcl`` then routes what the repair changed. It compares the
 block with the saved database and is meant for a functional ECO too:

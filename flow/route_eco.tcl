@@ -51,6 +51,11 @@ global_route -start_incremental
 # of the touched nets (RSZ-0074, on more than 60 nets).
 repair_design -slew_margin $::env(LPC_ECO_SLEW_MARGIN) -cap_margin $::env(LPC_ECO_SLEW_MARGIN) -verbose
 
+# What repair_design leaves, judged by the extraction (flow/slew_mend.tcl).
+# The limit is the Liberty's and sign-off's 320 ps, the margin 10 ps.
+source $::env(LPC_FLOW)/slew_mend.tcl
+lpc_slew_mend 320 10 BUFx4_ASAP7_75t_L
+
 # Flavor swaps between LVT and SLVT keep every pin shape, so they need no
 # routing. The full set of moves follows only where swaps fall short.
 repair_timing -setup -setup_margin $::env(LPC_ECO_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \

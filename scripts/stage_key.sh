@@ -17,8 +17,15 @@ previous=$3
 shift 3
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 
+# The scripts of the routed-database ECO rounds are read from the stage
+# route-eco-1 on, so the stages before it leave them out: a change to them
+# then runs the layout again from that round, not from synthesis.
+late='flow/(route_eco\.tcl|eco_route\.tcl|slew_mend\.tcl|eco_reroute_nets\.txt)$'
 case "$sources" in
-    base) exclude='^flow/(eco_functional\.tcl|eco_timing\.tcl|eco_patch\.py|handoff/|handoff\.mk)' ;;
+    base) exclude='^flow/(eco_functional\.tcl|eco_timing\.tcl|eco_patch\.py|handoff/|handoff\.mk)'
+        case "$stage" in
+            synth|floorplan|place|cts|grt|route) exclude="$exclude|^$late" ;;
+        esac ;;
     eco) exclude='^$' ;;
     *) echo "stage key: sources are '$sources', not base or eco" >&2; exit 1 ;;
 esac
