@@ -51,3 +51,5 @@ r10-rerun,global route,,,,0,,,release 1.0 base stages again from a clean clone o
 r11-trial,clock tree,,,9.5,,,,release 1.1 RTL; macro gates on the trunk (lead 75 ps); chains from the latest leaf; 1004 hold buffers (hold_recovery.rst)
 r11-trial,global route,,,10.1,0,,,hold margins by class (6/10/16/18/21 ps); 395 hold buffers; 1399 in all; worst macro-gate enable +141.5 ps at SS (hold_recovery.rst)
 r11-trial,detailed route,,,6.2,,0,,no violation; extracted hold at FF +6.23 ps (flow constraints); signoff --only power 110.9 mW (hold_recovery.rst)
+r11-release,final,20.8,0,10.0,0,0,,release run part 1 at e6fbb3f (clean clone); layout byte for byte the trial's; 1415 hold buffers; sign-off FAIL: electrical 4 inputs of net28770 at 326 ps (FF); 110.87 mW (release_1_1.rst)
+r11-release,eco patch,,,,,,,ECO on the 1.1 base: 346 patch cells + 91 repair = 437 of 400 before the timing rounds; stopped in its route (release_1_1.rst)

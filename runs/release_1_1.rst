@@ -1,0 +1,141 @@
+Release 1.1 run, first part
+===========================
+
+The release run is ``make release`` in a clean clone with ``build/``
+pointing at an empty folder, on 8 threads. Its first part ran at commit
+e6fbb3f, as ``make release JOBS=8 SIGNOFF_RUN_ARGS=--record``. It made the
+base layout, whose sign-off did not run, and started the ECO revision, which
+was stopped. Release 1.1 is not made: the base revision fails sign-off's
+``electrical`` check (below), and the ECO revision's patch breaks the cell
+limit before its timing rounds.
+
+Base layout
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - synthesis
+     - 2
+     - 54,633 cells
+   * - floorplan, placement, clock tree
+     - 24
+     -
+   * - global route
+     - 22
+     - no overflow
+   * - detailed route
+     - 54
+     - no violation
+   * - routed-database ECO, first and second round
+     - 39, 35
+     - 1,415 hold buffers in the layout
+   * - final report and GDS
+     - 6
+     -
+
+Every stage's database is byte for byte the trial's of the working build
+(``runs/hold_recovery.rst``), which ran the same content stage by stage: the
+MD5 sums of ``4_cts.odb`` (a401f12e...), ``5_1_grt.odb`` (2edd84f7...),
+``5_route_routed.odb`` (738da12d...), ``5_route_eco2.odb`` and
+``6_final.odb`` (5ae0f01e...) and ``6_final.v`` (78c51b43...) are equal in
+both builds.
+
+Sign-off in the release run
+---------------------------
+
+``signoff run signoff/lpc.toml -j 8 --release --record`` stopped at once
+with ``SIGNOFF ERROR: CI and releases compare figures with the record;
+write it in a run of your own``. A release run compares the figures with
+``runs/signoff.csv``, so the figures of a new layout are recorded first by
+``make signoff SIGNOFF_RUN_ARGS=--record`` (whose layout stages are kept by
+their keys), the file is committed, and ``make release`` follows without
+``--record``. The README's targets section says so.
+
+Own checks in the release run
+-----------------------------
+
+They ran on the base's final layout after the sign-off error, and every bad
+case failed as expected:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make check-floorplan``
+     - pass
+   * - ``make check-vt``, ``make check-vt-final``
+     - pass: 9.6% SLVT of 54,633 synthesized cells, 6.1% of 60,527 cells of the final netlist
+   * - ``make check-reroute``
+     - pass
+   * - ``make check-insertion``
+     - pass: registers 220.6 to 333.6 ps at SS, 183.5 to 272.7 at TT, 160.2 to 241.3 at FF; macro clock pins 149.9 to 279.4 ps at SS
+   * - ``make scan-shift``
+     - pass: 13,430 scan flops in 16 chains
+   * - ``make xcheck-final``
+     - pass
+
+Sign-off of the same layout
+---------------------------
+
+``signoff run signoff/lpc.toml -j 6`` ran in the working build on its final
+database, which is byte for byte the release run's (above), and gave
+SIGNOFF FAIL: 27 checks passed; ``electrical`` and ``record`` failed;
+frozen, antenna, rebuilt, levels and faults had nothing to judge.
+
+.. code-block:: text
+
+   fail slew/func/FF: 4 pins over; worst _57083_/B 0.326 ns (at most 0.32), _56220_/B 0.3258 ns (at most 0.32)
+   fail slew/shift/FF: 4 pins over; worst _57083_/B 0.326 ns (at most 0.32), _56220_/B 0.3258 ns (at most 0.32)
+   fail power_mw: 110.87, recorded as 167.56 (within 3.35)
+   fail wire_length_um: 1.0348e+06, recorded as 9.6995e+05 (within 1.94e+04)
+
+``record`` compares with release 1.0's figures and fails wherever release
+1.1 was meant to change them. The other figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - result
+   * - setup at SS (func)
+     - +20.8 ps, ``u_regfile.access_addr[4]`` to ``u_regfile.table_rdata[6]``
+   * - hold (func and shift)
+     - +25.0 / +18.1 / +10.0 ps at SS / TT / FF
+   * - power at TT with the workload
+     - 110.87 mW (goal at most 115): macros 75.30, clock network 15.76, registers 8.57, logic 11.24
+   * - static IR drop
+     - 1.28% on VDD, 1.41% on VSS
+   * - port register skew at SS (core_clk)
+     - 45.8 ps (bar 46.9 ps); release 1.0: 31.4 ps
+   * - slew at FF
+     - 4 inputs over 320 ps, all on one net (below)
+
+The four inputs hang on ``net28770``: a ``BUFx10`` drives 19 parity-tree
+inputs, 15 ps at the driver and up to 326 ps at the far ones, some 55 um
+away, at FF (317 ps at SS). The flow's own count had reported these four
+pins after both routed-database ECO rounds; ``repair_design`` in those
+rounds judges nets without parasitics (EST-0027) and left the net alone.
+The round now runs a slew mend after ``repair_design`` (``flow/slew_mend.tcl``,
+``doc/flow.rst``), which moves the far inputs to a buffer halfway along.
+
+The port register skew has 1.1 ps to spare: the earliest port register
+(``g_lane[7].u_checker.trace_flags[7]``, 236.9 ps against a mean of 282.8 ps)
+hangs on an early leaf; the ordering of the chains by clock arrival, or the
+trunk's gates, may have moved it, which has not been read.
+
+ECO revision on this base
+-------------------------
+
+``make signoff-eco`` of the release run started the ECO on the base's
+routed database. Its patch made 346 cells (8 registers), removed 207 and
+moved 121 pins, copying 66 points whole (release 1.0: 296 cells, 29 points
+copied whole), and its repair added 91 cells: 437 cells before the timing
+rounds, against the limit of 400 (release 1.0: 348). The run was stopped in
+the patch's detailed route, to free the memory for the slew mend's test.
+Why the patch grew has not been read: the 1.1 RTL changes the trace
+writer's macro enables, which the patch's new write enable reaches.

@@ -29,12 +29,25 @@ stands for it:
   the trunk with a 75 ps lead; scan chains run from the latest clock leaf
   to the earliest; the global-route hold margin is set by class of path from
   what routing took in release 1.0 (`runs/hold_recovery.rst`).
-* A trial layout in the working build, not yet the release run, routed
-  without violation with 1,399 hold buffers before its routed-database ECO
-  (release 1.0: 2,800 at the same point), extracted hold at FF +6.23 ps and
-  setup -7.1 ps at SS before that ECO (+21.0 ps and hold +9.97 ps after its
-  first round), and 110.9 mW from `signoff run --only power` on its routed
-  database. Its sign-off and layout checks have not run, and neither has any of release 1.1's ECO revision.
+* Layout: the first part of the release run (`runs/release_1_1.rst`, clean
+  clone at e6fbb3f) built the base layout byte for byte as the trial of the
+  working build did: 1,415 hold buffers (release 1.0: 2,817), no overflow,
+  no router violation, and the own checks pass (insertion 333.6 / 272.7 /
+  241.3 ps at SS / TT / FF, 16 scan chains, four-state check, 6.1% SLVT of
+  the final netlist). `signoff run signoff/lpc.toml` on that layout gave
+  SIGNOFF FAIL: setup +20.8 ps at SS, hold +10.0 ps at FF, 110.87 mW against
+  the 115 mW goal and IR 1.41% pass, but `electrical` fails on 4 inputs of
+  one net over the 320 ps slew limit at FF (326 ps), and `record` on the
+  figures that release 1.1 changes. The routed-database ECO now has a slew
+  mend for such nets; the layout has to run again from that round.
+* ECO revision: on the 1.1 base its patch makes 346 cells and its repair
+  91, 437 against the limit of 400 (release 1.0: 348); not routed, not
+  signed off.
+* Release order: a release run compares the figures with
+  `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
+  a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
+  them (its stages are kept by their keys), the file is committed, and
+  `make release` follows.
 * Findings V1 to V4 of release 1.0's review: the ECO's order dependence is
   found and fixed up to the patch's global route (`make eco-repeat` runs
   the whole test), the hand-off IR step reads each revision's sign-off
@@ -43,7 +56,7 @@ stands for it:
   signoff` (`doc/design_review.rst`, section Release 1.1).
 
 
-The base revision is signed off: `signoff run signoff/lpc.toml --record`
+Release 1.0: the base revision is signed off: `signoff run signoff/lpc.toml --record`
 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels,
 faults and record had nothing to judge) on the layout that `make signoff`
 built from a clean checkout of commit 0252c7b on 8 threads, finished with
