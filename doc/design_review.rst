@@ -212,17 +212,17 @@ the release run of release 1.1.
      - Budgeted as the period less the macro pin's lead and the gate's setup, the enable of a macro's clock gate is given too much. The gate's clock pin leads the registers that launch the enable by about 80 ps (one tree level and the gate), and the 28 ps setup uncertainty and about 4 ps of OCV on the clock levels that the two paths do not share come off as well, which leaves about 825 ps less the gate's setup.
      - moderate
      - The enable budget is restated in the implementation plan, section Clock.
-     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``).
+     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read setup +20.8 ps at SS over all paths, the gate enables included (``runs/release_1_1.rst``); its report names the worst path only, which is no enable.
    * - P2
      - The release 1.0 breakdown (132.0 + 13.0 + 8.6 + 12.0 = 165.6 mW) comes from the first clean-checkout layout, while the signed-off layout read 167.6 mW, so an estimate built from the parts loses 2.0 mW.
      - moderate
      - The estimate carries the 2.0 mW and comes to about 111 mW against the 115 mW goal.
-     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``).
+     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``); the whole sign-off of the release run's first base layout read 110.87 mW (``runs/release_1_1.rst``), which fails on slew.
    * - P3
      - With a gate between the tree and the macro clock pin, the common point of a macro input's hold path moves up one tree level, which loses about 4 ps of common-path credit at FF. The release 1.0 cover of these paths (R9) was a lead of about 40 ps against the 50 ps hold time and 8 ps of uncertainty.
      - moderate
      - R9 is judged as hold slack at FF with OCV once the tree is built, and the gate's size or its tap is chosen to keep it.
-     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``).
+     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read hold +10.0 ps at FF in both modes (``runs/release_1_1.rst``).
    * - P4
      - A mutant that holds a macro gate's enable or test enable high changes only power. The macro still takes its own enable, so the locked testbench sees no difference and cannot kill it.
      - moderate
@@ -247,4 +247,4 @@ the release run of release 1.1.
      - ``make check-vt`` reads the synthesized netlist alone, while the SLVT bar counts the cells as built. The clock tree, the repairs and the ECO's flavor swaps change the share after synthesis.
      - minor
      - ``make check-vt`` is also run on each revision's final netlist.
-     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. No final netlist of release 1.1 exists yet.
+     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. On the release run's first base layout it passed at 6.1% of 60,527 cells, beside 9.6% of the 54,633 synthesized cells (``runs/release_1_1.rst``); that layout fails sign-off on slew and will be rebuilt, and the ECO revision's has not been made.
