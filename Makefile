@@ -92,7 +92,11 @@ signoff: layout
 # before gave, and the target fails if any failed
 # A revision with a row in signoff/pending is run without the release bars,
 # since an open item fails them; its rows say why it is open.
+# signoff refuses --record with --release: figures of a new layout are
+# recorded first by make signoff SIGNOFF_RUN_ARGS=--record and committed.
 release:
+	@case " $(SIGNOFF_RUN_ARGS) " in *" --record "*) \
+		echo "release: a release run compares the figures with runs/signoff.csv; record them first with make signoff SIGNOFF_RUN_ARGS=--record"; exit 1;; esac
 	status=0; \
 	base=$$(grep -q '^lpc:' signoff/pending || echo --release); \
 	eco=$$(grep -q '^lpc_eco:' signoff/pending || echo --release); \
