@@ -139,3 +139,22 @@ rounds, against the limit of 400 (release 1.0: 348). The run was stopped in
 the patch's detailed route, to free the memory for the slew mend's test.
 Why the patch grew has not been read: the 1.1 RTL changes the trace
 writer's macro enables, which the patch's new write enable reaches.
+
+Trial of the slew mend
+----------------------
+
+The mend ran as a third routed-database ECO round on the same layout in
+the working build (``make route-eco LPC_ECO_ROUND=3`` at commit 9953a71,
+then ``make final``), as a test of the round, not as a stage of the
+release run. It moved six inputs of ``net28770`` (``_56220_/B``,
+``_56292_/B``, ``_56445_/B``, ``_56656_/B``, ``_56732_/B``, ``_57083_/B``)
+to one ``BUFx4`` at (40.3, 72.9) um; the round routed the 2 listed nets,
+the router moved 31 more, with no violation left after its sixth stubborn
+tiles iteration, and ``check-reroute`` passed. The flow's final report read
+no slew pin over (30.8 ps of slew slack) and setup +20.53 ps.
+``signoff run signoff/lpc.toml --only electrical,slack`` on that final
+database then passed both checks: no pin over the slew limit at any corner
+(worst ``_56199_/B`` 289.2 ps at SS, 285.3 ps at FF), setup +20.5 ps at SS
+and hold +10.0 ps at FF in both modes (SIGNOFF PARTIAL, the other checks not
+run). The release run builds the mend inside its first ECO round, from
+stage ``route-eco-1`` on, so its layout will differ from this trial's.

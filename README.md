@@ -39,7 +39,10 @@ stands for it:
   the 115 mW goal and IR 1.41% pass, but `electrical` fails on 4 inputs of
   one net over the 320 ps slew limit at FF (326 ps), and `record` on the
   figures that release 1.1 changes. The routed-database ECO now has a slew
-  mend for such nets; the layout has to run again from that round.
+  mend for such nets: tried as a third round on that layout, it moved six
+  inputs to one buffer, and `signoff run --only electrical,slack` then
+  passed (worst slew 289 ps, setup +20.5 ps, hold +10.0 ps). The release
+  layout has to run again from its first ECO round.
 * ECO revision: on the 1.1 base its patch makes 346 cells and its repair
   91, 437 against the limit of 400 (release 1.0: 348); not routed, not
   signed off.
