@@ -42,7 +42,8 @@ stands for it:
   mend for such nets: tried as a third round on that layout, it moved six
   inputs to one buffer, and `signoff run --only electrical,slack` then
   passed (worst slew 289 ps, setup +20.5 ps, hold +10.0 ps). The release
-  layout has to run again from its first ECO round.
+  layout has to run again: it changes from its first ECO round, and the
+  run starts from synthesis, since the stage keys changed with the mend.
 * ECO revision: on the 1.1 base its patch makes 346 cells and its repair
   91, 437 against the limit of 400 (release 1.0: 348); not routed, not
   signed off.
