@@ -678,6 +678,24 @@ Functional ECO
 database (variant ``ecofn``). ``flow/eco_patch.py`` compares the layout's
 netlist with the synthesis of the patched RTL, copies or rewires the cones
 of the changed registers and proves every cut and point with Yosys SAT.
+Two rules keep the patch's wires short:
+
+* A signal of which the layout has several copies (a register and the
+  buffers of its tree, or registers that synthesis merged, such as the one
+  ``rst_q`` of the eight trace writers) is cut at the copy nearest to the
+  point being mended, by the cell centres that the netlist step writes
+  (``5_eco_positions.txt``), a copy behind a hold buffer counting 30 um
+  farther. Cut at the register itself, as before, the new cells of every
+  lane loaded the root of a tree that spans the die.
+* Where every load of a buffer is a pin that takes the same new signal,
+  the buffer's input is moved instead of its loads, so that the patch
+  drives the layout's own buffers beside the trace macros' enables and
+  their clock gates.
+
+On the trial layout of release 1.1 the two rules took the repair from 91
+cells to 23 and the patch with its repair from 437 cells to 369, with the
+router left out (``runs/release_1_1.rst``).
+
 ``flow/eco_functional.tcl`` then makes the edits and places, repairs and
 routes the patch:
 

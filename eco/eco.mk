@@ -97,12 +97,14 @@ eco-apply: $(LPC_ECO_SYNTH)
 	rm -f $(LPC_ECO_RESULTS)/5_eco.odb $(LPC_ECO_RESULTS)/5_eco_routed $(LPC_ECO_RESULTS)/5_route.odb $(LPC_ECO_RESULTS)/5_route.sdc \
 		$(LPC_ECO_RESULTS)/5_eco_before_*.odb $(LPC_ECO_RESULTS)/5_eco_*.spef $(LPC_ECO_RESULTS)/5_eco_timed.v \
 		$(LPC_ECO_RESULTS)/5_eco_applied.odb $(LPC_ECO_RESULTS)/5_eco_round_*.odb \
-		$(LPC_ECO_RESULTS)/5_eco_layout.v $(LPC_ECO_RESULTS)/5_eco_liberty.txt $(LPC_ECO_RESULTS)/5_eco_edits.tcl \
+		$(LPC_ECO_RESULTS)/5_eco_layout.v $(LPC_ECO_RESULTS)/5_eco_liberty.txt $(LPC_ECO_RESULTS)/5_eco_positions.txt \
+		$(LPC_ECO_RESULTS)/5_eco_edits.tcl \
 		$(LPC_ECO_RESULTS)/5_eco_patched.v
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_netlist \
 		LPC_FLOW=$(CURDIR)/flow LPC_ECO_STEP=netlist
 	PYTHONHASHSEED=0 python3 flow/eco_patch.py --layout $(LPC_ECO_RESULTS)/5_eco_layout.v --target $(LPC_ECO_SYNTH) \
 		--liberty $$(cat $(LPC_ECO_RESULTS)/5_eco_liberty.txt) --tcl $(LPC_ECO_RESULTS)/5_eco_edits.tcl \
+		--positions $(LPC_ECO_RESULTS)/5_eco_positions.txt \
 		| tee $(LPC_ECO_LOGS)/5_4_eco_patch.log
 	echo 500 > /proc/self/oom_score_adj; \
 	$(LPC_ECO_RUN) run RUN_SCRIPT=$(CURDIR)/flow/eco_functional.tcl RUN_LOG_NAME_STEM=5_4_eco_functional \

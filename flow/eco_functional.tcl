@@ -12,6 +12,16 @@ if {$::env(LPC_ECO_STEP) eq "netlist"} {
   set stream [open $results/5_eco_liberty.txt w]
   puts $stream [join $::env(LIB_FILES) \n]
   close $stream
+  # cell centres (um), by which the patch picks the nearest of several
+  # copies of a signal
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $results/5_eco_positions.txt w]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    puts $stream [format "%s %.3f %.3f" [$inst getName] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  close $stream
   exit
 }
 

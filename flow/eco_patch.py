@@ -22,6 +22,11 @@ dropped and the patch built again. Gates that drive nothing afterwards are
 removed. New registers become scan flops on the leaf clock net of a
 neighbour register, after which they join its scan chain.
 
+With --positions (cell centres of the layout), a signal of which the layout
+has several copies is cut at the copy nearest to the point being mended.
+Sinks that all take one new signal and are all the loads of a buffer have
+the buffer's input moved instead.
+
 The edits are written as a Tcl script for the database. --check only
 compares by simulation and fails on any difference.
 """
@@ -47,6 +52,10 @@ BIASES = [(1, 0), (2, 0), (2, 1), (3, 0), (3, 1), (4, 0), (4, 1), (1, 0)]
 WIDTH = SEGMENT * SEGMENTS
 MASK = (1 << WIDTH) - 1
 
+HOLD = re.compile(r"^HB\w*_ASAP7_75t_\w+$")
+# um added to the distance of a copy behind a hold buffer, whose delay a
+# new path would take on
+HOLD_PENALTY = 30.0
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 FLOP = re.compile(r"^(DFF|SDF)\w*_ASAP7_75t_\w+$")
 PHYSICAL = re.compile(r"^(FILLER|FILLERxp5|TAPCELL|DECAP)\w*")
@@ -265,6 +274,20 @@ def register_keys(netlist):
     for rank, name in enumerate(sorted(unnamed, key=lambda item: int(item.strip("_")))):
         keys[name] = f"unnamed register {rank}"
     return keys
+
+
+def read_positions(path):
+    """Cell name to its centre in um, as the layout step writes them."""
+    positions = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            parts = line.split()
+            if len(parts) != 3:
+                raise SystemExit(f"ECO FAIL {path}:{number}: not a line 'cell x y'")
+            positions[parts[0]] = (float(parts[1]), float(parts[2]))
+    if not positions:
+        raise SystemExit(f"ECO FAIL {path} holds no cell")
+    return positions
 
 
 # simulation
@@ -576,6 +599,9 @@ class Patch:
         self.cuts = []
         self.forbidden_cuts = set()
         self.forbidden_substitutions = set()
+        self.copies = defaultdict(list)
+        self.site = None
+        self.positions = read_positions(options.positions) if getattr(options, "positions", None) else {}
 
     def reset(self):
         self.layout_sim.values.update(self.saved)
@@ -957,6 +983,7 @@ class Patch:
     def build_index(self):
         layout = self.layout
         self.index = {}
+        self.copies = defaultdict(list)
         nets = set(layout.driver) | set(layout.inputs) | set(layout.alias)
         for net in sorted(nets):
             if net in self.frozen:
@@ -964,9 +991,48 @@ class Patch:
             value = self.layout_sim.value(net)
             if value in (0, MASK):
                 continue
+            self.copies[value].append(net)
             best = self.index.get(value)
             if best is None or self.preference(net) < self.preference(best):
                 self.index[value] = net
+        for value in self.copies:
+            self.copies[value].sort(key=self.preference)
+
+    # placement of the layout's cells (--positions), in um
+    # A signal that the layout has several copies of, a register and the
+    # buffers of its tree or registers that synthesis merged, is cut at the
+    # copy nearest to the point being mended, so that a new cell does not
+    # load the root of a tree that spans the die.
+    def site_of(self, names):
+        places = [self.positions[name] for name in names if name in self.positions]
+        if not places:
+            return None
+        return (sum(x for x, _ in places) / len(places), sum(y for _, y in places) / len(places))
+
+    def distance(self, net):
+        site = self.site
+        best = None
+        driver = self.layout.driver.get(net)
+        instances = ([driver[0]] if driver else []) + [load[0] for load in self.layout.loads.get(net, [])]
+        for name in instances:
+            place = self.positions.get(name)
+            if place is None:
+                continue
+            length = abs(place[0] - site[0]) + abs(place[1] - site[1])
+            best = length if best is None else min(best, length)
+        if best is None:
+            return float("inf")
+        if driver and HOLD.match(self.layout.masters[driver[0]]):
+            best += HOLD_PENALTY
+        return best
+
+    def nearest(self, net, value, inverted):
+        candidates = [match for match in self.copies.get(value, []) if (net, match, inverted) not in self.forbidden_cuts]
+        if not candidates:
+            return None
+        if self.site is None or not self.positions:
+            return candidates[0]
+        return min(candidates, key=lambda match: (self.distance(match), self.preference(match)))
 
     def preference(self, net):
         driver = self.layout.driver.get(net)
@@ -988,13 +1054,13 @@ class Patch:
             return result
         value = self.target_sim.value(net)
         if value not in (0, MASK):
-            match = self.index.get(value)
-            if match is not None and (net, match, False) not in self.forbidden_cuts:
+            # a cut is chosen again for each site, so it is not kept in realized
+            match = self.nearest(net, value, False)
+            if match is not None:
                 self.cuts.append((net, match, False))
-                self.realized[net] = match
                 return match
-            match = self.index.get(~value & MASK)
-            if match is not None and (net, match, True) not in self.forbidden_cuts:
+            match = self.nearest(net, ~value & MASK, True)
+            if match is not None:
                 self.cuts.append((net, match, True))
                 output = self.fresh("net")
                 self.new_nets.append(output)
@@ -1050,6 +1116,26 @@ class Patch:
             instance, pin, bit = driver[0], "A", 0
             net = layout.instances[instance]["A"][0]
 
+    def shared_sink(self, net, sinks):
+        """Walk back from sinks that all take one new source through the buffers that feed them alone.
+
+        Where every load of a buffer's output is among the sinks, the buffer's
+        input is moved instead, so that the patch drives the layout's own
+        buffer tree: the trace macros' enables reach two macros and a clock
+        gate through buffers that the layout placed beside them.
+        """
+        layout = self.layout
+        sinks = [(instance, pin, bit, net) for instance, pin, bit in sinks]
+        while True:
+            driver = layout.driver.get(net)
+            if driver is None or not BUFFER.match(layout.masters[driver[0]]) or (driver[0], "A") in self.pin_values:
+                return sinks
+            loads = sorted(layout.loads.get(net, []))
+            if loads != sorted((instance, pin, bit) for instance, pin, bit, _ in sinks):
+                return sinks
+            net = layout.instances[driver[0]]["A"][0]
+            sinks = [(driver[0], "A", 0, net)]
+
     def neighbour(self, name):
         """Existing scan flop that a new register sits beside."""
         prefix = scope(name) + "."
@@ -1097,23 +1183,33 @@ class Patch:
 
         moved = set()
         for net, useful, target_net, _ in self.substitutions:
+            self.site = self.site_of([instance for instance, _, _ in useful])
             source = self.realize(target_net)
             for instance, pin, bit in useful:
                 self.reconnect.append((instance, self.pin_name(instance, pin, bit), bit, net, source))
                 moved.add((instance, pin, bit))
 
+        groups = {}
         for point in self.changed():
+            self.site = self.site_of([point.layout_name])
             source = self.realize(point.target_net)
             instance, sink_pin, bit, old = self.private_sink(point.layout_name, point.pin, point.bit)
             if (instance, sink_pin, bit) in moved:
                 raise SystemExit(f"ECO FAIL {instance}/{sink_pin} is moved twice")
             if old != source:
-                self.reconnect.append((instance, self.pin_name(instance, sink_pin, bit), bit, old, source))
+                groups.setdefault((old, source), []).append((instance, sink_pin, bit))
+        for (old, source), sinks in groups.items():
+            for instance, sink_pin, bit, net in self.shared_sink(old, sinks):
+                if (instance, sink_pin, bit) in moved:
+                    raise SystemExit(f"ECO FAIL {instance}/{sink_pin} is moved twice")
+                moved.add((instance, sink_pin, bit))
+                self.reconnect.append((instance, self.pin_name(instance, sink_pin, bit), bit, net, source))
 
         self.scan = []
         for name, master in sorted(self.new_registers.items()):
             neighbour = self.neighbour(name)
             connections = dict(self.layout.instances[neighbour])
+            self.site = self.site_of([neighbour])
             data = self.realize(self.target.instances[name]["D"][0])
             output = self.new_register_nets[name]
             successor = self.chain_successor(neighbour)
@@ -1243,6 +1339,7 @@ def main():
     parser.add_argument("--target", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--tcl")
+    parser.add_argument("--positions", help="cell centres of the layout (um), for the choice among copies of a signal")
     parser.add_argument("--inverter", default="INVx1_ASAP7_75t_L")
     parser.add_argument("--depth", type=int, default=6)
     parser.add_argument("--check", action="store_true", help="only compare, and fail on any difference")

@@ -140,6 +140,83 @@ the patch's detailed route, to free the memory for the slew mend's test.
 Why the patch grew has not been read: the 1.1 RTL changes the trace
 writer's macro enables, which the patch's new write enable reaches.
 
+Why the ECO grew, and the patch's two new rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patch stage (``make eco-apply`` with ``LPC_ECO_ROUTE=0``, so placed and
+repaired but not routed) ran again in the working build on the trial
+layout of the same base with its third ECO round, as variants
+``ecoprobe`` to ``ecoprobe3``. Unchanged, it gave the release run's
+figures exactly (346 patch cells, 91 repair cells). A session that stops
+before the repair listed the nets over the slew limit:
+
+* 194 changed points: per lane the eight ``post_left`` and eight ``wptr``
+  registers, ``wrap``, ``stopped``, both trace macros' ``ce_in`` and
+  ``we_in`` and, new in 1.1, both macro clock gates' enables; and two bits
+  of ``u_regfile.local_rdata`` (the ID register's revision). The 66 points
+  copied whole include 30 macro and gate pins of five lanes that cost one
+  cell a lane; the cells go to the stop logic (97 cells for 8 lanes), the
+  post-trigger count (88), ``local_rdata[1]`` (31), ``wrap`` and ``wptr``
+  (25), the rewirings (60) and the new registers' inputs (30).
+* 83 of the 91 repair cells were ``repair_design`` buffers on 30 nets. Most
+  were old registers' own outputs that the patch loaded far away: the one
+  ``rst_q`` that synthesis kept for the eight trace writers (lane 5's, 963 ps
+  of slew at the patch's inputs in lanes 0 to 7), the four merged
+  ``write_cycle`` registers (530 to 850 ps) and each lane's ``stopped``; and
+  each lane's new write enable, which drove both trace macros' ``we_in``
+  directly over up to 360 um.
+
+Two rules in ``flow/eco_patch.py`` (``doc/flow.rst``) take these away:
+cut a signal at its copy nearest to the point being mended, by the layout's
+cell centres, rather than at the register; and where every load of a buffer
+takes the same new signal, move the buffer's input rather than its loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - patch rule
+     - patch cells
+     - cells removed
+     - setup at SS before the repair (ps)
+     - nets over the slew limit
+     - repair cells
+     - setup after the repair (ps)
+     - total
+   * - ``ecoprobe``
+     - as in the release run
+     - 346
+     - 207
+     - -336.8
+     - 30
+     - 91
+     - -29.8
+     - 437
+   * - ``ecoprobe2``
+     - nearest copy
+     - 346
+     - 207
+     - -221.8
+     - 25
+     - 61
+     - -26.5
+     - 407
+   * - ``ecoprobe3``
+     - nearest copy and buffer inputs
+     - 346
+     - 194
+     - -221.3
+     - 10
+     - 23
+     - -26.5
+     - 369
+
+Setup after the repair is the estimate after the neighbour cells get their
+masters back, before routing and the timing rounds. ``eco_patch.py --check``
+passed on each patched netlist (16,110 points equal). The patch's own
+cells did not change: the stop logic and ``local_rdata[1]`` are still
+copied whole.
+
 Trial of the slew mend
 ----------------------
 

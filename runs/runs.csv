@@ -54,3 +54,4 @@ r11-trial,detailed route,,,6.2,,0,,no violation; extracted hold at FF +6.23 ps (
 r11-release,final,20.8,0,10.0,0,0,,release run part 1 at e6fbb3f (clean clone); layout byte for byte the trial's; 1415 hold buffers; sign-off FAIL: electrical 4 inputs of net28770 at 326 ps (FF); 110.87 mW (release_1_1.rst)
 r11-release,eco patch,,,,,,,ECO on the 1.1 base: 346 patch cells + 91 repair = 437 of 400 before the timing rounds; stopped in its route (release_1_1.rst)
 r11-trial,route eco 3,20.5,0,10.0,,0,,slew mend round on the release layout: 1 buffer for 6 inputs of net28770; signoff --only electrical,slack pass (release_1_1.rst)
+r11-trial,eco apply,-26.5,,,,,,ECO patch placed and repaired without routing (ecoprobe3): nearest copy + buffer inputs; 346 patch + 23 repair = 369 of 400 (was 437) (release_1_1.rst)
