@@ -44,9 +44,13 @@ stands for it:
   passed (worst slew 289 ps, setup +20.5 ps, hold +10.0 ps). The release
   layout has to run again: it changes from its first ECO round, and the
   run starts from synthesis, since the stage keys changed with the mend.
-* ECO revision: on the 1.1 base its patch makes 346 cells and its repair
-  91, 437 against the limit of 400 (release 1.0: 348); not routed, not
-  signed off.
+* ECO revision: on the 1.1 base its patch made 346 cells and its repair
+  91, 437 against the limit of 400 (release 1.0: 348). Most repair cells
+  were buffers on old registers' outputs that the patch loaded from far
+  away. The patch now cuts a signal at its copy nearest to the point that
+  it mends and drives a buffer's input where all its loads take the new
+  signal: on the trial layout, placed and repaired without routing, 346 +
+  23 = 369 cells (`runs/release_1_1.rst`). Not routed, not signed off.
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
