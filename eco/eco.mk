@@ -205,19 +205,23 @@ check-points-cases:
 # Two runs of the whole ECO from the same base database must give the same
 # files, the GDS apart from its dates. The case spoils one byte of a copy of
 # the first run's DEF, which the comparison must find.
+# LPC_ECO_REPEAT_FIRST names an ECO variant already built from the same
+# base database (the release run's ecofn, say), which then stands as the
+# first run, so that only the second is made.
 LPC_ECO_REPEAT = $(LPC_WORK)/results/asap7/lpc
+LPC_ECO_REPEAT_FIRST ?=
 .PHONY: eco-repeat eco-repeat-case
 
 eco-repeat:
-	$(MAKE) --no-print-directory eco LPC_ECO_VARIANT=ecofn_r1
+	$(if $(LPC_ECO_REPEAT_FIRST),test -f $(LPC_ECO_REPEAT)/$(LPC_ECO_REPEAT_FIRST)/6_final.gds,$(MAKE) --no-print-directory eco LPC_ECO_VARIANT=ecofn_r1)
 	$(MAKE) --no-print-directory eco LPC_ECO_VARIANT=ecofn_r2
 	mkdir -p $(LPC_ECO_LOGS)
-	scripts/compare_eco.sh $(LPC_ECO_REPEAT)/ecofn_r1 $(LPC_ECO_REPEAT)/ecofn_r2 | tee $(LPC_ECO_LOGS)/eco_repeat.log
+	scripts/compare_eco.sh $(LPC_ECO_REPEAT)/$(or $(LPC_ECO_REPEAT_FIRST),ecofn_r1) $(LPC_ECO_REPEAT)/ecofn_r2 | tee $(LPC_ECO_LOGS)/eco_repeat.log
 
 eco-repeat-case:
 	rm -rf $(LPC_ECO_REPEAT)/ecofn_case
 	mkdir -p $(LPC_ECO_REPEAT)/ecofn_case
-	cp $(LPC_ECO_REPEAT)/ecofn_r1/6_final.def $(LPC_ECO_REPEAT)/ecofn_case/
+	cp $(LPC_ECO_REPEAT)/$(or $(LPC_ECO_REPEAT_FIRST),ecofn_r1)/6_final.def $(LPC_ECO_REPEAT)/ecofn_case/
 	printf 'X' | dd of=$(LPC_ECO_REPEAT)/ecofn_case/6_final.def bs=1 seek=100 conv=notrunc status=none
-	! scripts/compare_eco.sh $(LPC_ECO_REPEAT)/ecofn_r1 $(LPC_ECO_REPEAT)/ecofn_case 6_final.def > $(LPC_ECO_REPEAT)/ecofn_case/compare.log
+	! scripts/compare_eco.sh $(LPC_ECO_REPEAT)/$(or $(LPC_ECO_REPEAT_FIRST),ecofn_r1) $(LPC_ECO_REPEAT)/ecofn_case 6_final.def > $(LPC_ECO_REPEAT)/ecofn_case/compare.log
 	grep -q "^differs  6_final.def" $(LPC_ECO_REPEAT)/ecofn_case/compare.log

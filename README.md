@@ -206,7 +206,7 @@ must fail.
 | `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
 | `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
-| `make eco-repeat` | two whole runs of `make eco` from the same base database, compared file by file (GDS without its dates); `make eco-repeat-case` must find a spoiled DEF |
+| `make eco-repeat` | two whole runs of `make eco` from the same base database, compared file by file (GDS without its dates); with `LPC_ECO_REPEAT_FIRST=ecofn` the ECO variant already built stands as the first run; `make eco-repeat-case` must find a spoiled DEF |
 | `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
 | `make model` | Murphi models of the command tracker (outside CI, needs rumur) |
