@@ -235,3 +235,80 @@ database then passed both checks: no pin over the slew limit at any corner
 and hold +10.0 ps at FF in both modes (SIGNOFF PARTIAL, the other checks not
 run). The release run builds the mend inside its first ECO round, from
 stage ``route-eco-1`` on, so its layout will differ from this trial's.
+
+Release 1.1 run, second part: base revision signed off
+======================================================
+
+A clean clone of commit 5f89f27 (``build/`` a link to an empty folder)
+ran ``make layout JOBS=8`` from synthesis, since the slew mend changed every
+stage's key; it took 3 h 15 min. The ECO patch's two rules (commits 3e09198
+to 7325268) were then pulled into the clone; they change no base stage's
+key, and ``make signoff JOBS=8 SIGNOFF_RUN_ARGS=--record`` kept all ten
+stages and signed off the layout.
+
+Layout
+------
+
+* The databases up to the tree repeat the trial's (``4_cts.odb`` MD5
+  a401f12e). ``5_1_grt.odb`` differs in 577 bytes of the file, while the
+  instances, their IDs, masters and places, and every net's ID and pins
+  are the same in both (dumped from each with OpenROAD and compared); the
+  global-route log repeats line for line but for times and paths, and the
+  router's iterations gave the trial's counts (25,582, 4,165, 2,835, ... 0).
+  Which field differs was not read. The routed database differs from the
+  trial's (MD5 4d86429c against 738da12d).
+* First routed-database ECO round: setup -7.13 ps and hold +6.23 ps before
+  it, +21.01 / +10.01 ps after; 17 slew buffers on 16 nets, 15 hold
+  buffers, and the slew mend's one buffer (``lpc_slew_mend_1`` at (39.3,
+  72.9) um) for five inputs of ``net28770``. Second round: 1 slew buffer,
+  no mend, 1 hold buffer, +20.84 / +10.05 ps.
+* 1,415 hold buffers in the final netlist (target 2,000; release 1.0:
+  2,817), 60,528 placed cells, no router violation.
+
+``runs/release_1_1_layout.png`` shows M1 to M7 of the final layout
+(``scripts/layout_png.py`` on ``6_final.def``).
+
+Sign-off
+--------
+
+``signoff run signoff/lpc.toml -j 8 --record`` (signoff 1.6d): SIGNOFF PASS,
+28 checks passed; frozen, antenna, rebuilt, levels, faults and record had
+nothing to judge (record wrote 14 figures to ``runs/signoff.csv``). Worst
+paths and the insertion summary are in ``runs/release_1_1_excerpts.txt``
+(``scripts/excerpts.py``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 base
+     - release 1.0 base
+   * - setup at SS
+     - +20.68 ps (``u_regfile.access_addr[4]`` to ``table_rdata[6]``)
+     - +22.47 ps
+   * - hold at SS / TT / FF, both modes
+     - +23.6 / +18.1 / +10.0 ps
+     - +7.9 ps worst
+   * - power at TT with the workload (goal at most 115 mW)
+     - 110.87 mW: macros 75.30, clock network 15.76, registers 8.57, logic 11.24, leakage 2.83 of these
+     - 167.56 mW
+   * - static IR drop
+     - 1.28% ``VDD``, 1.41% ``VSS``
+     - 1.78% ``VDD``
+   * - port register skew at SS (bar 46.9 ps)
+     - 45.8 ps (``g_lane[7].u_checker.trace_flags[7]`` 236.9 ps against a mean of 282.7 ps)
+     - 31.4 ps
+   * - wire length
+     - 1,034,832 um
+     - 969,950 um
+   * - synthesized cells, placed cells
+     - 54,633, 60,528
+     - 54,721
+   * - DRC, LVS, routing, equiv, bench, coverage, mutants
+     - pass (546.1 Gb/s; 100% lines, 99.6% branches; 29 of 30 mutants, 20 of 20 in control)
+     - pass
+
+Own checks of ``make signoff`` on the same layout: SLVT 9.6% of 54,633
+synthesized cells and 6.1% of 60,528 final cells (limit 28%), each bad case
+failing; insertion 333.6 / 272.7 / 241.3 ps at SS / TT / FF (limit 350 ps),
+the 20 macro clock pins 149.9 to 279.2 ps at SS.
