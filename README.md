@@ -29,21 +29,19 @@ stands for it:
   the trunk with a 75 ps lead; scan chains run from the latest clock leaf
   to the earliest; the global-route hold margin is set by class of path from
   what routing took in release 1.0 (`runs/hold_recovery.rst`).
-* Layout: the first part of the release run (`runs/release_1_1.rst`, clean
-  clone at e6fbb3f) built the base layout byte for byte as the trial of the
-  working build did: 1,415 hold buffers (release 1.0: 2,817), no overflow,
-  no router violation, and the own checks pass (insertion 333.6 / 272.7 /
-  241.3 ps at SS / TT / FF, 16 scan chains, four-state check, 6.1% SLVT of
-  the final netlist). `signoff run signoff/lpc.toml` on that layout gave
-  SIGNOFF FAIL: setup +20.8 ps at SS, hold +10.0 ps at FF, 110.87 mW against
-  the 115 mW goal and IR 1.41% pass, but `electrical` fails on 4 inputs of
-  one net over the 320 ps slew limit at FF (326 ps), and `record` on the
-  figures that release 1.1 changes. The routed-database ECO now has a slew
-  mend for such nets: tried as a third round on that layout, it moved six
-  inputs to one buffer, and `signoff run --only electrical,slack` then
-  passed (worst slew 289 ps, setup +20.5 ps, hold +10.0 ps). The release
-  layout has to run again: it changes from its first ECO round, and the
-  run starts from synthesis, since the stage keys changed with the mend.
+* Base revision, signed off (`runs/release_1_1.rst`, second part): a
+  clean clone of commit 5f89f27 built the layout from synthesis on 8
+  threads, with the slew mend in its first routed-database ECO round, and
+  `make signoff SIGNOFF_RUN_ARGS=--record` (at 7325268, every stage kept)
+  gave SIGNOFF PASS, 28 checks passed: setup +20.7 ps at SS, hold +10.0 ps
+  at FF, 110.87 mW at TT with the workload (goal 115 mW), IR 1.28% / 1.41%,
+  port register skew 45.8 ps (bar 46.9 ps), 1,415 hold buffers (release
+  1.0: 2,817). The own checks pass on it (insertion 333.6 / 272.7 / 241.3 ps,
+  16 scan chains, four-state check, 6.1% SLVT of 60,528 final cells, the
+  floorplan and the reroute comparison). `runs/signoff.csv` holds its
+  figures. The first part of the release run (clean clone at e6fbb3f) had
+  failed `electrical` on one net at 326 ps of slew, which the mend fixed.
+  Not yet run with `--release`: `make release` waits for the ECO revision.
 * ECO revision: on the 1.1 base its patch made 346 cells and its repair
   91, 437 against the limit of 400 (release 1.0: 348). Most repair cells
   were buffers on old registers' outputs that the patch loaded from far
