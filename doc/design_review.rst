@@ -212,17 +212,17 @@ the release run of release 1.1.
      - Budgeted as the period less the macro pin's lead and the gate's setup, the enable of a macro's clock gate is given too much. The gate's clock pin leads the registers that launch the enable by about 80 ps (one tree level and the gate), and the 28 ps setup uncertainty and about 4 ps of OCV on the clock levels that the two paths do not share come off as well, which leaves about 825 ps less the gate's setup.
      - moderate
      - The enable budget is restated in the implementation plan, section Clock.
-     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read setup +20.8 ps at SS over all paths, the gate enables included (``runs/release_1_1.rst``); its report names the worst path only, which is no enable.
+     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read setup +20.8 ps at SS over all paths, the gate enables included (``runs/release_1_1.rst``); its report names the worst path only, which is no enable. On the signed-off base of the release run's second part the worst macro gate enable at SS is +132.8 ps (``g_lane[6].u_trace.log_q`` to ``g_lane[6].u_trace.u_side_ram.u_gate.u_icg/ENA``), read with sign-off's own STA script of that run and one added report (``runs/release_1_1.rst``).
    * - P2
      - The release 1.0 breakdown (132.0 + 13.0 + 8.6 + 12.0 = 165.6 mW) comes from the first clean-checkout layout, while the signed-off layout read 167.6 mW, so an estimate built from the parts loses 2.0 mW.
      - moderate
      - The estimate carries the 2.0 mW and comes to about 111 mW against the 115 mW goal.
-     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``); the whole sign-off of the release run's first base layout read 110.87 mW (``runs/release_1_1.rst``), which fails on slew.
+     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``); the whole sign-off of the release run's first base layout read 110.87 mW (``runs/release_1_1.rst``), which fails on slew, and the signed-off layout of its second part 110.87 mW: macros 75.30, clock network 15.76, registers 8.57, logic 11.24 mW.
    * - P3
      - With a gate between the tree and the macro clock pin, the common point of a macro input's hold path moves up one tree level, which loses about 4 ps of common-path credit at FF. The release 1.0 cover of these paths (R9) was a lead of about 40 ps against the 50 ps hold time and 8 ps of uncertainty.
      - moderate
      - R9 is judged as hold slack at FF with OCV once the tree is built, and the gate's size or its tap is chosen to keep it.
-     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read hold +10.0 ps at FF in both modes (``runs/release_1_1.rst``).
+     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read hold +10.0 ps at FF in both modes (``runs/release_1_1.rst``). The rebuilt layout of its second part, signed off (SIGNOFF PASS), read hold +10.0 ps at FF in both modes.
    * - P4
      - A mutant that holds a macro gate's enable or test enable high changes only power. The macro still takes its own enable, so the locked testbench sees no difference and cannot kill it.
      - moderate

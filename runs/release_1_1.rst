@@ -312,3 +312,17 @@ Own checks of ``make signoff`` on the same layout: SLVT 9.6% of 54,633
 synthesized cells and 6.1% of 60,528 final cells (limit 28%), each bad case
 failing; insertion 333.6 / 272.7 / 241.3 ps at SS / TT / FF (limit 350 ps),
 the 20 macro clock pins 149.9 to 279.2 ps at SS.
+
+Macro clock gate enables (P1)
+-----------------------------
+
+Sign-off's setup report names only the worst path of all. Its STA script
+for the functional mode at SS (``timing/func/SS/sta.tcl`` of the run
+folder) was run again on the same database, extraction and constraints,
+with one report added: the worst path to each ``ENA`` pin. Of the 164 clock
+gates, the 20 macro gates' worst enable is
+``g_lane[6].u_trace.log_q`` to ``g_lane[6].u_trace.u_side_ram.u_gate.u_icg/ENA``
+at +132.8 ps, then lane 7's side macro at +162.2 ps; the worst of all
+gates is a qualifier entry's register gate
+(``u_qualifier.g_entry[8].u_gate.u_icg/ENA``, from ``g_lane[5].u_trace.rst_q``)
+at +31.1 ps.
