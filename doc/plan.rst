@@ -541,9 +541,9 @@ clock buffers and the logic is unchanged. That breakdown (165.6 mW) comes
 from the first clean-checkout layout, while the signed-off layout read
 167.6 mW (``runs/clean_signoff_2.rst``), so the estimate carries the
 difference (design review, finding P2). This leaves about 4 mW of the goal.
-On the routed database of the first release 1.1 layout, before its
-routed-database ECO, sign-off's power analysis read 110.9 mW
-(``runs/hold_recovery.rst``):
+Sign-off of the release 1.1 base layout (SIGNOFF PASS, the release run's
+second part, ``runs/release_1_1.rst``) read 110.87 mW at TT with the
+workload; the parts are sign-off's own figures of that run:
 
 .. list-table::
    :header-rows: 1
@@ -551,18 +551,22 @@ routed-database ECO, sign-off's power analysis read 110.9 mW
    * - part
      - power (mW)
    * - macros (72.0 stated, 3.3 Liberty)
-     - 75.3
+     - 75.30
    * - clock network
-     - 15.7
+     - 15.76
    * - registers
-     - 8.6
+     - 8.57
    * - combinational logic
-     - 11.2
+     - 11.24
    * - block
-     - 110.9
+     - 110.87
 
-The clock network draws 2.7 mW more than in the release 1.0 breakdown. The
-table of the released layout will come from its sign-off run.
+Leakage (2.83 mW) is counted within the parts. The clock network draws
+2.8 mW more than in the release 1.0 breakdown (not broken down
+further), and the macros 56.7 mW less, since their clock pins now toggle
+only in cycles with ``ce``. The same figures came from the routed database of the first
+release 1.1 layout before its routed-database ECO (110.9 mW,
+``runs/hold_recovery.rst``).
 
 Release 1.0 figures
 ~~~~~~~~~~~~~~~~~~~
