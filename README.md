@@ -145,18 +145,29 @@ routed the same patch a little differently and gave setup +11.5 ps and hold
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
 
-Release 1.1 so far, from the trial layout in the working build (flow of
-commit d30ef5c, RTL of a12f026; `runs/hold_recovery.rst`). None of these
-is a sign-off figure yet:
+Release 1.1, base revision: figures of the release run's second part
+(`runs/release_1_1.rst`: layout from a clean clone of 5f89f27, `make signoff
+SIGNOFF_RUN_ARGS=--record` at 7325268, SIGNOFF PASS), beside release 1.0's
+base (commit 05a5571, table above). The ECO revision of release 1.1 has not
+been routed yet.
 
-| target | limit | release 1.1 trial, base revision | release 1.0, base revision | run |
+| target | limit | release 1.1, base revision | release 1.0, base revision | run |
 |---|---|---|---|---|
-| power at TT with the workload | at most 115 mW | 110.9 mW (routed, before the routed-database ECO) | 167.6 mW | `signoff run --only power` |
-| hold buffers | at most 2,000 | 1,399 after global route, 1,415 after both ECO rounds | 2,800 and 2,817 at those points | flow logs, `make hold-classes` |
-| hold at FF | 8 ps uncertainty | +9.97 ps after the first ECO round (+6.23 ps before it), flow constraints | +8.5 ps (sign-off) | flow's extraction, `make hold-classes` |
-| setup at SS | WNS >= 0 | +21.0 ps after the first routed-database ECO round (-7.1 ps before it) | +22.5 ps (sign-off) | flow's extraction in `make route-eco` |
-| macro gate enables | setup at SS | +141.5 ps worst at global route | | flow, global route |
-| bench, coverage, mutants | as release 1.0 | pass, 546.1 Gb/s, one survivor proved | pass | `make function`, `make mutant-proofs` |
+| power at TT with the workload | at most 115 mW | 110.87 mW (macros 75.30, clock network 15.76, registers 8.57, logic 11.24) | 167.6 mW | sign-off `power`, `goals` |
+| hold buffers | at most 2,000 | 1,415 | 2,817 | final netlist (`HB` cells) |
+| core clock at SS, setup | WNS >= 0 | +20.7 ps | +22.5 ps | sign-off `slack` |
+| hold, both modes | 8 ps uncertainty | +10.0 ps at FF (+18.1 at TT, +23.6 at SS) | +7.9 ps worst | sign-off `slack` |
+| macro gate enables | setup at SS | +132.8 ps worst (lane 6 side macro) | | sign-off's STA script with one added report |
+| clock insertion delay | at most 350 ps at every corner | 333.6 / 272.7 / 241.3 ps at SS / TT / FF | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
+| port register skew | within 5% of the period of the mean | 45.8 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.1% of 60,528 final cells (9.6% of 54,633 synthesized) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
+| static IR drop | at most 3% per rail | 1.28% VDD, 1.41% VSS | 1.78% | sign-off `ir` |
+| DRC, LVS, routing | none | none; LVS equal; no marker | the same | sign-off |
+| slew | at most 320 ps | no pin over | no pin over | sign-off `electrical` |
+| scan | 16 chains shift | all 16 shift, 13,430 flops | all 16 | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
+| throughput, latency | 546 Gb/s, at most 7 cycles | 546.1 Gb/s, 6 cycles | the same | sign-off `bench` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100% lines, 99.6% branches; 29 of 30, 20 of 20 in control | 100%, 99.6%; 30 of 30 | sign-off `coverage`, `mutants` |
 | macro clock pins | pulse only with `ce` | all 20, on the workload | | `make gate-activity` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
