@@ -247,4 +247,4 @@ the release run of release 1.1.
      - ``make check-vt`` reads the synthesized netlist alone, while the SLVT bar counts the cells as built. The clock tree, the repairs and the ECO's flavor swaps change the share after synthesis.
      - minor
      - ``make check-vt`` is also run on each revision's final netlist.
-     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. On the release run's first base layout it passed at 6.1% of 60,527 cells, beside 9.6% of the 54,633 synthesized cells (``runs/release_1_1.rst``); that layout fails sign-off on slew and will be rebuilt, and the ECO revision's has not been made.
+     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. On the release run's first base layout it passed at 6.1% of 60,527 cells, beside 9.6% of the 54,633 synthesized cells (``runs/release_1_1.rst``); the rebuilt and signed-off layout of its second part read 6.1% of 60,528 final cells and 9.6% of 54,633 synthesized cells; the ECO revision's has not been made.
