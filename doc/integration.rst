@@ -11,10 +11,13 @@ whole block. The behaviour at the ports is defined in the Starnberg-LPC
 interface specification, and the budgets and the floorplan are derived in
 the Starnberg-LPC implementation plan.
 
-The views of the base revision were built by ``make handoff REV=base``
-from the signed-off base layout (``runs/clean_signoff_2.rst``) at commit
-dbaaa74, which is called the hand-off run below. Every figure of the base
-revision in this guide comes from that run or from that layout's sign-off.
+The views of the base revision of release 1.1 were built by ``make
+handoff REV=base`` at commit 7325268 from the signed-off base layout of the
+release run's second part (``runs/release_1_1.rst``), which is called the
+hand-off run below. Every figure of the base revision in this guide comes
+from that run or from that layout's sign-off, unless it names release 1.0.
+Release 1.1 gates the clock of every macro by its enable; the ports, pins,
+outline, feed points and port budgets are release 1.0's.
 
 Hand-off views
 --------------
@@ -232,9 +235,10 @@ core period without clock latency and has no hold check.
 The clock insertion delay of the block is capped at 350 ps at every corner,
 so that the block balances with the capture and timebase neighbors. The
 figures below are the earliest and the latest arrival at the register clock
-pins and at the macro clock pins of the signed-off layout, from ``make check-insertion`` with that
-layout's final extraction (``runs/clean_signoff_2.rst``). The cap is met at
-every corner.
+pins and at the macro clock pins of the signed-off layout, from ``make
+check-insertion`` with that layout's final extraction (``runs/release_1_1.rst``).
+The cap is met at every corner. The macro clock pins sit behind their clock
+gates, which hang on the trunk ahead of the register taps.
 
 .. list-table::
    :header-rows: 1
@@ -244,17 +248,17 @@ every corner.
      - ``core_clk`` macro clock pins (ps)
      - ``apb_clk`` registers (ps)
    * - SS
-     - 215.0 to 319.7
-     - 212.1 to 266.9
-     - 60.4 to 76.4
+     - 220.6 to 333.6
+     - 149.9 to 279.2
+     - 57.3 to 72.5
    * - TT
-     - 175.9 to 259.6
-     - 173.4 to 220.0
-     - 46.4 to 59.2
+     - 183.7 to 272.7
+     - 117.6 to 219.4
+     - 44.2 to 56.1
    * - FF
-     - 153.7 to 229.7
-     - 152.6 to 195.2
-     - 39.0 to 50.4
+     - 160.2 to 241.3
+     - 100.4 to 187.5
+     - 37.1 to 47.6
 
 The port delays count from the mean clock arrival at the registers, so the
 neighbors must launch and capture against that arrival. In the SDC each
@@ -271,15 +275,15 @@ the hand-off run:
      - FF (ps)
      - reference pin
    * - ``core_clk``
-     - 273.5
-     - 221.6
-     - 194.3
-     - ``u_qualifier.g_entry[28].entry_lane_mask[5]$_SDFFE_PN0P_/CLK``
+     - 282.7
+     - 228.9
+     - 200.7
+     - ``g_lane[0].u_trace.g_slot[2].check_q[17]$_DFF_P_/CLK``
    * - ``apb_clk``
-     - 68.6
-     - 53.0
-     - 44.9
-     - ``u_apb.req_wdata[17]$_DFFE_PP_/CLK``
+     - 65.0
+     - 50.3
+     - 42.5
+     - ``u_apb.apb_prdata[7]$_SDFFCE_PN0P_/CLK``
 
 Resets
 ------
@@ -483,19 +487,48 @@ two differ in the points below.
      - V1 to V8 from the platform's RC settings, V9 at 6.3 ohm
      - the same
 
-The release 1.1 hand-off will give these figures for the final layouts of
-both revisions, and its figures will replace the ones below. These come from
-a trial of the IR step on release 1.0's routed base database, before its
-final ECO and finishing stage, whose supply pins were connected by
-``global_connect`` first. The trial's TT SPEF and functional SDC were written
-by the hand-off's own scripts. Its activity and the sign-off figures come
-from sign-off runs of the ``power`` and ``ir`` checks alone on the same
-database.
+The hand-off run of the release 1.1 base gave the figures below, beside
+sign-off's ``ir`` check of the same layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - trial analysis
+   * - analysis of the release 1.1 base
+     - power (mW)
+     - ``VDD`` worst drop
+     - ``VSS`` worst rise
+   * - hand-off, workload
+     - 110.9
+     - 8.5 mV (1.22%)
+     - 9.5 mV (1.35%)
+   * - hand-off, input activity of 0.1
+     - 212
+     - 18.2 mV (2.60%)
+     - 20.3 mV (2.90%)
+   * - sign-off
+     - 110.87
+     - 8.95 mV (1.28%)
+     - 9.84 mV (1.41%)
+
+With the workload the hand-off's power is sign-off's (both read the same
+activity file, on 100% of the pins), and its drop is 0.4 mV below sign-off's
+on each rail. The two analyses differ in the points listed above; which of
+them gives the 0.4 mV was not separated. The input activity of 0.1 gives
+140.5 mW of cells and Liberty macro power, plus the 72 mW of write power.
+That report stays beside the workload's, labelled with its activity; it is
+not the specification's condition.
+
+The figures of release 1.0 follow. They come from a trial of the IR step on
+release 1.0's routed base database, before its final ECO and finishing
+stage, whose supply pins were connected by ``global_connect`` first. The
+trial's TT SPEF and functional SDC were written by the hand-off's own
+scripts. Its activity and the sign-off figures come from sign-off runs of
+the ``power`` and ``ir`` checks alone on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial analysis (release 1.0)
      - power (mW)
      - ``VDD`` worst drop
      - ``VSS`` worst rise
@@ -516,20 +549,15 @@ database.
      - 12.5 mV (1.78%)
      - 9.8 mV (1.39%)
 
-The workload lowers the power of the cells and the macros' Liberty views
-from 164.1 to 95.5 mW, to which the 72 mW of write power is added in both
-analyses. It lowers the worst drop by 7.1 mV on ``VDD`` and 8.6 mV on
-``VSS``. The hand-off's power of each instance agrees with sign-off's within
-0.08 mW over the whole block, and the worst ``VDD`` drop of both lies at the
-same clock buffer (``clkbuf_leaf_0_lpc_tap_7_net`` at 306.99, 12.15 um). The
-hand-off's workload report still reads 1.2 mV above sign-off on ``VDD`` and
-2.0 mV on ``VSS``. Sign-off's higher M8 and M9 resistance would add 0.8 mV
-on each rail to the hand-off's figure, so the way each analysis gives the
-solver its feed points and grid puts the hand-off about 2.0 mV (``VDD``) and
-2.8 mV (``VSS``) above sign-off. The trial did not separate these further.
-The hand-off run of the signed-off base layout read the same 20.8 and
-20.3 mV with the input activity of 0.1, and sign-off of that layout read
-1.78% on ``VDD``.
+In that trial the workload lowered the power of the cells and the macros'
+Liberty views from 164.1 to 95.5 mW, to which the 72 mW of write power is
+added in both analyses, and the worst drop by 7.1 mV on ``VDD`` and 8.6 mV
+on ``VSS``. The hand-off's power of each instance agreed with sign-off's
+within 0.08 mW over the whole block, and the worst ``VDD`` drop of both lay
+at the same clock buffer. The hand-off's workload report read 1.2 mV above
+sign-off on ``VDD`` and 2.0 mV on ``VSS``; sign-off's higher M8 and M9
+resistance would add 0.8 mV on each rail to the hand-off's figure. The
+trial did not separate these further.
 
 In the trial, the IR session took 400 s on 4 threads with both analyses,
 against 269 s with the input activity of 0.1 alone.
@@ -580,7 +608,9 @@ feed points above stand for both.
 
 Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
 from the functional ECO stage's layout (``make eco``, variant ``ecofn``).
-The figures below come from release 1.0: ``make release`` at commit 05a5571
+The ECO revision of release 1.1 has not been routed and signed off yet, so
+it has no views of release 1.1. The figures below come from release 1.0,
+whose base differs from release 1.1's by the macro clock gates: ``make release`` at commit 05a5571
 built both revisions' views, each in 14 minutes, from the signed-off base
 and from the ECO that the same run made on it (its patch, route round and
 flavor-swap round), and all seven bad cases failed as expected for each.
@@ -628,24 +658,27 @@ The LEF abstract and the pin table are byte for byte the base's.
 Open items
 ----------
 
-The base revision is signed off (SIGNOFF PASS, ``runs/clean_signoff_2.rst``,
-and again with the release bars in the release run, ``runs/release_1_0.rst``).
+The base revision of release 1.1 is signed off (SIGNOFF PASS with
+``--record``, ``runs/release_1_1.rst``); it has not yet been run with the
+release bars, which ``make release`` does once the ECO revision is made.
 Its views leave these points open:
 
-* The release 1.0 views hold IR reports at an input activity of 0.1 only,
-  whose power and drop are above sign-off's. The workload's reports will
-  come with the release 1.1 hand-off (see Static IR drop).
 * The Liberty models cover the functional mode only, and their macro timing
   rests on the fakeram's typical view.
 * The hand-off reports give slack alone. The slew and capacitance limits
   rest on sign-off.
 * The netlist has no supply connections.
+* Port register skew at SS is 45.8 ps against sign-off's bar of 46.9 ps
+  (5% of the period): the earliest port register,
+  ``g_lane[7].u_checker.trace_flags[7]``, is 45.8 ps before the mean. The
+  chip sees it as part of the port timing above.
 
 The ECO revision leaves these open:
 
-* Its release 1.0 hand-off IR report reads 3.05% on ``VDD`` (``VSS``
-  2.94%) at an input activity of 0.1, over the 3% limit. Sign-off reads
-  1.79% with the workload. The release 1.1 hand-off will give the
-  workload's report in its place.
-* Sign-off's equivalence check leaves one register undecided, which the
-  project's own BDD proof shows equal.
+* Release 1.1's ECO revision has no views yet (see ECO revision).
+* In release 1.0 its hand-off IR report read 3.05% on ``VDD`` (``VSS``
+  2.94%) at an input activity of 0.1, over the 3% limit, while sign-off read
+  1.79% with the workload; release 1.1's hand-off gives the workload's
+  report as well.
+* Sign-off's equivalence check left one register undecided in release
+  1.0, which the project's own BDD proof shows equal.
