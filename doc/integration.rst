@@ -380,30 +380,30 @@ SPEF and the mode's SDC, give these figures for the signed-off base layout:
    * - func
      - setup
      - SS
-     - +22.5
+     - +20.7
      - 0
-     - ``u_readback.readback_word[24]$_SDFF_PN0_/D``
+     - ``u_regfile.table_rdata[6]$_DFFE_PP_/D``
    * - func
      - hold
      - FF
-     - +8.2
+     - +10.0
      - 0
-     - ``g_lane[1].u_checker.trace_data[3]$_DFF_P_/D``
+     - ``g_lane[3].u_checker.trace_check[7]$_DFF_P_/D``
    * - shift
      - setup
      - SS
-     - +5,415.3
+     - +5,394.1
      - 0
-     - ``u_apb.req_addr[2]$_DFFE_PP_/D``
+     - ``u_apb.req_addr[6]$_DFFE_PP_/D``
    * - shift
      - hold
      - FF
-     - +8.2
+     - +10.0
      - 0
-     - ``g_lane[1].u_checker.trace_data[3]$_DFF_P_/D``
+     - ``g_lane[3].u_checker.trace_check[7]$_DFF_P_/D``
 
-Sign-off of the same layout reads setup +22.5 ps at SS on the same path and
-hold +7.9 ps (+8.5 ps at FF in the functional mode), so the standalone SDC
+Sign-off of the same layout reads setup +20.7 ps at SS on the same path and
+hold +10.0 ps at FF in both modes, so the standalone SDC
 times the block as the project's constraints do. The hand-off reports give
 slack alone, and the slew and capacitance limits rest on sign-off, which
 found no pin over them.
