@@ -237,7 +237,7 @@ the release run of release 1.1.
      - The hand-off IR reports are not made at the specification's condition. They charge every macro with the 72 mW of stated write power and every input with an activity of 0.1, 236 mW in all on the base, and read 2.98% on ``VDD`` for the base and 3.05% for the ECO revision, the latter over the 3% limit. Sign-off judges the same base layout with the workload at 167.6 mW and 1.78%.
      - moderate
      - The hand-off IR reports are made at the specification's condition, the workload at TT with the stated macro write power, as sign-off's analysis is (the interface specification, section Power).
-     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout. The IR step now reads the revision's sign-off activity. On release 1.0's routed base it read 167.5 mW and 1.96% against sign-off's 167.56 mW and 1.78% (the integration guide, section Static IR drop).
+     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout. The IR step now reads the revision's sign-off activity. On release 1.0's routed base it read 167.5 mW and 1.96% against sign-off's 167.56 mW and 1.78% (the integration guide, section Static IR drop). The release 1.1 base's hand-off, from the signed-off layout, read 110.9 mW and 1.22% on ``VDD`` (1.35% on ``VSS``) against sign-off's 110.87 mW and 1.28% (1.41%) (``runs/release_1_1.rst``); the ECO revision's has not been made.
    * - V3
      - ``make eco-rtl-case`` fails in a clone without ``build/``, because it writes its log there without creating the folder. CI creates ``build/`` first and does not see it.
      - minor

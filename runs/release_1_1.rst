@@ -326,3 +326,35 @@ at +132.8 ps, then lane 7's side macro at +162.2 ps; the worst of all
 gates is a qualifier entry's register gate
 (``u_qualifier.g_entry[8].u_gate.u_icg/ENA``, from ``g_lane[5].u_trace.rst_q``)
 at +31.1 ps.
+
+Hand-off of the base revision (V2)
+----------------------------------
+
+``make handoff REV=base`` in the same clone at 7325268, after the sign-off
+(17 minutes, beside the ECO's patch stage): every view written and checked,
+and all seven bad cases failed as expected. The IR reports read sign-off's
+workload activity on 233,450 of 233,450 pins and ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - power (mW)
+     - ``VDD``
+     - ``VSS``
+   * - hand-off, workload
+     - 110.9
+     - 8.51 mV (1.22%)
+     - 9.45 mV (1.35%)
+   * - hand-off, input activity of 0.1
+     - 212
+     - 18.2 mV (2.60%)
+     - 20.3 mV (2.90%)
+   * - sign-off ``ir``
+     - 110.87
+     - 8.95 mV (1.28%)
+     - 9.84 mV (1.41%)
+
+Timing reports: func setup at SS +20.7 ps, func and shift hold at FF
++10.0 ps, shift setup at SS +5,394.1 ps. ``core_clk`` mean arrival 282.7 /
+228.9 / 200.7 ps at SS / TT / FF.
