@@ -358,3 +358,20 @@ workload activity on 233,450 of 233,450 pins and ports:
 Timing reports: func setup at SS +20.7 ps, func and shift hold at FF
 +10.0 ps, shift setup at SS +5,394.1 ps. ``core_clk`` mean arrival 282.7 /
 228.9 / 200.7 ps at SS / TT / FF.
+
+ECO revision in the second part (stopped)
+-----------------------------------------
+
+``make signoff`` went on to ``make signoff-eco`` in the same clone. The ECO
+synthesis ran, and the patch stage on the signed-off base gave the trial's
+patch: 346 cells (8 registers), 106 pins moved, 194 cells removed, 22 nets
+rewired and 66 points copied whole; its repair found 10 nets over the slew
+limit and added 19 buffers on them and 4 in the setup repair, 23 cells in
+all, and the setup estimate after the neighbours got their masters back
+read -26.5 ps: 369 cells before the timing rounds (limit 400). The patch's
+detailed route (762 nets, 4 threads, about 33 GB) left 4,953 violations
+after its first iteration (27 minutes) and 471 after its second (20
+minutes), and was stopped in its third, at 24 minutes, so that the session
+could end between runs. The stage saves nothing before its end, so it runs
+again from the patch. The ECO's route round, swap round, sign-off and
+hand-off have not run on the 1.1 base.

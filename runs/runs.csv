@@ -56,3 +56,4 @@ r11-release,eco patch,,,,,,,ECO on the 1.1 base: 346 patch cells + 91 repair = 4
 r11-trial,route eco 3,20.5,0,10.0,,0,,slew mend round on the release layout: 1 buffer for 6 inputs of net28770; signoff --only electrical,slack pass (release_1_1.rst)
 r11-trial,eco apply,-26.5,,,,,,ECO patch placed and repaired without routing (ecoprobe3): nearest copy + buffer inputs; 346 patch + 23 repair = 369 of 400 (was 437) (release_1_1.rst)
 r11-release2,final,20.68,0,10.04,0,0,10634.6,release run part 2: clean clone at 5f89f27; 1415 hold buffers; signoff --record SIGNOFF PASS (28 passed); 110.87 mW; IR 1.41%; port skew 45.8 ps (release_1_1.rst)
+r11-release2,eco patch,-26.5,,,,,,ECO on the signed-off 1.1 base: 346 patch + 23 repair = 369 of 400; route stopped in DRT iteration 3 (4953 then 471 violations) (release_1_1.rst)

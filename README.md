@@ -47,8 +47,10 @@ stands for it:
   were buffers on old registers' outputs that the patch loaded from far
   away. The patch now cuts a signal at its copy nearest to the point that
   it mends and drives a buffer's input where all its loads take the new
-  signal: on the trial layout, placed and repaired without routing, 346 +
-  23 = 369 cells (`runs/release_1_1.rst`). Not routed, not signed off.
+  signal: on the signed-off base, 346 + 23 = 369 cells before the timing
+  rounds (`runs/release_1_1.rst`). Its route was stopped in the router's
+  third iteration (471 violations after the second) to end the session;
+  the ECO revision of release 1.1 is not routed or signed off.
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
