@@ -11,7 +11,7 @@ SIGNOFF_ECO_ARGS ?= $(SIGNOFF_RUN_ARGS)
 
 # continuous integration: model tests, bench with coverage and mutants, the
 # four-state reset check, and the flow through placement
-ci: model-test function mutant-proofs gate-activity function-eco eco-rtl-case eco-mutant-proofs xcheck flow-ci check-floorplan-cases check-vt
+ci: model-test function mutant-proofs gate-activity function-eco eco-rtl-case eco-route-hooks-case eco-mutant-proofs xcheck flow-ci check-floorplan-cases check-vt
 
 model-test:
 	python3 -m pytest -q model

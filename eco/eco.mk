@@ -45,13 +45,27 @@ LPC_ECO_VARIANT ?= ecofn
 LPC_ECO_ROUND   ?= route
 # setup margin of the flavor-swap round (ps): the paths within it are sped up
 export LPC_ECO_SWAP_MARGIN ?= 10
+# the ECO's routing additions (eco/eco_route_hooks.tcl): free sites kept on
+# either side of each new cell while it is legalized, and the reach in x
+# (um) within which the nets of the cells beside a new or resized cell are
+# routed again
+export LPC_ECO_PAD_SITES ?= 2
+export LPC_ECO_NEIGHBOUR_UM ?= 1.0
 LPC_ECO_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4
 LPC_ECO_MAKE     = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
 	$(if $(shell grep -s eco/eco.mk $(firstword $(MAKEFILE_LIST))),,-f $(LPC_ECO_MK))
 
-.PHONY: eco eco-timing eco-timing-case eco-finish eco-count eco-count-cases
+.PHONY: eco eco-timing eco-timing-case eco-finish eco-count eco-count-cases eco-route-hooks-case
+
+# bad case of the routing additions: a router run that leaves a violation
+# must stop the stage
+eco-route-hooks-case:
+	mkdir -p build/eco
+	openroad -no_init -exit tests/cases/eco/route_hooks_case.tcl > build/eco/route_hooks_case.log 2>&1 \
+		|| { cat build/eco/route_hooks_case.log; exit 1; }
+	grep -q "^route hooks case: a violation stops the stage" build/eco/route_hooks_case.log
 
 # The ECO and its two timing rounds are keyed stages (flow/stages.mk), each
 # saving its database under a name of its own, so that a run that a stop
