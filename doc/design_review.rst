@@ -232,7 +232,7 @@ the release run of release 1.1.
      - The ECO layout does not repeat. Three runs of the ECO stages from the same base gave 705,656, 705,712 and 705,622 global-route guides and 4,912, 4,894 and 4,286 violations in the router's first iteration, and two of them gave 356 and 357 cells, 28 and 41 flavor swaps and setup of +10.6 and +11.9 ps. The runs part at the global route of the patch, while the base's routed database and its timing rounds repeat exactly, so the release run could not rebuild the signed-off ECO revision (``runs/release_1_0.rst``).
      - moderate
      - The ECO stages must give the same layout from the same base database.
-     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps (``make eco-repeat``). The cause was found: emptied nets were destroyed in the order of their Tcl handles, and the freed IDs went to the repair's new nets, which set the routers' order. Three runs of the fixed patch up to its global route from the release 1.0 base gave the same edits, database and guides. The whole test has not run.
+     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps (``make eco-repeat``). The cause was found: emptied nets were destroyed in the order of their Tcl handles, and the freed IDs went to the repair's new nets, which set the routers' order. Three runs of the fixed patch up to its global route from the release 1.0 base gave the same edits, database and guides. Two runs of the patch stage from the signed-off release 1.1 base, with the same ECO scripts, gave the same patch and repair (346 and 23 cells), 709,927 guides and 4,953 and 471 violations after the router's first two iterations, where the first run was stopped (``runs/release_1_1.rst``). The whole test has not run.
    * - V2
      - The hand-off IR reports are not made at the specification's condition. They charge every macro with the 72 mW of stated write power and every input with an activity of 0.1, 236 mW in all on the base, and read 2.98% on ``VDD`` for the base and 3.05% for the ECO revision, the latter over the 3% limit. Sign-off judges the same base layout with the workload at 167.6 mW and 1.78%.
      - moderate

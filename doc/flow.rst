@@ -710,7 +710,27 @@ routes the patch:
    flavors, sizes and buffers, without pin swaps or cloning (both stopped
    the session with ODB-0372 on a held net), and by a hold repair.
 #. ``flow/eco_route.tcl`` legalizes the new cells with every other cell
-   locked and routes the touched nets, as for the timing ECO.
+   locked and routes the touched nets, as for the timing ECO, with three
+   additions that only the ECO's stages read (``eco/eco_route_hooks.tcl``,
+   so that the base layout's stage keys stay as they are):
+
+   * each new cell keeps ``LPC_ECO_PAD_SITES`` (2) free sites on either
+     side while it is legalized;
+   * the signal nets of every cell within ``LPC_ECO_NEIGHBOUR_UM`` (1.0 um)
+     in x and one row in y of a new or legalized cell lose their wires and
+     are routed again, clock nets left out; after DRT-1231 the same is done
+     around the pin that lost its access;
+   * after a router run without an error, its report is read, and a
+     violation that it left stops the stage (``make eco-route-hooks-case``
+     is the bad case).
+
+   Without them, the release 1.1 patch put 279 of its 369 cells into 40 x
+   20 um beside the register file (two 10 x 5 um bins at 1,456 and 1,307
+   cell pins, against at most 1,319 in any bin of the base), the router
+   stopped twice with DRT-1231 on old nets beside them, and after its third
+   start kept 742 violations there through 60 iterations, while the stage
+   saved the database (``runs/release_1_1.rst``, section ECO revision,
+   third part).
 #. ``make eco-timing LPC_ECO_ROUND=route`` (``flow/eco_timing.tcl``)
    extracts the routed ECO in a session of its own, reads the extraction
    for each corner and repairs the patch alone again, with the same cells

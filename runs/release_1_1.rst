@@ -375,3 +375,56 @@ minutes), and was stopped in its third, at 24 minutes, so that the session
 could end between runs. The stage saves nothing before its end, so it runs
 again from the patch. The ECO's route round, swap round, sign-off and
 hand-off have not run on the 1.1 base.
+
+ECO revision, third part
+------------------------
+
+``make signoff-eco JOBS=8 SIGNOFF_ECO_ARGS=--record`` in the same clone at
+18c2592, every ECO script as in the stopped run, so that the patch stage
+ran again from the same base database and the same ECO synthesis. It
+repeated the stopped run up to where that run had been stopped: the same
+patch (346 cells, 194 nets emptied), the same repair (23 cells), 762 nets
+to route, 709,927 global-route guides, and 4,953 and 471 violations after
+the router's first two iterations.
+
+The router then stopped three times with DRT-1231 at about half of its
+third iteration, on old nets beside the patch
+(``g_lane[0].u_trace.wptr[4]`` ``SI``, net ``_04597_``, then
+``g_lane[0].u_trace.g_slot[0].class_q[17]`` ``D``, net
+``g_lane[0].u_checker.out_ctx[10]``, both at about x = 81 to 85 um,
+y = 104 um), and ``flow/eco_route.tcl`` destroyed that net's wires and ran
+it again from the start, each start about 45 minutes. The second start left
+5,337 and 828 violations after its first two iterations, the third 5,706,
+1,201, 1,046, 751 and 743, and then 742 through its 64th iteration. The
+router ended there without an error and the stage saved the database with
+the 742 violations; the route round was stopped in its router once they
+were read.
+
+Where and why, read from the router's report and the databases before and
+after the patch (a script of the session that bins cell area and cell pins
+over 10 x 5 um):
+
+* 483 of the 742 violations lie in x = 20 to 80 um, y = 90 to 120 um, 390
+  of these on M2; most are end-of-line keep-outs, shorts and spacing
+  between a rerouted net and an old net that kept its wires (120, 74 and
+  20), or between two rerouted nets (105 keep-outs, 29 end-of-line).
+* 279 of the 369 new cells were legalized in x = 20 to 60 um, y = 100 to
+  120 um, beside the register file (its post counts and readback), whose
+  new field and readback bits the patch adds. The bins at x = 40 and 50 um,
+  y = 105 um went from 1,016 and 1,264 cell pins to 1,307 and 1,456, with
+  utilization 59% to 68% and 58% to 64%; the most of any bin in the base is
+  1,319.
+
+Fix (commit 720af65, ``eco/eco_route_hooks.tcl``, read only by the ECO's
+stages so that the base layout's keys stay as they are): each new cell
+keeps two free sites on either side when legalized; the signal nets of the
+cells within 1 um in x and one row in y of a new cell lose their wires and
+are routed again, clock nets left out, and so around a pin named by
+DRT-1231; a router run that leaves a violation stops the stage
+(``make eco-route-hooks-case`` fails on a report with one violation).
+
+The same command then ran again in the clone at 720af65: the ECO synthesis
+again (its key follows every script of the ECO), the same patch and repair,
+369 cells legalized with the padding, 762 touched nets and 1,945 nets
+beside them routed again, 711,429 guides.
+

@@ -48,9 +48,15 @@ stands for it:
   away. The patch now cuts a signal at its copy nearest to the point that
   it mends and drives a buffer's input where all its loads take the new
   signal: on the signed-off base, 346 + 23 = 369 cells before the timing
-  rounds (`runs/release_1_1.rst`). Its route was stopped in the router's
-  third iteration (471 violations after the second) to end the session;
-  the ECO revision of release 1.1 is not routed or signed off.
+  rounds (`runs/release_1_1.rst`). Run whole on the signed-off base, the
+  patch stage's router stopped three times with DRT-1231 on old nets beside
+  the patch and then kept 742 violations through 60 iterations beside the
+  register file, where 279 of the 369 cells had been legalized, and the
+  stage saved that database. The ECO's stages now keep two free sites
+  beside each new cell, route the nets of its neighbours again and stop on
+  any violation that the router leaves (`eco/eco_route_hooks.tcl`); the
+  patch stage is running again with them. The ECO revision of release 1.1
+  is not routed or signed off.
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
@@ -217,6 +223,7 @@ must fail.
 | `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
 | `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
+| `make eco-route-hooks-case` | the ECO's routing additions (`eco/eco_route_hooks.tcl`) on a stand-in router: a report with one violation must stop the stage, an empty one pass |
 | `make eco-repeat` | two whole runs of `make eco` from the same base database, compared file by file (GDS without its dates); with `LPC_ECO_REPEAT_FIRST=ecofn` the ECO variant already built stands as the first run; `make eco-repeat-case` must find a spoiled DEF |
 | `make eco-mutant-proofs` | PDR proofs that the ECO draw's two surviving mutants change no output, and a bad mutant for each proof |
 | `make handoff REV=base` | the hand-off views of a finished layout under `build/handoff/base` (`REV=eco` for the ECO revision) |
