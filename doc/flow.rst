@@ -718,8 +718,10 @@ routes the patch:
      side while it is legalized;
    * the signal nets of every cell within ``LPC_ECO_NEIGHBOUR_UM`` (1.0 um)
      in x and one row in y of a new or legalized cell lose their wires and
-     are routed again, clock nets left out; after DRT-1231 the same is done
-     around the pin that lost its access;
+     are routed again, clock nets left out; after DRT-1231 the same is
+     meant to be done around the pin that lost its access, but the error
+     message that the wrapper reads does not name the pin, so this part has
+     never acted;
    * after a router run without an error, its report is read, and a
      violation that it left stops the stage (``make eco-route-hooks-case``
      is the bad case).
@@ -730,7 +732,10 @@ routes the patch:
    stopped twice with DRT-1231 on old nets beside them, and after its third
    start kept 742 violations there through 60 iterations, while the stage
    saved the database (``runs/release_1_1.rst``, section ECO revision,
-   third part).
+   third part). With the additions, the router's first two iterations left
+   8,010 and 543 violations and it stopped again with DRT-1231 on the same
+   old pin, which has no new cell beside it; the run was stopped there, so
+   whether the additions end without violations is not known.
 #. ``make eco-timing LPC_ECO_ROUND=route`` (``flow/eco_timing.tcl``)
    extracts the routed ECO in a session of its own, reads the extraction
    for each corner and repairs the patch alone again, with the same cells

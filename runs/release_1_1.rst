@@ -426,5 +426,28 @@ DRT-1231; a router run that leaves a violation stops the stage
 The same command then ran again in the clone at 720af65: the ECO synthesis
 again (its key follows every script of the ECO), the same patch and repair,
 369 cells legalized with the padding, 762 touched nets and 1,945 nets
-beside them routed again, 711,429 guides.
+beside them routed again, 711,429 guides. The router's first two
+iterations left 8,010 and 543 violations (without the additions: 4,953 and
+471), and it stopped with DRT-1231 at the start of its third iteration on
+the same pin as before, ``g_lane[0].u_trace.wptr[4]`` ``SI`` (net
+``_04597_``). So the additions did not remove that stop:
+
+* In the first run's database that flop is an old scan flop between two
+  old cells (``_73442_`` and ``_62119_``), with no new cell in its row
+  within 2 um. So a new cell right beside the pin, which the additions
+  assumed, does not explain the stop; the second run's placement was not
+  read, since the stage writes its database only at its end.
+* The router's error message does not name the pin (only its log line
+  does), so the addition that routes the nets around such a pin again did
+  nothing; ``flow/eco_route.tcl``, which reads the log line, destroyed the
+  one net and started the router again.
+
+The second start was stopped in its first iterations so that the session
+could end between runs; the stage saves nothing before its end. The ECO
+revision of release 1.1 is not routed, not signed off and has no hand-off.
+What remains to try, from these readings: a route of the ECO in which
+every signal net but the clock nets loses its wires and keeps the new
+global route, so that no old wire meets a pin whose access the router has
+chosen anew (the kit's notes give 20 minutes for such a route on a smaller
+block, with slack within 7 ps); the route round then repairs the timing.
 

@@ -54,9 +54,11 @@ stands for it:
   register file, where 279 of the 369 cells had been legalized, and the
   stage saved that database. The ECO's stages now keep two free sites
   beside each new cell, route the nets of its neighbours again and stop on
-  any violation that the router leaves (`eco/eco_route_hooks.tcl`); the
-  patch stage is running again with them. The ECO revision of release 1.1
-  is not routed or signed off.
+  any violation that the router leaves (`eco/eco_route_hooks.tcl`). Run
+  again with them, the router left 8,010 and 543 violations after its
+  first two iterations and stopped with DRT-1231 on the same old pin, which
+  has no new cell beside it; that run was stopped to end the session. The
+  ECO revision of release 1.1 is not routed or signed off.
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
