@@ -442,8 +442,9 @@ the same pin as before, ``g_lane[0].u_trace.wptr[4]`` ``SI`` (net
   nothing; ``flow/eco_route.tcl``, which reads the log line, destroyed the
   one net and started the router again.
 
-The second start left 8,378 violations after its first iteration and was
-stopped in its second so that the session could end between runs; the stage saves nothing before its end. The ECO
+The second start left 8,378 and 919 violations after its first two
+iterations and was stopped in its third so that the session could end
+between runs; the stage saves nothing before its end. The ECO
 revision of release 1.1 is not routed, not signed off and has no hand-off.
 What remains to try, from these readings: a route of the ECO in which
 every signal net but the clock nets loses its wires and keeps the new
