@@ -30,10 +30,10 @@ MUTANT_PROVE = python3 scripts/prove_mutant.py --rtl rtl --file lpc_trace_writer
 
 mutant-proofs:
 	mkdir -p $(MUTANT_PROOF_WORK)
-	$(MUTANT_PROVE) --line 249 --old '~rb_done' --new "1'b1" --work $(MUTANT_PROOF_WORK)/read_go \
+	$(MUTANT_PROVE) --line 255 --old '~rb_done' --new "1'b1" --work $(MUTANT_PROOF_WORK)/read_go \
 		| tee $(MUTANT_PROOF_WORK)/read_go.log
 	grep -q "^PROOF PASS" $(MUTANT_PROOF_WORK)/read_go.log
-	! $(MUTANT_PROVE) --line 249 --old '~write_cycle' --new "1'b1" --work $(MUTANT_PROOF_WORK)/write_cycle \
+	! $(MUTANT_PROVE) --line 255 --old '~write_cycle' --new "1'b1" --work $(MUTANT_PROOF_WORK)/write_cycle \
 		> $(MUTANT_PROOF_WORK)/write_cycle.log
 	grep -q "^PROOF FAIL: the mutant differs" $(MUTANT_PROOF_WORK)/write_cycle.log
 	@echo "mutant proofs: 1 proved, 1 case found different"

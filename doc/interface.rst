@@ -737,7 +737,7 @@ during a reset.
      - resets the APB slave only; the core keeps checking, logging and triggering, and its registers keep their values; a write that the reset interrupts either takes effect entirely or not at all
 
 While its logic is in reset no port accepts a transfer. The APB slave holds
-``apb_pready`` at 0 from the second rising edge of ``apb_clk`` after
+``apb_pready`` at 0 from the first rising edge of ``apb_clk`` after
 ``apb_rst_n`` falls until up to three ``apb_clk`` cycles after it rises.
 A transfer that is in progress when the APB reset ends is taken up again
 and completed once, never twice. After that, a transfer completes with

@@ -69,8 +69,11 @@ Unit interfaces
 ---------------
 
 Every unit has ``clk`` and ``rst_n``. ``rst_n`` is the output of the core
-reset synchronizer, and every unit registers it once more before use so that
-its fan-out meets the clock. Units with clock gates also have
+reset synchronizer. Every unit keeps a copy of it in a flop that
+``rst_n`` clears asynchronously and that is released at the next edge, so
+its fan-out meets the clock and the unit stops at the fall of the reset. That
+copy also blocks the macro enables, and ``xtrig_out`` is cleared by
+``rst_n`` directly. Units with clock gates also have
 ``test_mode``. Pulses are one cycle wide.
 
 Tracker to lane checkers (per channel, to both of its lanes):

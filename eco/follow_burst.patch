@@ -25,7 +25,7 @@
    logic       post_last;
    logic       stop_hit;
    logic [7:0] post_left;
-@@ -201,18 +206,35 @@
+@@ -207,18 +212,35 @@
                        first_half_word[71:64]};
  
    // write enable

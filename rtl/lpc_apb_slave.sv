@@ -37,8 +37,13 @@ module lpc_apb_slave (
   logic finish;
   logic hold;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // crossings from the core
@@ -56,7 +61,7 @@ module lpc_apb_slave (
 
   // transfer control
   assign idle = ~busy & ~apb_pready;
-  assign start = idle & apb_psel & ready_sync & ~req & ~ack_sync;
+  assign start = rst_q & idle & apb_psel & ready_sync & ~req & ~ack_sync;
   assign respond = busy & ready_sync & ack_sync;
   assign fail = ~ready_sync & (busy | (idle & apb_psel));
   assign finish = respond | fail;

@@ -49,8 +49,13 @@ module lpc_cmd_ring (
   logic        ram_ce;
   logic [7:0]  ram_addr;
 
-  always_ff @(posedge clk) begin
-    reset_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b0;
+    end else begin
+      reset_q <= 1'b1;
+    end
   end
 
   // input registers
@@ -90,7 +95,7 @@ module lpc_cmd_ring (
   end
 
   assign word = {slot0_stamp, in_valid, in_valid ? in_bits : 14'd0, 1'b1, slot0_bits};
-  assign write = word_open & ~stopped;
+  assign write = reset_q & word_open & ~stopped;
 
   // trigger and stop
   assign restart = ~reset_q | cmd_restart;
@@ -120,8 +125,10 @@ module lpc_cmd_ring (
   end
 
   always_ff @(posedge clk) begin
-    if (restart) begin
+    if (!reset_q) begin
       stopped <= 1'b0;
+    end else if (cmd_restart) begin
+      stopped <= cmd_stop;
     end else if (stop_now) begin
       stopped <= 1'b1;
     end

@@ -98,8 +98,13 @@ module lpc_cmd_tracker (
   logic                    stage_no_cmd;
   logic [1:0]              stage_sync;
 
-  always_ff @(posedge clk) begin
-    reset_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_q <= 1'b0;
+    end else begin
+      reset_q <= 1'b1;
+    end
   end
 
   // input registers

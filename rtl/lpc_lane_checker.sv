@@ -116,8 +116,13 @@ module lpc_lane_checker (
   logic        ce_check;
   logic        syndrome_nonzero;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // input registers

@@ -40,8 +40,13 @@ module lpc_readback (
   logic [31:0]       trace_word;
   logic [31:0]       ring_word;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // requests

@@ -122,8 +122,13 @@ module lpc_regfile #(
   logic [7:0][31:0] checked_count;
   logic [7:0][31:0] failed_count;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // request crossing

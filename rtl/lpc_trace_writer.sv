@@ -77,10 +77,16 @@ module lpc_trace_writer (
 
   logic       read_go;
   logic       macro_ce;
+  logic       macro_we;
   logic [7:0] macro_addr;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // slot of each burst through the pipeline
@@ -252,14 +258,16 @@ module lpc_trace_writer (
     rb_done <= rst_q & read_go;
   end
 
-  assign macro_ce = write_en | read_go;
+  // the reset blocks the macros before its first edge
+  assign macro_ce = rst_q & (write_en | read_go);
+  assign macro_we = rst_q & write_en;
   assign macro_addr = write_cycle ? wptr : rb_addr;
 
   lpc_sram_256x128 u_data_ram (
     .clk   (clk),
     .test_mode (test_mode),
     .ce    (macro_ce),
-    .we    (write_en),
+    .we    (macro_we),
     .addr  (macro_addr),
     .wdata (data_word),
     .rdata (rb_data[127:0])
@@ -269,7 +277,7 @@ module lpc_trace_writer (
     .clk   (clk),
     .test_mode (test_mode),
     .ce    (macro_ce),
-    .we    (write_en),
+    .we    (macro_we),
     .addr  (macro_addr),
     .wdata (side_word),
     .rdata (rb_data[255:128])

@@ -52,8 +52,13 @@ module lpc_trigger_qualifier #(
   logic [7:0]  trig_next;
   logic        lane_trig_any;
 
-  always_ff @(posedge clk) begin
-    rst_q <= rst_n;
+  // asserted with rst_n, released at the next edge
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rst_q <= 1'b0;
+    end else begin
+      rst_q <= 1'b1;
+    end
   end
 
   // table write port, registered to cover the path from the register file
@@ -189,7 +194,14 @@ module lpc_trigger_qualifier #(
     lane_log <= {8{rst_q}} & log_next;
     lane_trig <= {8{rst_q}} & trig_next;
     lane_trig_any <= rst_q & (|lane_trig);
-    xtrig_out <= rst_q & lane_trig_any;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xtrig_out <= 1'b0;
+    end else begin
+      xtrig_out <= rst_q & lane_trig_any;
+    end
   end
 
 endmodule

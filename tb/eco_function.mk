@@ -47,16 +47,16 @@ ECO_PROVE_LANE = $(ECO_PROVE) --miter tests/proofs/lpc_lane_miter.sv \
 eco-mutant-proofs:
 	$(MAKE) --no-print-directory -f eco/eco.mk eco-rtl LPC_ECO_WORK=$(ECO_PROOF_RTL)
 	mkdir -p $(ECO_PROOF_WORK)
-	$(ECO_PROVE_READBACK) --line 271 --old '~rb_done' --new "1'b1" --work $(ECO_PROOF_WORK)/read_go \
+	$(ECO_PROVE_READBACK) --line 277 --old '~rb_done' --new "1'b1" --work $(ECO_PROOF_WORK)/read_go \
 		| tee $(ECO_PROOF_WORK)/read_go.log
 	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/read_go.log
-	$(ECO_PROVE_LANE) --line 229 --old '~post_done' --new "1'b1" --work $(ECO_PROOF_WORK)/post_step \
+	$(ECO_PROVE_LANE) --line 235 --old '~post_done' --new "1'b1" --work $(ECO_PROOF_WORK)/post_step \
 		| tee $(ECO_PROOF_WORK)/post_step.log
 	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/post_step.log
-	! $(ECO_PROVE_READBACK) --line 271 --old '~write_cycle' --new "1'b1" --work $(ECO_PROOF_WORK)/write_cycle \
+	! $(ECO_PROVE_READBACK) --line 277 --old '~write_cycle' --new "1'b1" --work $(ECO_PROOF_WORK)/write_cycle \
 		> $(ECO_PROOF_WORK)/write_cycle.log
 	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/write_cycle.log
-	! $(ECO_PROVE_LANE) --line 232 --old '(follow_write & post_done)' --new "(follow_write & 1'b1)" \
+	! $(ECO_PROVE_LANE) --line 238 --old '(follow_write & post_done)' --new "(follow_write & 1'b1)" \
 		--work $(ECO_PROOF_WORK)/follow_stop > $(ECO_PROOF_WORK)/follow_stop.log
 	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/follow_stop.log
 	@echo "mutant proofs: 2 proved, 2 cases found different"
