@@ -568,7 +568,7 @@ Scan
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. The ``core_clk``
 flops are ordered along a serpentine of columns from west to east and cut
 into chains 0 to 14, and the ``apb_clk`` flops form chain 15. The flops with
-an asynchronous reset (the reset synchronizers, the reset copy of each unit
+an asynchronous reset (the reset synchronizers, the reset copy of each clock
 and the ``xtrig_out`` register) are in no chain. The
 scan flop has only an inverted output, so a chain of odd length shifts its
 data out inverted.

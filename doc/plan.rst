@@ -69,9 +69,10 @@ Unit interfaces
 ---------------
 
 Every unit has ``clk`` and ``rst_n``. ``rst_n`` is the output of the core
-reset synchronizer. Every unit keeps a copy of it in a flop that
-``rst_n`` clears asynchronously and that is released at the next edge, so
-its fan-out meets the clock and the unit stops at the fall of the reset. That
+reset synchronizer. Every unit copies it into a flop that ``rst_n`` clears
+asynchronously and that is released at the next edge, so the unit stops at
+the fall of the reset while its synchronous clears are timed from a flop.
+Synthesis merges these identical copies into one flop for each clock. The
 copy also blocks the macro enables, and ``xtrig_out`` is cleared by
 ``rst_n`` directly. Units with clock gates also have
 ``test_mode``. Pulses are one cycle wide.

@@ -51,6 +51,8 @@ export LPC_ECO_SWAP_MARGIN ?= 10
 # routed again
 export LPC_ECO_PAD_SITES ?= 2
 export LPC_ECO_NEIGHBOUR_UM ?= 1.0
+# 1: the patch stage routes every signal net anew, clock nets excepted
+export LPC_ECO_FULL_REROUTE ?= 1
 LPC_ECO_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_LOGS     = $(LPC_WORK)/logs/asap7/lpc/$(LPC_ECO_VARIANT)
 LPC_ECO_RUN      = $(LPC_ORFS) FLOW_VARIANT=$(LPC_ECO_VARIANT) NUM_CORES=4

@@ -20,6 +20,11 @@
 #   LPC_ECO_NEIGHBOUR_UM in x and one row in y of such a cell lose their
 #   wires and are routed again, so that the router may move them. Kept, they
 #   were fixed obstacles to the new nets. Clock nets keep their wires.
+# * global_route -end_incremental, in the patch stage (LPC_ECO_FULL_REROUTE
+#   = 1): every signal net loses its wires and keeps its guide, so the router
+#   routes the whole block anew around the clock nets' wires. With old wires
+#   kept, the 1.1 patch stage stopped on DRT-1231 at an old pin with no new
+#   cell within 2 um, where an old wire met an access point chosen anew.
 # * detailed_route: after DRT-1231, the nets of the cells beside the pin
 #   that lost its access lose their wires too; after a run without error,
 #   the router's report is read, and a violation that it left stops the
@@ -28,6 +33,9 @@
 set ::lpc_eco_pad_sites $::env(LPC_ECO_PAD_SITES)
 set ::lpc_eco_neighbour_um $::env(LPC_ECO_NEIGHBOUR_UM)
 set ::lpc_eco_free_cells {}
+if {![info exists ::lpc_eco_full_reroute]} {
+  set ::lpc_eco_full_reroute 0
+}
 
 proc lpc_clock_net {net} {
   if {[string match -nocase *clk* [$net getName]] || [string match *lpc_tap* [$net getName]]} {
@@ -137,7 +145,17 @@ proc detailed_placement {args} {
 
 rename global_route lpc_stock_global_route
 proc global_route {args} {
-  if {"-end_incremental" in $args && $::lpc_eco_neighbour_um > 0} {
+  if {"-end_incremental" in $args && $::lpc_eco_full_reroute} {
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} || [lpc_clock_net $net]} {
+        continue
+      }
+      lappend names [$net getName]
+    }
+    set count [lpc_unroute $names]
+    puts "eco route: $count signal nets lose their wires and are routed anew, clock nets keep theirs"
+  } elseif {"-end_incremental" in $args && $::lpc_eco_neighbour_um > 0} {
     set count [lpc_unroute [lpc_neighbour_nets $::lpc_eco_free_cells $::lpc_eco_neighbour_um]]
     puts "eco route: $count nets beside the legalized cells lose their wires and are routed again"
   }

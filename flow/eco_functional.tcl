@@ -298,6 +298,7 @@ write_verilog $results/5_eco_patched.v
 # are only legalized, with every other cell locked.
 if {$route} {
   set eco_nets_file $::env(REPORTS_DIR)/5_eco_nets.txt
+  set ::lpc_eco_full_reroute $::env(LPC_ECO_FULL_REROUTE)
   source [file join [file dirname $::env(LPC_FLOW)] eco eco_route_hooks.tcl]
   source $::env(LPC_FLOW)/eco_route.tcl
 } else {

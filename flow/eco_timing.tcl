@@ -252,6 +252,7 @@ write_verilog $results/5_eco_timed.v
 
 # routing of the changed nets, against the first round's routed database
 set eco_nets_file $::env(REPORTS_DIR)/5_eco_route_nets.txt
+set ::lpc_eco_full_reroute 0
 source [file join [file dirname $::env(LPC_FLOW)] eco eco_route_hooks.tcl]
 source $::env(LPC_FLOW)/eco_route.tcl
 
