@@ -86,7 +86,7 @@ their clock. ``c`` is the channel number, 0 to 3.
      - in
      - 1
      -
-     - APB clock, 200 MHz, asynchronous to ``core_clk``
+     - APB clock, 200 MHz, asynchronous to ``core_clk``, may stop between transfers while no reset is applied
    * - ``apb_rst_n``
      - in
      - 1
@@ -321,8 +321,9 @@ from the events at the pins in that cycle. A burst uses the state as it
 stands at the start of the cycle of its first half, before that cycle's
 update. An activity event is a ``RD`` or ``WR`` command or a first half of
 the channel. A core reset sets the state to ``UNKNOWN`` and idle to
-``WCK_IDLE + WCK_PRE + 1``. The configuration values are those in force in
-cycle t.
+``WCK_IDLE + WCK_PRE + 1``, and the first update after it is made for the
+cycle that ends at edge e3 (see Resets), with no events. The configuration
+values are those in force in cycle t.
 
 .. code-block:: text
 
@@ -394,7 +395,8 @@ were never queued, so their bursts, which can arrive during the window, are
 marked as having no context and not classed. A core reset clears
 ``PAIR_EN``, so after a core reset every burst has no context until software
 has written RL and WL and set ``PAIR_EN`` again. RL and WL must not be
-changed while ``PAIR_EN`` is 1.
+changed while ``PAIR_EN`` is 1. A write that sets ``PAIR_EN`` may change RL
+and WL as well, and the new values then apply from t0.
 
 Trigger qualifier
 -----------------
@@ -548,13 +550,16 @@ APB
 
 The slave follows APB with wait states. A transfer of ``apb_paddr`` crosses
 into ``core_clk`` through a four-phase handshake, so every transfer has wait
-states, three for a single transfer and four or five for back-to-back
-transfers. A write to ``RB_CTRL`` takes one or two more. Addresses are word aligned and
-``apb_paddr[1:0]`` is ignored. Writes honor ``apb_pstrb`` byte by byte on
-every writable field. Writes to read-only registers are ignored without an
-error. ``apb_pslverr`` is 1, with read data 0 and no effect, for:
+states, three for a single transfer and four or five for a back-to-back
+transfer, one whose setup phase directly follows the access phase of the
+transfer before it. A write to ``RB_CTRL`` takes one or two more. Addresses
+are word aligned and ``apb_paddr[1:0]`` is ignored. Writes honor
+``apb_pstrb`` byte by byte on every writable field. Writes to read-only
+registers are ignored without an error. ``apb_pslverr`` is 1, with read
+data 0 and no effect, for:
 
 * an address that is not in the map;
+* a write to ``RB_CTRL`` whose ``SOURCE``, after the byte strobes, is above 11;
 * any transfer while the core is in reset, or before the end of the core
   reset has reached the APB side;
 * a transfer that a core reset interrupts.
@@ -671,11 +676,12 @@ Registers
      - 0
      - [6:0] ``CLASS_MASK``, [15:8] ``LANE_MASK``, [16] ``LOG``, [17] ``TRIG``
 
-Unlisted bits read 0. ``RB_CTRL`` with a ``SOURCE`` above 11 completes with
-``apb_pslverr``. A write-only register reads 0. ``CHECKED`` counts every
-burst that completes while the core is out of reset. A burst is counted,
-classed and qualified in cycle N + 3, and the counters move at the edge
-that ends cycle N + 4.
+Unlisted bits read 0. A write-only register reads 0. In ``CHAN_STATUS``
+the queue count lags the sync state, the settling flag and ``OVERFLOW`` of
+the same read by one core cycle. ``CHECKED`` counts every burst that
+completes while the core is out of reset. A burst is counted, classed and
+qualified in cycle N + 3, and the counters move at the edge that ends cycle
+N + 4.
 
 Requests that meet
 ------------------
@@ -713,8 +719,9 @@ Further rules decide what happens when two events fall on one edge:
   ``OVERFLOW`` on the same edge.
 * Command bits in ``CMD``, ``TRACE_CMD`` and ``RING_CMD`` act only when byte
   strobe 0 is set.
-* Every write to ``RB_CTRL`` starts a read, whatever its strobes, and
-  ``RB_DATAk`` read 0 until the first read after a core reset.
+* Every write to ``RB_CTRL`` starts a read, whatever its strobes, except
+  one that is refused for its ``SOURCE`` (see APB). ``RB_DATAk`` read 0
+  until the first read after a core reset.
 
 Resets
 ------
@@ -782,6 +789,11 @@ directly and every clock gate is open, the gates of the macro clocks
 included. A macro then sees every clock edge, and its own enable still
 decides whether it is written or read. ``scan_en`` selects shift. Scan
 chains are inserted after synthesis, so ``scan_out`` is 0 in the RTL.
+
+While ``test_mode`` is 1, what is seen at the ports and registers is not
+defined, also with ``scan_en`` at 0, because every register behind a clock
+gate then loads in every cycle. After test mode both resets must be applied
+with ``test_mode`` = 0, and the macro contents are then undefined.
 
 ECO revision
 ------------

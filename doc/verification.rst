@@ -113,8 +113,6 @@ follows.
   is asserted.
 * A ring with ``RING_POST`` = 0 shows ``STOPPED`` from cycle N + 5 of its
   trigger, whether or not a word follows.
-* Whether ``RB_CTRL`` keeps its old value after a write with ``SOURCE``
-  above 11 is not compared.
 * ``CHECKED`` and ``FAILED`` are compared as 32-bit values. The width of
   these counters is not given.
 
@@ -425,3 +423,14 @@ chains is tested on the layout netlist instead (see the layout netlist
 section), and capture in test mode is not tested. That the macro gates open
 in test mode is not simulated either, because every run holds
 ``test_mode`` at 0.
+
+A write to ``RB_CTRL`` with a ``SOURCE`` above 11 is checked only for
+``apb_pslverr``. No run reads ``RB_CTRL`` or ``RB_DATAk`` after such a write
+until a later write has been accepted, so it is not tested that the refused
+write leaves ``RB_CTRL`` and the entry register unchanged.
+
+After a core reset the testbench's model makes its first sync update for the
+cycle that ends at edge e4, and not for the one that ends at e3 as the
+interface specification states (section WCK sync state). The model therefore
+expects ``UNKNOWN`` to expire one cycle late and would mispredict the class
+of a burst in that cycle.
