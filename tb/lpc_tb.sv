@@ -2216,6 +2216,94 @@ module lpc_tb;
     for (int l = 0; l < 8; l++) check_trace(l, tr_wptr[l] - 1, 1);
   endtask
 
+  // command rings and resets at the ports
+
+  // ca_valid in every cycle, with bits that decode to no command
+  task automatic plan_commands(int c, int first, int count);
+    for (int t = first; t < first + count; t++)
+      ca_plan[c][t] = {1'b1, 14'($urandom) | 14'h0004};
+  endtask
+
+  task automatic expect_reg(string what, logic [15:0] addr, logic [31:0] expected, logic [31:0] care = '1);
+    logic [31:0] value;
+    read_reg(addr, value);
+    checks++;
+    if ((value & care) !== (expected & care))
+      fail($sformatf("%s: read %h expected %h, seen %h", what, addr, expected & care, value & care));
+  endtask
+
+  function automatic void forget_ring_words(int c, int first);
+    for (int a = 0; a < 256; a++)
+      if (rg_wcyc[c][a] >= first) begin
+        rg_known[c][a] = 1'b0;
+        rg_prev_known[c][a] = 1'b0;
+      end
+  endfunction
+
+  task automatic test_ring_command();
+    int first;
+    power_up();
+
+    // ring 0 runs from reset
+    plan_commands(0, cyc + 4, 20);
+    drain();
+    expect_reg("RING_STATUS of channel 0 after 20 CA cycles", 16'h0114, 32'h0000_000A);
+    write_reg(16'h0118, 32'd3);
+    expect_reg("RING_STATUS of channel 0 after RING_CMD with RESTART and STOP", 16'h0114, 32'h0000_0200);
+    plan_commands(0, cyc + 4, 6);
+    drain();
+    expect_reg("RING_STATUS of channel 0 six CA cycles after RESTART and STOP", 16'h0114, 32'h0000_0200);
+    plan_commands(0, cyc + 4, 120);
+    drain();
+    expect_reg("RING_STATUS of channel 0 120 CA cycles after RESTART and STOP", 16'h0114, 32'h0000_0200);
+    check_reg(16'h000C);
+    check_ring(0, 0, 12);
+    write_reg(16'h0118, 32'd1);
+    plan_commands(0, cyc + 4, 10);
+    drain();
+    expect_reg("RING_STATUS of channel 0 after RESTART and ten CA cycles", 16'h0114, 32'h0000_0005);
+    check_ring(0, 0, 6);
+
+    // ring 1 wrapped and triggered, commanded while its CA traffic goes on
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h0C, 7'h00, 1'b0, 1'b1));
+    write_reg(16'h0130, 32'd255);
+    first = cyc + 4;
+    plan_commands(1, first, 900);
+    while (cyc < first + 560) wait_cycles(1);
+    burst_plan[1][cyc + 4] = 1'b1;
+    wait_cycles(40);
+    check_reg(16'h0134, 32'h0000_0700);
+    first = cyc;
+    write_reg(16'h0138, 32'd3);
+    // the model wrote on until the end of the transfer
+    forget_ring_words(1, first - 2);
+    expect_reg("RING_STATUS of channel 1 after RESTART and STOP under CA traffic", 16'h0134, 32'h0000_0200);
+    wait_cycles(60);
+    expect_reg("RING_STATUS of channel 1 60 cycles later", 16'h0134, 32'h0000_0200);
+    check_reg(16'h000C);
+    drain();
+    expect_reg("RING_STATUS of channel 1 after its CA traffic", 16'h0134, 32'h0000_0200);
+    check_status();
+    write_reg(16'h0138, 32'd1);
+    plan_commands(1, cyc + 4, 16);
+    drain();
+    expect_reg("RING_STATUS of channel 1 after RESTART and 16 CA cycles", 16'h0134, 32'h0000_0008);
+    check_ring(1, 0, 8);
+
+    // a trace takes both bits the same way
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h01, 7'h00, 1'b1, 1'b0));
+    for (int i = 0; i < 6; i++) burst_plan[0][cyc + 10 + 4 * i] = 1'b1;
+    drain();
+    check_reg(16'h020C);
+    write_reg(16'h0210, 32'd3);
+    expect_reg("TRACE_STATUS of lane 0 after TRACE_CMD with RESTART and STOP", 16'h020C, 32'h0000_0200);
+    for (int i = 0; i < 6; i++) burst_plan[0][cyc + 10 + 4 * i] = 1'b1;
+    drain();
+    expect_reg("TRACE_STATUS of lane 0 six bursts later", 16'h020C, 32'h0000_0200);
+    check_status();
+    check_trace(0, 0, 6);
+  endtask
+
   // ECO revision cases
 
   // one character a burst on each lane, '-' clean or an error kind of inject_error
@@ -2546,6 +2634,7 @@ module lpc_tb;
       "resets": test_resets();
       "regs": test_regs();
       "eco": test_eco();
+      "ring_command": test_ring_command();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
