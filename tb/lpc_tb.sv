@@ -2304,6 +2304,226 @@ module lpc_tb;
     check_trace(0, 0, 6);
   endtask
 
+  // Entries around each write pointer at the fall of core_rst_n. Sources 0 to 7
+  // are the traces and 8 to 11 the rings. Rule 0 means the entry must hold the
+  // write of the model, 1 either that or the old value, 2 the old value.
+  int rs_count [12];
+  int rs_addr [12][16];
+  int rs_cycle [12][16];
+  int rs_rule [12][16];
+  logic [255:0] rs_new [12][16];
+  logic [255:0] rs_old [12][16];
+  bit rs_new_known [12][16];
+  bit rs_old_known [12][16];
+  int rs_compared = 0;
+  int rs_kept = 0;
+  int rs_in_flight = 0;
+  int rs_xtrig_bad = 0;
+
+  function automatic string source_name(int s);
+    return s < 8 ? $sformatf("trace %0d", s) : $sformatf("ring %0d", s - 8);
+  endfunction
+
+  // A logged burst is qualified in cycle N + 3, so its write cannot come before
+  // the edge that ends that cycle, and it is in the macro by the end of N + 8.
+  // A ring word cannot be written before its slot 1 is sampled. Ring words are
+  // taken as written twelve cycles after slot 1, as elsewhere in this bench.
+  function automatic void snapshot_entries(int k);
+    int a;
+    int n;
+    int addr;
+    int written;
+    for (int s = 0; s < 12; s++) begin
+      a = s < 8 ? tr_wptr[s] : rg_wptr[s - 8];
+      n = 0;
+      while (n < 10 && (s < 8 ? tr_wcyc[s][(a - n - 1) & 255] : rg_wcyc[s - 8][(a - n - 1) & 255]) >= k - 13)
+        n++;
+      rs_count[s] = n + 2;
+      for (int i = 0; i < n + 2; i++) begin
+        addr = (a - n + i) & 255;
+        rs_addr[s][i] = addr;
+        if (s < 8) begin
+          rs_new[s][i] = tr_mem[s][addr];
+          rs_new_known[s][i] = tr_known[s][addr];
+          rs_old[s][i] = tr_prev[s][addr];
+          rs_old_known[s][i] = tr_prev_known[s][addr];
+          written = tr_wcyc[s][addr];
+        end else begin
+          rs_new[s][i] = {192'd0, rg_mem[s - 8][addr]};
+          rs_new_known[s][i] = rg_known[s - 8][addr];
+          rs_old[s][i] = {192'd0, rg_prev[s - 8][addr]};
+          rs_old_known[s][i] = rg_prev_known[s - 8][addr];
+          written = rg_wcyc[s - 8][addr];
+        end
+        if (i >= n) begin
+          rs_cycle[s][i] = -1;
+          rs_rule[s][i] = 2;
+          rs_old[s][i] = rs_new[s][i];
+          rs_old_known[s][i] = rs_new_known[s][i];
+        end else begin
+          rs_cycle[s][i] = written;
+          if (s < 8)
+            rs_rule[s][i] = written >= k - 3 ? 2 : (written <= k - 9 ? 0 : 1);
+          else
+            rs_rule[s][i] = written >= k ? 2 : (written <= k - 12 ? 0 : 1);
+        end
+      end
+    end
+  endfunction
+
+  // word 0 of each entry read back and compared, then the model takes what the macro holds
+  task automatic compare_entries(int r, int k);
+    logic [31:0] word;
+    bit new_match;
+    bit old_match;
+    bit gap;
+    int addr;
+    string what;
+    for (int s = 0; s < 12; s++) begin
+      gap = 1'b0;
+      for (int i = 0; i < rs_count[s]; i++) begin
+        addr = rs_addr[s][i];
+        write_reg(16'h0400, {16'd0, 8'(addr), 4'd0, 4'(s)});
+        read_reg(16'h0420, word);
+        new_match = rs_new_known[s][i] && word === rs_new[s][i][31:0];
+        old_match = rs_old_known[s][i] && word === rs_old[s][i][31:0];
+        what = $sformatf("core reset %0d, fall in cycle %0d: %s entry %0d", r, k, source_name(s), addr);
+        if (rs_cycle[s][i] >= 0 && s < 8)
+          what = $sformatf("%s (burst of cycle %0d)", what, rs_cycle[s][i]);
+        else if (rs_cycle[s][i] >= 0)
+          what = $sformatf("%s (word of cycle %0d)", what, rs_cycle[s][i]);
+        else
+          what = $sformatf("%s (%0d past the write pointer)", what, i - rs_count[s] + 2);
+        case (rs_rule[s][i])
+          0: if (rs_new_known[s][i]) begin
+            checks++;
+            rs_compared++;
+            if (!new_match)
+              fail($sformatf("%s was not written before the fall: word 0 reads %h, expected %h",
+                             what, word, rs_new[s][i][31:0]));
+          end
+          1: if (rs_new_known[s][i] && rs_old_known[s][i]) begin
+            checks++;
+            rs_compared++;
+            if (!new_match && !old_match)
+              fail($sformatf("%s: word 0 reads %h, expected %h or the old %h",
+                             what, word, rs_new[s][i][31:0], rs_old[s][i][31:0]));
+          end
+          default: if (rs_old_known[s][i]) begin
+            checks++;
+            rs_compared++;
+            rs_kept++;
+            if (rs_cycle[s][i] >= 0) rs_in_flight++;
+            if (!old_match)
+              fail($sformatf("%s was written from the fall of core_rst_n on: word 0 reads %h, held %h before the reset",
+                             what, word, rs_old[s][i][31:0]));
+          end
+        endcase
+        if (rs_cycle[s][i] >= 0) begin
+          checks++;
+          if (gap && new_match && !old_match)
+            fail($sformatf("%s holds its burst, but an older entry does not", what));
+          if (old_match && !new_match) gap = 1'b1;
+        end
+        if (s < 8) begin
+          if (old_match && !new_match) tr_mem[s][addr] = rs_old[s][i];
+          tr_known[s][addr] = new_match || old_match;
+        end else begin
+          if (old_match && !new_match) rg_mem[s - 8][addr] = rs_old[s][i][63:0];
+          rg_known[s - 8][addr] = new_match || old_match;
+        end
+      end
+    end
+  endtask
+
+  // xtrig_out 1 ps after the fall and after every rising edge until twelve after the release
+  task automatic watch_xtrig(int r, int k);
+    int edges;
+    int after;
+    bit seen;
+    seen = 1'b0;
+    edges = 0;
+    after = 0;
+    #0.001;
+    checks++;
+    if (xtrig_out !== 1'b0) begin
+      fail($sformatf("core reset %0d: xtrig_out is %b 1 ps after core_rst_n fell in cycle %0d", r, xtrig_out, k));
+      seen = 1'b1;
+    end
+    while (!core_rst_n || after < 12) begin
+      @(posedge core_clk);
+      #0.001;
+      edges++;
+      if (core_rst_n) after++;
+      checks++;
+      if (xtrig_out !== 1'b0 && !seen) begin
+        fail($sformatf("core reset %0d: xtrig_out is %b after rising edge %0d of core_clk since core_rst_n fell in cycle %0d%s",
+                       r, xtrig_out, edges, k, core_rst_n ? ", after the release" : ""));
+        seen = 1'b1;
+      end
+    end
+    if (seen) rs_xtrig_bad++;
+  endtask
+
+  task automatic reset_phase_table(bit trig);
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    if (trig) begin
+      set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hF0, 7'h00, 1'b0, 1'b1));
+      for (int l = 4; l < 8; l++) write_reg(16'h0208 + 16'(32 * l), 32'd255);
+      write_reg(16'h0150, 32'd255);
+      write_reg(16'h0170, 32'd255);
+    end
+  endtask
+
+  // Core resets at random phases in full traffic. Every lane logs every burst,
+  // channels 2 and 3 trigger on alternate cycles, and every channel has a CA
+  // cycle in every cycle until just after the fall. The first round wraps
+  // every trace and ring without a trigger.
+  task automatic test_core_reset_phase();
+    int resets;
+    int length;
+    int first;
+    int offset;
+    int k;
+    real hold;
+    resets = 20;
+    void'($value$plusargs("resets=%d", resets));
+    power_up();
+    for (int r = 0; r < resets; r++) begin
+      reset_phase_table(r > 0);
+      for (int c = 0; c < 4; c++) start_bursts(c, 2, 0);
+      gen_next[3] = cyc + 2;
+      length = r == 0 ? 600 : 100 + $urandom_range(160);
+      first = cyc + 2;
+      for (int c = 0; c < 4; c++) plan_commands(c, first + c % 2, length + 8);
+      wait_cycles(length);
+
+      // the posedge comes 468 or 469 ps after the negedge, so the fall stays 6 ps clear of both
+      do offset = 6 + $urandom_range(925); while (offset > 462 && offset < 475);
+      #(0.001 * offset);
+      k = core_clk ? cyc : cyc - 1;
+      snapshot_entries(k);
+      hold = r % 2 ? 24.0 + 0.001 * $urandom_range(16000) : 24.0;
+      core_rst_n = 1'b0;
+      fork
+        begin
+          #(hold);
+          core_rst_n = 1'b1;
+        end
+        watch_xtrig(r, k);
+      join
+      wait_core_ready();
+      drain();
+      compare_entries(r, k);
+    end
+    check_status();
+    $display("lpc_tb: %0d core resets, %0d entries compared, %0d kept, %0d of them with a write in flight at the fall, xtrig_out high in %0d resets",
+             resets, rs_compared, rs_kept, rs_in_flight, rs_xtrig_bad);
+    checks++;
+    if (rs_in_flight < 8 * resets)
+      fail($sformatf("only %0d entries with a write in flight at the fall were compared", rs_in_flight));
+  endtask
+
   // ECO revision cases
 
   // one character a burst on each lane, '-' clean or an error kind of inject_error
@@ -2635,6 +2855,7 @@ module lpc_tb;
       "regs": test_regs();
       "eco": test_eco();
       "ring_command": test_ring_command();
+      "core_reset_phase": test_core_reset_phase();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
