@@ -2524,6 +2524,130 @@ module lpc_tb;
       fail($sformatf("only %0d entries with a write in flight at the fall were compared", rs_in_flight));
   endtask
 
+  // A write raised at the third rising edge of apb_clk in an APB reset and
+  // held through it. The bursts of channel 0 stop quiet_ns after the fall when
+  // that is positive.
+  task automatic held_write(logic [15:0] addr, logic [31:0] data, real low_ns, real quiet_ns,
+                            output int release_cycle, output bit done, output bit err);
+    int waited;
+    done = 1'b0;
+    err = 1'b0;
+    release_cycle = 0;
+    @(posedge apb_clk);
+    #0.7;
+    apb_rst_n = 1'b0;
+    fork
+      begin
+        #(low_ns);
+        apb_rst_n = 1'b1;
+        release_cycle = cyc;
+      end
+      begin
+        if (quiet_ns > 0.0) begin
+          #(quiet_ns);
+          gen_mode[0] = 0;
+        end
+      end
+      begin
+        repeat (3) @(posedge apb_clk);
+        apb_psel <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite <= 1'b1;
+        apb_paddr <= addr;
+        apb_pwdata <= data;
+        apb_pstrb <= 4'hF;
+        @(posedge apb_clk);
+        apb_penable <= 1'b1;
+        waited = 0;
+        while (!done && waited < 200) begin
+          @(negedge apb_clk);
+          waited++;
+          if (apb_pready === 1'b1) begin
+            done = 1'b1;
+            err = apb_pslverr === 1'b1;
+            if (!apb_rst_n) fail($sformatf("write %h completed during the APB reset", addr));
+          end
+        end
+        @(posedge apb_clk);
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+    checks++;
+    if (!done)
+      fail($sformatf("write %h held through an APB reset never completed", addr));
+    else if (err)
+      fail($sformatf("write %h held through an APB reset completed with PSLVERR", addr));
+  endtask
+
+  task automatic test_apb_reset_hold();
+    logic [31:0] status;
+    logic [31:0] word;
+    int release_cycle;
+    int logged;
+    int by_release;
+    bit done;
+    bit err;
+    power_up();
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h80, 7'h00, 1'b0, 1'b1));
+    write_reg(16'h0210, 32'd1);
+
+    // STOP held through the reset while lane 0 logs at full rate
+    start_bursts(0, 2, 0);
+    burst_plan[3][cyc + 20] = 1'b1;
+    wait_cycles(40);
+    held_write(16'h0210, 32'd2, 68.0, -1.0, release_cycle, done, err);
+    logged = tr_wptr[0];
+    by_release = 0;
+    for (int a = 0; a < logged; a++)
+      if (tr_wcyc[0][a] <= release_cycle - 10) by_release++;
+    if (done && !err) model_write(16'h0210, 32'd2, 4'hF);
+    read_reg(16'h020C, status);
+    $display("lpc_tb: STOP held through an APB reset: TRACE_STATUS %h, %0d bursts logged by the release, %0d by the end of the write",
+             status, by_release, logged);
+    checks++;
+    if (tr_wrap[0])
+      fail("scenario error: lane 0 wrapped before the STOP");
+    else if (status[9] !== 1'b1)
+      fail($sformatf("TRACE_STATUS of lane 0 reads %h after a STOP held through an APB reset: not stopped", status));
+    else if (int'(status[7:0]) < by_release)
+      fail($sformatf("TRACE_STATUS of lane 0 reads %h after a STOP held through an APB reset: WPTR %0d, but %0d bursts were logged before the release, so the STOP acted during the reset",
+                     status, status[7:0], by_release));
+    else if (int'(status[7:0]) > logged)
+      fail($sformatf("TRACE_STATUS of lane 0 reads %h after a STOP held through an APB reset: WPTR %0d, more than the %0d bursts logged by the end of the write",
+                     status, status[7:0], logged));
+
+    // the hardware stopped inside the transfer, the model at its end
+    if (status[9] === 1'b1 && int'(status[7:0]) <= logged) begin
+      for (int a = status[7:0]; a < logged; a++) begin
+        tr_mem[0][a] = tr_prev[0][a];
+        tr_known[0][a] = tr_prev_known[0][a];
+      end
+      tr_wptr[0] = status[7:0];
+    end
+    drain();
+    check_status();
+
+    // RESTART held through the reset of the stopped trace, bursts only until 15 ns before the release
+    start_bursts(0, 2, 0);
+    wait_cycles(10);
+    held_write(16'h0210, 32'd1, 68.0, 53.0, release_cycle, done, err);
+    if (done && !err) model_write(16'h0210, 32'd1, 4'hF);
+    drain();
+    expect_reg("TRACE_STATUS of lane 0 after a RESTART held through an APB reset", 16'h020C, 32'h0000_0000);
+    for (int a = 0; a < 8; a++) begin
+      write_reg(16'h0400, {16'd0, 8'(a), 8'd0});
+      read_reg(16'h0420, word);
+      checks++;
+      if (tr_known[0][a] && word !== tr_mem[0][a][31:0])
+        fail($sformatf("lane 0 entry %0d was written while an APB reset held a RESTART of the stopped trace: word 0 reads %h, held %h",
+                       a, word, tr_mem[0][a][31:0]));
+    end
+    check_status();
+    check_trace(0, 0, 4);
+  endtask
+
   // ECO revision cases
 
   // one character a burst on each lane, '-' clean or an error kind of inject_error
@@ -2856,6 +2980,7 @@ module lpc_tb;
       "eco": test_eco();
       "ring_command": test_ring_command();
       "core_reset_phase": test_core_reset_phase();
+      "apb_reset_hold": test_apb_reset_hold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
