@@ -63,7 +63,7 @@
       "+test=readback_live",
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5", "+test=ring_command", "+test=core_reset_phase", "+test=apb_reset_hold"
     ]
   },
   "spec": "doc/interface.rst",

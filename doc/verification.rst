@@ -35,7 +35,8 @@ cannot end during the read.
 ``xtrig_out`` is compared in every cycle. Every triggering burst is also
 checked to raise ``xtrig_out`` within seven cycles of its cycle N. Every run
 fails if it has no triggering burst. After a core reset the comparison
-resumes eight cycles after the reset is asserted. Entries written in the
+resumes eight cycles after the reset is asserted, except in
+``core_reset_phase``. Entries written in the
 twelve cycles before a core reset are not compared, since their write may or
 may not reach the macro. Transfers away from any reset must take three to
 five wait states, or up to seven for a write to ``RB_CTRL``.
@@ -90,12 +91,37 @@ Runs
      - From a random start, both resets at minimum length (24 ns and 20 ns). Errors before the table is written give no log and no trigger. Core reset alone in mid-traffic at four release phases, with the first accepted input (edge e4) checked through the counters. APB reset alone and both together in mid-traffic. An access in the first cycle after each reset. Core, APB and both resets at minimum length asserted in each of ten cycles of a write and of a read. A write cut by a core reset leaves the reset value, one cut by an APB reset leaves the old or the new value.
      - R6, R7
      - pass
+   * - ``+test=ring_command``
+     - ``RING_CMD`` with ``RESTART`` and ``STOP`` together on a running ring (ten words) and on a wrapped, triggered ring under CA traffic: ``RING_STATUS`` reads 0x200 and stays so through more CA cycles, and the entries are kept until a ``RESTART``. ``TRACE_CMD`` = 3 on lane 0 alike.
+     -
+     - pass
+   * - ``+test=core_reset_phase``
+     - Twenty core resets in full traffic, each falling at a random phase of a core cycle (at least 6 ps from either edge), half at 24 ns and half at 24 to 40 ns. ``xtrig_out`` is 1 in every cycle before each reset and must be 0 from 1 ps after the fall until 12 edges after the release. Around the model's pointer of every trace and ring, word 0 of each entry is read back: no burst with N at or after k − 3 and no ring word whose slot 1 came in cycle k or later may be in a macro (k is the cycle of the fall), the two entries past the pointer are kept, and older bursts and words must be in order.
+     -
+     - pass
+   * - ``+test=apb_reset_hold``
+     - A ``STOP`` of trace 0 raised three ``apb_clk`` edges into an APB reset of 68 ns and held through it, while lane 0 logs at full rate: it completes without ``apb_pslverr``, and ``WPTR`` shows that logging went on until the release. A ``RESTART`` of the stopped trace held the same way: ``WPTR`` reads 0 and entries 0 to 7 are unchanged.
+     -
+     - pass
 
-The eleven runs take about 12 s together on the RTL when six run at once
-(the link run about 2.5 s, each qualifier run about 2 s). The results are
-those of the release 1.0 RTL with 35 qualifier entries. Release 1.1 gates
-the macro clocks and changes no behaviour at the ports, so the testbench
-and its model stay as they are and the eleven runs must pass unchanged.
+The first eleven runs take about 12 s together on the RTL when six run at
+once (the link run about 2.5 s, each qualifier run about 2 s), and
+``core_reset_phase`` about 4 s. Release 1.1 gates the macro clocks, which
+changes nothing at the ports. It also mends three defects at the ports,
+which the last three runs find on the RTL before the mend: ``RESTART`` and
+``STOP`` together left a ring running, the core reset acted only at the
+second edge after its fall (``xtrig_out`` stayed 1 and the ring macros were
+written), and the APB slave took up a transfer during its reset. The
+``resets`` runs check ``apb_pready`` from the first edge after the fall of
+``apb_rst_n``, or from the second after a reset held from power-up, which
+has no falling edge.
+
+The core reset run shows the late reset on the rings and on ``xtrig_out``
+only. A trace entry is written between cycles N + 3 and N + 8 of its
+burst, so a burst in flight at the fall could be written by a legal design
+as well, and the run cannot tell the late reset of a trace writer from it.
+A repeated write-only command gives the same final state as one, so
+``apb_reset_hold`` finds an early effect and not a repeat.
 
 Readings of the specification
 -----------------------------
@@ -109,8 +135,8 @@ follows.
   side learns of the reset through a synchronizer.
 * A transfer started in the first cycle after a core reset may end with or
   without ``apb_pslverr``. If it completes normally, its data is checked.
-* ``xtrig_out`` is not compared in the first eight cycles after a core reset
-  is asserted.
+* The model does not compare ``xtrig_out`` in the first eight cycles after
+  a core reset is asserted. ``core_reset_phase`` checks that it is 0 there.
 * A ring with ``RING_POST`` = 0 shows ``STOPPED`` from cycle N + 5 of its
   trigger, whether or not a word follows.
 * ``CHECKED`` and ``FAILED`` are compared as 32-bit values. The width of
@@ -124,8 +150,8 @@ The testbench takes the revision of the design from the define
 revision of the interface specification. Every run then expects that
 revision in ``ID``, and in revision 2 the testbench's trace model also writes
 the burst that follows a logged error. The ECO revision's bench is built with
-``LPC_REVISION`` = 2 on the patched copy of the RTL. It runs the eleven runs
-above unchanged and ``+test=eco``. Built with revision 1, the eleven runs
+``LPC_REVISION`` = 2 on the patched copy of the RTL. It runs the fourteen runs
+above unchanged and ``+test=eco``. Built with revision 1, the fourteen runs
 keep their stimulus and their check counts.
 
 In ``+test=eco`` entry 0 logs every burst whose class has a link-code or
@@ -189,7 +215,7 @@ burst, so the follower of an error is the next whole burst of the lane. Writes t
 is in flight, as in the base runs, so ``STOP`` on the edge of a follower's
 write is not tested.
 
-The eleven base runs meet the revision as well. In revision 2, each run prints
+The fourteen base runs meet the revision as well. In revision 2, each run prints
 how many bursts were written only as followers, how many logged followers were
 counted, how many bursts came after a follower that is an unlogged error, and
 how many stops on a triggering error waited for a follower.

@@ -29,7 +29,7 @@ case "$sources" in
     eco) exclude='^$' ;;
     *) echo "stage key: sources are '$sources', not base or eco" >&2; exit 1 ;;
 esac
-dirs=(design.json rtl constraints flow)
+dirs=(rtl constraints flow)
 if [ "$sources" = eco ]; then
     dirs+=(eco scripts/eco_count.py)
 fi
@@ -41,6 +41,8 @@ fi
     echo "openroad $(openroad -version 2>/dev/null | head -n 1)"
     echo "yosys $(yosys -V | head -n 1)"
     sha256sum "$flow_home/Makefile" "$flow_home/platforms/asap7/config.mk" | cut -d' ' -f1
+    # the bench's runs do not reach the layout
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench"); print(json.dumps(d, sort_keys=True))' design.json | sha256sum
     find "${dirs[@]}" -type f -print | LC_ALL=C sort | grep -Ev "$exclude" | while read -r file; do
         sha256sum "$file"
     done

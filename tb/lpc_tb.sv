@@ -954,7 +954,12 @@ module lpc_tb;
     if (run_model) model_core_reset();
 
   // pready stays low while the apb reset is held
+  // A reset held from power-up has no falling edge, so its synchronizer
+  // clears only at the first clock edge and pready one edge later.
   int apb_reset_edges = 0;
+  bit apb_reset_fell = 1'b0;
+
+  always @(negedge apb_rst_n) apb_reset_fell = 1'b1;
 
   always @(posedge apb_clk) begin
     if (apb_rst_n) apb_reset_edges = 0;
@@ -962,7 +967,7 @@ module lpc_tb;
   end
 
   always @(negedge apb_clk) begin
-    if (run_model && apb_reset_edges >= 2 && apb_pready === 1'b1)
+    if (run_model && apb_reset_edges >= (apb_reset_fell ? 1 : 2) && apb_pready === 1'b1)
       fail("apb_pready high during the APB reset");
   end
 
