@@ -80,8 +80,15 @@ module lpc_lane_miter (
   // qualifier decision register
   // Free hit inputs stand for every table, gated and registered as the
   // qualifier gates and registers its decisions.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      qual_rst_q <= 1'b0;
+    end else begin
+      qual_rst_q <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    qual_rst_q <= rst_n;
     lane_log <= qual_rst_q & cls_valid & log_hit;
     lane_trig <= qual_rst_q & cls_valid & trig_hit;
   end
