@@ -36,6 +36,10 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--work", required=True, type=Path)
     parser.add_argument("--seconds", type=int, default=900)
+    parser.add_argument("--models", type=Path, default=Path(MODELS), help="proof models of the kit cells")
+    parser.add_argument("--wiring", type=Path,
+                        help="yosys commands that drive the models' free wires after flatten, in place of one "
+                             "read-data input shared by both sides")
     args = parser.parse_args()
 
     args.work.mkdir(parents=True, exist_ok=True)
@@ -47,21 +51,24 @@ def main():
     files = [args.rtl / f"{m}.sv" for m in args.modules.split(",")] + [mutant, args.miter]
 
     # one read-data input for the macros of both sides
-    shared = "\n".join(f"connect -set u_gate.{ram}.u_macro.read_data u_gold.{ram}.u_macro.read_data"
-                        for ram in RAMS)
+    wiring = "\n".join([f"connect -set u_gate.{ram}.u_macro.read_data u_gold.{ram}.u_macro.read_data"
+                         for ram in RAMS] + ["expose -input w:u_gold.u_*_ram.u_macro.read_data"])
+    if args.wiring:
+        wiring = args.wiring.read_text().strip()
     aiger = args.work / "miter.aig"
     witness = args.work / "miter.aiw"
+    reduced = args.work / "scorr.aig"
     script = args.work / "miter.ys"
     aiger.unlink(missing_ok=True)
     witness.unlink(missing_ok=True)
+    reduced.unlink(missing_ok=True)
 
     # the gated clocks and the clock-gate latches on one global clock, from zeros
-    script.write_text(f"""read_slang --top {top} --ignore-timing --ignore-assertions {MODELS} {' '.join(str(f) for f in files)}
+    script.write_text(f"""read_slang --top {top} --ignore-timing --ignore-assertions {args.models} {' '.join(str(f) for f in files)}
 hierarchy -top {top}
 proc
 flatten
-{shared}
-expose -input w:u_gold.u_*_ram.u_macro.read_data
+{wiring}
 opt_clean
 clk2fflogic
 setundef -zero -init
@@ -81,8 +88,8 @@ write_aiger -zinit -ywmap {args.work}/miter.ywmap {aiger}
 
     # The time limit goes to pdr and to the whole run, so that a proof that
     # is still open at the limit ends as a failure.
-    commands = (f"read_aiger {aiger}; strash; scorr; pdr -T {args.seconds}; print_status; "
-                f"write_cex -a {witness}")
+    commands = (f"read_aiger {aiger}; strash; scorr; write_aiger {reduced}; pdr -T {args.seconds}; "
+                f"print_status; write_cex -a {witness}")
     try:
         abc = subprocess.run(["yosys-abc", "-c", commands], capture_output=True, text=True,
                              timeout=args.seconds + 300)
@@ -95,7 +102,11 @@ write_aiger -zinit -ywmap {args.work}/miter.ywmap {aiger}
         # two frames of the miter make one clock cycle
         fail(f"the mutant differs from the design {int(frame.group(1)) // 2} cycles after a start "
              f"of zeros, see {witness}")
-    if abc.returncode != 0 or "Property proved" not in abc.stdout:
+    # When scorr alone leaves the output at constant 0, no latch is left and
+    # pdr reports the property undecided.
+    lines = reduced.read_bytes().split(b"\n", 2) if reduced.exists() else []
+    constant = len(lines) == 3 and lines[0].split()[3:5] == [b"0", b"1"] and lines[1] == b"0"
+    if abc.returncode != 0 or not ("Property proved" in abc.stdout or constant):
         fail(f"undecided, see {args.work}/abc.log")
     print(f"PROOF PASS: the two sides of {top} never differ")
 

@@ -30,10 +30,12 @@ function-eco-cases: $(ECO_TB_WORK)/base_rev1/bench $(ECO_TB_WORK)/base_rev2/benc
 	grep -q "read 020c: expected 00000402, seen 00000401" $(ECO_TB_WORK)/base_rev2.eco.log
 	@echo "ECO cases: pass on the base RTL as revision 1, fail on it as revision 2"
 
-# Proofs that two of the ECO draw's mutants in the trace writer change
+# Proofs that three of the ECO draw's mutants in the trace writer change
 # nothing that leaves the writer and its neighbours, each on a miter of the
 # patched writer and the mutant in the real neighbouring RTL, and a case for
-# each miter with a mutant that the proof must find.
+# each miter with a mutant that the proof must find. The macro enable stuck
+# at 1 reads the macros in every cycle, so its miter keeps the macro content
+# at one symbolic address and compares the loaded data only for reads there.
 ECO_PROOF_RTL  ?= build/eco
 ECO_PROOF_WORK ?= build/eco_proofs
 ECO_PROVE = python3 scripts/prove_mutant.py --rtl $(ECO_PROOF_RTL)/rtl --file lpc_trace_writer.sv
@@ -41,6 +43,9 @@ ECO_PROVE_READBACK = $(ECO_PROVE) --miter tests/proofs/lpc_readback_miter.sv \
 	--modules lpc_sync,lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer,lpc_regfile,lpc_readback
 ECO_PROVE_LANE = $(ECO_PROVE) --miter tests/proofs/lpc_lane_miter.sv \
 	--modules lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer
+ECO_PROVE_ADDRESS = $(ECO_PROVE) --miter tests/proofs/lpc_readback_address_miter.sv \
+	--models tests/proofs/macro_address_models.sv --wiring tests/proofs/lpc_readback_address_miter.ys \
+	--modules lpc_sync,lpc_clock_gate,lpc_sram_256x128,lpc_lane_checker,lpc_trace_writer,lpc_regfile,lpc_readback
 
 .PHONY: eco-mutant-proofs
 
@@ -53,10 +58,16 @@ eco-mutant-proofs:
 	$(ECO_PROVE_LANE) --line 235 --old '~post_done' --new "1'b1" --work $(ECO_PROOF_WORK)/post_step \
 		| tee $(ECO_PROOF_WORK)/post_step.log
 	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/post_step.log
+	$(ECO_PROVE_ADDRESS) --line 284 --old '(write_en | read_go)' --new "1'b1" --work $(ECO_PROOF_WORK)/macro_ce \
+		| tee $(ECO_PROOF_WORK)/macro_ce.log
+	grep -q "^PROOF PASS" $(ECO_PROOF_WORK)/macro_ce.log
 	! $(ECO_PROVE_READBACK) --line 277 --old '~write_cycle' --new "1'b1" --work $(ECO_PROOF_WORK)/write_cycle \
 		> $(ECO_PROOF_WORK)/write_cycle.log
 	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/write_cycle.log
 	! $(ECO_PROVE_LANE) --line 238 --old '(follow_write & post_done)' --new "(follow_write & 1'b1)" \
 		--work $(ECO_PROOF_WORK)/follow_stop > $(ECO_PROOF_WORK)/follow_stop.log
 	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/follow_stop.log
-	@echo "mutant proofs: 2 proved, 2 cases found different"
+	! $(ECO_PROVE_ADDRESS) --line 284 --old '(write_en | read_go)' --new "(write_en | 1'b0)" \
+		--work $(ECO_PROOF_WORK)/macro_read > $(ECO_PROOF_WORK)/macro_read.log
+	grep -q "^PROOF FAIL: the mutant differs" $(ECO_PROOF_WORK)/macro_read.log
+	@echo "mutant proofs: 3 proved, 3 cases found different"
