@@ -242,7 +242,8 @@ how many stops on a triggering error waited for a follower.
 
 The runs on the patched RTL are those of ``signoff run signoff/lpc_eco.toml
 --only lock,design,bench,coverage,mutants`` with ``+test=eco`` added to the run
-list of ``eco/design.json``. The results below are release 1.0's.
+list of ``eco/design.json``. The results below are those of the release 1.1 RTL with the port
+mends.
 
 .. list-table::
    :header-rows: 1
@@ -258,21 +259,30 @@ list of ``eco/design.json``. The results below are release 1.0's.
    * - coverage
      - 100% of lines, 99.6% of branches
    * - mutants
-     - 29 of 30, 19 of 20 in control
+     - 29 of 30, 18 of 20 in control
 
 The mutants are drawn by module, not by line. ``signoff/lpc_eco.toml`` keeps
 every module that the revision leaves unchanged, so that the draw falls in the
 trace writers, the register file and the top. The base revision's sign-off
-draws the others with the same testbench. Two mutants survive, and neither
+draws the others with the same testbench. Three mutants survive, and none
 can change an output of the block. One reads the macros of lane 2 a second
 time in the cycle after a readback's read, at the same address with no write
 between, and the readback engine drops its request at that edge, so no entry
 register takes the second word. The other lets the post-trigger count of
 lane 6 step past zero on the following burst that stops the trace, and the
-next trigger reloads the count before it is used. ``make eco-mutant-proofs``
-proves each of them equal to the patched RTL by ABC's PDR on a miter within
-the neighbouring RTL, from a start of zeros, and finds a difference in one
-bad mutant for each miter.
+next trigger reloads the count before it is used. The third holds the
+enable of lane 6's trace macros at the reset copy (line 284 of the patched
+``lpc_trace_writer.sv``), so the macros are read in every cycle without a
+write, which changes only power (see Gate mutants). ``make
+eco-mutant-proofs`` proves each of them equal to the patched RTL on a miter
+within the neighbouring RTL, from a start of zeros, and finds a difference
+in one bad mutant for each miter. The first two are proved by ABC's PDR.
+The third needs a macro model that keeps the contents of one free address
+A, because a read that one side makes alone changes the read data, so its
+miter compares the entry that the readback engine loads from A, which
+stands for every address. ABC's ``scorr`` reduces that miter to a constant
+0, which ``scripts/prove_mutant.py`` accepts only as a circuit without
+latches and with one constant-0 output.
 
 The ECO cases fail on the base RTL built with ``LPC_REVISION`` = 2, which is
 the case that shows that they can fail. ``make function-eco-cases`` builds the
