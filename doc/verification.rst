@@ -33,7 +33,7 @@ end of the transfer. The ``SETTLING`` bit is compared only where the window
 cannot end during the read.
 
 ``xtrig_out`` is compared in every cycle. Every triggering burst is also
-checked to raise ``xtrig_out`` within seven cycles of its cycle N. Every run
+checked to raise ``xtrig_out`` within seven cycles of its cycle N. Every test
 fails if it has no triggering burst. After a core reset the comparison
 resumes eight cycles after the reset is asserted, except in
 ``core_reset_phase``. Entries written in the
@@ -46,6 +46,23 @@ between 16 and 48.
 
 Runs
 ----
+
+A run is one simulation of the testbench. Its ``+test`` plusarg names a
+test, or several tests separated by commas, which are then executed in turn.
+Each test starts from its own power-up. Both resets are applied as at the
+start of the simulation, the model returns to its reset state, and the cycle
+count, the time printed with a mismatch and the random seed start again from
+their values at time 0. A later test is started only when both clocks are
+back in their phase of time 0, which happens every 15 ns with the design's
+periods, so every test draws the same stimulus and makes the same checks as
+when it runs alone. Note that ``apb_rst_n`` falls at the power-up of a later
+test, so ``apb_pready`` is checked there from the first edge after the fall,
+as after any other APB reset. The run prints the checks and mismatches of
+each test, then the totals, and ends with one verdict, which fails when any
+test fails. The ``resets`` test must come first in a run, because it starts
+from the random state of the simulation's start. Sign-off accepts at most 12
+runs for each revision, so the three tests of the defects at the ports share
+one run.
 
 .. list-table::
    :header-rows: 1
@@ -91,30 +108,33 @@ Runs
      - From a random start, both resets at minimum length (24 ns and 20 ns). Errors before the table is written give no log and no trigger. Core reset alone in mid-traffic at four release phases, with the first accepted input (edge e4) checked through the counters. APB reset alone and both together in mid-traffic. An access in the first cycle after each reset. Core, APB and both resets at minimum length asserted in each of ten cycles of a write and of a read. A write cut by a core reset leaves the reset value, one cut by an APB reset leaves the old or the new value.
      - R6, R7
      - pass
-   * - ``+test=ring_command``
+   * - ``ring_command`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
      - ``RING_CMD`` with ``RESTART`` and ``STOP`` together on a running ring (ten words) and on a wrapped, triggered ring under CA traffic: ``RING_STATUS`` reads 0x200 and stays so through more CA cycles, and the entries are kept until a ``RESTART``. ``TRACE_CMD`` = 3 on lane 0 alike.
      -
      - pass
-   * - ``+test=core_reset_phase``
-     - Twenty core resets in full traffic, each falling at a random phase of a core cycle (at least 6 ps from either edge), half at 24 ns and half at 24 to 40 ns. ``xtrig_out`` is 1 in every cycle before each reset and must be 0 from 1 ps after the fall until 12 edges after the release. Around the model's pointer of every trace and ring, word 0 of each entry is read back: no burst with N at or after k − 3 and no ring word whose slot 1 came in cycle k or later may be in a macro (k is the cycle of the fall), the two entries past the pointer are kept, and older bursts and words must be in order.
+   * - ``apb_reset_hold`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
+     - A ``STOP`` of trace 0 raised three ``apb_clk`` edges into an APB reset of 68 ns and held through it, while lane 0 logs at full rate: it completes without ``apb_pslverr``, and ``WPTR`` shows that logging went on until the release. A ``RESTART`` of the stopped trace held the same way: ``WPTR`` reads 0 and entries 0 to 7 are unchanged.
      -
      - pass
-   * - ``+test=apb_reset_hold``
-     - A ``STOP`` of trace 0 raised three ``apb_clk`` edges into an APB reset of 68 ns and held through it, while lane 0 logs at full rate: it completes without ``apb_pslverr``, and ``WPTR`` shows that logging went on until the release. A ``RESTART`` of the stopped trace held the same way: ``WPTR`` reads 0 and entries 0 to 7 are unchanged.
+   * - ``core_reset_phase`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
+     - Twenty core resets in full traffic, each falling at a random phase of a core cycle (at least 6 ps from either edge), half at 24 ns and half at 24 to 40 ns. ``xtrig_out`` is 1 in every cycle before each reset and must be 0 from 1 ps after the fall until 12 edges after the release. Around the model's pointer of every trace and ring, word 0 of each entry is read back: no burst with N at or after k − 3 and no ring word whose slot 1 came in cycle k or later may be in a macro (k is the cycle of the fall), the two entries past the pointer are kept, and older bursts and words must be in order.
      -
      - pass
 
 The first eleven runs take about 12 s together on the RTL when six run at
-once (the link run about 2.5 s, each qualifier run about 2 s), and
-``core_reset_phase`` about 4 s. Release 1.1 gates the macro clocks, which
-changes nothing at the ports. It also mends three defects at the ports,
-which the last three runs find on the RTL before the mend: ``RESTART`` and
-``STOP`` together left a ring running, the core reset acted only at the
-second edge after its fall (``xtrig_out`` stayed 1 and the ring macros were
-written), and the APB slave took up a transfer during its reset. The
-``resets`` runs check ``apb_pready`` from the first edge after the fall of
-``apb_rst_n``, or from the second after a reset held from power-up, which
-has no falling edge.
+once (the link run about 2.5 s, each qualifier run about 2 s), and the last
+run about 5 s, of which ``core_reset_phase`` takes 4 s. Release 1.1 gates
+the macro clocks, which changes nothing at the ports. It also mends three
+defects at the ports, which the three tests of the last run find on the RTL
+before the mend: ``RESTART`` and ``STOP`` together left a ring running, the
+core reset acted only at the second edge after its fall (``xtrig_out``
+stayed 1 and the ring macros were written), and the APB slave took up a
+transfer during its reset. On that RTL the last run fails with 128
+mismatches, 32 in ``ring_command``, 37 in ``apb_reset_hold`` and 59 in
+``core_reset_phase``, and prints the same mismatch messages as the three
+tests run alone. The ``resets`` runs check ``apb_pready`` from the first edge
+after the fall of ``apb_rst_n``, or from the second after a reset held from
+power-up, which has no falling edge.
 
 The core reset run shows the late reset on the rings and on ``xtrig_out``
 only. A trace entry is written between cycles N + 3 and N + 8 of its
@@ -150,9 +170,10 @@ The testbench takes the revision of the design from the define
 revision of the interface specification. Every run then expects that
 revision in ``ID``, and in revision 2 the testbench's trace model also writes
 the burst that follows a logged error. The ECO revision's bench is built with
-``LPC_REVISION`` = 2 on the patched copy of the RTL. It runs the fourteen runs
-above unchanged and ``+test=eco``. Built with revision 1, the fourteen runs
-keep their stimulus and their check counts.
+``LPC_REVISION`` = 2 on the patched copy of the RTL. It has the runs above,
+with ``eco`` executed as a fourth test in the last run
+(``+test=ring_command,apb_reset_hold,core_reset_phase,eco``). Built with
+revision 1, the base tests keep their stimulus and their check counts.
 
 In ``+test=eco`` entry 0 logs every burst whose class has a link-code or
 inversion-flag bit (``CLASS_MASK`` 0x1F), so an error is logged and a clean
@@ -215,15 +236,16 @@ burst, so the follower of an error is the next whole burst of the lane. Writes t
 is in flight, as in the base runs, so ``STOP`` on the edge of a follower's
 write is not tested.
 
-The fourteen base runs meet the revision as well. In revision 2, each run prints
+The base tests meet the revision as well. In revision 2, each run prints
 how many bursts were written only as followers, how many logged followers were
 counted, how many bursts came after a follower that is an unlogged error, and
-how many stops on a triggering error waited for a follower.
+how many stops on a triggering error waited for a follower. A run of several
+tests also prints the bursts written only as followers for each test.
 
 .. list-table:: Bursts written only as followers, revision 2 on the patched RTL
    :header-rows: 1
 
-   * - run
+   * - test
      - bursts
    * - ``workload``
      - 464
@@ -237,13 +259,15 @@ how many stops on a triggering error waited for a follower.
      - 135 and 138
    * - ``eco``
      - 64
-   * - ``link``, ``sync``, ``trace``, ``readback_live``
+   * - ``link``, ``sync``, ``trace``, ``readback_live``, ``ring_command``,
+       ``apb_reset_hold``, ``core_reset_phase``
      - 0
 
 The runs on the patched RTL are those of ``signoff run signoff/lpc_eco.toml
---only lock,design,bench,coverage,mutants`` with ``+test=eco`` added to the run
-list of ``eco/design.json``. The results below are those of the release 1.1 RTL with the port
-mends.
+--only lock,design,bench,coverage,mutants``, with the run list of
+``eco/design.json``. The results below are those of the release 1.1 RTL
+with the port mends (twelve runs, the last of them the three port runs and
+``+test=eco`` in turn).
 
 .. list-table::
    :header-rows: 1

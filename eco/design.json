@@ -63,8 +63,8 @@
       "+test=readback_live",
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5", "+test=ring_command", "+test=core_reset_phase", "+test=apb_reset_hold",
-      "+test=eco"
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5",
+      "+test=ring_command,apb_reset_hold,core_reset_phase,eco"
     ],
     "defines": {
       "LPC_REVISION": "2"

@@ -94,17 +94,36 @@ module lpc_tb;
   );
 
   // run control
-  string test_name = "workload";
+  string test_list = "workload";
+  string test_names [$];
+  string test_name;
   int seed = 1;
   int errors = 0;
+  int test_errors = 0;
   int checks = 0;
   real core_period = 0.9375;
   real apb_period = 5.0;
+  longint test_start_ps = 0;
+  real core_next_edge = 0.0;
+
+  // $realtime is copied first, because Verilator 5 reads it as an integer inside a product
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  // Time since the start of the test, from whole picoseconds so that it carries
+  // no rounding error of the absolute time. The clock edges are placed by it.
+  function automatic real test_time();
+    return real'(now_ps() - test_start_ps) / 1000.0;
+  endfunction
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 40)
-      $display("MISMATCH %0.3f ns cycle %0d: %s", $realtime, cyc, message);
+    test_errors++;
+    if (test_errors <= 40)
+      $display("MISMATCH %0.3f ns cycle %0d: %s", test_time(), cyc, message);
   endfunction
 
   function automatic void expect_eq(string what, logic [255:0] seen, logic [255:0] expected);
@@ -115,12 +134,10 @@ module lpc_tb;
 
   // clocks
   initial begin : core_clock
-    real next_edge;
-    next_edge = 0.0;
     void'($value$plusargs("period_ns=%f", core_period));
     forever begin
-      next_edge = next_edge + core_period / 2.0;
-      #(next_edge - $realtime);
+      core_next_edge = core_next_edge + core_period / 2.0;
+      #(core_next_edge - test_time());
       core_clk = ~core_clk;
     end
   end
@@ -134,8 +151,10 @@ module lpc_tb;
     end
   end
 
+  // 400 us for each test of a run
   initial begin : watchdog
-    #400000.0;
+    while (test_time() < 400000.0)
+      #(400000.0 - test_time());
     $display("MISMATCH watchdog expired in %s", test_name);
     $display("BENCH FAIL");
     $finish;
@@ -2965,14 +2984,83 @@ module lpc_tb;
     check_status();
   endtask
 
-  initial begin : main
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // runs of several tests
+
+  function automatic void split_tests(string list);
+    int from;
+    from = 0;
+    for (int i = 0; i <= list.len(); i++)
+      if (i == list.len() || list[i] == ",") begin
+        test_names.push_back(list.substr(from, i - 1));
+        from = i + 1;
+      end
+  endfunction
+
+  // both clocks are back in their phase of time 0 after a whole number of apb cycles
+  function automatic real joint_period();
+    real cycles;
+    for (int k = 1; k <= 64; k++) begin
+      cycles = k * apb_period / core_period;
+      if (cycles - $floor(cycles + 0.5) < 1.0e-9 && $floor(cycles + 0.5) - cycles < 1.0e-9)
+        return k * apb_period;
+    end
+    return apb_period;
+  endfunction
+
+  task automatic idle_ports();
+    cap_valid = '0;
+    cap_first = '0;
+    cap_dq = '0;
+    cap_dmi = '0;
+    cap_par = '0;
+    ca_valid = '0;
+    ca_bits = '0;
+    ts_value = '0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    apb_pstrb = '0;
+  endtask
+
+  // A later test starts 100 ps after both clocks return to their phase of time
+  // 0, with the counters of cycles and time and the random seed as at time 0,
+  // so that it draws the same stimulus as alone. Its own power-up applies both
+  // resets. With a core period that shares no short cycle with apb_clk the
+  // clock phases, and so the draws, can differ.
+  task automatic next_test();
+    longint period;
+    longint start;
+    run_model = 1'b0;
+    idle_ports();
+    period = longint'(joint_period() * 1000.0);
+    start = (now_ps() / period + 1) * period;
+    #(real'(start - now_ps()) / 1000.0 + 0.1);
+    core_next_edge = core_next_edge - real'(start - test_start_ps) / 1000.0;
+    test_start_ps = start;
+    cyc = 0;
+    test_errors = 0;
     void'($urandom(seed));
-    init_code();
-    gen_reset();
-    $display("lpc_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
-    case (test_name)
+    for (int c = 0; c < 4; c++) begin
+      ca_plan[c].delete();
+      burst_plan[c].delete();
+      half_plan[c].delete();
+    end
+    for (int l = 0; l < 8; l++) kind_plan[l].delete();
+    for (int t = 0; t < 16; t++) xt_seen[t] = 1'b0;
+    xt_mask_until = 1 << 30;
+    watch_channel0 = 1'b0;
+    watch_clean_context = 1'b0;
+    vector_count = 0;
+    rs_compared = 0;
+    rs_kept = 0;
+    rs_in_flight = 0;
+    rs_xtrig_bad = 0;
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "link": test_link();
       "core_reset": test_core_reset();
@@ -2986,16 +3074,50 @@ module lpc_tb;
       "ring_command": test_ring_command();
       "core_reset_phase": test_core_reset_phase();
       "apb_reset_hold": test_apb_reset_hold();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  // Tests separated by commas run in turn, each from its own power-up, and
+  // the verdict covers them all.
+  initial begin : main
+    int latency_before;
+    int checks_before;
+    int written_before;
+    int latency [$];
+    void'($value$plusargs("test=%s", test_list));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    split_tests(test_list);
+    init_code();
+    gen_reset();
+    foreach (test_names[i]) begin
+      if (i > 0) next_test();
+      test_name = test_names[i];
+      latency_before = xt_latency_checked;
+      checks_before = checks;
+      written_before = eco_written;
+      $display("lpc_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period);
+      // the resets test needs the random start of the simulation
+      if (i > 0 && test_name == "resets")
+        fail("test resets must come first in a run, since it starts from the power-up state of the simulation");
+      else
+        run_test(test_name);
+      latency.push_back(xt_latency_checked - latency_before);
+      if (test_names.size() > 1)
+        $display("lpc_tb: test %s done, %0d checks, %0d mismatches%s", test_name, checks - checks_before, test_errors,
+                 Revision == 2 ? $sformatf(", %0d bursts written only as followers", eco_written - written_before) : "");
+    end
     $display("lpc_tb: %0d qualifier entries, revision %0d", qual_entries, Revision);
     if (Revision == 2)
       $display("lpc_tb: %0d bursts written only as followers, %0d logged followers counted, %0d bursts after an unlogged follower, %0d stops on a triggering error",
                eco_written, eco_counted, eco_chained, eco_trigger_deferred);
     $display("lpc_tb: %0d checks, %0d triggering bursts, xtrig latency checked on %0d, %0d to %0d wait states",
              checks, trig_bursts, xt_latency_checked, wait_states_min, wait_states_max);
-    if (xt_latency_checked == 0)
-      fail("no triggering burst was checked");
+    foreach (latency[i])
+      if (latency[i] == 0)
+        fail(test_names.size() > 1 ? $sformatf("no triggering burst was checked in %s", test_names[i])
+                                   : "no triggering burst was checked");
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
