@@ -452,3 +452,138 @@ global route, so that no old wire meets a pin whose access the router has
 chosen anew (the kit's notes give 20 minutes for such a route on a smaller
 block, with slack within 7 ps); the route round then repairs the timing.
 
+
+Release 1.1 run, fourth part: port defects mended, new base layout
+==================================================================
+
+Simulation at the ports found three defects in both revisions, with 35 and
+48 qualifier entries, each with inputs that the interface specification
+allows:
+
+* ``RESTART`` and ``STOP`` written together in ``RING_CMD`` left the ring
+  running (``RING_STATUS`` read 0x000, then 0x003), because the ring's
+  ``STOPPED`` took the restart branch first.
+* The core reset acted only at the second rising edge after
+  ``core_rst_n`` fell. Every unit copied the synchronized reset into a
+  plain flop and cleared its registers from that copy, so ``xtrig_out``
+  stayed 1 or rose for one cycle, and the trace and ring macros were
+  written at that edge with the burst or word in flight.
+* The APB slave started a transfer during its own reset: ``start`` did not
+  depend on the reset, so ``req`` rose with the bus's transfer, and the core
+  performed it, again each time the handshake returned to idle.
+
+The mend (commit b6b1ec0): each unit's reset copy is cleared asynchronously
+by ``rst_n`` and released at the next edge, as before, so the release
+(edges e1 to e4) is unchanged; the trace writer's macro enables and the
+ring's write are gated by that copy; ``xtrig_out`` has an asynchronous clear;
+the APB slave's ``start`` needs the slave out of reset; and the ring loads
+``cmd_stop`` on a restart, as the trace writer does. Synthesis merges the
+units' identical reset copies into one flop for each clock, so the
+synthesized netlist has seven ``DFFASRHQNx1`` (two synchronizers of two
+flops, the core and APB reset copies and ``xtrig_out``), none in a scan
+chain.
+
+The bench runs that find each defect (``ring_command``, ``core_reset_phase``
+and ``apb_reset_hold``, run in turn as the twelfth bench run) end with 128
+mismatches on the RTL before the mend and pass after it, in both revisions
+and with 35 and 48 qualifier entries (``doc/verification.rst``, Runs). A
+clean clone of bb1d719 with an empty HOME ran ``.ci/run``: 12 passed, 0
+failed.
+
+Layout
+------
+
+A clean clone of b6b1ec0 (``build/`` a link to an empty folder) ran ``make
+layout`` on 8 threads from synthesis, in 3 h 30 min. The commits after it
+up to bb1d719 change the bench, the documents, the proofs and the ECO's own
+scripts, none of which the base stages read, so the layout is that of
+bb1d719 as well. (bb1d719 also leaves the bench's run list out of the stage
+keys, so its keys differ from those that this run wrote.)
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - synthesis
+     - 6
+     - seven ``DFFASRHQNx1`` (release 1.1 before the mend: four)
+   * - floorplan, placement, clock tree
+     - 29
+     -
+   * - global route
+     - 25
+     - no overflow, setup met, hold +10.0 ps at the estimate
+   * - detailed route
+     - 60
+     - no violation
+   * - routed-database ECO, first and second round
+     - 40, 43
+     - 1,604 hold buffers in the layout (before the mend: 1,415); the
+       second round routed 101 nets again and left no violation
+   * - final report and GDS
+     - 7
+     -
+
+Sign-off
+--------
+
+After the layout, the clone was pulled to bb1d719 and ``signoff run
+signoff/lpc.toml -j 8 --record`` ran on it (25 minutes): SIGNOFF FAIL, 27
+checks passed, ``drc`` failed on one marker; frozen, antenna, rebuilt,
+levels, faults and record had nothing to judge (record wrote 14 figures to
+``runs/signoff.csv``).
+
+.. code-block:: text
+
+   fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (34.08, 87.11) in lpc; stock blocks have none
+
+The marker lies at the M1-M2 via of the clock leaf net
+``clknet_leaf_5_lpc_tap_14_net`` at (34.065, 87.129) um, read from the
+final DEF, as in release 1.0's first sign-off. That net is now listed in
+``flow/eco_reroute_nets.txt``, so the second routed-database ECO round routes
+it again. The layout with that change has not been built: it reruns from
+the first ECO round, whose key reads the list, and the base revision is not
+signed off until it has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - with the port mends
+     - release 1.1 before the mends
+   * - setup at SS (func)
+     - +24.8 ps, ``u_regfile.access_addr[7]`` to ``u_regfile.table_rdata[7]``
+     - +20.7 ps
+   * - hold (func and shift)
+     - +27.0 / +18.5 / +10.2 ps at SS / TT / FF
+     - +23.6 / +18.1 / +10.0 ps
+   * - power at TT with the workload
+     - 111.22 mW (at most 115)
+     - 110.87 mW
+   * - static IR drop
+     - 1.54% on VDD, 1.38% on VSS
+     - 1.28% / 1.41%
+   * - port register skew at SS (core_clk)
+     - 41.1 ps (bar 46.9 ps)
+     - 45.8 ps
+   * - slew, capacitance
+     - no pin over (worst 288 ps at SS)
+     - no pin over
+   * - crossings, equiv, LVS, routing, gatesim, bench, coverage, mutants
+     - pass (bench 12 of 12 runs, 546.1 Gb/s; 29 of 30 mutants caught, 20
+       of 20 in control)
+     - pass
+
+The own checks of ``make signoff`` ran on the same layout and pass, and
+their bad cases fail: floorplan, reroute, SLVT 9.8% of 54,949 synthesized
+cells and 6.2% of 61,003 final cells, insertion 341.2 / 279.9 / 248.9 ps at
+SS / TT / FF (limit 350; before the mends 333.6 / 272.7 / 241.3), scan
+shift through 16 chains (13,427 flops), and the four-state check on the
+final netlist. The insertion delay has 8.8 ps to spare at SS, and the
+latest register is ``g_lane[4].u_trace.g_slot[2].first_q[11]``.
+
+Not run in this part: the hand-off views of the new base, the ECO revision
+on it (so the patch stage's full reroute, ``LPC_ECO_FULL_REROUTE``, has not
+run), ``--release``, and the layout picture.

@@ -1,18 +1,18 @@
 name,figure,value
 lpc,bench_throughput_gbps,546.1
-lpc,cell_area_um2,10634.6
+lpc,cell_area_um2,10728.6
 lpc,core_area_um2,64282.6
 lpc,die_area_um2,66624.8
-lpc,excepted_endpoints,328
+lpc,excepted_endpoints,330
 lpc,exceptions,10
-lpc,hold_slack_ns,0.010044
+lpc,hold_slack_ns,0.010183
 lpc,max_delays_ns,10.9375
 lpc,period_ns,0.9375
-lpc,power_mw,110.869
-lpc,setup_slack_ns,0.02068
-lpc,synth_cells,54633
-lpc,timed_endpoints,61332
-lpc,wire_length_um,1.03483e+06
+lpc,power_mw,111.222
+lpc,setup_slack_ns,0.024828
+lpc,synth_cells,54949
+lpc,timed_endpoints,61414
+lpc,wire_length_um,1.04711e+06
 lpc_eco,bench_throughput_gbps,546.1
 lpc_eco,cell_area_um2,10762
 lpc_eco,core_area_um2,64282.6

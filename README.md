@@ -17,53 +17,53 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 Release 1.0 (commit 05a5571) is the signed-off release; the figures and
 the picture above are its own. Release 1.1 is in work on `main`: it gates
 the clock of every macro by its enable, to bring the power at TT with the
-workload to at most 115 mW, and recovers hold buffers (at most 2,000). What
-stands for it:
+workload to at most 115 mW, recovers hold buffers (at most 2,000), and
+mends three defects at the ports. What stands for it:
 
 * RTL: each SRAM wrapper contains an `lpc_clock_gate` (enable `ce`, test
-  enable `test_mode`). The bench passes unchanged (15 of 15 runs, 546.1
-  Gb/s), coverage and mutants pass, `make gate-activity` shows every macro
-  clock pin pulsing only in cycles with `ce` and fails on an always-open
-  gate, and `make mutant-proofs` proves the draw's one survivor.
+  enable `test_mode`), and `make gate-activity` shows every macro clock pin
+  pulsing only in cycles with `ce` and fails on an always-open gate.
+* Port mends (commit b6b1ec0): each unit's copy of its synchronized reset
+  is cleared at the fall of the reset and released at the next edge, so the
+  core stops at once, no macro is written from the fall of `core_rst_n` on
+  and `xtrig_out` is cleared asynchronously; the APB slave starts no
+  transfer while it is in reset; and `RESTART` with `STOP` in `RING_CMD`
+  leaves a ring stopped. Three bench tests find each defect on the RTL
+  before the mend (128 mismatches) and pass after it, in one run of the
+  twelve that sign-off allows. The bench passes (12 of 12 runs, 546.1 Gb/s),
+  coverage and mutants pass, and `make mutant-proofs` and `make
+  eco-mutant-proofs` prove the draws' survivors (one in the base, three in
+  the ECO revision).
 * Flow: the macro gates take the place of the macro clock buffers, hung on
   the trunk with a 75 ps lead; scan chains run from the latest clock leaf
   to the earliest; the global-route hold margin is set by class of path from
   what routing took in release 1.0 (`runs/hold_recovery.rst`).
-* Base revision, signed off (`runs/release_1_1.rst`, second part): a
-  clean clone of commit 5f89f27 built the layout from synthesis on 8
-  threads, with the slew mend in its first routed-database ECO round, and
-  `make signoff SIGNOFF_RUN_ARGS=--record` (at 7325268, every stage kept)
-  gave SIGNOFF PASS, 28 checks passed: setup +20.7 ps at SS, hold +10.0 ps
-  at FF, 110.87 mW at TT with the workload (goal 115 mW), IR 1.28% / 1.41%,
-  port register skew 45.8 ps (bar 46.9 ps), 1,415 hold buffers (release
-  1.0: 2,817). The own checks pass on it (insertion 333.6 / 272.7 / 241.3 ps,
-  16 scan chains, four-state check, 6.1% SLVT of 60,528 final cells, the
-  floorplan and the reroute comparison). `runs/signoff.csv` holds its
-  figures. The first part of the release run (clean clone at e6fbb3f) had
-  failed `electrical` on one net at 326 ps of slew, which the mend fixed.
-  Not yet run with `--release`: `make release` waits for the ECO revision.
-* ECO revision: on the 1.1 base its patch made 346 cells and its repair
-  91, 437 against the limit of 400 (release 1.0: 348). Most repair cells
-  were buffers on old registers' outputs that the patch loaded from far
-  away. The patch now cuts a signal at its copy nearest to the point that
-  it mends and drives a buffer's input where all its loads take the new
-  signal: on the signed-off base, 346 + 23 = 369 cells before the timing
-  rounds (`runs/release_1_1.rst`). Run whole on the signed-off base, the
-  patch stage's router stopped three times with DRT-1231 on old nets beside
-  the patch and then kept 742 violations through 60 iterations beside the
-  register file, where 279 of the 369 cells had been legalized, and the
-  stage saved that database. The ECO's stages now keep two free sites
-  beside each new cell, route the nets of its neighbours again and stop on
-  any violation that the router leaves (`eco/eco_route_hooks.tcl`). Run
-  again with them, the router left 8,010 and 543 violations after its
-  first two iterations and stopped with DRT-1231 on the same old pin, which
-  has no new cell beside it; that run was stopped to end the session. The
-  ECO revision of release 1.1 is not routed or signed off.
+* Base revision with the port mends: a clean clone of b6b1ec0 built the layout
+  from synthesis on 8 threads (3 h 30 min), and `signoff run
+  signoff/lpc.toml --record` on it (pulled to bb1d719, whose base stages
+  read the same files) gave SIGNOFF FAIL: 27 checks passed, and `drc`
+  failed on one V1.S.2 marker at the M1-M2 via of a clock leaf net, as in
+  release 1.0's first sign-off (`runs/release_1_1.rst`, fourth part). That
+  net is now in `flow/eco_reroute_nets.txt`, which the second
+  routed-database ECO round routes again; that layout has not been built,
+  so the base revision is not signed off. Its other figures: setup +24.8
+  ps at SS, hold +10.2 ps at FF, 111.22 mW at TT with the workload, IR
+  1.54% / 1.38%, port register skew 41.1 ps (bar 46.9 ps), 1,604 hold
+  buffers, insertion 341.2 ps at SS. The own checks pass on it. The
+  earlier 1.1 base that was signed off (at 7325268) has the port defects
+  and is superseded.
+* ECO revision: not yet rebuilt on the mended base. On the earlier 1.1
+  base (before the port mends) its patch made 346 cells and its repair 23,
+  and the patch stage's router stopped with DRT-1231 on an old pin, also
+  with two free sites kept beside each new cell and the nets beside them
+  routed again (`eco/eco_route_hooks.tcl`, `runs/release_1_1.rst`). The
+  patch stage now strips the wires of every signal net but the clock nets
+  before its incremental global route, so the router routes the block anew
+  (`LPC_ECO_FULL_REROUTE`); that has not run yet.
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
-  them (its stages are kept by their keys), the file is committed, and
-  `make release` follows.
+  them, the file is committed, and `make release` follows.
 * Findings V1 to V4 of release 1.0's review: the ECO's order dependence is
   found and fixed up to the patch's global route (`make eco-repeat` runs
   the whole test), the hand-off IR step reads each revision's sign-off
@@ -155,30 +155,30 @@ routed the same patch a little differently and gave setup +11.5 ps and hold
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
 
-Release 1.1, base revision: figures of the release run's second part
-(`runs/release_1_1.rst`: layout from a clean clone of 5f89f27, `make signoff
-SIGNOFF_RUN_ARGS=--record` at 7325268, SIGNOFF PASS), beside release 1.0's
-base (commit 05a5571, table above). The ECO revision of release 1.1 has not
-been routed yet.
+Release 1.1, base revision with the port mends: figures of the layout
+built from a clean clone of b6b1ec0 and its sign-off run (`runs/release_1_1.rst`,
+fourth part), which failed `drc` on one marker, so these figures are not
+signed off. Beside them, release 1.0's base (commit 05a5571, table above).
+The ECO revision of release 1.1 has not been built on this base.
 
 | target | limit | release 1.1, base revision | release 1.0, base revision | run |
 |---|---|---|---|---|
-| power at TT with the workload | at most 115 mW | 110.87 mW (macros 75.30, clock network 15.76, registers 8.57, logic 11.24) | 167.6 mW | sign-off `power`, `goals` |
-| hold buffers | at most 2,000 | 1,415 | 2,817 | final netlist (`HB` cells) |
-| core clock at SS, setup | WNS >= 0 | +20.7 ps | +22.5 ps | sign-off `slack` |
-| hold, both modes | 8 ps uncertainty | +10.0 ps at FF (+18.1 at TT, +23.6 at SS) | +7.9 ps worst | sign-off `slack` |
-| macro gate enables | setup at SS | +132.8 ps worst (lane 6 side macro) | | sign-off's STA script with one added report |
-| clock insertion delay | at most 350 ps at every corner | 333.6 / 272.7 / 241.3 ps at SS / TT / FF | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
-| port register skew | within 5% of the period of the mean | 45.8 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 6.1% of 60,528 final cells (9.6% of 54,633 synthesized) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
-| static IR drop | at most 3% per rail | 1.28% VDD, 1.41% VSS | 1.78% | sign-off `ir` |
-| DRC, LVS, routing | none | none; LVS equal; no marker | the same | sign-off |
+| power at TT with the workload | at most 115 mW | 111.22 mW | 167.6 mW | sign-off `power`, `goals` |
+| hold buffers | at most 2,000 | 1,604 | 2,817 | final netlist (`HB` cells) |
+| core clock at SS, setup | WNS >= 0 | +24.8 ps | +22.5 ps | sign-off `slack` |
+| hold, both modes | 8 ps uncertainty | +10.2 ps at FF (+18.5 at TT, +27.0 at SS) | +7.9 ps worst | sign-off `slack` |
+| macro gate enables | setup at SS | not read on this layout (before the mends: +132.8 ps) | | sign-off's STA script with one added report |
+| clock insertion delay | at most 350 ps at every corner | 341.2 / 279.9 / 248.9 ps at SS / TT / FF | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
+| port register skew | within 5% of the period of the mean | 41.1 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.2% of 61,003 final cells (9.8% of 54,949 synthesized) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
+| static IR drop | at most 3% per rail | 1.54% VDD, 1.38% VSS | 1.78% | sign-off `ir` |
+| DRC, LVS, routing | none | DRC: one V1.S.2 marker (fails); LVS equal; no routing marker | the same | sign-off |
 | slew | at most 320 ps | no pin over | no pin over | sign-off `electrical` |
-| scan | 16 chains shift | all 16 shift, 13,430 flops | all 16 | `make scan-shift` |
+| scan | 16 chains shift | all 16 shift, 13,427 flops | all 16 | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
 | throughput, latency | 546 Gb/s, at most 7 cycles | 546.1 Gb/s, 6 cycles | the same | sign-off `bench` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100% lines, 99.6% branches; 29 of 30, 20 of 20 in control | 100%, 99.6%; 30 of 30 | sign-off `coverage`, `mutants` |
-| macro clock pins | pulse only with `ce` | all 20, on the workload | | `make gate-activity` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100% lines, 99.6% branches; 29 of 30, 20 of 20 in control (bench 12 of 12 runs) | 100%, 99.6%; 30 of 30 | sign-off `coverage`, `mutants` |
+| macro clock pins | pulse only with `ce` | all 20, on the workload (RTL) | | `make gate-activity` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
 are estimates. The block is flat, so no timing across levels needs joining,
@@ -252,7 +252,8 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 
 ## Release
 
-Release 1.1 is not made yet. Release 1.0 stays buildable from its commit:
+Release 1.1 is not made yet. Release 1.0 has the three port defects that
+release 1.1 mends. It stays buildable from its commit:
 `git checkout 05a5571` in a clean clone, then `make release` (its layout,
 sign-off of both revisions and hand-off views, with `build/` empty or kept
 from an earlier run of the same commit).
