@@ -105,16 +105,43 @@ odb::dbDatabase_destroy $snapshot
 
 # Nets named in LPC_ECO_REROUTE_NETS (a file of net names, '#' starts a
 # comment) are routed again although the repair did not touch them: nets at
-# a sign-off DRC marker of a rule that the router does not model.
+# a sign-off DRC marker of a rule that the router does not model. A name may
+# be followed by 'keepout LAYER X0 Y0 X1 Y1' (um): an obstruction on that
+# layer over the box while the router runs, so that it cannot put the
+# marker's shape back where it was. The obstructions are removed before the
+# database is saved.
+set keepouts {}
+set obstructions_before [$block getObstructions]
 if {[info exists ::env(LPC_ECO_REROUTE_NETS)] && $::env(LPC_ECO_REROUTE_NETS) ne ""} {
   set names_file [open $::env(LPC_ECO_REROUTE_NETS)]
   foreach line [split [read $names_file] "\n"] {
-    set name [string trim [lindex [split $line "#"] 0]]
-    if {$name eq ""} {
+    set words [string trim [lindex [split $line "#"] 0]]
+    if {$words eq ""} {
       continue
     }
+    set name [lindex $words 0]
     if {[$block findNet $name] eq "NULL"} {
       error "eco route: net $name of $::env(LPC_ECO_REROUTE_NETS) is not in the block"
+    }
+    if {[llength $words] > 1} {
+      if {[llength $words] != 7 || [lindex $words 1] ne "keepout"} {
+        error "eco route: line '$words' of $::env(LPC_ECO_REROUTE_NETS) is neither a net nor a net with 'keepout LAYER X0 Y0 X1 Y1'"
+      }
+      lassign [lrange $words 2 end] layer_name x0 y0 x1 y1
+      set layer [[ord::get_db_tech] findLayer $layer_name]
+      if {$layer eq "NULL"} {
+        error "eco route: layer $layer_name of $::env(LPC_ECO_REROUTE_NETS) is not in the technology"
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        if {![string is double -strict $value]} {
+          error "eco route: '$value' in line '$words' of $::env(LPC_ECO_REROUTE_NETS) is not a number"
+        }
+        lappend box [expr {round($value * $dbu)}]
+      }
+      lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
+      puts "eco route: $name routed again with $layer_name kept out of $x0 $y0 $x1 $y1 um"
     }
     dict set touched $name 1
     puts "eco route: $name routed again as $::env(LPC_ECO_REROUTE_NETS) asks"
@@ -196,6 +223,12 @@ for {set attempt 1} {1} {incr attempt} {
 }
 if {![design_is_routed]} {
   error "eco route: unrouted nets are left"
+}
+foreach obstruction $keepouts {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength [[ord::get_db_block] getObstructions]] != [llength $obstructions_before]} {
+  error "eco route: the block has [llength [[ord::get_db_block] getObstructions]] obstructions after the route, [llength $obstructions_before] before it"
 }
 
 # fill and supplies
