@@ -654,7 +654,21 @@ database with an extraction of its own, so it times the nets that the first
 round routed from their wires, where the first round could only estimate
 them. It also routes again the nets that ``flow/eco_reroute_nets.txt``
 lists (``LPC_ECO_REROUTE_NETS``): nets at a sign-off DRC marker of a rule
-that the router does not model. In the clean-checkout run at 0252c7b
+that the router does not model. A line of that list may also read ``NET
+keepout LAYER X0 Y0 X1 Y1`` (um): while the round routes the net, an
+obstruction on that layer keeps the router's shapes out of the box, and it
+is removed again before the database is saved (the round fails if the
+number of obstructions differs from the one before). Routing a net again
+alone is not always enough: the V1.S.2 marker of the mended 1.1 base lay
+between the router's M1-M2 via on the ``CLK`` pin of an ``ICGx8DC`` clock
+gate and a V1 inside that cell's layout that its LEF does not show, and
+the net routed again took the same via. With two V1 boxes kept out (the
+via's place, and the cell's V1 widened by 5 nm) the router reached the pin
+on M2 from above, and sign-off's DRC passed (``runs/release_1_1.rst``,
+fifth part). Release 1.0's marker had the same geometry at another clock
+gate of the same cell, so this access is systematic for ``ICGx8DC``.
+
+In the clean-checkout run at 0252c7b
 (``runs/clean_signoff_2.rst``) the first round's slew buffer on a flop's
 output left a scan input on a short stub at the driver; the first round's
 estimate gave +10.2 ps for the worst hold path, and the extraction and

@@ -587,3 +587,145 @@ latest register is ``g_lane[4].u_trace.g_slot[2].first_q[11]``.
 Not run in this part: the hand-off views of the new base, the ECO revision
 on it (so the patch stage's full reroute, ``LPC_ECO_FULL_REROUTE``, has not
 run), ``--release``, and the layout picture.
+
+Release 1.1 run, fifth part: base revision signed off
+=====================================================
+
+The fourth part's layout failed ``drc`` on one V1.S.2 marker at the M1-M2
+via of the clock leaf net ``clknet_leaf_5_lpc_tap_14_net``. This part
+routes that net again in the second routed-database ECO round and signs
+the base revision off. It ran in a new clean clone whose ``build/`` is the
+fourth part's folder.
+
+Stage keys
+----------
+
+bb1d719 leaves the bench's run list out of the stage keys, so the keys
+that the fourth part wrote at b6b1ec0 no longer matched, and every stage
+would have run again from synthesis (3 h 30 min). ``git diff b6b1ec0``
+showed that the files read by the base stages had not changed since: the
+commits after it change the bench's run list in ``eco/design.json``, the
+reroute list and files that only the ECO revision's stages read. The keys
+of the stages synthesis to the first ECO round were therefore written
+again with the current formula, and the stages after them ran. The first
+ECO round ran again as well once ``flow/eco_route.tcl`` changed (below), and
+its database came out byte for byte the one of the fourth part (MD5
+``ad9eb4c9d0e8b947a5b324d38312b500`` of ``5_route_eco1.odb`` in both), so the
+layout of this part is the fourth part's layout up to its second round.
+
+Second round with the net routed again alone (at b399b71)
+---------------------------------------------------------
+
+The second round routed two nets again, the two clock leaf nets of the
+reroute list, and its repair found nothing to do (setup +24.83 ps, hold
++10.18 ps). ``signoff run signoff/lpc.toml -j 8 --record`` gave SIGNOFF
+FAIL with ``drc`` failing on the same marker at the same place (x 34.074
+to 34.084 um, y 87.099 to 87.123 um): the router took the same via.
+
+Cause, read from the final DEF and GDS: the router's ``VIA12`` lands on the
+``CLK`` pin of ``u_qualifier.g_entry[16].u_gate.u_icg`` (``ICGx8DC_ASAP7_75t_SL``)
+at x 34.056 to 34.074 um, y 87.120 to 87.138 um. The cell's own layout has
+a V1 at x 34.084 to 34.102 um, y 87.084 to 87.102 um, which its LEF does
+not show, so the router cannot keep away from it. The two cuts are 10 nm
+apart in x and 18 nm in y, 20.6 nm corner to corner, where V1.S.2 asks for
+23 nm. Release 1.0's marker (``clknet_leaf_3_lpc_tap_13_net``) has the same
+geometry relative to its clock gate, so the marker comes from how the router
+reaches the ``CLK`` pin of this cell.
+
+Mend (commit 2908ec2)
+---------------------
+
+A line of ``flow/eco_reroute_nets.txt`` may now read ``NET keepout LAYER X0
+Y0 X1 Y1`` (um). ``flow/eco_route.tcl`` puts an obstruction on that layer
+over the box while it routes the net, and removes it before the database is
+saved; the round fails if the count of obstructions then differs from the
+one before. The clock leaf net has two such boxes on V1: the via's own
+place, and the cell's V1 widened by 5 nm on each side, so that the router's
+18 nm V1 spacing to the box makes 23 nm to the cut. The ECO's sessions
+also take the layout's thread count (8, commit b399b71).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage (at 2908ec2)
+     - time (min)
+     - result
+   * - routed-database ECO, first round
+     - 16
+     - byte for byte the fourth part's database
+   * - second round
+     - 34
+     - the two clock leaf nets routed again, the second with the two V1
+       boxes kept out; the router left no violation (41 at its first
+       iteration); repair found nothing
+   * - final report and GDS
+     - 7
+     -
+
+In the final DEF the net now reaches the clock gate's pin on M2 through a
+``VIA23`` at (34.065, 87.093) um, and has no V1 beside the cell's own.
+
+Sign-off
+--------
+
+``signoff run signoff/lpc.toml -j 8 --record`` at 2908ec2 (28 minutes):
+SIGNOFF PASS, 28 checks passed; frozen, antenna, rebuilt, levels, faults
+and record had nothing to judge (record wrote 14 figures to
+``runs/signoff.csv``, the same values as the fourth part's). ``drc`` ran
+the deck on 141 of the die's 703 windows, as in every run. Every figure of
+the fourth part's table stands: setup +24.8 ps at SS, hold +10.2 ps at FF,
+111.22 mW at TT with the workload, IR 1.54% / 1.38%, port register skew
+41.1 ps (bar 46.9 ps), wire length 1.047 m, 61,414 timed endpoints.
+
+The own checks of ``make signoff`` ran on this layout and pass, and their
+bad cases fail: floorplan, reroute, SLVT 9.8% of 54,949 synthesized cells
+and 6.2% of 61,003 final cells, insertion 341.2 / 279.9 / 248.9 ps at SS /
+TT / FF (limit 350), scan shift through 16 chains, and the four-state check
+on the final netlist. The worst paths and the insertion report are in
+``runs/signoff_excerpts.txt``, and ``runs/final_placement.png`` and
+``runs/final_clocks.png`` are this layout's pictures.
+
+Hand-off of the base revision
+-----------------------------
+
+``make handoff REV=base`` at 2908ec2 (15 minutes, beside the ECO's route
+round): every view written and checked (61,003 cells, 64,000 nets in each
+SPEF, 886 pins), and the ten bad cases failed as expected. Each corner's
+timing model and report came from a session of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - power (mW)
+     - ``VDD``
+     - ``VSS``
+   * - hand-off, workload
+     - 111
+     - 1.48%
+     - 1.33%
+   * - hand-off, input activity of 0.1
+     - 185
+     - 2.65%
+     - 2.33%
+   * - sign-off ``ir``
+     - 111.22
+     - 1.54%
+     - 1.38%
+
+Timing reports: func setup at SS +24.8 ps, func and shift hold at FF
++10.2 ps, shift setup at SS +5,404.3 ps.
+
+Clock gate enables
+------------------
+
+Sign-off's slack check judges every endpoint but names only the worst
+path, so ``scripts/gate_enables.tcl`` read the worst setup path to each
+clock gate's ``ENA`` pin on this sign-off run's database, SS extraction and
+func constraints (a session with the same inputs and units read
+sign-off's +24.8 ps at ``u_regfile.table_rdata[7]``). All 1,307 enables are timed. The least slack
+is a macro gate, lane 3's side macro, at +100.2 ps from the core reset copy
+(``u_readback.rst_q``, into which synthesis merged the units' copies),
+which the mend put into the macro enables; then the clock gates of channel
+3's tracker queue from +106.4 ps, and lane 7's side macro at +171.0 ps. Before the mends the least macro
+gate enable read +132.8 ps.

@@ -12,10 +12,11 @@ recent commands in its own macro. An APB slave on its own clock configures
 the block and reads the traces back. The block is closed flat in ASAP7 at
 1066.7 MHz.
 
-![final placement of the signed-off layout](runs/final_placement.png)
+![final placement of the release 1.1 base layout](runs/final_placement.png)
 
-Release 1.0 (commit 05a5571) is the signed-off release; the figures and
-the picture above are its own. Release 1.1 is in work on `main`: it gates
+Release 1.0 (commit 05a5571) is the last release made; the first table
+below holds its figures. The picture above is the signed-off base layout of
+release 1.1, which is in work on `main`: it gates
 the clock of every macro by its enable, to bring the power at TT with the
 workload to at most 115 mW, recovers hold buffers (at most 2,000), and
 mends three defects at the ports. What stands for it:
@@ -38,18 +39,16 @@ mends three defects at the ports. What stands for it:
   the trunk with a 75 ps lead; scan chains run from the latest clock leaf
   to the earliest; the global-route hold margin is set by class of path from
   what routing took in release 1.0 (`runs/hold_recovery.rst`).
-* Base revision with the port mends: a clean clone of b6b1ec0 built the layout
-  from synthesis on 8 threads (3 h 30 min), and `signoff run
-  signoff/lpc.toml --record` on it (pulled to bb1d719, whose base stages
-  read the same files) gave SIGNOFF FAIL: 27 checks passed, and `drc`
-  failed on one V1.S.2 marker at the M1-M2 via of a clock leaf net, as in
-  release 1.0's first sign-off (`runs/release_1_1.rst`, fourth part). That
-  net is now in `flow/eco_reroute_nets.txt`, which the second
-  routed-database ECO round routes again; that layout has not been built,
-  so the base revision is not signed off. Its other figures: setup +24.8
-  ps at SS, hold +10.2 ps at FF, 111.22 mW at TT with the workload, IR
-  1.54% / 1.38%, port register skew 41.1 ps (bar 46.9 ps), 1,604 hold
-  buffers, insertion 341.2 ps at SS. The own checks pass on it. The
+* Base revision with the port mends: signed off. A clean clone built the
+  layout from synthesis on 8 threads (3 h 30 min), and its second
+  routed-database ECO round, at 2908ec2, routed again the clock leaf net at
+  the one DRC marker of the first sign-off, with the router kept out of two
+  V1 boxes beside the pin of its `ICGx8DC` clock gate
+  (`flow/eco_reroute_nets.txt`, `doc/flow.rst`). `signoff run
+  signoff/lpc.toml -j 8 --record` on that layout gave SIGNOFF PASS (28
+  checks passed; frozen, antenna, rebuilt, levels, faults and record had
+  nothing to judge), the own checks pass, and `make handoff REV=base`
+  built every view (`runs/release_1_1.rst`, fourth and fifth parts). The
   earlier 1.1 base that was signed off (at 7325268) has the port defects
   and is superseded.
 * ECO revision: not yet rebuilt on the mended base. On the earlier 1.1
@@ -155,11 +154,10 @@ routed the same patch a little differently and gave setup +11.5 ps and hold
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
 
-Release 1.1, base revision with the port mends: figures of the layout
-built from a clean clone of b6b1ec0 and its sign-off run (`runs/release_1_1.rst`,
-fourth part), which failed `drc` on one marker, so these figures are not
-signed off. Beside them, release 1.0's base (commit 05a5571, table above).
-The ECO revision of release 1.1 has not been built on this base.
+Release 1.1, base revision with the port mends: figures of the signed-off
+layout (built from a clean clone, second ECO round at 2908ec2) and its
+sign-off run (`runs/release_1_1.rst`, fourth and fifth parts). Beside them,
+release 1.0's base (commit 05a5571, table above).
 
 | target | limit | release 1.1, base revision | release 1.0, base revision | run |
 |---|---|---|---|---|
@@ -167,12 +165,12 @@ The ECO revision of release 1.1 has not been built on this base.
 | hold buffers | at most 2,000 | 1,604 | 2,817 | final netlist (`HB` cells) |
 | core clock at SS, setup | WNS >= 0 | +24.8 ps | +22.5 ps | sign-off `slack` |
 | hold, both modes | 8 ps uncertainty | +10.2 ps at FF (+18.5 at TT, +27.0 at SS) | +7.9 ps worst | sign-off `slack` |
-| macro gate enables | setup at SS | not read on this layout (before the mends: +132.8 ps) | | sign-off's STA script with one added report |
+| macro gate enables | setup at SS | +100.2 ps (lane 3's side macro, from the core reset copy), the least of all 1,307 gate enables (before the mends: +132.8 ps) | | `scripts/gate_enables.tcl` on the sign-off run |
 | clock insertion delay | at most 350 ps at every corner | 341.2 / 279.9 / 248.9 ps at SS / TT / FF | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
 | port register skew | within 5% of the period of the mean | 41.1 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 6.2% of 61,003 final cells (9.8% of 54,949 synthesized) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
 | static IR drop | at most 3% per rail | 1.54% VDD, 1.38% VSS | 1.78% | sign-off `ir` |
-| DRC, LVS, routing | none | DRC: one V1.S.2 marker (fails); LVS equal; no routing marker | the same | sign-off |
+| DRC, LVS, routing | none | none; LVS equal; no routing marker | the same | sign-off |
 | slew | at most 320 ps | no pin over | no pin over | sign-off `electrical` |
 | scan | 16 chains shift | all 16 shift, 13,427 flops | all 16 | `make scan-shift` |
 | control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
