@@ -178,7 +178,7 @@ plan. E3 is open.
      - Sign-off's ``equiv`` left one register of an untouched lane (``g_lane[5].u_checker.syndrome[2]``) undecided on the patched layout, where the layout keeps the base synthesis's structure and the new synthesis rebuilt it. With ``patience = 4`` the same register stayed undecided: the limit that stops it is not a time-out.
      - moderate
      - ``make check-points`` proves each register that ``equiv`` lists as undecided (its ``points.txt``) by a BDD of the two cones, cut at the registers, ports and macro outputs that both netlists name (``scripts/check_points.py``). A parity tree's BDD grows linearly with its inputs however the two syntheses grouped them. On the second layout's ECO it proved the register equal (40 leaves). ``make check-points-cases`` gives it a netlist whose register reads another register's input, and a list with an output point, and both must fail.
-     - Open. On the ECO of the signed-off base, sign-off's ``equiv`` left the same register undecided, and ``make check-points`` proved it equal. The release run's ECO (``runs/release_1_0.rst``) gave the same: one register undecided with signoff 1.6d, and ``make check-points`` proved it equal and failed on its two bad cases. The item stays in ``signoff/pending`` (``lpc_eco:equiv``) with a reason that starts with 'tool:', and ``make check-points`` stands in.
+     - Closed in release 1.1. On release 1.0's ECO, sign-off's ``equiv`` left the register undecided on every run, with signoff 1.6d in the release run, and ``make check-points`` proved it equal and failed on its two bad cases (``runs/release_1_0.rst``). On the ECO of the mended release 1.1 base, ``equiv`` proved all 13,462 registers, so ``make check-points`` had nothing to prove, and the 'tool:' row ``lpc_eco:equiv`` is removed from ``signoff/pending`` (``runs/release_1_1.rst``, fifth part). ``make check-points`` still runs on any register that ``equiv`` leaves undecided.
    * - E4
      - Copied into the signed-off base without a timing repair, each new cell at the mean of its neighbours, the patch missed setup by 599.6 ps at SS on 523 endpoints and put 93 pins over the slew limit. Lane 7's stop logic zig-zagged between the trace writer at the east edge and its flop in the west, and the register file's copied read mux and decode took 330 of the endpoints.
      - serious
@@ -212,17 +212,17 @@ the release run of release 1.1.
      - Budgeted as the period less the macro pin's lead and the gate's setup, the enable of a macro's clock gate is given too much. The gate's clock pin leads the registers that launch the enable by about 80 ps (one tree level and the gate), and the 28 ps setup uncertainty and about 4 ps of OCV on the clock levels that the two paths do not share come off as well, which leaves about 825 ps less the gate's setup.
      - moderate
      - The enable budget is restated in the implementation plan, section Clock.
-     - Sign-off's setup at SS on the gate enables in the release 1.1 run. The run record names the worst enable path. At global route of the release 1.1 trial the worst enable kept +141.5 ps at SS (``g_lane[6].u_trace.u_side_ram``), with gates on the trunk leading by up to about 150 ps (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read setup +20.8 ps at SS over all paths, the gate enables included (``runs/release_1_1.rst``); its report names the worst path only, which is no enable. On the signed-off base of the release run's second part the worst macro gate enable at SS is +132.8 ps (``g_lane[6].u_trace.log_q`` to ``g_lane[6].u_trace.u_side_ram.u_gate.u_icg/ENA``), read with sign-off's own STA script of that run and one added report (``runs/release_1_1.rst``).
+     - Sign-off's setup at SS on the gate enables, read for each enable by ``scripts/gate_enables.tcl`` on the sign-off run of the signed-off base: all 1,307 enables are timed, and the least is +100.2 ps at lane 3's side macro gate, launched by the core reset copy (``runs/release_1_1.rst``, fifth part).
    * - P2
      - The release 1.0 breakdown (132.0 + 13.0 + 8.6 + 12.0 = 165.6 mW) comes from the first clean-checkout layout, while the signed-off layout read 167.6 mW, so an estimate built from the parts loses 2.0 mW.
      - moderate
      - The estimate carries the 2.0 mW and comes to about 111 mW against the 115 mW goal.
-     - Sign-off's power at TT with the workload on the release 1.1 layout, and the plan's power table from that run. ``signoff run --only power`` on the trial's routed database, before its routed-database ECO, read 110.9 mW (``runs/hold_recovery.rst``); the whole sign-off of the release run's first base layout read 110.87 mW (``runs/release_1_1.rst``), which fails on slew, and the signed-off layout of its second part 110.87 mW: macros 75.30, clock network 15.76, registers 8.57, logic 11.24 mW.
+     - Sign-off's power at TT with the workload: 111.22 mW on the signed-off base and 111.44 mW on the ECO revision (``runs/release_1_1.rst``, fifth part), and the plan's power table from the base's run.
    * - P3
      - With a gate between the tree and the macro clock pin, the common point of a macro input's hold path moves up one tree level, which loses about 4 ps of common-path credit at FF. The release 1.0 cover of these paths (R9) was a lead of about 40 ps against the 50 ps hold time and 8 ps of uncertainty.
      - moderate
      - R9 is judged as hold slack at FF with OCV once the tree is built, and the gate's size or its tap is chosen to keep it.
-     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``). Sign-off of the release run's first base layout read hold +10.0 ps at FF in both modes (``runs/release_1_1.rst``). The rebuilt layout of its second part, signed off (SIGNOFF PASS), read hold +10.0 ps at FF in both modes.
+     - Hold at FF in sign-off, and the count of hold buffers on macro inputs after the tree and at global route in the run record. Hung on the tap nets, the gates cost 316 buffers on macro inputs after the tree (release 1.0: 143). Hung on the trunk with a lead of 75 ps, they cost 40 after the tree and 152 at global route by the repair's own classes, and no macro input was under 0 ps after routing in the trial (``runs/hold_recovery.rst``). Sign-off of the signed-off base reads hold +10.2 ps at FF in both modes, and of the ECO revision +7.9 ps (``runs/release_1_1.rst``, fifth part).
    * - P4
      - A mutant that holds a macro gate's enable or test enable high changes only power. The macro still takes its own enable, so the locked testbench sees no difference and cannot kill it.
      - moderate
@@ -232,7 +232,7 @@ the release run of release 1.1.
      - The ECO layout does not repeat. Three runs of the ECO stages from the same base gave 705,656, 705,712 and 705,622 global-route guides and 4,912, 4,894 and 4,286 violations in the router's first iteration, and two of them gave 356 and 357 cells, 28 and 41 flavor swaps and setup of +10.6 and +11.9 ps. The runs part at the global route of the patch, while the base's routed database and its timing rounds repeat exactly, so the release run could not rebuild the signed-off ECO revision (``runs/release_1_0.rst``).
      - moderate
      - The ECO stages must give the same layout from the same base database.
-     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps (``make eco-repeat``). The cause was found: emptied nets were destroyed in the order of their Tcl handles, and the freed IDs went to the repair's new nets, which set the routers' order. Three runs of the fixed patch up to its global route from the release 1.0 base gave the same edits, database and guides. Two runs of the patch stage from the signed-off release 1.1 base, with the same ECO scripts, gave the same patch and repair (346 and 23 cells), 709,927 guides and 4,953 and 471 violations after the router's first two iterations, where the first run was stopped (``runs/release_1_1.rst``). The whole test has not run.
+     - Two runs of the ECO stages from the same base database that give the same DEF and GDS apart from time stamps (``make eco-repeat``). The cause was found: emptied nets were destroyed in the order of their Tcl handles, and the freed IDs went to the repair's new nets, which set the routers' order. Three runs of the fixed patch up to its global route from the release 1.0 base gave the same edits, database and guides. Two runs of the patch stage from the signed-off release 1.1 base, with the same ECO scripts, gave the same patch and repair (346 and 23 cells), 709,927 guides and 4,953 and 471 violations after the router's first two iterations, where the first run was stopped (``runs/release_1_1.rst``). On the mended base the ECO stages ran once, to a signed-off layout. The whole test has not run.
    * - V2
      - The hand-off IR reports are not made at the specification's condition. They charge every macro with the 72 mW of stated write power and every input with an activity of 0.1, 236 mW in all on the base, and read 2.98% on ``VDD`` for the base and 3.05% for the ECO revision, the latter over the 3% limit. Sign-off judges the same base layout with the workload at 167.6 mW and 1.78%.
      - moderate
@@ -247,4 +247,4 @@ the release run of release 1.1.
      - ``make check-vt`` reads the synthesized netlist alone, while the SLVT bar counts the cells as built. The clock tree, the repairs and the ECO's flavor swaps change the share after synthesis.
      - minor
      - ``make check-vt`` is also run on each revision's final netlist.
-     - ``make check-vt-final`` on the final netlist of the base and the ECO revision in the release 1.1 run, which ``make signoff`` now runs. On the release run's first base layout it passed at 6.1% of 60,527 cells, beside 9.6% of the 54,633 synthesized cells (``runs/release_1_1.rst``); the rebuilt and signed-off layout of its second part read 6.1% of 60,528 final cells and 9.6% of 54,633 synthesized cells; the ECO revision's has not been made.
+     - ``make check-vt-final`` on the final netlist of each revision, which ``make signoff`` runs: 6.2% of the base's 61,003 final cells (9.8% of 54,949 synthesized) and 6.2% of the ECO revision's 61,194 (10.0% of the patched synthesis's 54,618) (``runs/release_1_1.rst``, fifth part).

@@ -545,32 +545,32 @@ clock buffers and the logic is unchanged. That breakdown (165.6 mW) comes
 from the first clean-checkout layout, while the signed-off layout read
 167.6 mW (``runs/clean_signoff_2.rst``), so the estimate carries the
 difference (design review, finding P2). This leaves about 4 mW of the goal.
-Sign-off of the release 1.1 base layout (SIGNOFF PASS, the release run's
-second part, ``runs/release_1_1.rst``) read 110.87 mW at TT with the
-workload; the parts are sign-off's own figures of that run:
+Sign-off of the release 1.1 base layout (SIGNOFF PASS, ``runs/release_1_1.rst``,
+fifth part) read 111.22 mW at TT with the workload. The parts below are
+sign-off's per-instance power of that run, summed by cell: the macros, the
+clock network (clock gates and the clock tree's buffers), the registers and
+the other cells.
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - power (mW)
-   * - macros (72.0 stated, 3.3 Liberty)
+   * - macros (72.0 stated, 3.30 Liberty)
      - 75.30
    * - clock network
-     - 15.76
+     - 15.90
    * - registers
-     - 8.57
+     - 8.62
    * - combinational logic
-     - 11.24
+     - 11.41
    * - block
-     - 110.87
+     - 111.22
 
 Leakage (2.83 mW) is counted within the parts. The clock network draws
-2.8 mW more than in the release 1.0 breakdown (not broken down
-further), and the macros 56.7 mW less, since their clock pins now toggle
-only in cycles with ``ce``. The same figures came from the routed database of the first
-release 1.1 layout before its routed-database ECO (110.9 mW,
-``runs/hold_recovery.rst``).
+about 3 mW more than in the release 1.0 breakdown, and the macros 56.7 mW
+less, since their clock pins now toggle only in cycles with ``ce``. The ECO
+revision reads 111.44 mW.
 
 Release 1.0 figures
 ~~~~~~~~~~~~~~~~~~~

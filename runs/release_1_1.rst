@@ -729,3 +729,99 @@ is a macro gate, lane 3's side macro, at +100.2 ps from the core reset copy
 which the mend put into the macro enables; then the clock gates of channel
 3's tracker queue from +106.4 ps, and lane 7's side macro at +171.0 ps. Before the mends the least macro
 gate enable read +132.8 ps.
+
+ECO revision on the mended base
+-------------------------------
+
+``make signoff-eco JOBS=8 SIGNOFF_ECO_ARGS=--record`` in the same clone at
+2908ec2, on the signed-off base's routed database. The patched RTL
+(``eco/follow_burst.patch`` on the mended RTL, applied without offset) was
+synthesized again, since its key follows the base's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - patch
+     - 72
+     - 194 changed points and 8 new registers; 376 cuts and 202 points
+       proved; 16 nets rewired, 29 points copied whole; 288 cells added,
+       127 removed, 75 pins moved. Repair added 20 cells (3 of them hold
+       buffers). 308 new cells legalized, each with 2 free sites on either
+       side (largest move 18.4 um). Then every signal net but the clock
+       nets lost its wires (61,527 nets), and the router routed the block
+       anew around the clock nets' wires: 27,141 violations after its first
+       iteration, none after the eighth, no DRT-1231. Every one of 16,110
+       points proved equal after the patch.
+   * - route round
+     - 33
+     - from the patch's extraction: setup -8.0 ps, hold +8.0 ps; repair
+       added 10 cells; 118 nets routed again, no violation left
+   * - flavor-swap round
+     - 2
+     - setup +25.3 ps, hold +7.9 ps from its extraction; no cell swapped
+   * - fill, final report, GDS
+     - 6
+     -
+
+``make eco-count``: 318 cells added (8 registers), 127 removed, none moved
+or resized (limit 400; on the earlier 1.1 base the patch alone made 346);
+the clock network is unchanged but for the 8 new sinks.
+
+``signoff run signoff/lpc_eco.toml -j 8 --record`` (20 minutes): SIGNOFF
+PASS, 29 checks passed; antenna, rebuilt, levels, faults and record had
+nothing to judge (record wrote 15 figures to ``runs/signoff.csv``).
+``equiv`` proved all 13,462 registers' next states, all 35 outputs and all
+2,524 macro inputs equal to the patched synthesis. On every earlier run of
+the ECO, on release 1.0 and on the 1.1 base before the mends, one register
+of an unchanged lane (``g_lane[5].u_checker.syndrome[2]``) stayed undecided,
+and ``signoff/pending`` held a 'tool:' row for it; sign-off now notes that
+nothing fails under that row, so the row is removed. This run's patch
+differs from the earlier ones (its base was synthesized from the mended
+RTL), so the run does not show whether the tool or the netlist changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ECO revision
+     - base revision (this part)
+   * - setup at SS (func)
+     - +25.3 ps, ``g_lane[6].u_trace.write_slot[1]`` to
+       ``g_lane[6].u_trace.follow``
+     - +24.8 ps
+   * - hold (func and shift)
+     - +28.4 / +18.3 / +7.9 ps at SS / TT / FF
+     - +27.0 / +18.5 / +10.2 ps
+   * - power at TT with the workload
+     - 111.44 mW (at most 115)
+     - 111.22 mW
+   * - static IR drop
+     - 1.54% on VDD, 1.38% on VSS
+     - 1.54% / 1.38%
+   * - port register skew at SS (core_clk)
+     - 40.4 ps (bar 46.9 ps)
+     - 41.1 ps
+   * - slew, capacitance
+     - no pin over (worst 301 ps at SS)
+     - no pin over
+   * - wire length
+     - 1.055 m
+     - 1.047 m
+   * - bench, coverage, mutants
+     - 12 of 12 runs, 546.1 Gb/s; 100% lines, 99.6% branches; 29 of 30
+       caught, 18 of 20 in control (the three survivors of the draw, which
+       ``make eco-mutant-proofs`` proves)
+     - 29 of 30, 20 of 20 in control
+   * - DRC, LVS, routing, frozen
+     - pass
+     - pass
+
+The ECO's own checks pass, and their bad cases fail: the swap round's wire
+check on a spoiled net (``make eco-timing-case``), insertion 341.9 / 280.4 /
+249.7 ps at SS / TT / FF (limit 350), scan shift through all 16 chains, the
+four-state check on the final netlist, and SLVT 10.0% of the patched
+synthesis's 54,618 cells and 6.2% of the 61,194 final cells. ``make
+check-points`` did not run, since ``equiv`` left no register undecided.

@@ -51,14 +51,19 @@ mends three defects at the ports. What stands for it:
   built every view (`runs/release_1_1.rst`, fourth and fifth parts). The
   earlier 1.1 base that was signed off (at 7325268) has the port defects
   and is superseded.
-* ECO revision: not yet rebuilt on the mended base. On the earlier 1.1
-  base (before the port mends) its patch made 346 cells and its repair 23,
-  and the patch stage's router stopped with DRT-1231 on an old pin, also
-  with two free sites kept beside each new cell and the nets beside them
-  routed again (`eco/eco_route_hooks.tcl`, `runs/release_1_1.rst`). The
-  patch stage now strips the wires of every signal net but the clock nets
-  before its incremental global route, so the router routes the block anew
-  (`LPC_ECO_FULL_REROUTE`); that has not run yet.
+* ECO revision: signed off. `make signoff-eco` on the signed-off base's
+  routed database patched 288 cells (8 registers) and repaired with 30
+  more: 318 added, 127 removed, none moved (limit 400). The patch stage
+  strips the wires of every signal net but the clock nets before its
+  incremental global route (`LPC_ECO_FULL_REROUTE`), with two free sites
+  kept beside each new cell (`eco/eco_route_hooks.tcl`), and the router
+  routed the block anew without a violation and without DRT-1231, which had
+  stopped the ECO on the earlier 1.1 base. `signoff run
+  signoff/lpc_eco.toml --record` gave SIGNOFF PASS (29 checks passed);
+  `equiv` proved every register, so the 'tool:' row that release 1.0 left
+  in `signoff/pending` for one undecided register is removed, and the
+  pending list is empty. The ECO's own checks pass (`runs/release_1_1.rst`,
+  fifth part).
 * Release order: a release run compares the figures with
   `runs/signoff.csv`, and signoff refuses `--record` with `--release`. After
   a change of the layout, `make signoff SIGNOFF_RUN_ARGS=--record` records
@@ -104,7 +109,7 @@ signoff/lpc_eco.toml` gave SIGNOFF OPEN: 29 checks passed (slack,
 electrical, LVS, DRC, routing, frozen, clocks, IR, power, rtl, gatesim,
 bench, coverage, mutants and record among them) and one is open:
 
-* `equiv` (a 'tool:' row of `signoff/pending`): one register of an
+* `equiv` (then a 'tool:' row of `signoff/pending`): one register of an
   unchanged lane (`g_lane[5].u_checker.syndrome[2]`, 1 of 13,442) stays
   undecided, as on every run of the ECO, again with signoff 1.6d in the
   release run; `make check-points`, the project's BDD proof, stands in and
@@ -112,7 +117,7 @@ bench, coverage, mutants and record among them) and one is open:
   So the ECO revision is not signed off, and its sign-off ran without the
   release bars.
 
-Still open besides:
+Still open in release 1.0:
 
 * The hold-buffer count (2,817) did not fall against the previous clean run
   (2,721), and hold at global route reaches +15.5 ps against the flow's
@@ -154,29 +159,31 @@ routed the same patch a little differently and gave setup +11.5 ps and hold
 | coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | 100%, 99.6% | `signoff run --only coverage` |
 | mutants | 26 of 30, 14 of 20 in control | 30 of 30 and 20 of 20, no survivor | 29 of 30 and 19 of 20, two proved equivalent | `signoff run --only mutants` |
 
-Release 1.1, base revision with the port mends: figures of the signed-off
-layout (built from a clean clone, second ECO round at 2908ec2) and its
-sign-off run (`runs/release_1_1.rst`, fourth and fifth parts). Beside them,
+Release 1.1 with the port mends: figures of the signed-off base layout
+(built from a clean clone, second ECO round at 2908ec2) and of the ECO
+revision made on it, each from its sign-off run with `--record` and the
+own checks (`runs/release_1_1.rst`, fourth and fifth parts). Beside them,
 release 1.0's base (commit 05a5571, table above).
 
-| target | limit | release 1.1, base revision | release 1.0, base revision | run |
-|---|---|---|---|---|
-| power at TT with the workload | at most 115 mW | 111.22 mW | 167.6 mW | sign-off `power`, `goals` |
-| hold buffers | at most 2,000 | 1,604 | 2,817 | final netlist (`HB` cells) |
-| core clock at SS, setup | WNS >= 0 | +24.8 ps | +22.5 ps | sign-off `slack` |
-| hold, both modes | 8 ps uncertainty | +10.2 ps at FF (+18.5 at TT, +27.0 at SS) | +7.9 ps worst | sign-off `slack` |
-| macro gate enables | setup at SS | +100.2 ps (lane 3's side macro, from the core reset copy), the least of all 1,307 gate enables (before the mends: +132.8 ps) | | `scripts/gate_enables.tcl` on the sign-off run |
-| clock insertion delay | at most 350 ps at every corner | 341.2 / 279.9 / 248.9 ps at SS / TT / FF | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
-| port register skew | within 5% of the period of the mean | 41.1 ps at SS (bar 46.9 ps) | 31.4 ps | sign-off `clocks` |
-| SLVT share | at most 28% of cells | 6.2% of 61,003 final cells (9.8% of 54,949 synthesized) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
-| static IR drop | at most 3% per rail | 1.54% VDD, 1.38% VSS | 1.78% | sign-off `ir` |
-| DRC, LVS, routing | none | none; LVS equal; no routing marker | the same | sign-off |
-| slew | at most 320 ps | no pin over | no pin over | sign-off `electrical` |
-| scan | 16 chains shift | all 16 shift, 13,427 flops | all 16 | `make scan-shift` |
-| control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
-| throughput, latency | 546 Gb/s, at most 7 cycles | 546.1 Gb/s, 6 cycles | the same | sign-off `bench` |
-| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100% lines, 99.6% branches; 29 of 30, 20 of 20 in control (bench 12 of 12 runs) | 100%, 99.6%; 30 of 30 | sign-off `coverage`, `mutants` |
-| macro clock pins | pulse only with `ce` | all 20, on the workload (RTL) | | `make gate-activity` |
+| target | limit | release 1.1, base revision | release 1.1, ECO revision | release 1.0, base revision | run |
+|---|---|---|---|---|---|
+| power at TT with the workload | at most 115 mW | 111.22 mW | 111.44 mW | 167.6 mW | sign-off `power`, `goals` |
+| hold buffers | at most 2,000 | 1,604 | 1,604 | 2,817 | final netlist (`HB` cells) |
+| core clock at SS, setup | WNS >= 0 | +24.8 ps | +25.3 ps | +22.5 ps | sign-off `slack` |
+| hold, both modes | 8 ps uncertainty | +10.2 ps at FF (+18.5 at TT, +27.0 at SS) | +7.9 ps at FF (+18.3 at TT, +28.4 at SS) | +7.9 ps worst | sign-off `slack` |
+| macro gate enables | setup at SS | +100.2 ps (lane 3's side macro, from the core reset copy), the least of all 1,307 gate enables (before the mends: +132.8 ps) | not read | | `scripts/gate_enables.tcl` on the sign-off run |
+| clock insertion delay | at most 350 ps at every corner | 341.2 / 279.9 / 248.9 ps at SS / TT / FF | 341.9 / 280.4 / 249.7 ps | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
+| port register skew | within 5% of the period of the mean | 41.1 ps at SS (bar 46.9 ps) | 40.4 ps at SS | 31.4 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.2% of 61,003 final cells (9.8% of 54,949 synthesized) | 6.2% of 61,194 final cells (10.0% of 54,618 in the patched synthesis) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
+| static IR drop | at most 3% per rail | 1.54% VDD, 1.38% VSS | 1.54% VDD, 1.38% VSS | 1.78% | sign-off `ir` |
+| DRC, LVS, routing | none | none; LVS equal; no routing marker | none; LVS equal; no routing marker | the same | sign-off |
+| slew | at most 320 ps | no pin over | no pin over (worst 301 ps at SS) | no pin over | sign-off `electrical` |
+| scan | 16 chains shift | all 16 shift, 13,427 flops | all 16 shift, 13,435 flops | all 16 | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | none unknown | `make xcheck-final` |
+| throughput, latency | 546 Gb/s, at most 7 cycles | 546.1 Gb/s, 6 cycles | 546.1 Gb/s, 6 cycles | the same | sign-off `bench` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 100% lines, 99.6% branches; 29 of 30, 20 of 20 in control (bench 12 of 12 runs) | 100%, 99.6%; 29 of 30, 18 of 20 in control, the three survivors proved by `make eco-mutant-proofs` | 100%, 99.6%; 30 of 30 | sign-off `coverage`, `mutants` |
+| macro clock pins | pulse only with `ce` | all 20, on the workload (RTL) | the same gate in the patched RTL, not run | | `make gate-activity` |
+| ECO size | at most 400 cells added or moved | | 318 added, 0 moved | | `make eco-count`, sign-off `goals` |
 
 Figures that involve the fakeram macros rest on their typical view alone and
 are estimates. The block is flat, so no timing across levels needs joining,
@@ -273,5 +280,5 @@ left every stage key unchanged; its last part ran `make release` at
   `make check-points` and the ECO's own checks pass, `make handoff
   REV=eco` built every view, with the IR report over 3% as listed above.
 
-The commits after 05a5571 record the run and change no source, script or
-limit.
+The commits after 05a5571 up to the start of release 1.1's work recorded
+that run and changed no source, script or limit.
