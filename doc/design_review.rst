@@ -196,8 +196,8 @@ through the requirements and the plan in the same way, across ordinary
 operation, limits and mode changes, and budgets, which gave P1 to P4. No
 serious fault was found. V1 to V4 come from the review of release 1.0 and
 are to be closed in release 1.1. The last column names the check or run
-that closes each row and what has run so far. Every row stays open until
-the release run of release 1.1.
+that closes each row. The release run of release 1.1 (commit 63bb648)
+closes every row but V1, whose whole test has not run.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +212,7 @@ the release run of release 1.1.
      - Budgeted as the period less the macro pin's lead and the gate's setup, the enable of a macro's clock gate is given too much. The gate's clock pin leads the registers that launch the enable by about 80 ps (one tree level and the gate), and the 28 ps setup uncertainty and about 4 ps of OCV on the clock levels that the two paths do not share come off as well, which leaves about 825 ps less the gate's setup.
      - moderate
      - The enable budget is restated in the implementation plan, section Clock.
-     - Sign-off's setup at SS on the gate enables, read for each enable by ``scripts/gate_enables.tcl`` on the sign-off run of the signed-off base: all 1,307 enables are timed, and the least is +100.2 ps at lane 3's side macro gate, launched by the core reset copy (``runs/release_1_1.rst``, fifth part).
+     - Sign-off's setup at SS on the gate enables, read for each enable by ``scripts/gate_enables.tcl`` on the sign-off run of the signed-off base: all 1,307 enables are timed, and the least is +100.2 ps at lane 3's side macro gate, launched by the core reset copy. On the ECO revision the least is +85.7 ps at lane 7's side macro gate (``runs/release_1_1.rst``, fifth part).
    * - P2
      - The release 1.0 breakdown (132.0 + 13.0 + 8.6 + 12.0 = 165.6 mW) comes from the first clean-checkout layout, while the signed-off layout read 167.6 mW, so an estimate built from the parts loses 2.0 mW.
      - moderate
@@ -237,7 +237,7 @@ the release run of release 1.1.
      - The hand-off IR reports are not made at the specification's condition. They charge every macro with the 72 mW of stated write power and every input with an activity of 0.1, 236 mW in all on the base, and read 2.98% on ``VDD`` for the base and 3.05% for the ECO revision, the latter over the 3% limit. Sign-off judges the same base layout with the workload at 167.6 mW and 1.78%.
      - moderate
      - The hand-off IR reports are made at the specification's condition, the workload at TT with the stated macro write power, as sign-off's analysis is (the interface specification, section Power).
-     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout. The IR step now reads the revision's sign-off activity. On release 1.0's routed base it read 167.5 mW and 1.96% against sign-off's 167.56 mW and 1.78% (the integration guide, section Static IR drop). The release 1.1 base's hand-off, from the signed-off layout, read 110.9 mW and 1.22% on ``VDD`` (1.35% on ``VSS``) against sign-off's 110.87 mW and 1.28% (1.41%) (``runs/release_1_1.rst``); the ECO revision's has not been made.
+     - The hand-off IR reports of both revisions in the release 1.1 run, read against sign-off's power and drop of the same layout. The IR step reads the revision's sign-off activity. In the release run the base's hand-off read 111 mW and 1.48% on ``VDD`` (1.33% on ``VSS``) against sign-off's 111.22 mW and 1.54% (1.38%), and the ECO revision's 111 mW and 1.48% (1.33%) against 111.44 mW and 1.54% (1.38%); at an input activity of 0.1 they read 2.65% and 2.70% on ``VDD``, under the 3% limit (``runs/release_1_1.rst``, fifth part; the integration guide, section Static IR drop).
    * - V3
      - ``make eco-rtl-case`` fails in a clone without ``build/``, because it writes its log there without creating the folder. CI creates ``build/`` first and does not see it.
      - minor

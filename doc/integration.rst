@@ -11,13 +11,14 @@ whole block. The behaviour at the ports is defined in the Starnberg-LPC
 interface specification, and the budgets and the floorplan are derived in
 the Starnberg-LPC implementation plan.
 
-The views of the base revision of release 1.1 were built by ``make
-handoff REV=base`` at commit 7325268 from the signed-off base layout of the
-release run's second part (``runs/release_1_1.rst``), which is called the
-hand-off run below. Every figure of the base revision in this guide comes
-from that run or from that layout's sign-off, unless it names release 1.0.
-Release 1.1 gates the clock of every macro by its enable; the ports, pins,
-outline, feed points and port budgets are release 1.0's.
+The views of both revisions of release 1.1 were built by ``make release``
+at commit 63bb648, which is called the release run below. The base views
+come from the signed-off base layout with the three port mends, and the ECO
+views from the ECO revision made on that layout (``runs/release_1_1.rst``,
+fourth and fifth parts). Every figure in this guide comes from those views,
+from the sign-off of the same layouts or from the project's own checks on
+them. Release 1.1 gates the clock of every macro by its enable. Its ports,
+pins, outline, feed points and port budgets are those of release 1.0.
 
 Hand-off views
 --------------
@@ -55,10 +56,10 @@ OpenROAD session that loads only its own corner.
    * - ``MANIFEST``
      - revision, flow variant, source files, commit and the checksum of each view
 
-The kit has one set of extraction rules, so the three SPEF files differ only
-in their corner name and date. In the hand-off run they were equal to the
-final report's extraction of the same layout apart from the date line. The
-via resistances are those that the database holds from the platform's RC
+The kit has one set of extraction rules, so the three SPEF files of a
+revision differ only in their date line. They are equal to the final
+report's extraction of the same layout apart from that line. The via
+resistances are those that the database holds from the platform's RC
 settings (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7).
 
 Each SDC is written from a session with all three corners loaded, so that
@@ -74,10 +75,9 @@ OpenSTA stops the clock at an ICG whose ``SE`` is held at 1, as
 cell's clock arc. The registers behind the clock gates then have no clock
 arrival and go untimed. The timing sessions therefore read copies of the
 kit's sequential libraries without that condition, written into
-``build/handoff_work/REV/liberty``. In a trial on the second layout, the
-shift mode's hold at FF read -3.0 ps with the kit's libraries, where the
-hand-off run reads -4.8 ps with the copies, the same as the functional mode.
-Flat timing of the block in shift mode with OpenSTA needs the same copies.
+``build/handoff_work/REV/liberty``. With the copies, the hold check at FF
+reads the same worst slack in both modes. Flat timing of the block in
+shift mode with OpenSTA needs the same copies.
 
 Building the views
 ~~~~~~~~~~~~~~~~~~
@@ -121,12 +121,16 @@ reader. Two cases run the IR session on a missing activity file and on one
 that gives half of the pins their activity, and it must stop before the
 grid is analyzed.
 
-The hand-off run took 17 min on 15 cores with no other run beside it.
-Extraction took 128 s for the three corners, the two SDC sessions with three
-corners each 294 s, the four timing reports 122 s, the IR analysis of both
-rails 300 s, and the abstract, the pin map and the three models 129 s. An
-earlier layout's views, built twice by the same target, were equal byte for
-byte apart from the date line of each SPEF.
+In the release run every view of both revisions passed its check, and all
+ten bad cases failed as expected for each. The base views took 16 min on a
+15-core machine. Extraction took 113 s for the three corners, the two SDC
+sessions with three corners each 263 s together, the four timing reports
+139 s, the IR analysis of both rails 283 s, and the abstract, the pin map
+and the three models 138 s. The ECO views took 17 min, each step within
+10 s of the base's. The base views built by ``make handoff REV=base`` at
+commit 2908ec2 from the same layout are equal to the release run's byte
+for byte, apart from the date line of each SPEF and the order of the macro
+derate lines in each SDC.
 
 Pins
 ----
@@ -147,7 +151,7 @@ side pin is 0.240 x 0.024 um and a north pin 0.024 x 0.240 um.
 
 The table gives the center of the first and the last pin of each group in
 um from the die's lower left corner. It is generated from ``lpc_pins.csv`` of
-the hand-off run by ``flow/handoff/pin_table.py`` (``make
+the base views by ``flow/handoff/pin_table.py`` (``make
 integration-pins``), and should not be edited by hand.
 
 .. begin pin table
@@ -235,10 +239,12 @@ core period without clock latency and has no hold check.
 The clock insertion delay of the block is capped at 350 ps at every corner,
 so that the block balances with the capture and timebase neighbors. The
 figures below are the earliest and the latest arrival at the register clock
-pins and at the macro clock pins of the signed-off layout, from ``make
-check-insertion`` with that layout's final extraction (``runs/release_1_1.rst``).
-The cap is met at every corner. The macro clock pins sit behind their clock
-gates, which hang on the trunk ahead of the register taps.
+pins and at the macro clock pins of the signed-off base layout, from ``make
+check-insertion`` with that layout's final extraction (``runs/release_1_1.rst``,
+fifth part). The cap is met at every corner, at SS by 8.8 ps. The macro
+clock pins sit behind their clock gates, which hang on the trunk ahead of
+the register taps. The ECO revision's figures are given in section ECO
+revision.
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +254,23 @@ gates, which hang on the trunk ahead of the register taps.
      - ``core_clk`` macro clock pins (ps)
      - ``apb_clk`` registers (ps)
    * - SS
-     - 220.6 to 333.6
-     - 149.9 to 279.2
-     - 57.3 to 72.5
+     - 232.9 to 341.2
+     - 167.8 to 286.7
+     - 59.8 to 76.1
    * - TT
-     - 183.7 to 272.7
-     - 117.6 to 219.4
-     - 44.2 to 56.1
+     - 191.0 to 279.9
+     - 135.0 to 226.5
+     - 46.0 to 59.0
    * - FF
-     - 160.2 to 241.3
-     - 100.4 to 187.5
-     - 37.1 to 47.6
+     - 166.6 to 248.9
+     - 117.4 to 195.9
+     - 38.7 to 50.4
 
 The port delays count from the mean clock arrival at the registers, so the
 neighbors must launch and capture against that arrival. In the SDC each
 port delay names, as ``-reference_pin``, the register clock pin nearest the
-mean at every corner. The mean arrivals are the same in both modes. From
-the hand-off run:
+mean at every corner. The mean arrivals are the same in both modes. The
+base views give:
 
 .. list-table::
    :header-rows: 1
@@ -275,15 +281,15 @@ the hand-off run:
      - FF (ps)
      - reference pin
    * - ``core_clk``
-     - 282.7
-     - 228.9
-     - 200.7
-     - ``g_lane[0].u_trace.g_slot[2].check_q[17]$_DFF_P_/CLK``
+     - 291.6
+     - 237.0
+     - 208.4
+     - ``g_chan[0].u_tracker.cycle[6]$_SDFF_PN0_/CLK``
    * - ``apb_clk``
-     - 65.0
-     - 50.3
-     - 42.5
-     - ``u_apb.apb_prdata[7]$_SDFFCE_PN0P_/CLK``
+     - 67.4
+     - 52.1
+     - 44.2
+     - ``u_apb.apb_prdata[21]$_SDFFCE_PN0P_/CLK``
 
 Resets
 ------
@@ -365,7 +371,7 @@ The shares are the implementation plan's, section Timing budgets, at the
 Timing
 ------
 
-The hand-off run's reports, each from its own corner with that corner's
+The reports of the base views, each from its own corner with that corner's
 SPEF and the mode's SDC, give these figures for the signed-off base layout:
 
 .. list-table::
@@ -380,33 +386,46 @@ SPEF and the mode's SDC, give these figures for the signed-off base layout:
    * - func
      - setup
      - SS
-     - +20.7
+     - +24.8
      - 0
-     - ``u_regfile.table_rdata[6]$_DFFE_PP_/D``
+     - ``u_regfile.table_rdata[7]$_DFFE_PP_/D``
    * - func
      - hold
      - FF
-     - +10.0
+     - +10.2
      - 0
-     - ``g_lane[3].u_checker.trace_check[7]$_DFF_P_/D``
+     - ``g_lane[7].u_trace.g_slot[2].first_q[63]$_DFF_P_/SI``
    * - shift
      - setup
      - SS
-     - +5,394.1
+     - +5,404.3
      - 0
-     - ``u_apb.req_addr[6]$_DFFE_PP_/D``
+     - ``u_apb.req_addr[14]$_DFFE_PP_/D``
    * - shift
      - hold
      - FF
-     - +10.0
+     - +10.2
      - 0
-     - ``g_lane[3].u_checker.trace_check[7]$_DFF_P_/D``
+     - ``g_lane[7].u_trace.g_slot[2].first_q[63]$_DFF_P_/SI``
 
-Sign-off of the same layout reads setup +20.7 ps at SS on the same path and
-hold +10.0 ps at FF in both modes, so the standalone SDC
-times the block as the project's constraints do. The hand-off reports give
-slack alone, and the slew and capacitance limits rest on sign-off, which
-found no pin over them.
+Sign-off of the same layout reads setup +24.8 ps at SS on the same path
+(from ``u_regfile.access_addr[7]``) and hold +10.2 ps at FF in both modes,
+so the standalone SDC times the block as the project's constraints do. The
+hand-off reports give slack alone, and the slew and capacitance limits rest
+on sign-off, which found no pin over them.
+
+The core reset copy (``u_readback.rst_q``), the APB reset copy
+(``u_apb.rst_q``) and the ``xtrig_out`` register are cleared asynchronously
+by their synchronized reset. In functional mode the reports time the
+recovery and removal of these three flops as the group ``asynchronous``,
+with at least +674.7 ps of recovery at SS and +31.6 ps of removal at FF. In
+shift mode the synchronizers are bypassed and the group is not reported.
+
+Every one of the 1,307 clock gate enables is timed in both revisions. The
+least setup slack at SS is +100.2 ps in the base revision, at the enable of
+lane 3's side macro gate on a path from the core reset copy, and +85.7 ps in
+the ECO revision, at lane 7's side macro gate (``scripts/gate_enables.tcl``
+on each revision's sign-off run, ``runs/release_1_1.rst``, fifth part).
 
 Supplies and feed points
 ------------------------
@@ -487,109 +506,86 @@ two differ in the points below.
      - V1 to V8 from the platform's RC settings, V9 at 6.3 ohm
      - the same
 
-The hand-off run of the release 1.1 base gave the figures below, beside
-sign-off's ``ir`` check of the same layout:
+The base views give the figures below, beside sign-off's ``ir`` check of
+the same layout:
 
 .. list-table::
    :header-rows: 1
 
-   * - analysis of the release 1.1 base
+   * - analysis of the base revision
      - power (mW)
      - ``VDD`` worst drop
      - ``VSS`` worst rise
    * - hand-off, workload
-     - 110.9
-     - 8.5 mV (1.22%)
-     - 9.5 mV (1.35%)
+     - 111
+     - 10.4 mV (1.48%)
+     - 9.3 mV (1.33%)
    * - hand-off, input activity of 0.1
-     - 212
-     - 18.2 mV (2.60%)
-     - 20.3 mV (2.90%)
+     - 185
+     - 18.6 mV (2.65%)
+     - 16.3 mV (2.33%)
    * - sign-off
-     - 110.87
-     - 8.95 mV (1.28%)
-     - 9.84 mV (1.41%)
+     - 111.22
+     - 10.8 mV (1.54%)
+     - 9.69 mV (1.38%)
 
-With the workload the hand-off's power is sign-off's (both read the same
-activity file, on 100% of the pins), and its drop is 0.4 mV below sign-off's
-on each rail. The two analyses differ in the points listed above; which of
-them gives the 0.4 mV was not separated. The input activity of 0.1 gives
-140.5 mW of cells and Liberty macro power, plus the 72 mW of write power.
-That report stays beside the workload's, labelled with its activity; it is
-not the specification's condition.
-
-The figures of release 1.0 follow. They come from a trial of the IR step on
-release 1.0's routed base database, before its final ECO and finishing
-stage, whose supply pins were connected by ``global_connect`` first. The
-trial's TT SPEF and functional SDC were written by the hand-off's own
-scripts. Its activity and the sign-off figures come from sign-off runs of
-the ``power`` and ``ir`` checks alone on the same database.
-
-.. list-table::
-   :header-rows: 1
-
-   * - trial analysis (release 1.0)
-     - power (mW)
-     - ``VDD`` worst drop
-     - ``VSS`` worst rise
-   * - hand-off, workload
-     - 167.5
-     - 13.7 mV (1.96%)
-     - 11.7 mV (1.67%)
-   * - hand-off, input activity of 0.1
-     - 236.1
-     - 20.8 mV (2.98%)
-     - 20.3 mV (2.90%)
-   * - hand-off, workload, M8 and M9 at sign-off's 0.401 ohm per square
-     - 167.5
-     - 14.5 mV (2.07%)
-     - 12.5 mV (1.79%)
-   * - sign-off
-     - 167.6
-     - 12.5 mV (1.78%)
-     - 9.8 mV (1.39%)
-
-In that trial the workload lowered the power of the cells and the macros'
-Liberty views from 164.1 to 95.5 mW, to which the 72 mW of write power is
-added in both analyses, and the worst drop by 7.1 mV on ``VDD`` and 8.6 mV
-on ``VSS``. The hand-off's power of each instance agreed with sign-off's
-within 0.08 mW over the whole block, and the worst ``VDD`` drop of both lay
-at the same clock buffer. The hand-off's workload report read 1.2 mV above
-sign-off on ``VDD`` and 2.0 mV on ``VSS``; sign-off's higher M8 and M9
-resistance would add 0.8 mV on each rail to the hand-off's figure. The
-trial did not separate these further.
-
-In the trial, the IR session took 400 s on 4 threads with both analyses,
-against 269 s with the input activity of 0.1 alone.
+With the workload the hand-off's power is sign-off's, since both read the
+same activity file, which covers every pin. Its drop is 0.4 mV below
+sign-off's on each rail. The two analyses differ in the points listed
+above, and which of them gives the difference has not been separated. The
+input activity of 0.1 gives 112.9 mW of cells and Liberty macro power, plus
+the 72 mW of write power. That report stays beside the workload's,
+labelled with its activity. It is not the specification's condition.
 
 Scan
 ----
 
 Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. The ``core_clk``
 flops are ordered along a serpentine of columns from west to east and cut
-into chains 0 to 14, and the ``apb_clk`` flops form chain 15. The flops with
-an asynchronous reset (the reset synchronizers, the reset copy of each clock
-and the ``xtrig_out`` register) are in no chain. The
-scan flop has only an inverted output, so a chain of odd length shifts its
-data out inverted.
+into chains 0 to 14, and the ``apb_clk`` flops form chain 15. The seven
+flops with an asynchronous reset (the two flops of each reset synchronizer,
+the reset copy of each clock and the ``xtrig_out`` register) are in no
+chain. The scan flop has only an inverted output, so a chain of odd length
+shifts its data out inverted. The ECO revision's eight new flops lengthen
+chains 2 and 3.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
-   * - 0 to 14
+     - flops, base revision
+     - flops, ECO revision
+     - shifted out inverted
+   * - 0, 5, 10
      - ``core_clk``
-     - 889 or 890
+     - 889
+     - 889
+     - in both revisions
+   * - 2
+     - ``core_clk``
+     - 890
+     - 897
+     - in the ECO revision
+   * - 3
+     - ``core_clk``
+     - 890
+     - 891
+     - in the ECO revision
+   * - 1, 4, 6 to 9, 11 to 14
+     - ``core_clk``
+     - 890
+     - 890
+     - no
    * - 15
      - ``apb_clk``
-     - 81
+     - 80
+     - 80
+     - no
 
-These lengths come from ``make scan-shift`` on the clean-checkout layout,
-which shifted a pattern through all 16 chains of the final netlist (13,430
-scan flops). In the first layout's run of the same check, chain 0 held 889
-flops and chains 0 and 15 shifted inverted.
+These lengths come from ``make scan-shift`` on each revision's signed-off
+layout, which shifted a pattern through all 16 chains of the final netlist
+(13,427 scan flops in the base revision and 13,435 in the ECO revision).
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1. Every clock gate is
 then open and the reset synchronizers are bypassed. Both clocks shift at
@@ -607,16 +603,20 @@ write enable and stop logic. Its ports, pins, clocks, resets and supplies
 are those of the base revision, so the pin map, the port budgets and the
 feed points above stand for both.
 
-Its views are built into ``build/handoff/eco`` with ``make handoff REV=eco``
-from the functional ECO stage's layout (``make eco``, variant ``ecofn``).
-The ECO revision of release 1.1 has not been routed and signed off yet, so
-it has no views of release 1.1. The figures below come from release 1.0,
-whose base differs from release 1.1's by the macro clock gates: ``make release`` at commit 05a5571
-built both revisions' views, each in 14 minutes, from the signed-off base
-and from the ECO that the same run made on it (its patch, route round and
-flavor-swap round), and all seven bad cases failed as expected for each.
-Sign-off passes every check of the ECO revision but ``equiv``, which stays
-open under a 'tool:' row (see Open items).
+The ECO is made by ``make eco`` (variant ``ecofn``) on the signed-off base's
+final routed database, and its views are built into ``build/handoff/eco``
+with ``make handoff REV=eco``. The patch places the new cells and then
+routes every signal net anew around the clock nets, which keep their wires.
+The ECO revision's signal wiring therefore differs from the base's
+throughout (sign-off's ``frozen`` check finds 45,183 nets whose wires
+differ from the base's), while its clock tree is the base's with eight more
+sinks. Sign-off passes every check of the ECO revision, and ``equiv``
+proves all 13,462 registers equal to the patched synthesis
+(``runs/release_1_1.rst``, fifth part).
+
+The table compares the two revisions' own views, with the ECO's cell count
+from ``make eco-count`` and the clock insertion from ``make
+check-insertion``.
 
 .. list-table::
    :header-rows: 1
@@ -626,60 +626,77 @@ open under a 'tool:' row (see Open items).
      - ECO revision
    * - cells added and removed by the ECO
      -
-     - 356 added (8 flops), 137 removed, none moved; 28 old cells swapped from LVT to SLVT in place
+     - 318 added (8 flops), 127 removed, none moved, none swapped by flavor
+   * - cells in the netlist, nets in each SPEF
+     - 61,003, 64,000
+     - 61,194, 64,191
    * - setup at SS, functional mode
-     - +22.5 ps
-     - +10.6 ps
+     - +24.8 ps
+     - +25.3 ps, at ``g_lane[6].u_trace.follow$_SDFFE_PP0P_/D``
    * - hold at FF, both modes
-     - +8.2 ps
-     - +7.6 ps
+     - +10.2 ps
+     - +7.9 ps, at ``g_lane[1].u_trace.g_slot[1].class_q[19]$_DFF_P_/SI``
+   * - setup at SS, shift mode
+     - +5,404.3 ps
+     - +5,405.2 ps
    * - ``core_clk`` mean arrival at SS / TT / FF
-     - 273.5 / 221.6 / 194.3 ps
-     - 274.5 / 222.3 / 195.0 ps
+     - 291.6 / 237.0 / 208.4 ps
+     - 292.0 / 237.3 / 208.7 ps
+   * - ``apb_clk`` mean arrival at SS / TT / FF
+     - 67.4 / 52.1 / 44.2 ps
+     - 67.4 / 52.2 / 44.2 ps
    * - ``core_clk`` register insertion at SS / TT / FF
-     - 215.0 to 319.7 / 175.9 to 259.6 / 153.7 to 229.7 ps
-     - 215.3 to 320.6 / 176.5 to 260.1 / 154.1 to 230.3 ps
-   * - IR drop of the hand-off reports at an input activity of 0.1, ``VDD`` / ``VSS``
-     - 2.98% / 2.90%
-     - 3.05% / 2.94%
-   * - power of those reports (cells and Liberty macro power)
-     - 164.1 mW
-     - 165.2 mW
+     - 232.9 to 341.2 / 191.0 to 279.9 / 166.6 to 248.9 ps
+     - 232.6 to 341.9 / 188.9 to 280.4 / 165.8 to 249.7 ps
+   * - ``core_clk`` macro clock pins at SS / TT / FF
+     - 167.8 to 286.7 / 135.0 to 226.5 / 117.4 to 195.9 ps
+     - 166.1 to 286.3 / 133.3 to 226.3 / 115.9 to 196.2 ps
+   * - power and IR drop with the workload, ``VDD`` / ``VSS``
+     - 111 mW, 1.48% / 1.33%
+     - 111 mW, 1.48% / 1.33%
+   * - power and IR drop at an input activity of 0.1, ``VDD`` / ``VSS``
+     - 185 mW, 2.65% / 2.33%
+     - 187 mW, 2.70% / 2.41%
 
-The ECO changed the wires of 683 of the base's 64,183 nets and added 356
-(``runs/release_1_0.rst``), some of them clock nets beside the patch, so
-the ECO revision's clock arrivals differ from the base's: its mean arrival
-is up to 1.0 ps later and its latest register 0.9 ps later. Its SDC names
-another reference register for ``core_clk``
-(``u_qualifier.g_entry[29].entry_lane_mask[3]$_SDFFE_PN0P_/CLK``, against
-``u_qualifier.g_entry[28].entry_lane_mask[5]$_SDFFE_PN0P_/CLK`` in the
-base's), and the chip must use each revision's own SDC and Liberty models.
-The LEF abstract and the pin table are byte for byte the base's.
+No endpoint fails in any of the ECO's timing reports. Its clock nets keep
+their wires but drive eight more sinks and run beside new signal wires, so
+the clock arrivals differ from the base's by up to 2.1 ps. The ECO's SDC
+names other reference registers, as the table below shows, and the chip
+must use each revision's own SDC, SPEF and Liberty models.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - reference pin, ECO revision
+   * - ``core_clk``
+     - ``g_lane[3].u_trace.g_slot[0].first_q[15]$_DFF_P_/CLK``
+   * - ``apb_clk``
+     - ``u_apb.apb_prdata[1]$_SDFFCE_PN0P_/CLK``
+
+The LEF abstract and the pin map are byte for byte the base's.
 
 Open items
 ----------
 
-The base revision of release 1.1 is signed off (SIGNOFF PASS with
-``--record``, ``runs/release_1_1.rst``); it has not yet been run with the
-release bars, which ``make release`` does once the ECO revision is made.
-Its views leave these points open:
+Both revisions are signed off (SIGNOFF PASS with ``--record``,
+``runs/release_1_1.rst``, fifth part). In the release run, sign-off with
+the release bars (``--release``) passed 29 checks of the base revision and
+30 of the ECO revision, the ``record`` check against the recorded figures
+among them, with no check failed or open. The views leave these points
+open for both revisions:
 
 * The Liberty models cover the functional mode only, and their macro timing
   rests on the fakeram's typical view.
 * The hand-off reports give slack alone. The slew and capacitance limits
   rest on sign-off.
 * The netlist has no supply connections.
-* Port register skew at SS is 45.8 ps against sign-off's bar of 46.9 ps
-  (5% of the period): the earliest port register,
-  ``g_lane[7].u_checker.trace_flags[7]``, is 45.8 ps before the mean. The
-  chip sees it as part of the port timing above.
+* Port register skew at SS is 41.1 ps in the base revision and 40.4 ps in
+  the ECO revision, against sign-off's bar of 46.9 ps (5% of the period).
+  The earliest port register of both is ``u_qualifier.wr_data[18]``, 41.1 ps
+  before the base's mean arrival of 291.6 ps. The chip sees the skew as
+  part of the port timing above.
 
-The ECO revision leaves these open:
-
-* Release 1.1's ECO revision has no views yet (see ECO revision).
-* In release 1.0 its hand-off IR report read 3.05% on ``VDD`` (``VSS``
-  2.94%) at an input activity of 0.1, over the 3% limit, while sign-off read
-  1.79% with the workload; release 1.1's hand-off gives the workload's
-  report as well.
-* Sign-off's equivalence check left one register undecided in release
-  1.0, which the project's own BDD proof shows equal.
+Neither revision leaves a point of its own open. The ECO revision's
+hand-off IR reports at an input activity of 0.1 stay under the 3% limit on
+both rails (see ECO revision).

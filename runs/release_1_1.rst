@@ -825,3 +825,45 @@ check on a spoiled net (``make eco-timing-case``), insertion 341.9 / 280.4 /
 four-state check on the final netlist, and SLVT 10.0% of the patched
 synthesis's 54,618 cells and 6.2% of the 61,194 final cells. ``make
 check-points`` did not run, since ``equiv`` left no register undecided.
+``scripts/gate_enables.tcl`` on the release run's sign-off of the ECO
+revision (below) timed all 1,307 clock gate enables; the least is +85.7 ps
+at lane 7's side macro gate, launched by ``g_lane[7].u_trace.write_cycle``,
+which the patch's new logic also reads, and then lane 3's side macro at +100.1 ps.
+
+Release run
+-----------
+
+With both revisions' figures recorded and ``signoff/pending`` empty, the
+same clone was pulled to 63bb648 (which changes no file that a stage
+reads) and ran ``make release JOBS=8`` (1 h 43 min). Every stage of both
+revisions was kept by its key, so the layouts are the ones above. It
+exited 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``signoff run signoff/lpc.toml --release``
+     - SIGNOFF PASS, 29 checks passed (``record`` compared the 14 figures
+       with ``runs/signoff.csv``); frozen, antenna, rebuilt, levels and
+       faults had nothing to judge
+   * - own checks of the base
+     - pass, and their bad cases fail (the same figures as above)
+   * - ``signoff run signoff/lpc_eco.toml --release``
+     - SIGNOFF PASS, 30 checks passed (``record`` compared 15 figures);
+       antenna, rebuilt, levels and faults had nothing to judge
+   * - own checks of the ECO revision
+     - pass, and their bad cases fail
+   * - ``make handoff REV=base``
+     - every view written and checked, ten bad cases fail (16 minutes)
+   * - ``make handoff REV=eco``
+     - every view written and checked (61,194 cells, 64,191 nets in each
+       SPEF, 886 pins), ten bad cases fail (17 minutes)
+
+The ECO revision's hand-off reports: func setup at SS +25.3 ps, func and
+shift hold at FF +7.9 ps, shift setup at SS +5,405.2 ps; IR with the
+workload 1.48% on ``VDD`` and 1.33% on ``VSS`` at 111 mW, and at an input
+activity of 0.1 2.70% and 2.41% at 187 mW. The base's views equal those
+built at 2908ec2 above, apart from each SPEF's date line and the order of
+the macro derate lines in each SDC.

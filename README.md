@@ -14,12 +14,12 @@ the block and reads the traces back. The block is closed flat in ASAP7 at
 
 ![final placement of the release 1.1 base layout](runs/final_placement.png)
 
-Release 1.0 (commit 05a5571) is the last release made; the first table
-below holds its figures. The picture above is the signed-off base layout of
-release 1.1, which is in work on `main`: it gates
-the clock of every macro by its enable, to bring the power at TT with the
-workload to at most 115 mW, recovers hold buffers (at most 2,000), and
-mends three defects at the ports. What stands for it:
+Release 1.1 (commit 63bb648) is the current release, and the picture above
+is its signed-off base layout. It gates the clock of every macro by its
+enable, to bring the power at TT with the workload to at most 115 mW,
+recovers hold buffers (at most 2,000), and mends three defects at the
+ports. Release 1.0 (commit 05a5571) is the one before; the first table
+below holds its figures. What release 1.1 holds:
 
 * RTL: each SRAM wrapper contains an `lpc_clock_gate` (enable `ce`, test
   enable `test_mode`), and `make gate-activity` shows every macro clock pin
@@ -171,7 +171,7 @@ release 1.0's base (commit 05a5571, table above).
 | hold buffers | at most 2,000 | 1,604 | 1,604 | 2,817 | final netlist (`HB` cells) |
 | core clock at SS, setup | WNS >= 0 | +24.8 ps | +25.3 ps | +22.5 ps | sign-off `slack` |
 | hold, both modes | 8 ps uncertainty | +10.2 ps at FF (+18.5 at TT, +27.0 at SS) | +7.9 ps at FF (+18.3 at TT, +28.4 at SS) | +7.9 ps worst | sign-off `slack` |
-| macro gate enables | setup at SS | +100.2 ps (lane 3's side macro, from the core reset copy), the least of all 1,307 gate enables (before the mends: +132.8 ps) | not read | | `scripts/gate_enables.tcl` on the sign-off run |
+| macro gate enables | setup at SS | +100.2 ps (lane 3's side macro, from the core reset copy), the least of all 1,307 gate enables (before the mends: +132.8 ps) | +85.7 ps (lane 7's side macro, from its trace writer's `write_cycle`), the least of all 1,307 | | `scripts/gate_enables.tcl` on the sign-off run |
 | clock insertion delay | at most 350 ps at every corner | 341.2 / 279.9 / 248.9 ps at SS / TT / FF | 341.9 / 280.4 / 249.7 ps | 319.7 / 259.6 / 229.7 ps | `make check-insertion` |
 | port register skew | within 5% of the period of the mean | 41.1 ps at SS (bar 46.9 ps) | 40.4 ps at SS | 31.4 ps | sign-off `clocks` |
 | SLVT share | at most 28% of cells | 6.2% of 61,003 final cells (9.8% of 54,949 synthesized) | 6.2% of 61,194 final cells (10.0% of 54,618 in the patched synthesis) | 9.7% (synthesized) | `make check-vt-final`, `make check-vt` |
@@ -257,20 +257,28 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 
 ## Release
 
-Release 1.1 is not made yet. Release 1.0 has the three port defects that
-release 1.1 mends. It stays buildable from its commit:
-`git checkout 05a5571` in a clean clone, then `make release` (its layout,
-sign-off of both revisions and hand-off views, with `build/` empty or kept
-from an earlier run of the same commit).
+Release 1.1 is commit 63bb648. Its run is `make release` in a clean clone:
+the layout and sign-off of both revisions, with sign-off's release bars
+(`signoff/pending` is empty), the own checks, and the hand-off views of
+both. The clone's `build/` held the layouts built for the sign-off runs with
+`--record` above, whose stage keys matched, so no stage ran again. It
+exited 0 (`runs/release_1_1.rst`, fifth part):
 
-Release 1.0 is commit 05a5571. Its run is `make release` from a clean
-checkout: the whole layout and sign-off of both revisions, with sign-off's
-release bars for each revision that has no row in `signoff/pending`, and
-the hand-off views of both. It takes longer than one working session, so
-it relies on the keyed stages, the ECO's three among them. The release
-run's clone was first made at 5b81d2c and pulled forward over commits that
-left every stage key unchanged; its last part ran `make release` at
-05a5571 to exit 0 (`runs/release_1_0.rst`):
+* base revision: `signoff run signoff/lpc.toml --release` SIGNOFF PASS (29
+  checks, `record` among them), own checks pass, `make handoff REV=base`
+  built every view;
+* ECO revision: `signoff run signoff/lpc_eco.toml --release` SIGNOFF PASS
+  (30 checks), own checks pass, `make handoff REV=eco` built every view.
+
+The commits after 63bb648 record the run and change no source, script or
+limit.
+
+Release 1.0 is commit 05a5571. It has the three port defects that release
+1.1 mends, and stays buildable from its commit: `git checkout 05a5571` in a
+clean clone, then `make release`. Its run was `make release` from a clean
+checkout whose clone was first made at 5b81d2c and pulled forward over
+commits that left every stage key unchanged; its last part ran `make
+release` at 05a5571 to exit 0 (`runs/release_1_0.rst`):
 
 * base revision: layout byte for byte the signed-off one, `signoff run
   signoff/lpc.toml --release` SIGNOFF PASS (29 checks), own checks pass,
@@ -279,6 +287,3 @@ left every stage key unchanged; its last part ran `make release` at
   `equiv` open on its 'tool:' row, run without the release bars;
   `make check-points` and the ECO's own checks pass, `make handoff
   REV=eco` built every view, with the IR report over 3% as listed above.
-
-The commits after 05a5571 up to the start of release 1.1's work recorded
-that run and changed no source, script or limit.
