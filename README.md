@@ -70,7 +70,8 @@ below holds its figures. What release 1.1 holds:
   them, the file is committed, and `make release` follows.
 * Findings V1 to V4 of release 1.0's review: the ECO's order dependence is
   found and fixed up to the patch's global route (`make eco-repeat` runs
-  the whole test), the hand-off IR step reads each revision's sign-off
+  the whole test of two whole ECO runs, which has not run on release 1.1),
+  the hand-off IR step reads each revision's sign-off
   workload, every make target creates its folders, and `make
   check-vt-final` counts the SLVT share of each final netlist in `make
   signoff` (`doc/design_review.rst`, section Release 1.1).
