@@ -40,6 +40,7 @@ mutant-proofs:
 
 -include flow/flow.mk
 -include eco/eco.mk
+-include eco/mend.mk
 -include flow/stages.mk
 -include tb/eco_function.mk
 -include flow/handoff.mk
@@ -73,8 +74,9 @@ check-vt-final: $(LPC_VT_SYNTH) $(LPC_FINAL_NETLIST)
 	grep -q "^FAIL SLVT 28.6% of 7 cells of the final netlist" $(LPC_VT_WORK)/final_case.log
 	grep -q "left out: macro 1, fill 2, tap 2, decap 1$$" $(LPC_VT_WORK)/final_case.log
 
-# the whole layout from a clean checkout, then sign-off and the project's own
-# layout checks, which all run whatever sign-off's verdict is
+# the whole layout from a clean checkout and its functional ECO to rtl/
+# (eco/mend.mk), then sign-off and the project's own layout checks, which all
+# run whatever sign-off's verdict is
 # Each stage runs only when what it reads changed (flow/stages.mk), so that a
 # run that a stop interrupted goes on where it was.
 layout:
@@ -82,8 +84,11 @@ layout:
 
 signoff: layout
 	status=0; \
+	$(MAKE) mend || status=1; \
 	signoff run $(CONFIG) -j $(JOBS) $(SIGNOFF_BASE_ARGS) || status=1; \
-	$(MAKE) -k check-floorplan check-vt check-vt-final check-reroute check-reroute-case check-insertion check-insertion-case scan-shift xcheck-final || status=1; \
+	$(MAKE) -k check-floorplan check-vt check-reroute check-reroute-case || status=1; \
+	$(MAKE) -k check-vt-final check-insertion check-insertion-case scan-shift xcheck-final \
+		$(LPC_MEND_ARGS) LPC_VARIANT=$(LPC_MEND_VARIANT) || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 

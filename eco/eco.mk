@@ -2,24 +2,27 @@ LPC_ECO_MK   := $(lastword $(MAKEFILE_LIST))
 LPC_ECO_WORK  ?= build/eco
 LPC_ECO_PATCH ?= eco/follow_burst.patch
 LPC_ECO_SYNTH_VARIANT ?= ecosyn
+LPC_MEND_VARIANT ?= mend
 LPC_ECO_FILES  = $(addprefix $(CURDIR)/$(LPC_ECO_WORK)/rtl/,$(notdir $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')))
 LPC_ECO_SYNTH  = $(LPC_WORK)/results/asap7/lpc/$(LPC_ECO_SYNTH_VARIANT)/1_2_yosys.v
 
 .PHONY: eco-rtl eco-rtl-case eco-lint eco-synth
 
-# patched copy of the frozen RTL
+# patched copy of the frozen RTL, or a plain copy with LPC_ECO_PATCH empty
 # Hunks must apply exactly, without fuzz or offset, because a patch that
 # lands elsewhere means that the RTL under it is no longer the frozen one.
 eco-rtl:
 	rm -rf $(LPC_ECO_WORK)/rtl
 	mkdir -p $(LPC_ECO_WORK)
 	cp -r rtl $(LPC_ECO_WORK)/rtl
+ifneq ($(LPC_ECO_PATCH),)
 	patch -p1 -d $(LPC_ECO_WORK) --fuzz=0 --batch --forward --no-backup-if-mismatch \
 		< $(LPC_ECO_PATCH) > $(LPC_ECO_WORK)/patch.log 2>&1 \
 		|| { cat $(LPC_ECO_WORK)/patch.log; rm -rf $(LPC_ECO_WORK)/rtl; echo "ECO RTL FAIL: $(LPC_ECO_PATCH) does not apply"; exit 1; }
 	if grep -E "offset|fuzz" $(LPC_ECO_WORK)/patch.log; then \
 		rm -rf $(LPC_ECO_WORK)/rtl; echo "ECO RTL FAIL: $(LPC_ECO_PATCH) applies only with an offset"; exit 1; fi
 	cat $(LPC_ECO_WORK)/patch.log
+endif
 
 eco-rtl-case:
 	mkdir -p build
@@ -40,7 +43,7 @@ eco-synth: eco-rtl
 # it from the new synthesis and routes the changed nets where
 # flow/eco_route.tcl is present, after which the stock steps fill the
 # block and write the GDS.
-LPC_ECO_SOURCE  ?= $(LPC_VARIANT)
+LPC_ECO_SOURCE  ?= $(LPC_MEND_VARIANT)
 LPC_ECO_VARIANT ?= ecofn
 LPC_ECO_ROUND   ?= route
 # setup margin of the flavor-swap round (ps): the paths within it are sped up

@@ -1,6 +1,6 @@
 # hand-off views of a finished layout
 REV ?= base
-LPC_HANDOFF_VARIANT_base ?= base
+LPC_HANDOFF_VARIANT_base ?= $(LPC_MEND_VARIANT)
 LPC_HANDOFF_VARIANT_eco  ?= $(LPC_ECO_VARIANT)
 LPC_HANDOFF_VARIANT ?= $(LPC_HANDOFF_VARIANT_$(REV))
 LPC_HANDOFF_RESULTS  = $(LPC_WORK)/results/asap7/lpc/$(LPC_HANDOFF_VARIANT)

@@ -36,6 +36,12 @@ module lpc_apb_slave (
   logic fail;
   logic finish;
   logic hold;
+  logic answer;
+  logic taken;
+  logic served;
+  logic served_err;
+  logic performed;
+  logic resume;
 
   // asserted with rst_n, released at the next edge
   always_ff @(posedge clk or negedge rst_n) begin
@@ -60,12 +66,43 @@ module lpc_apb_slave (
   );
 
   // transfer control
+  // A transfer that the core has already performed (performed) is not sent
+  // again after an APB reset that it was held through: the slave completes
+  // it from the core's answer instead (resume).
   assign idle = ~busy & ~apb_pready;
-  assign start = rst_q & idle & apb_psel & ready_sync & ~req & ~ack_sync;
-  assign respond = busy & ready_sync & ack_sync;
+  assign performed = taken & served;
+  assign start = rst_q & idle & apb_psel & ready_sync & ~req & ~ack_sync & ~performed;
+  assign resume = rst_q & idle & apb_psel & ready_sync & ~req & performed;
+  assign answer = req & ready_sync & ack_sync;
+  assign respond = (busy & ready_sync & ack_sync) | resume;
   assign fail = ~ready_sync & (busy | (idle & apb_psel));
   assign finish = respond | fail;
   assign hold = apb_pready & apb_psel & ~apb_penable;
+
+  // taken: the transfer on the bus has been sent to the core. It has no APB
+  // reset, so that it outlives one; it falls when the transfer completes,
+  // when the master drops apb_psel, and while the core is in reset, in
+  // which case the transfer completes with apb_pslverr.
+  always_ff @(posedge clk) begin
+    if (!ready_sync || !apb_psel) begin
+      taken <= 1'b0;
+    end else if (start) begin
+      taken <= 1'b1;
+    end else if (apb_pready && apb_penable) begin
+      taken <= 1'b0;
+    end
+  end
+
+  // served: the core has answered the request of that transfer, whose error
+  // flag is kept beside it (no reset, as for taken)
+  always_ff @(posedge clk) begin
+    if (start) begin
+      served <= 1'b0;
+    end else if (answer) begin
+      served <= 1'b1;
+      served_err <= ack_err;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
@@ -85,12 +122,14 @@ module lpc_apb_slave (
       apb_pslverr <= 1'b0;
     end else begin
       apb_pready <= finish | hold;
-      apb_pslverr <= finish ? (fail | ack_err) : (apb_pslverr & hold);
+      apb_pslverr <= finish ? (fail | (resume ? served_err : ack_err)) : (apb_pslverr & hold);
     end
   end
 
+  // read data is taken from the core's answer, also when an APB reset has
+  // cleared busy, so that a resumed transfer returns it
   always_ff @(posedge clk) begin
-    if (respond) begin
+    if (answer) begin
       apb_prdata <= ack_rdata;
     end else if (fail) begin
       apb_prdata <= '0;

@@ -5,7 +5,9 @@
 #
 # SOURCES is 'base' (the design, RTL, constraints and flow, without the
 # functional ECO's and the hand-off's own scripts) or 'eco' (all of those
-# and the ECO's patch and scripts). PREVIOUS is the key file of the stage
+# and the ECO's patch and scripts). The layout of the base revision is
+# built from the RTL in which eco/layout_rtl/ takes the place of a file of
+# the same name in rtl/, so its stages read those files under rtl/'s names. PREVIOUS is the key file of the stage
 # before, or '-' for the first stage. The key is the SHA-256 of the stage's
 # name, the settings, the tools' versions, the platform's configuration,
 # the sources' content and the previous key, so that it follows content and
@@ -44,7 +46,12 @@ fi
     # the bench's runs do not reach the layout
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench"); print(json.dumps(d, sort_keys=True))' design.json | sha256sum
     find "${dirs[@]}" -type f -print | LC_ALL=C sort | grep -Ev "$exclude" | while read -r file; do
-        sha256sum "$file"
+        layout_file=eco/layout_rtl/${file#rtl/}
+        if [ "$sources" = base ] && [ "${file#rtl/}" != "$file" ] && [ -f "$layout_file" ]; then
+            echo "$(sha256sum < "$layout_file" | cut -d' ' -f1)  $file"
+        else
+            sha256sum "$file"
+        fi
     done
     if [ "$previous" != - ]; then
         echo "previous"

@@ -2,9 +2,9 @@ include = ["signoff/lpc.limits.toml", "signoff/lpc.power.toml"]
 design = "design.json"
 
 [files]
-synth = "build/lpc/results/asap7/lpc/base/1_2_yosys.v"
-odb = "build/lpc/results/asap7/lpc/base/6_final.odb"
-gds = "build/lpc/results/asap7/lpc/base/6_final.gds"
+synth = "build/lpc/results/asap7/lpc/mendsyn/1_2_yosys.v"
+odb = "build/lpc/results/asap7/lpc/mend/6_final.odb"
+gds = "build/lpc/results/asap7/lpc/mend/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"

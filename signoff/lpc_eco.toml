@@ -80,7 +80,7 @@ reason = "unchanged in the ECO revision, and mutated in the base revision's sign
 # counts as changes, so placement is bounded by the goals instead: no cell
 # may move, and at most 400 may be added or moved.
 [frozen]
-start = "build/lpc/results/asap7/lpc/base/6_final.odb"
+start = "build/lpc/results/asap7/lpc/mend/6_final.odb"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
 except = ["g_lane*.u_trace.follow*"]
 reason = "the follow-burst register of each lane is a new sink on its neighbours' leaf clock net"
