@@ -1205,7 +1205,10 @@ class Patch:
                 moved.add((instance, sink_pin, bit))
                 self.reconnect.append((instance, self.pin_name(instance, sink_pin, bit), bit, net, source))
 
+        # New registers beside the same neighbour follow one another in the
+        # chain, so each one's scan input is the output of the one before.
         self.scan = []
+        chain_tail = {}
         for name, master in sorted(self.new_registers.items()):
             neighbour = self.neighbour(name)
             connections = dict(self.layout.instances[neighbour])
@@ -1213,12 +1216,13 @@ class Patch:
             data = self.realize(self.target.instances[name]["D"][0])
             output = self.new_register_nets[name]
             successor = self.chain_successor(neighbour)
-            previous = connections["QN"][0]
+            after, previous = chain_tail.get(neighbour, (neighbour, connections["QN"][0]))
             self.new_cells.append((name, scan_masters[name], {
                 "CLK": connections["CLK"][0], "SE": connections["SE"][0], "SI": previous,
                 "D": data, "QN": output}, [neighbour]))
             self.reconnect.append((successor[0], self.pin_name(successor[0], successor[1], successor[2]), successor[2], previous, output))
-            self.scan.append((name, neighbour, successor[0]))
+            self.scan.append((name, after, successor[0]))
+            chain_tail[neighbour] = (name, output)
 
     # proof
     def prove_cuts(self, prover):
