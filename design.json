@@ -64,7 +64,7 @@
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5",
-      "+test=ring_command,apb_reset_hold,core_reset_phase"
+      "+test=ring_command,apb_reset_hold,core_reset_phase,apb_reset_repeat"
     ]
   },
   "spec": "doc/interface.rst",

@@ -747,9 +747,12 @@ While its logic is in reset no port accepts a transfer. The APB slave holds
 ``apb_pready`` at 0 from the first rising edge of ``apb_clk`` after
 ``apb_rst_n`` falls until up to three ``apb_clk`` cycles after it rises.
 A transfer that is in progress when the APB reset ends is taken up again
-and completed once, never twice. After that, a transfer completes with
-``apb_pslverr`` until the end of the core reset has been seen, which takes up
-to three ``core_clk`` cycles and then up to three ``apb_clk`` cycles.
+and completed once, never twice. If the core performed it before the reset
+ended, the slave completes it with the read data and response of that
+performance and does not send it to the core again. After that, a transfer
+completes with ``apb_pslverr`` until the end of the core reset has been
+seen, which takes up to three ``core_clk`` cycles and then up to three
+``apb_clk`` cycles.
 
 Let e1 be the first rising edge of ``core_clk`` after ``core_rst_n`` rises.
 Capture and CA inputs in the cycles before e3 are ignored, and the first

@@ -64,7 +64,7 @@
       "+test=regs",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+7",
       "+test=resets +verilator+rand+reset+2 +verilator+seed+23 +seed=5",
-      "+test=ring_command,apb_reset_hold,core_reset_phase,eco"
+      "+test=ring_command,apb_reset_hold,core_reset_phase,eco,apb_reset_repeat"
     ],
     "defines": {
       "LPC_REVISION": "2"

@@ -28,7 +28,7 @@ case "$sources" in
         case "$stage" in
             synth|floorplan|place|cts|grt|route) exclude="$exclude|^$late" ;;
         esac ;;
-    eco) exclude='^$' ;;
+    eco) exclude='^eco/design\.json$' ;;
     *) echo "stage key: sources are '$sources', not base or eco" >&2; exit 1 ;;
 esac
 dirs=(rtl constraints flow)
@@ -45,6 +45,9 @@ fi
     sha256sum "$flow_home/Makefile" "$flow_home/platforms/asap7/config.mk" | cut -d' ' -f1
     # the bench's runs do not reach the layout
     python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench"); print(json.dumps(d, sort_keys=True))' design.json | sha256sum
+    if [ "$sources" = eco ]; then
+        python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d.pop("bench"); print(json.dumps(d, sort_keys=True))' eco/design.json | sha256sum
+    fi
     find "${dirs[@]}" -type f -print | LC_ALL=C sort | grep -Ev "$exclude" | while read -r file; do
         layout_file=eco/layout_rtl/${file#rtl/}
         if [ "$sources" = base ] && [ "${file#rtl/}" != "$file" ] && [ -f "$layout_file" ]; then

@@ -2672,6 +2672,277 @@ module lpc_tb;
     check_trace(0, 0, 4);
   endtask
 
+  // RESTART held through an APB reset
+
+  // the trace of the lane before the transfer, and the bursts it logs from then on
+  logic [255:0] before_mem [256];
+  bit before_known [256];
+  int before_cycle [256];
+  int before_wptr;
+  int before_seen;
+  logic [255:0] logged_mem [256];
+  int logged_cycle [256];
+  int logged_count;
+
+  function automatic void keep_trace(int lane);
+    for (int a = 0; a < 256; a++) begin
+      before_mem[a] = tr_mem[lane][a];
+      before_known[a] = tr_known[lane][a];
+      before_cycle[a] = tr_wcyc[lane][a];
+    end
+    before_wptr = tr_wptr[lane];
+    before_seen = bursts_seen[lane];
+  endfunction
+
+  // the model has gone on logging without the RESTART, so the lane's bursts
+  // since keep_trace sit in order from the old pointer
+  function automatic void collect_logged(int lane);
+    int a;
+    logged_count = bursts_seen[lane] - before_seen;
+    if (logged_count > 200 || ((before_wptr + logged_count) & 255) != tr_wptr[lane]) begin
+      fail($sformatf("scenario error: lane %0d logged %0d bursts, its pointer moved from %0d to %0d",
+                     lane, logged_count, before_wptr, tr_wptr[lane]));
+      logged_count = 0;
+    end
+    for (int i = 0; i < logged_count; i++) begin
+      a = (before_wptr + i) & 255;
+      logged_mem[i] = tr_mem[lane][a];
+      logged_cycle[i] = tr_wcyc[lane][a];
+    end
+  endfunction
+
+  // the trace after one RESTART between logged bursts j - 1 and j
+  function automatic void restart_between(int lane, int j);
+    int a;
+    for (int k = 0; k < 256; k++) begin
+      tr_mem[lane][k] = before_mem[k];
+      tr_known[lane][k] = before_known[k];
+      tr_wcyc[lane][k] = before_cycle[k];
+    end
+    for (int i = 0; i < logged_count; i++) begin
+      a = i < j ? (before_wptr + i) & 255 : i - j;
+      tr_mem[lane][a] = logged_mem[i];
+      tr_known[lane][a] = 1'b1;
+      tr_wcyc[lane][a] = logged_cycle[i];
+    end
+    for (int k = 0; k < 256; k++) begin
+      tr_prev[lane][k] = tr_mem[lane][k];
+      tr_prev_known[lane][k] = tr_known[lane][k];
+    end
+    tr_wptr[lane] = logged_count - j;
+    tr_wrap[lane] = 1'b0;
+    tr_stopped[lane] = 1'b0;
+    tr_triggered[lane] = 1'b0;
+    if (j == logged_count) tr_follow[lane] = 1'b0;
+  endfunction
+
+  function automatic string cycle_from_fall(int cycle, int fell);
+    return cycle >= fell ? $sformatf("cycle %0d, %0d after the fall of apb_rst_n", cycle, cycle - fell)
+                         : $sformatf("cycle %0d, %0d before the fall of apb_rst_n", cycle, fell - cycle);
+  endfunction
+
+  // the burst of the lane whose data word 0 reads word
+  function automatic string burst_of_word(logic [31:0] word, int fell);
+    for (int i = logged_count - 1; i >= 0; i--)
+      if (logged_mem[i][31:0] === word)
+        return $sformatf("the burst of %s", cycle_from_fall(logged_cycle[i], fell));
+    for (int a = 0; a < 256; a++)
+      if (before_known[a] && before_mem[a][31:0] === word)
+        return $sformatf("the burst of %s", cycle_from_fall(before_cycle[a], fell));
+    return "no burst of the lane";
+  endfunction
+
+  // TRACE_CMD of the lane with RESTART, its setup phase at the next rising
+  // edge of apb_clk. apb_rst_n falls offset_ns into the given cycle of the
+  // transfer (0 is the setup cycle) while the master holds the transfer, and
+  // the bursts stop when it completes.
+  task automatic held_restart(int lane, int phase, real offset_ns, real low_ns, output int opened, output int fell,
+                              output int released, output int completed, output bit done, output bit err);
+    int waited;
+    done = 1'b0;
+    err = 1'b0;
+    fell = 0;
+    released = 0;
+    @(posedge apb_clk);
+    opened = cyc;
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= 16'h0210 + 16'(32 * lane);
+    apb_pwdata <= 32'd1;
+    apb_pstrb <= 4'hF;
+    fork
+      begin
+        repeat (phase) @(posedge apb_clk);
+        #(offset_ns);
+        fell = cyc;
+        apb_rst_n = 1'b0;
+        #(low_ns);
+        apb_rst_n = 1'b1;
+        released = cyc;
+      end
+      begin
+        @(posedge apb_clk);
+        apb_penable <= 1'b1;
+        waited = 0;
+        while (!done && waited < 200) begin
+          @(negedge apb_clk);
+          waited++;
+          if (apb_pready === 1'b1) begin
+            done = 1'b1;
+            err = apb_pslverr === 1'b1;
+            stop_traffic();
+          end
+        end
+        @(posedge apb_clk);
+        completed = cyc;
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+      end
+    join
+  endtask
+
+  // A RESTART held through an APB reset, with the reset falling in each cycle
+  // of the transfer, while every lane logs at full rate. A second performance
+  // after the release sets WPTR back to 0 once more, so the entries just past
+  // the final WPTR then hold bursts logged after the first performance, where
+  // one RESTART leaves bursts logged before it.
+  task automatic test_apb_reset_repeat();
+    int phases [6];
+    real offsets [6];
+    real lengths [3];
+    int lanes [2];
+    int lane;
+    int phase;
+    int opened;
+    int fell;
+    int released;
+    int completed;
+    bit done;
+    bit err;
+    logic [31:0] status;
+    logic [31:0] word;
+    int wptr;
+    int earliest;
+    int latest;
+    int acted_from;
+    int acted_to;
+    int before_fall;
+    int in_reset;
+    int after_release;
+    int addresses [$];
+    int differing;
+    string first_report;
+    string what;
+    int cases;
+    int compared;
+    int wptr_min;
+    int wptr_max;
+    // the early fall in the first access cycle lets the core take the write during the reset
+    phases = '{0, 1, 1, 2, 3, 4};
+    offsets = '{2.0, 0.3, 2.0, 2.0, 2.0, 2.0};
+    lengths = '{100.0, 163.4, 200.0};
+    lanes = '{3, 6};
+    cases = 0;
+    before_fall = 0;
+    in_reset = 0;
+    after_release = 0;
+    compared = 0;
+    wptr_min = 256;
+    wptr_max = 0;
+    power_up();
+    set_entry(0, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'hFF, 7'h00, 1'b1, 1'b0));
+    set_entry(1, entry_match(1, 1, 0, 0, 0, 0), entry_action(8'h01, 7'h00, 1'b0, 1'b1));
+
+    for (int p = 0; p < 6; p++)
+      for (int n = 0; n < 3; n++)
+        for (int m = 0; m < 2; m++) begin
+          lane = lanes[m];
+          phase = phases[p];
+          what = $sformatf("RESTART of lane %0d held through an APB reset of %0.1f ns, %0.1f ns into cycle %0d of the transfer",
+                           lane, lengths[n], offsets[p], phase);
+
+          // 160 entries before the transfer
+          write_reg(16'h0210 + 16'(32 * lane), 32'd1);
+          for (int c = 0; c < 4; c++) start_bursts(c, 2, 0);
+          wait_cycles(320);
+          keep_trace(lane);
+          held_restart(lane, phase, offsets[p], lengths[n], opened, fell, released, completed, done, err);
+          drain();
+          collect_logged(lane);
+          cases++;
+          checks++;
+          if (!done)
+            fail($sformatf("%s: the write never completed", what));
+          else if (err)
+            fail($sformatf("%s: the write completed with PSLVERR", what));
+
+          // The RESTART can act at any core edge from the setup phase to the
+          // completion. A burst is written between cycles N + 3 and N + 8.
+          earliest = 0;
+          latest = 0;
+          for (int i = 0; i < logged_count; i++) begin
+            if (logged_cycle[i] < opened - 9) earliest++;
+            if (logged_cycle[i] <= completed + 1) latest++;
+          end
+          read_reg(16'h020C + 16'(32 * lane), status);
+          wptr = status[7:0];
+          checks++;
+          if (status[31:8] !== '0 || wptr > logged_count - earliest || wptr < logged_count - latest) begin
+            fail($sformatf("%s: TRACE_STATUS reads %h, one RESTART in the transfer leaves WPTR %0d to %0d and WRAP, STOPPED and TRIGGERED at 0",
+                           what, status, logged_count - latest, logged_count - earliest));
+            restart_between(lane, logged_count);
+            for (int a = 0; a < 256; a++) tr_known[lane][a] = 1'b0;
+            tr_wptr[lane] = wptr;
+            tr_wrap[lane] = status[8];
+            continue;
+          end
+          restart_between(lane, logged_count - wptr);
+          if (wptr < wptr_min) wptr_min = wptr;
+          if (wptr > wptr_max) wptr_max = wptr;
+
+          // where the RESTART acted, for the summary
+          acted_from = wptr < logged_count ? logged_cycle[logged_count - wptr - 1] + 3 : opened;
+          acted_to = wptr > 0 ? logged_cycle[logged_count - wptr] + 8 : completed;
+          if (acted_to <= fell) before_fall++;
+          else if (acted_from >= fell && acted_to <= released) in_reset++;
+          else if (acted_from >= released) after_release++;
+
+          // first and last entry since the RESTART, and eight past WPTR, with one report a case
+          addresses.delete();
+          if (wptr >= 1) addresses.push_back(0);
+          if (wptr >= 2) addresses.push_back(wptr - 1);
+          for (int i = 0; i < 8; i++) addresses.push_back(wptr + i);
+          differing = 0;
+          first_report = "";
+          foreach (addresses[i]) begin
+            write_reg(16'h0400, {16'd0, 8'(addresses[i]), 4'd0, 4'(lane)});
+            read_reg(16'h0420, word);
+            if (!tr_known[lane][addresses[i]]) continue;
+            checks++;
+            compared++;
+            if (word !== tr_mem[lane][addresses[i]][31:0]) begin
+              if (differing == 0)
+                first_report = $sformatf("entry %0d word 0 reads %h, %s, where one RESTART leaves %h, the burst of %s",
+                                         addresses[i], word, burst_of_word(word, fell), tr_mem[lane][addresses[i]][31:0],
+                                         cycle_from_fall(tr_wcyc[lane][addresses[i]], fell));
+              differing++;
+              tr_known[lane][addresses[i]] = 1'b0;
+            end
+          end
+          if (differing > 0)
+            fail($sformatf("%s: WPTR %0d, %0d of %0d entries read back differ from one RESTART, first %s",
+                           what, wptr, differing, addresses.size(), first_report));
+        end
+
+    check_status();
+    for (int m = 0; m < 2; m++) check_trace(lanes[m], tr_wptr[lanes[m]] - 1, 2);
+    $display("lpc_tb: %0d RESTARTs held through APB resets, WPTR %0d to %0d after them, %0d entries compared",
+             cases, wptr_min, wptr_max, compared);
+    $display("lpc_tb: RESTART acted before the fall of apb_rst_n in %0d, during the reset in %0d, after the release in %0d, across the fall or the release in %0d",
+             before_fall, in_reset, after_release, cases - before_fall - in_reset - after_release);
+  endtask
+
   // ECO revision cases
 
   // one character a burst on each lane, '-' clean or an error kind of inject_error
@@ -3074,6 +3345,7 @@ module lpc_tb;
       "ring_command": test_ring_command();
       "core_reset_phase": test_core_reset_phase();
       "apb_reset_hold": test_apb_reset_hold();
+      "apb_reset_repeat": test_apb_reset_repeat();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
