@@ -108,40 +108,43 @@ one run.
      - From a random start, both resets at minimum length (24 ns and 20 ns). Errors before the table is written give no log and no trigger. Core reset alone in mid-traffic at four release phases, with the first accepted input (edge e4) checked through the counters. APB reset alone and both together in mid-traffic. An access in the first cycle after each reset. Core, APB and both resets at minimum length asserted in each of ten cycles of a write and of a read. A write cut by a core reset leaves the reset value, one cut by an APB reset leaves the old or the new value.
      - R6, R7
      - pass
-   * - ``ring_command`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
+   * - ``ring_command`` in ``+test=ring_command,apb_reset_hold,core_reset_phase,apb_reset_repeat``
      - ``RING_CMD`` with ``RESTART`` and ``STOP`` together on a running ring (ten words) and on a wrapped, triggered ring under CA traffic: ``RING_STATUS`` reads 0x200 and stays so through more CA cycles, and the entries are kept until a ``RESTART``. ``TRACE_CMD`` = 3 on lane 0 alike.
      -
      - pass
-   * - ``apb_reset_hold`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
+   * - ``apb_reset_hold`` in ``+test=ring_command,apb_reset_hold,core_reset_phase,apb_reset_repeat``
      - A ``STOP`` of trace 0 raised three ``apb_clk`` edges into an APB reset of 68 ns and held through it, while lane 0 logs at full rate: it completes without ``apb_pslverr``, and ``WPTR`` shows that logging went on until the release. A ``RESTART`` of the stopped trace held the same way: ``WPTR`` reads 0 and entries 0 to 7 are unchanged.
      -
      - pass
-   * - ``core_reset_phase`` in ``+test=ring_command,apb_reset_hold,core_reset_phase``
+   * - ``core_reset_phase`` in ``+test=ring_command,apb_reset_hold,core_reset_phase,apb_reset_repeat``
      - Twenty core resets in full traffic, each falling at a random phase of a core cycle (at least 6 ps from either edge), half at 24 ns and half at 24 to 40 ns. ``xtrig_out`` is 1 in every cycle before each reset and must be 0 from 1 ps after the fall until 12 edges after the release. Around the model's pointer of every trace and ring, word 0 of each entry is read back: no burst with N at or after k − 3 and no ring word whose slot 1 came in cycle k or later may be in a macro (k is the cycle of the fall), the two entries past the pointer are kept, and older bursts and words must be in order.
+     -
+     - pass
+   * - ``apb_reset_repeat`` in ``+test=ring_command,apb_reset_hold,core_reset_phase,apb_reset_repeat``
+     - A ``RESTART`` of trace 3 or 6 raised with its setup phase and held through an APB reset of 100, 163.4 or 200 ns, while every lane logs at full rate until the write completes. The reset falls 2 ns into the setup cycle, 0.3 ns or 2 ns into the first access cycle, and 2 ns into the second, third and fourth cycle after the setup, 36 cases in all, so the core takes the write before, during or after the reset. The write must complete once without ``apb_pslverr``. ``WPTR`` must lie in the range that one ``RESTART`` between the setup phase and the completion gives, and word 0 of the first and last entry since the ``RESTART`` and of the eight entries past ``WPTR`` must be what one ``RESTART`` at that point leaves. A second performance would leave bursts logged after the first one past ``WPTR``.
      -
      - pass
 
 The first eleven runs take about 12 s together on the RTL when six run at
-once (the link run about 2.5 s, each qualifier run about 2 s), and the last
-run about 5 s, of which ``core_reset_phase`` takes 4 s. Release 1.1 gates
-the macro clocks, which changes nothing at the ports. It also mends three
-defects at the ports, which the three tests of the last run find on the RTL
-before the mend: ``RESTART`` and ``STOP`` together left a ring running, the
-core reset acted only at the second edge after its fall (``xtrig_out``
-stayed 1 and the ring macros were written), and the APB slave took up a
-transfer during its reset. On that RTL the last run fails with 128
-mismatches, 32 in ``ring_command``, 37 in ``apb_reset_hold`` and 59 in
-``core_reset_phase``, and prints the same mismatch messages as the three
-tests run alone. The ``resets`` runs check ``apb_pready`` from the first edge
-after the fall of ``apb_rst_n``, or from the second after a reset held from
-power-up, which has no falling edge.
+once (the link run about 2.5 s, each qualifier run about 2 s). The last run
+holds the four port tests and takes about 4 s, most of it in
+``core_reset_phase``. The ``resets`` runs check ``apb_pready`` from the
+first edge after the fall of ``apb_rst_n``, or from the second after a reset
+held from power-up, which has no falling edge.
 
-The core reset run shows the late reset on the rings and on ``xtrig_out``
-only. A trace entry is written between cycles N + 3 and N + 8 of its
-burst, so a burst in flight at the fall could be written by a legal design
-as well, and the run cannot tell the late reset of a trace writer from it.
-A repeated write-only command gives the same final state as one, so
-``apb_reset_hold`` finds an early effect and not a repeat.
+The port tests check what each reset leaves at the ports and in the macros.
+``core_reset_phase`` sees a late core reset on the rings and on
+``xtrig_out`` only. A trace entry is written between cycles N + 3 and N + 8
+of its burst, so a burst in flight at the fall could be written by a legal
+design as well, and the run cannot tell the late reset of a trace writer
+from it. A repeated write-only command gives the same final state as one,
+so ``apb_reset_hold`` finds an early effect and not a repeat. A repeat is
+found by ``apb_reset_repeat``, because the bursts logged between two
+performances of a ``RESTART`` would lie past ``WPTR``. It compares word 0
+of the entries it reads and needs a burst of the lane to be logged between
+the two performances. It checks that the ``RESTART`` acts once and within
+the transfer, not the cycle in which it acts, and it covers neither a read
+held through an APB reset nor ``RING_CMD``.
 
 Readings of the specification
 -----------------------------
@@ -171,8 +174,8 @@ revision of the interface specification. Every run then expects that
 revision in ``ID``, and in revision 2 the testbench's trace model also writes
 the burst that follows a logged error. The ECO revision's bench is built with
 ``LPC_REVISION`` = 2 on the patched copy of the RTL. It has the runs above,
-with ``eco`` executed as a fourth test in the last run
-(``+test=ring_command,apb_reset_hold,core_reset_phase,eco``). Built with
+with ``eco`` executed in the last run between the port tests
+(``+test=ring_command,apb_reset_hold,core_reset_phase,eco,apb_reset_repeat``). Built with
 revision 1, the base tests keep their stimulus and their check counts.
 
 In ``+test=eco`` entry 0 logs every burst whose class has a link-code or
@@ -260,13 +263,13 @@ tests also prints the bursts written only as followers for each test.
    * - ``eco``
      - 64
    * - ``link``, ``sync``, ``trace``, ``readback_live``, ``ring_command``,
-       ``apb_reset_hold``, ``core_reset_phase``
+       ``apb_reset_hold``, ``core_reset_phase``, ``apb_reset_repeat``
      - 0
 
 The runs on the patched RTL are those of ``signoff run signoff/lpc_eco.toml
 --only lock,design,bench,coverage,mutants``, with the run list of
 ``eco/design.json``. The results below are those of the release 1.1 RTL
-with the port mends (twelve runs, the last of them the three port runs and
+with the port mends (twelve runs, the last of them the port tests and
 ``+test=eco`` in turn).
 
 .. list-table::
