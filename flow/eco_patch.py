@@ -623,9 +623,14 @@ class Patch:
         self.counter = 0
         self.cuts = []
 
+    # A layout that an earlier ECO made already has names of this form.
     def fresh(self, kind):
-        self.counter += 1
-        return f"eco_fn_{kind}{self.counter}"
+        layout = self.layout
+        while True:
+            self.counter += 1
+            name = f"eco_fn_{kind}{self.counter}"
+            if name not in layout.instances and name not in layout.driver and name not in layout.loads:
+                return name
 
     # registers
     def match_registers(self):
