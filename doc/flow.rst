@@ -96,6 +96,31 @@ costs only that round. Their keys chain from the ECO synthesis and so from
 the base variant's stages, and an ECO from another source database needs
 an ``LPC_ECO_VARIANT`` of its own.
 
+Base revision
+-------------
+
+The base revision's layout is that of release 1.1. It is built from the RTL
+in which each file of ``eco/layout_rtl/`` takes the place of the file of the
+same name in ``rtl/`` (release 1.1's APB slave), and ``make mend`` takes it
+to ``rtl/`` with the functional ECO below. The mend runs on the base
+variant's routed database as variant ``mend``, with the synthesis of
+``rtl/`` (variant ``mendsyn``) as its target, and ``make signoff`` runs it
+after ``make layout``. Its patch is small, so the patch stage routes only
+the nets that it changed (``LPC_ECO_FULL_REROUTE`` = 0 in ``eco/mend.mk``),
+and the two timing rounds follow as for the ECO revision.
+
+Sign-off of the base revision (``signoff/lpc.toml``), the checks of its
+final layout (insertion, scan shift, four-state check, SLVT share) and its
+hand-off read variant ``mend``. The floorplan and reroute checks and the
+SLVT share of the synthesized netlist read the layout's own variant
+``base``. The ECO revision starts from the routed database of ``mend``.
+
+The layout's stages pass the files of ``eco/layout_rtl/`` to synthesis,
+and ``scripts/stage_key.sh`` hashes them under ``rtl/``'s names, so the
+keys of those stages are release 1.1's and its layout is kept. The ECO
+stages hash ``rtl/`` and ``eco/`` as they are. The bench's run lists in
+``design.json`` and ``eco/design.json`` enter no key.
+
 Synthesis
 ---------
 
@@ -688,8 +713,8 @@ route had changed and the slew repair had taken hold cells as wire buffers.
 Functional ECO
 --------------
 
-``make eco`` applies the ECO revision to a copy of the base's routed
-database (variant ``ecofn``). ``flow/eco_patch.py`` compares the layout's
+``make eco`` applies the ECO revision to a copy of the base revision's
+routed database (variant ``ecofn`` from variant ``mend``). ``flow/eco_patch.py`` compares the layout's
 netlist with the synthesis of the patched RTL, copies or rewires the cones
 of the changed registers and proves every cut and point with Yosys SAT.
 Two rules keep the patch's wires short:
@@ -766,6 +791,10 @@ routes the patch:
 
 After each round ``flow/eco_patch.py --check`` compares the patch with the
 new synthesis again.
+
+A new register becomes a scan flop on the leaf clock net of an old scan
+flop of its module and joins the chain after it. Several new registers
+beside the same flop follow one another in the chain.
 
 ``make eco-count`` then counts the added, removed, moved and resized cells
 and the clock network against the source database, and fails above 400

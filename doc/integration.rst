@@ -11,14 +11,27 @@ whole block. The behaviour at the ports is defined in the Starnberg-LPC
 interface specification, and the budgets and the floorplan are derived in
 the Starnberg-LPC implementation plan.
 
-The views of both revisions of release 1.1 were built by ``make release``
-at commit 63bb648, which is called the release run below. The base views
-come from the signed-off base layout with the three port mends, and the ECO
-views from the ECO revision made on that layout (``runs/release_1_1.rst``,
-fourth and fifth parts). Every figure in this guide comes from those views,
-from the sign-off of the same layouts or from the project's own checks on
-them. Release 1.1 gates the clock of every macro by its enable. Its ports,
-pins, outline, feed points and port budgets are those of release 1.0.
+Release 1.2 mends one defect at the ports. An APB transfer that was held
+through an APB reset, and that the core had already performed, was
+performed a second time after the release. Section Resets gives the
+mended behaviour. The ports, pins, clocks, resets, supplies, outline, feed
+points and port budgets are those of release 1.1, which gates the clock of
+every macro by its enable.
+
+The base revision of release 1.2 is release 1.1's base layout, kept whole
+and taken to the mended RTL by a functional ECO (``make mend``, variant
+``mend``). The mend added 67 cells, among them 3 registers on an existing
+``apb_clk`` leaf net, removed 71 and moved none, and only the changed nets
+were routed again. Its views were built by ``make handoff REV=base`` in the
+working build at commit eda0891, not by ``make release``, which has not
+yet run for release 1.2 (``runs/release_1_2.rst``). The ECO views are still
+those of release 1.1, built by ``make release`` at commit 63bb648 (called
+the release run below) on release 1.1's ECO revision
+(``runs/release_1_1.rst``, fourth and fifth parts), and they stay so until
+the ECO revision of release 1.2 is handed off. Every base figure in this
+guide comes from the release 1.2 base views, from the sign-off of the
+mended layout or from the project's own checks on it, unless the text names
+release 1.1. Every ECO figure is release 1.1's and is labelled so.
 
 Hand-off views
 --------------
@@ -95,7 +108,7 @@ the command line.
      - ``base``
      - revision, ``base`` or ``eco``, which names the output folder
    * - ``LPC_HANDOFF_VARIANT_base``, ``LPC_HANDOFF_VARIANT_eco``
-     - ``base``, and the ECO stage's variant (``ecofn``)
+     - the mend's variant (``mend``), and the ECO stage's variant (``ecofn``)
      - flow variant of each revision
    * - ``LPC_HANDOFF_VARIANT``
      - the variant of ``REV``
@@ -121,16 +134,20 @@ reader. Two cases run the IR session on a missing activity file and on one
 that gives half of the pins their activity, and it must stop before the
 grid is analyzed.
 
-In the release run every view of both revisions passed its check, and all
-ten bad cases failed as expected for each. The base views took 16 min on a
-15-core machine. Extraction took 113 s for the three corners, the two SDC
-sessions with three corners each 263 s together, the four timing reports
-139 s, the IR analysis of both rails 283 s, and the abstract, the pin map
-and the three models 138 s. The ECO views took 17 min, each step within
-10 s of the base's. The base views built by ``make handoff REV=base`` at
-commit 2908ec2 from the same layout are equal to the release run's byte
-for byte, apart from the date line of each SPEF and the order of the macro
-derate lines in each SDC.
+Every base view of release 1.2 passed its check, and all ten bad cases
+failed as expected. The base views took 18.5 min. Extraction took 121 s for
+the three corners, the two SDC sessions with three corners each 277 s
+together, the four timing reports 136 s, the IR analysis of both rails
+345 s, and the abstract, the pin map and the three models 179 s.
+
+In release 1.1's release run every view of both revisions passed its check,
+and all ten bad cases failed as expected for each. Its base views took
+16 min and its ECO views 17 min, each ECO step within 10 s of the base's.
+Release 1.1's base views built by ``make handoff REV=base`` at commit
+2908ec2 were equal to that run's byte for byte, apart from the date line of
+each SPEF and the order of the macro derate lines in each SDC. Against
+them, the LEF abstract (``lpc.lef``) and the pin map (``lpc_pins.csv``) of
+the release 1.2 base are equal byte for byte, and every other view differs.
 
 Pins
 ----
@@ -152,7 +169,9 @@ side pin is 0.240 x 0.024 um and a north pin 0.024 x 0.240 um.
 The table gives the center of the first and the last pin of each group in
 um from the die's lower left corner. It is generated from ``lpc_pins.csv`` of
 the base views by ``flow/handoff/pin_table.py`` (``make
-integration-pins``), and should not be edited by hand.
+integration-pins``), and should not be edited by hand. The pin map and the
+LEF abstract of the release 1.2 base are byte for byte those of release
+1.1, so the table is unchanged.
 
 .. begin pin table
 
@@ -239,12 +258,12 @@ core period without clock latency and has no hold check.
 The clock insertion delay of the block is capped at 350 ps at every corner,
 so that the block balances with the capture and timebase neighbors. The
 figures below are the earliest and the latest arrival at the register clock
-pins and at the macro clock pins of the signed-off base layout, from ``make
-check-insertion`` with that layout's final extraction (``runs/release_1_1.rst``,
-fifth part). The cap is met at every corner, at SS by 8.8 ps. The macro
-clock pins sit behind their clock gates, which hang on the trunk ahead of
-the register taps. The ECO revision's figures are given in section ECO
-revision.
+pins and at the macro clock pins of the mended base layout of release 1.2,
+from ``make check-insertion`` with that layout's final extraction
+(``runs/release_1_2.rst``, section Base revision). The cap is met at every
+corner, at SS by 8.2 ps. The macro clock pins sit behind their clock gates,
+which hang on the trunk ahead of the register taps. The ECO revision's
+figures, which are release 1.1's, are given in section ECO revision.
 
 .. list-table::
    :header-rows: 1
@@ -254,23 +273,23 @@ revision.
      - ``core_clk`` macro clock pins (ps)
      - ``apb_clk`` registers (ps)
    * - SS
-     - 232.9 to 341.2
+     - 234.5 to 341.8
      - 167.8 to 286.7
-     - 59.8 to 76.1
+     - 59.9 to 76.3
    * - TT
-     - 191.0 to 279.9
+     - 191.1 to 280.7
      - 135.0 to 226.5
-     - 46.0 to 59.0
+     - 46.1 to 59.1
    * - FF
-     - 166.6 to 248.9
-     - 117.4 to 195.9
-     - 38.7 to 50.4
+     - 166.6 to 249.8
+     - 117.4 to 196.7
+     - 38.8 to 50.5
 
 The port delays count from the mean clock arrival at the registers, so the
 neighbors must launch and capture against that arrival. In the SDC each
 port delay names, as ``-reference_pin``, the register clock pin nearest the
 mean at every corner. The mean arrivals are the same in both modes. The
-base views give:
+base views of release 1.2 give:
 
 .. list-table::
    :header-rows: 1
@@ -281,15 +300,15 @@ base views give:
      - FF (ps)
      - reference pin
    * - ``core_clk``
-     - 291.6
-     - 237.0
-     - 208.4
-     - ``g_chan[0].u_tracker.cycle[6]$_SDFF_PN0_/CLK``
+     - 291.9
+     - 237.2
+     - 208.6
+     - ``g_chan[0].u_tracker.pair_last$_SDFF_PN0_/CLK``
    * - ``apb_clk``
-     - 67.4
-     - 52.1
-     - 44.2
-     - ``u_apb.apb_prdata[21]$_SDFFCE_PN0P_/CLK``
+     - 67.7
+     - 52.3
+     - 44.3
+     - ``u_apb.apb_prdata[22]$_SDFFCE_PN0P_/CLK``
 
 Resets
 ------
@@ -311,6 +330,10 @@ the interface specification, section Resets.
    * - ``apb_rst_n``
      - 20 ns
      - the APB slave alone, while the core keeps checking, logging and triggering
+
+An APB transfer that the master holds through an APB reset, and that the
+core has already performed, is completed after the release from the core's
+stored answer and is not sent to the core again.
 
 Both resets have no input delay, because they relate to no clock edge. Their
 paths are bounded by one core period (937.5 ps) without clock latency and
@@ -372,7 +395,8 @@ Timing
 ------
 
 The reports of the base views, each from its own corner with that corner's
-SPEF and the mode's SDC, give these figures for the signed-off base layout:
+SPEF and the mode's SDC, give these figures for the mended base layout of
+release 1.2:
 
 .. list-table::
    :header-rows: 1
@@ -386,30 +410,30 @@ SPEF and the mode's SDC, give these figures for the signed-off base layout:
    * - func
      - setup
      - SS
-     - +24.8
+     - +25.3
      - 0
      - ``u_regfile.table_rdata[7]$_DFFE_PP_/D``
    * - func
      - hold
      - FF
-     - +10.2
+     - +9.9
      - 0
-     - ``g_lane[7].u_trace.g_slot[2].first_q[63]$_DFF_P_/SI``
+     - ``u_regfile.table_rdata[11]$_DFFE_PP_/SI``
    * - shift
      - setup
      - SS
-     - +5,404.3
+     - +5,304.6
      - 0
      - ``u_apb.req_addr[14]$_DFFE_PP_/D``
    * - shift
      - hold
      - FF
-     - +10.2
+     - +9.9
      - 0
-     - ``g_lane[7].u_trace.g_slot[2].first_q[63]$_DFF_P_/SI``
+     - ``u_regfile.table_rdata[11]$_DFFE_PP_/SI``
 
-Sign-off of the same layout reads setup +24.8 ps at SS on the same path
-(from ``u_regfile.access_addr[7]``) and hold +10.2 ps at FF in both modes,
+Sign-off of the same layout reads setup +25.3 ps at SS on the same path
+(from ``u_regfile.access_addr[7]``) and hold +9.9 ps at FF in both modes,
 so the standalone SDC times the block as the project's constraints do. The
 hand-off reports give slack alone, and the slew and capacitance limits rest
 on sign-off, which found no pin over them.
@@ -418,14 +442,16 @@ The core reset copy (``u_readback.rst_q``), the APB reset copy
 (``u_apb.rst_q``) and the ``xtrig_out`` register are cleared asynchronously
 by their synchronized reset. In functional mode the reports time the
 recovery and removal of these three flops as the group ``asynchronous``,
-with at least +674.7 ps of recovery at SS and +31.6 ps of removal at FF. In
+with at least +670.8 ps of recovery at SS and +33.0 ps of removal at FF. In
 shift mode the synchronizers are bypassed and the group is not reported.
 
-Every one of the 1,307 clock gate enables is timed in both revisions. The
-least setup slack at SS is +100.2 ps in the base revision, at the enable of
-lane 3's side macro gate on a path from the core reset copy, and +85.7 ps in
-the ECO revision, at lane 7's side macro gate (``scripts/gate_enables.tcl``
-on each revision's sign-off run, ``runs/release_1_1.rst``, fifth part).
+Every one of the 1,307 clock gate enables was timed in both revisions of
+release 1.1. The least setup slack at SS was +100.2 ps in release 1.1's base
+revision, at the enable of lane 3's side macro gate on a path from the core
+reset copy, and +85.7 ps in its ECO revision, at lane 7's side macro gate
+(``scripts/gate_enables.tcl`` on each revision's sign-off run,
+``runs/release_1_1.rst``, fifth part). The release 1.2 base has the same
+1,307 gates, and these slacks are release 1.1's.
 
 Supplies and feed points
 ------------------------
@@ -506,8 +532,8 @@ two differ in the points below.
      - V1 to V8 from the platform's RC settings, V9 at 6.3 ohm
      - the same
 
-The base views give the figures below, beside sign-off's ``ir`` check of
-the same layout:
+The base views of release 1.2 give the figures below, beside sign-off's
+``ir`` check of the same layout:
 
 .. list-table::
    :header-rows: 1
@@ -525,9 +551,9 @@ the same layout:
      - 18.6 mV (2.65%)
      - 16.3 mV (2.33%)
    * - sign-off
-     - 111.22
+     - 111.23
      - 10.8 mV (1.54%)
-     - 9.69 mV (1.38%)
+     - 9.68 mV (1.38%)
 
 With the workload the hand-off's power is sign-off's, since both read the
 same activity file, which covers every pin. Its drop is 0.4 mV below
@@ -546,16 +572,18 @@ into chains 0 to 14, and the ``apb_clk`` flops form chain 15. The seven
 flops with an asynchronous reset (the two flops of each reset synchronizer,
 the reset copy of each clock and the ``xtrig_out`` register) are in no
 chain. The scan flop has only an inverted output, so a chain of odd length
-shifts its data out inverted. The ECO revision's eight new flops lengthen
-chains 2 and 3.
+shifts its data out inverted. The mend's three new ``apb_clk`` flops
+lengthen chain 15 of the release 1.2 base to 83 flops, so that chain now
+shifts its data out inverted. The eight new flops of release 1.1's ECO
+revision lengthen chains 2 and 3.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops, base revision
-     - flops, ECO revision
+     - flops, base revision (release 1.2)
+     - flops, ECO revision (release 1.1)
      - shifted out inverted
    * - 0, 5, 10
      - ``core_clk``
@@ -579,13 +607,14 @@ chains 2 and 3.
      - no
    * - 15
      - ``apb_clk``
+     - 83
      - 80
-     - 80
-     - no
+     - in the base revision
 
 These lengths come from ``make scan-shift`` on each revision's signed-off
 layout, which shifted a pattern through all 16 chains of the final netlist
-(13,427 scan flops in the base revision and 13,435 in the ECO revision).
+(13,430 scan flops in the release 1.2 base and 13,435 in release 1.1's ECO
+revision).
 
 Shift mode holds ``scan_en`` and ``test_mode`` at 1. Every clock gate is
 then open and the reset synchronizers are bypassed. Both clocks shift at
@@ -603,53 +632,57 @@ write enable and stop logic. Its ports, pins, clocks, resets and supplies
 are those of the base revision, so the pin map, the port budgets and the
 feed points above stand for both.
 
-The ECO is made by ``make eco`` (variant ``ecofn``) on the signed-off base's
-final routed database, and its views are built into ``build/handoff/eco``
-with ``make handoff REV=eco``. The patch places the new cells and then
-routes every signal net anew around the clock nets, which keep their wires.
-The ECO revision's signal wiring therefore differs from the base's
-throughout (sign-off's ``frozen`` check finds 45,183 nets whose wires
-differ from the base's), while its clock tree is the base's with eight more
-sinks. Sign-off passes every check of the ECO revision, and ``equiv``
-proves all 13,462 registers equal to the patched synthesis
+The ECO is made by ``make eco`` (variant ``ecofn``), and its views are
+built into ``build/handoff/eco`` with ``make handoff REV=eco``. The ECO
+revision of release 1.2 starts from the routed database of the mended base
+(variant ``mend``), and sign-off's ``frozen`` check compares it with the
+mended base. The patch places the new cells and then routes every signal
+net anew around the clock nets, which keep their wires. The ECO revision's
+signal wiring therefore differs from the base's throughout, while its clock
+tree is the base's with the new sinks. In release 1.1 the ECO was made on
+release 1.1's base. Its ``frozen`` check found 45,183 nets whose wires
+differ from the base's, its clock tree was the base's with eight more
+sinks, sign-off passed every check of the ECO revision, and ``equiv``
+proved all 13,462 registers equal to the patched synthesis
 (``runs/release_1_1.rst``, fifth part).
 
-The table compares the two revisions' own views, with the ECO's cell count
-from ``make eco-count`` and the clock insertion from ``make
+The table sets the views of the release 1.2 base beside those of release
+1.1's ECO revision, with the cell counts from ``make eco-count``, which
+``make mend`` runs as well, and the clock insertion from ``make
 check-insertion``.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - base revision
-     - ECO revision
+     - base revision (release 1.2)
+     - ECO revision (release 1.1)
    * - cells added and removed by the ECO
-     -
+     - 67 added (3 flops), 71 removed, none moved, by the mend
      - 318 added (8 flops), 127 removed, none moved, none swapped by flavor
    * - cells in the netlist, nets in each SPEF
-     - 61,003, 64,000
+     - 60,999, 63,996
      - 61,194, 64,191
    * - setup at SS, functional mode
-     - +24.8 ps
+     - +25.3 ps
      - +25.3 ps, at ``g_lane[6].u_trace.follow$_SDFFE_PP0P_/D``
    * - hold at FF, both modes
-     - +10.2 ps
+     - +9.9 ps
      - +7.9 ps, at ``g_lane[1].u_trace.g_slot[1].class_q[19]$_DFF_P_/SI``
    * - setup at SS, shift mode
-     - +5,404.3 ps
+     - +5,304.6 ps
      - +5,405.2 ps
    * - ``core_clk`` mean arrival at SS / TT / FF
-     - 291.6 / 237.0 / 208.4 ps
+     - 291.9 / 237.2 / 208.6 ps
      - 292.0 / 237.3 / 208.7 ps
    * - ``apb_clk`` mean arrival at SS / TT / FF
-     - 67.4 / 52.1 / 44.2 ps
+     - 67.7 / 52.3 / 44.3 ps
      - 67.4 / 52.2 / 44.2 ps
    * - ``core_clk`` register insertion at SS / TT / FF
-     - 232.9 to 341.2 / 191.0 to 279.9 / 166.6 to 248.9 ps
+     - 234.5 to 341.8 / 191.1 to 280.7 / 166.6 to 249.8 ps
      - 232.6 to 341.9 / 188.9 to 280.4 / 165.8 to 249.7 ps
    * - ``core_clk`` macro clock pins at SS / TT / FF
-     - 167.8 to 286.7 / 135.0 to 226.5 / 117.4 to 195.9 ps
+     - 167.8 to 286.7 / 135.0 to 226.5 / 117.4 to 196.7 ps
      - 166.1 to 286.3 / 133.3 to 226.3 / 115.9 to 196.2 ps
    * - power and IR drop with the workload, ``VDD`` / ``VSS``
      - 111 mW, 1.48% / 1.33%
@@ -658,45 +691,51 @@ check-insertion``.
      - 185 mW, 2.65% / 2.33%
      - 187 mW, 2.70% / 2.41%
 
-No endpoint fails in any of the ECO's timing reports. Its clock nets keep
-their wires but drive eight more sinks and run beside new signal wires, so
-the clock arrivals differ from the base's by up to 2.1 ps. The ECO's SDC
-names other reference registers, as the table below shows, and the chip
-must use each revision's own SDC, SPEF and Liberty models.
+No endpoint fails in any of the timing reports of release 1.1's ECO
+revision. Its clock nets keep their wires but drive eight more sinks and
+run beside new signal wires, so its clock arrivals differ from those of
+release 1.1's base by up to 2.1 ps. Its SDC names reference registers of
+its own, as the table below shows, and the chip must use each revision's
+own SDC, SPEF and Liberty models.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - reference pin, ECO revision
+     - reference pin, ECO revision (release 1.1)
    * - ``core_clk``
      - ``g_lane[3].u_trace.g_slot[0].first_q[15]$_DFF_P_/CLK``
    * - ``apb_clk``
      - ``u_apb.apb_prdata[1]$_SDFFCE_PN0P_/CLK``
 
-The LEF abstract and the pin map are byte for byte the base's.
+The LEF abstract and the pin map of release 1.1's ECO revision are byte for
+byte those of release 1.1's base, and so those of the release 1.2 base.
 
 Open items
 ----------
 
-Both revisions are signed off (SIGNOFF PASS with ``--record``,
-``runs/release_1_1.rst``, fifth part). In the release run, sign-off with
-the release bars (``--release``) passed 29 checks of the base revision and
-30 of the ECO revision, the ``record`` check against the recorded figures
-among them, with no check failed or open. The views leave these points
-open for both revisions:
+The base revision of release 1.2 is signed off (SIGNOFF PASS with
+``--record``, 28 checks passed, ``runs/release_1_2.rst``). Sign-off with
+the release bars (``--release``) runs in ``make release``, which has not
+run for release 1.2. In release 1.1's release run it passed 29 checks of
+the base revision and 30 of the ECO revision, the ``record`` check against
+the recorded figures among them, with no check failed or open. Release
+1.1's ECO revision is signed off as well (``runs/release_1_1.rst``, fifth
+part), and the ECO revision of release 1.2 is still being built. The views
+leave these points open for both revisions:
 
 * The Liberty models cover the functional mode only, and their macro timing
   rests on the fakeram's typical view.
 * The hand-off reports give slack alone. The slew and capacitance limits
   rest on sign-off.
 * The netlist has no supply connections.
-* Port register skew at SS is 41.1 ps in the base revision and 40.4 ps in
-  the ECO revision, against sign-off's bar of 46.9 ps (5% of the period).
-  The earliest port register of both is ``u_qualifier.wr_data[18]``, 41.1 ps
-  before the base's mean arrival of 291.6 ps. The chip sees the skew as
-  part of the port timing above.
+* Port register skew at SS is 39.8 ps in the release 1.2 base and 40.4 ps
+  in release 1.1's ECO revision, against sign-off's bar of 46.9 ps (5% of
+  the period). The earliest port register of both is
+  ``u_qualifier.wr_data[18]``, whose clock arrives at 252.1 ps in the
+  release 1.2 base, 39.8 ps before that base's mean arrival of 291.9 ps.
+  The chip sees the skew as part of the port timing above.
 
-Neither revision leaves a point of its own open. The ECO revision's
-hand-off IR reports at an input activity of 0.1 stay under the 3% limit on
-both rails (see ECO revision).
+Neither revision leaves a point of its own open. The hand-off IR reports
+at an input activity of 0.1 stay under the 3% limit on both rails, in the
+release 1.2 base and in release 1.1's ECO revision (see ECO revision).

@@ -60,3 +60,4 @@ r11-release2,eco patch,-26.5,,,,,,ECO on the signed-off 1.1 base: 346 patch + 23
 r11-mend,route eco 2,24.83,0,10.18,0,1,10728.6,port mends: layout from a clean clone of b6b1ec0; signoff --record SIGNOFF FAIL on one V1.S.2 marker at a clock leaf via; the net rerouted alone (b399b71) took the same via and failed again (release_1_1.rst fourth and fifth parts)
 r11-mend,final,24.83,0,10.18,0,0,10728.6,second ECO round at 2908ec2 with two V1 keepouts by the ICGx8DC clock pin; signoff --record SIGNOFF PASS (28 passed); 111.22 mW; 1604 hold buffers (release_1_1.rst fifth part)
 r11-mend,eco final,25.27,0,7.94,0,0,10750.2,ECO on the signed-off mended base: 318 added 127 removed; patch stage full reroute 27141 to 0 violations; signoff --record SIGNOFF PASS (29 passed; equiv proves every register) (release_1_1.rst fifth part)
+r12-mend,eco final,25.27,0,9.91,0,0,10730.6,APB slave mend as a functional ECO (make mend) on the release 1.1 base layout: 67 added 71 removed; router 666 to 0 violations; signoff --record SIGNOFF PASS (28 passed) (release_1_2.rst)

@@ -12,14 +12,76 @@ recent commands in its own macro. An APB slave on its own clock configures
 the block and reads the traces back. The block is closed flat in ASAP7 at
 1066.7 MHz.
 
-![final placement of the release 1.1 base layout](runs/final_placement.png)
+![final placement of the release 1.2 base revision](runs/final_placement.png)
 
-Release 1.1 (commit 63bb648) is the current release, and the picture above
-is its signed-off base layout. It gates the clock of every macro by its
-enable, to bring the power at TT with the workload to at most 115 mW,
-recovers hold buffers (at most 2,000), and mends three defects at the
-ports. Release 1.0 (commit 05a5571) is the one before; the first table
-below holds its figures. What release 1.1 holds:
+Release 1.2 mends one defect at the ports of both revisions, and the
+picture above is its signed-off base revision. Release 1.1 (commit 63bb648)
+is the one before, and release 1.0 (commit 05a5571) the first. What release
+1.2 holds (`runs/release_1_2.rst`):
+
+* APB slave (commit aaeeec5): a transfer held through an APB reset that the
+  core has already performed is completed from the core's stored answer
+  and is not sent to the core again (the interface specification, section
+  Resets). The bench test `apb_reset_repeat` writes `RESTART` to a trace
+  that logs at full rate, with the APB reset falling in each APB cycle of
+  the transfer (36 cases), and checks that it acts once. It is part of the
+  last bench run of both revisions, and every run passes.
+* Base revision: signed off. Its layout is release 1.1's, kept whole (the
+  layout's stages read release 1.1's APB slave from `eco/layout_rtl/`, so
+  their keys are unchanged), and `make mend` takes it to `rtl/` by a
+  functional ECO (variant `mend`, the physical flow guide, section Base
+  revision): 67 cells added (3 registers), 71 removed, none moved, the
+  changed nets routed without a violation. `signoff run signoff/lpc.toml
+  --record` gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt,
+  levels, faults and record had nothing to judge), and the own checks pass.
+* ECO revision: not signed off in release 1.2. `make signoff-eco` on the
+  mended base patched 304 cells (8 registers) and repaired with 21 more,
+  and its patch stage routed every signal net anew to no violation (26,820
+  after the router's first iteration, 0 after its seventh). Its timing
+  rounds, its sign-off, its own checks and its hand-off had not run when
+  the session ended, so the ECO revision's figures below and in
+  `runs/signoff.csv` are still release 1.1's, made on the release 1.1 base.
+  The follow-burst patch applies to the mended RTL unchanged, and the ECO
+  revision's bench, with `apb_reset_repeat`, passes on it.
+* Scripts of earlier ECOs: the release 1.1 layout is kept whole, so every
+  ECO script, patch and reroute entry in the tree is still read by its
+  stages, and none is moved out of the build.
+* Not run for release 1.2: `make release`, the ECO revision's sign-off
+  and hand-off, `make eco-repeat`, and `scripts/gate_enables.tcl` on the
+  new base (the 1,307 gate enables are those of release 1.1, whose least
+  slack was +100.2 ps).
+
+Release 1.2 base revision, from `signoff run signoff/lpc.toml --record`
+on variant `mend` and the own checks (`runs/release_1_2.rst`), beside the
+release 1.1 base revision (second table below).
+
+| target | limit | release 1.2, base revision | release 1.1, base revision | run |
+|---|---|---|---|---|
+| power at TT with the workload | at most 115 mW | 111.23 mW | 111.22 mW | sign-off `power`, `goals` |
+| hold buffers | at most 2,000 | 1,604 | 1,604 | final netlist (`HB` cells) |
+| core clock at SS, setup | WNS >= 0 | +25.3 ps | +24.8 ps | sign-off `slack` |
+| hold, both modes | 8 ps uncertainty | +9.9 ps at FF (+18.5 at TT, +27.5 at SS) | +10.2 ps at FF | sign-off `slack` |
+| clock insertion delay | at most 350 ps at every corner | 341.8 / 280.7 / 249.8 ps at SS / TT / FF | 341.2 / 279.9 / 248.9 ps | `make check-insertion` |
+| port register skew | within 5% of the period of the mean | 39.8 ps at SS (bar 46.9 ps) | 41.1 ps | sign-off `clocks` |
+| SLVT share | at most 28% of cells | 6.2% of 60,999 final cells (10.0% of 54,523 synthesized) | 6.2% of 61,003 | `make check-vt-final` |
+| static IR drop | at most 3% per rail | 1.54% VDD, 1.38% VSS | the same | sign-off `ir` |
+| DRC, LVS, routing | none | none; LVS equal; no routing marker | the same | sign-off |
+| slew | at most 320 ps | no pin over (worst 288 ps at SS) | no pin over | sign-off `electrical` |
+| scan | 16 chains shift | all 16 shift, 13,430 flops | all 16, 13,427 flops | `make scan-shift` |
+| control outputs after reset | never unknown | none unknown | none unknown | `make xcheck-final` |
+| throughput, latency | 546 Gb/s, at most 7 cycles | 546.1 Gb/s, 6 cycles | the same | sign-off `bench` |
+| coverage, mutants | 90%; 26 of 30, 14 of 20 in control | 99.7% of lines, 99.3% of branches; 29 of 30, 20 of 20 in control | 100%, 99.6%; 29 of 30, 20 of 20 | sign-off `coverage`, `mutants` |
+| ECO size (base) | | 67 added (3 registers), 71 removed, 0 moved | | `make mend` (`eco-count`) |
+
+The branch that coverage misses in the APB slave is `taken` falling at the
+completing edge while `apb_psel` stays high, which only a back-to-back
+transfer reaches; the bench's APB master never drives one.
+
+Release 1.1 (commit 63bb648) gates the clock of every macro by its enable,
+to bring the power at TT with the workload to at most 115 mW, recovers hold
+buffers (at most 2,000), and mends three defects at the ports. The second
+table below holds its figures, and the first those of release 1.0. What
+release 1.1 holds:
 
 * RTL: each SRAM wrapper contains an `lpc_clock_gate` (enable `ce`, test
   enable `test_mode`), and `make gate-activity` shows every macro clock pin
@@ -29,8 +91,8 @@ below holds its figures. What release 1.1 holds:
   core stops at once, no macro is written from the fall of `core_rst_n` on
   and `xtrig_out` is cleared asynchronously; the APB slave starts no
   transfer while it is in reset; and `RESTART` with `STOP` in `RING_CMD`
-  leaves a ring stopped. Three bench tests find each defect on the RTL
-  before the mend (128 mismatches) and pass after it, in one run of the
+  leaves a ring stopped. The bench tests `ring_command`, `apb_reset_hold`
+  and `core_reset_phase` check these at the ports, in one run of the
   twelve that sign-off allows. The bench passes (12 of 12 runs, 546.1 Gb/s),
   coverage and mutants pass, and `make mutant-proofs` and `make
   eco-mutant-proofs` prove the draws' survivors (one in the base, three in
@@ -224,11 +286,12 @@ must fail.
 | `make check-insertion` | clock insertion delay of the final layout at SS, TT and FF, macro clock pins included |
 | `make scan-shift` | shift simulation through every scan chain of the final netlist |
 | `make xcheck-final` | the four-state check on the final netlist with the kit's cell models |
-| `make signoff` | the whole layout from a clean checkout, `signoff run signoff/lpc.toml` and the checks above (`SIGNOFF_RUN_ARGS=--record` records the figures) |
+| `make mend` | the base revision: the functional ECO that takes the layout (built from `eco/layout_rtl/` in place of those files of `rtl/`) to `rtl/`, variant `mend` |
+| `make signoff` | the whole layout from a clean checkout, `make mend`, `signoff run signoff/lpc.toml` on the mended layout and the checks above, then `make signoff-eco` (`SIGNOFF_RUN_ARGS=--record` records the figures) |
 | `make pictures`, `make excerpts` | the final layout's placement and clock pictures, and the worst paths and insertion report of the sign-off run, for `runs/` |
 | `make function-eco` | the ECO revision's function checks on the patched copy of the RTL, and the ECO cases on the base RTL, where they must fail |
 | `make eco-rtl`, `make eco-synth` | the patched copy of the RTL under `build/eco/rtl`, and its synthesis |
-| `make eco` | the follow-burst ECO on the base's routed database, with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
+| `make eco` | the follow-burst ECO on the base revision's routed database (variant `mend`), with its two timing rounds (`make eco-timing`; `make eco-timing-case` is the swap round's wire check on a spoiled net, which must fail) and its cell count (`make eco-count`) |
 | `make release` | the release run: `make signoff` for both revisions (with `--release` where `signoff/pending` has no row), then `make handoff` for both |
 | `make check-points` | BDD proof of the registers that sign-off's `equiv` left undecided on the ECO revision, with its bad cases in `make check-points-cases` |
 | `make eco-route-hooks-case` | the ECO's routing additions (`eco/eco_route_hooks.tcl`) on a stand-in router: a report with one violation must stop the stage, an empty one pass |
@@ -257,6 +320,16 @@ and KLayout, and ImageMagick for `make pictures`. `build/` is a scratch folder a
 | `signoff/pending` | every open sign-off item with its figure |
 
 ## Release
+
+Release 1.2 is not made. Its base revision was signed off with `--record`
+in a working clone whose `build/` held the release 1.1 layouts, and its
+hand-off views were built there (`runs/release_1_2.rst`). The ECO revision
+of release 1.2 is not signed off and has no hand-off views.
+`make release`, which runs sign-off with the release bars and compares the
+figures with `runs/signoff.csv`, has not run at a release 1.2 commit. It
+would also run `make mend` again, whose stage keys changed with the patch
+script's name fix after the mend ran (the fixed script writes the same
+edits for the mend).
 
 Release 1.1 is commit 63bb648. Its run is `make release` in a clean clone:
 the layout and sign-off of both revisions, with sign-off's release bars
