@@ -151,7 +151,9 @@ The second start (``make signoff-eco JOBS=8 SIGNOFF_RUN_ARGS=--record``,
 repair cells, 145 cells removed, 61,481 signal nets routed anew around the
 clock nets, router violations 26,820, 3,013, 1,776, 80, 4, 4 and 0, and all
 16,113 points equal by ``eco_patch.py --check`` (80 min, 36 GB at its
-peak). The route round was stopped before its end, so the timing rounds, the cell count, the sign-off, the own checks and the
+peak). The route round's extraction of that routing read setup +7.8 ps at SS and
+hold +9.2 ps at FF, and its repair added 8 cells (estimated setup +20.3 ps);
+its router run was stopped before its end, so the timing rounds, the cell count, the sign-off, the own checks and the
 hand-off of the ECO revision have not run. Its stage ``eco-apply`` is saved
 with its key, so the next ``make signoff-eco`` starts from the route round.
 
