@@ -153,9 +153,13 @@ clock nets, router violations 26,820, 3,013, 1,776, 80, 4, 4 and 0, and all
 16,113 points equal by ``eco_patch.py --check`` (80 min, 36 GB at its
 peak). The route round's extraction of that routing read setup +7.8 ps at SS and
 hold +9.2 ps at FF, and its repair added 8 cells (estimated setup +20.3 ps);
-its router run was stopped before its end, so the timing rounds, the cell count, the sign-off, the own checks and the
-hand-off of the ECO revision have not run. Its stage ``eco-apply`` is saved
-with its key, so the next ``make signoff-eco`` starts from the route round.
+its router left 0 violations. The swap round swapped nothing and read setup
++20.8 ps and hold +9.2 ps by its own extraction, and the count gave 333
+cells added (8 registers, 8 new clock sinks), 145 removed, none moved
+(limit 400): ECO COUNT PASS. Fill, final report and GDS followed, so the
+ECO revision's layout of release 1.2 is built and its stages are keyed.
+Its sign-off, own checks and hand-off have not run to their end. Its stage ``eco-apply`` is saved
+with its key, so the next ``make signoff-eco`` keeps every ECO stage.
 
 Hand-off and CI
 ---------------
@@ -172,6 +176,5 @@ Not run
 -------
 
 ``make release`` (the release bars and the comparison with the recorded
-figures), the ECO revision's timing rounds, sign-off, own checks and
-hand-off, ``make eco-repeat``, and ``scripts/gate_enables.tcl`` on the new
+figures), the ECO revision's sign-off, own checks and hand-off, ``make eco-repeat``, and ``scripts/gate_enables.tcl`` on the new
 base.

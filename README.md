@@ -38,8 +38,9 @@ is the one before, and release 1.0 (commit 05a5571) the first. What release
   mended base patched 304 cells (8 registers) and repaired with 21 more,
   and its patch stage routed every signal net anew to no violation (26,820
   after the router's first iteration, 0 after its seventh). Its timing
-  rounds, its sign-off, its own checks and its hand-off have not run, so
-  the ECO revision's figures below and in
+  rounds followed (setup +20.8 ps, hold +9.2 ps by their extraction; 333
+  cells added, 145 removed, none moved, ECO COUNT PASS), but its sign-off,
+  own checks and hand-off have not run, so the ECO revision's figures below and in
   `runs/signoff.csv` are still release 1.1's, made on the release 1.1 base.
   The follow-burst patch applies to the mended RTL unchanged, and the ECO
   revision's bench, with `apb_reset_repeat`, passes on it.
