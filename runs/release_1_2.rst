@@ -158,8 +158,9 @@ its router left 0 violations. The swap round swapped nothing and read setup
 cells added (8 registers, 8 new clock sinks), 145 removed, none moved
 (limit 400): ECO COUNT PASS. Fill, final report and GDS followed, so the
 ECO revision's layout of release 1.2 is built and its stages are keyed.
-Its sign-off, own checks and hand-off have not run to their end. Its stage ``eco-apply`` is saved
-with its key, so the next ``make signoff-eco`` keeps every ECO stage.
+Its sign-off, own checks and hand-off have not run to their end. Every
+ECO stage is saved with its key, so the next ``make signoff-eco`` keeps
+them and starts with the sign-off.
 
 Hand-off and CI
 ---------------
