@@ -28,7 +28,9 @@ yet run for release 1.2 (``runs/release_1_2.rst``). The ECO views are still
 those of release 1.1, built by ``make release`` at commit 63bb648 (called
 the release run below) on release 1.1's ECO revision
 (``runs/release_1_1.rst``, fourth and fifth parts), and they stay so until
-the ECO revision of release 1.2 is handed off. Every base figure in this
+the ECO revision of release 1.2 is handed off. That ECO revision, handed
+off from commit 63bb648, still performs an APB transfer held through an APB
+reset twice: it does not have the mend of section Resets. Every base figure in this
 guide comes from the release 1.2 base views, from the sign-off of the
 mended layout or from the project's own checks on it, unless the text names
 release 1.1. Every ECO figure is release 1.1's and is labelled so.
