@@ -179,3 +179,51 @@ Not run
 ``make release`` (the release bars and the comparison with the recorded
 figures), the ECO revision's sign-off, own checks and hand-off, ``make eco-repeat``, and ``scripts/gate_enables.tcl`` on the new
 base.
+
+Release 1.2 run, second part: the base layout from a clean checkout
+===================================================================
+
+The build folder of the first part was not at hand, so ``make signoff
+JOBS=8`` ran in a clean clone of 16930a1 (``build/`` a link to an empty
+folder) on a machine of 15 cores at 2.0 GHz and 47 GB. Its purpose was to
+rebuild the base layout, the mend and the ECO revision from committed
+files. It was stopped in the second routed-database ECO round, before the
+mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time (min)
+     - result
+   * - synthesis
+     - 3
+     -
+   * - floorplan, placement, clock tree
+     - 37
+     -
+   * - global route
+     - 33
+     - no overflow
+   * - detailed route
+     - 112
+     - router 0 violations, 35.0 GB at its peak
+   * - routed-database ECO, first round
+     - 76
+     - ``5_route_eco1.odb`` MD5 ``ad9eb4c9d0e8b947a5b324d38312b500``, byte
+       for byte release 1.1's (``runs/release_1_1.rst``, fifth part)
+   * - routed-database ECO, second round
+     - over 55
+     - running when the run was stopped (its router at 41 violations in its
+       first iteration, as in release 1.1); no key written
+
+Every stage ran the files of commit 16930a1 at 8 threads. The first ECO
+round's database equals release 1.1's byte for byte, so the stages repeat
+on this machine up to that round, and the layout under the release 1.2
+mend is rebuilt from committed files up to it. The
+same layout took 3 h 30 min on the machine of release 1.1; here the
+detailed route and the ECO rounds took about twice their earlier time.
+
+Not run in this part: the mend, both sign-off runs, the own checks, the ECO
+revision and the hand-off views. The recorded figures of the release 1.2
+base revision (first part) and of release 1.1's ECO revision stand.

@@ -45,7 +45,7 @@ release bars and the hand-off of both), the ECO revision's sign-off, own
 checks and hand-off, `make eco-repeat` (the two-run test of the ECO), and
 `scripts/gate_enables.tcl` on the mended base (the gate-enable slacks below
 are release 1.1's). From a clean checkout, `make signoff` runs the base
-layout (about 3 h 30 min on 8 threads), the mend (about 1 h 25 min), the
+layout (3 h 30 min on 8 threads of the machine of release 1.1, and about twice that for its routing on a 2.0 GHz machine), the mend (about 1 h 25 min), the
 base sign-off and checks, then the ECO revision's stages (about 2 h 15 min)
 and its sign-off; `make release` then adds the hand-off of both
 (`runs/release_1_2.rst`).
