@@ -187,7 +187,7 @@ The build folder of the first part was not at hand, so ``make signoff
 JOBS=8`` ran in a clean clone of 16930a1 (``build/`` a link to an empty
 folder) on a machine of 15 cores at 2.0 GHz and 47 GB. Its purpose was to
 rebuild the base layout, the mend and the ECO revision from committed
-files. It was stopped in the second routed-database ECO round, before the
+files. It was stopped in the final report stage of the base layout, before the
 mend.
 
 .. list-table::
@@ -213,9 +213,13 @@ mend.
      - ``5_route_eco1.odb`` MD5 ``ad9eb4c9d0e8b947a5b324d38312b500``, byte
        for byte release 1.1's (``runs/release_1_1.rst``, fifth part)
    * - routed-database ECO, second round
-     - over 55
-     - running when the run was stopped (its router at 41 violations in its
-       first iteration, as in release 1.1); no key written
+     - 74
+     - router 0 violations; ``5_route_eco2.odb`` MD5
+       ``60620956604eab32ff585c2245d86798`` (release 1.1 recorded none to
+       compare with)
+   * - final report and GDS
+     - 
+     - running when the run was stopped; no key written
 
 Every stage ran the files of commit 16930a1 at 8 threads. The first ECO
 round's database equals release 1.1's byte for byte, so the stages repeat

@@ -61,4 +61,4 @@ r11-mend,route eco 2,24.83,0,10.18,0,1,10728.6,port mends: layout from a clean c
 r11-mend,final,24.83,0,10.18,0,0,10728.6,second ECO round at 2908ec2 with two V1 keepouts by the ICGx8DC clock pin; signoff --record SIGNOFF PASS (28 passed); 111.22 mW; 1604 hold buffers (release_1_1.rst fifth part)
 r11-mend,eco final,25.27,0,7.94,0,0,10750.2,ECO on the signed-off mended base: 318 added 127 removed; patch stage full reroute 27141 to 0 violations; signoff --record SIGNOFF PASS (29 passed; equiv proves every register) (release_1_1.rst fifth part)
 r12-mend,eco final,25.27,0,9.91,0,0,10730.6,APB slave mend as a functional ECO (make mend) on the release 1.1 base layout: 67 added 71 removed; router 666 to 0 violations; signoff --record SIGNOFF PASS (28 passed) (release_1_2.rst)
-r12-rebuild,route eco,,,,0,0,,make signoff JOBS=8 in a clean clone of 16930a1 on a 2.0 GHz machine: detailed route 112 min (0 violations); first ECO round 76 min with 5_route_eco1.odb byte for byte release 1.1's (MD5 ad9eb4c9); stopped in the second round before the mend (release_1_2.rst second part)
+r12-rebuild,route eco,,,,0,0,,make signoff JOBS=8 in a clean clone of 16930a1 on a 2.0 GHz machine: detailed route 112 min (0 violations); first ECO round 76 min with 5_route_eco1.odb byte for byte release 1.1's (MD5 ad9eb4c9); second round 74 min (0 violations); stopped in the final report stage before the mend (release_1_2.rst second part)
